@@ -1,0 +1,16 @@
+// Clock select for the fabric domain: its own clock in use, the core clock in test.
+module dvm_test_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_1 u_mux (
+    .A0 (func_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
