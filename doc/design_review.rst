@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before design work by working concrete
+cases through it, and a second review of the plan added five more cases.
+Each finding below held for the plan, and each fix is settled in the
+specification. No requirement was eased.
+
+The testbench is being written, so every test entry is planned. Run names
+are those of the specification's verification runs.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Four lanes reading 16 entries for each of 136 objects a line use
+       every bank clock, so front writes and retirement reads stall the
+       lanes and the stated rate is missed.
+     - high
+     - The throughput goal is the lane rate with the queue never empty and no
+       front write. Bank port order is front write, retirement read (unclaimed
+       only), lane read. Lanes stall alone. Per-bank budget given for the
+       densest scene. LANES goes to 5 if the densest run overflows the queue.
+     - throughput (FIGURE objects_per_line), densest (no RQ_FULL, no loss,
+       FIGURE objects_per_line_densest); planned
+   * - DR-2
+     - Twenty rejects released together reach the wheel 16 clocks apart, so
+       a delay taken from the 36-clock bound alone misses their slots.
+     - high
+     - VALVE_DELAY_MIN = max(SKEW_MAX, 1) - SKEW_MIN + 5, derived from the
+       last object of a full queue with stalls, the release rule and the
+       skew window. Late rejects are dropped and counted.
+     - valve_delay: 256 rear objects on one end line at VALVE_DELAY_MIN,
+       every reject in its slot; planned
+   * - DR-3
+     - After reset a window of 64 entries with 5 written compares 59 random
+       entries. One can win, and its claim retires the real partner as
+       front-only.
+     - high
+     - Windows come from the line ring, which starts at 0 after
+       initialization, so they cover only entries written since.
+     - window: sparse traffic after reset, gate simulation from random and
+       all-ones memory; planned
+   * - DR-4
+     - A rear-only defect at rear x 1,917 to 1,947 fired valves 119 to 121
+       instead of 6 to 8.
+     - high
+     - The rear labeler mirrors boxes (x' = 2,047 - x) before the queue. Pairs
+       use the hull, rear-only slots add SKEW_NOM.
+     - match_edges: all three kinds at both line ends, valves and slots;
+       planned
+   * - DR-5
+     - BIST started in traffic changed A_BIST_EN under active ports, left
+       flags pointing at overwritten entries and sent the march pattern on
+       vw_mask.
+     - high
+     - BIST only from quiesce, A_MEN low a clock either side of each
+       A_BIST_EN change, ERROR for a start in any other state,
+       re-initialization with wheel clear when the quiesce ends.
+     - bist: start in traffic gets ERROR, BIST from quiesce on all macros,
+       traffic after it with no spurious valve; planned
+   * - DR-6
+     - A release synchronizer on hresetn kept the slave in reset two more
+       edges while hreadyout was high, so a write in the first cycle got OKAY
+       and was lost.
+     - medium
+     - hresetn is used directly in the hclk domain, with recovery and removal
+       timed. Only core_rst_n has a release synchronizer.
+     - resets: write and read in the first hclk cycle after hresetn; planned
+   * - DR-7
+     - hresetn during a commit loaded defaults or a mix into the core, and a
+       toggle handshake could see a spurious request.
+     - medium
+     - Four-phase handshake, holding register without reset, ERROR for
+       settings writes until the acknowledge is seen low (see second review
+       case 4).
+     - resets: hresetn in each cycle of a commit, old or new settings whole;
+       planned
+   * - DR-8
+     - Both labelers in the west column gave 88% local density there and 23%
+       in the east, and the north rows left gaps smaller than a halo.
+     - medium
+     - Rear labeler macros east beside the rear queue, rear stream registered
+       at both ends of the port band, north rows packed with corridors
+       elsewhere, every unit at 65% local density or less.
+     - run record: trial placement (density map, global-route congestion);
+       planned
+   * - DR-9
+     - SRAM input hold is 1.03 ns on A_DIN and 0.89 ns on A_ADDR at the slow
+       corner, about -0.4 ns of slack on hundreds of pins a macro.
+     - medium
+     - A_BM and A_BIST_BM tied high, macro clock branch about 0.9 ns early,
+       remaining delay cells counted in the budget.
+     - run record: hold at slow and fast after the clock tree, with hold cell
+       count; planned
+   * - DR-10
+     - A 200 um spare-cell grid gave 0.7 to 1.1% of cell area and left
+       channel flip-flops over 150 um from a group.
+     - medium
+     - About 175 groups at about 110 um pitch, channels included, placed by
+       query after global placement.
+     - run record: spare-cell check on the final layout; planned
+   * - DR-11
+     - Start, end, area, class, score and label need 58 bits, more than the
+       256x32 run table.
+     - low
+     - The run table holds start, end and label (30 bits). Area, class and
+       score go to the accumulator when the run ends.
+     - labeling and densest against the reference model; planned
+   * - DR-12
+     - With 256 blobs open on line n and 256 disjoint runs on line n + 1, new
+       runs found no free label.
+     - low
+     - Labels are freed within the line once the scan passes the closing
+       blob's last run. Exhaustion joins the previous run's blob or drops
+       the run, and is counted.
+     - labeling: alternating disjoint 256-run lines, no exhaustion; overflow:
+       forced exhaustion and its counter; planned
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - In scan capture the test clock mux makes the paths between the clock
+       domains synchronous, but func treats them as asynchronous and shift
+       checks only scan inputs, so a hold failure there passes sign-off.
+     - high
+     - A capture mode (test_mode 1, scan_en 0, one 25 MHz clock, no clock
+       groups or crossing exceptions) with setup and hold closed at both
+       corners.
+     - run record: capture-mode timing at slow and fast; planned
+   * - 2
+     - A window ending at the write index at service time grows while rear
+       objects wait, overflows 64 and turns valid pairs into single-view
+       decisions, depending on stalls.
+     - high
+     - The window is [F(r + SKEW_MIN - 1), F(r + SKEW_MAX)) from the line
+       ring, never the write index at service time.
+     - window: 128 rear objects on one end line with front writes during
+       their service, all matched; planned
+   * - 3
+     - The views' line numbers depended on when reset ended relative to the
+       two markers, shifting the skew by one line.
+     - high
+     - After a commit lands, front line 0 is the first fs_line_start and rear
+       line 0 the first rs_line_start in that clock or later. Earlier rear
+       samples are ignored.
+     - alignment: marker offsets from 0 to 2,175 clocks, reset released at
+       several points, after reset and after quiesce; planned
+   * - 4
+     - An acknowledge raised only after the copy let a short hresetn start
+       commit B while the core still copied A.
+     - medium
+     - The core raises the acknowledge when it first sees the request and
+       holds it until the request is low and the copy has finished. The
+       acknowledge synchronizers are not reset, and hresetn lasts at least
+       8 hclk cycles, which covers the crossing delay.
+     - resets: hresetn of minimum length in each cycle of a commit, core
+       holds old or new settings whole; planned
+   * - 5
+     - After a core reset alone the core's settings were undefined while the
+       host still read back the programmed values.
+     - high
+     - After core reset or quiesce the core ignores both streams until a
+       commit lands, and STATUS.CFG_NEEDED (with its interrupt) tells the
+       host.
+     - resets: core reset alone in traffic, no valve until a commit,
+       CFG_NEEDED seen; bist: the same after BIST; planned
