@@ -140,13 +140,13 @@ Run table overflow
 ------------------
 
 A line holds at most 256 runs. The 256th run of a line becomes the widened
-run: for the merge it extends from its start s256 to x = 2,047, so it touches
-every run of the previous line that ends at s256 - 1 or later, and the next
-line sees it as [s256, 2,047]. Its record takes only the reject samples from
-s256 on: area counts them, class and score follow the rule above over them,
-and its box is [s256, e_last], where e_last is the last reject sample of the
-line. Every further maximal interval of reject samples after the first one
-of the widened run counts once in F_RUN_OVERFLOW or R_RUN_OVERFLOW.
+run: it extends from its start s256 to e_last, the last reject sample of the
+line, both for the merge with the previous line and as the run that the next
+line sees. Its record takes only the reject samples from s256 on: area counts
+them, class and score follow the rule above over them, and its box is
+[s256, e_last]. Every further maximal interval of reject samples after the
+first one of the widened run counts once in F_RUN_OVERFLOW or
+R_RUN_OVERFLOW.
 
 8-connected merge
 =================
@@ -1257,43 +1257,6 @@ only by the rules given above:
 Verification runs
 =================
 
-The testbench runs below are the ones that the design review table refers to.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Run
-     - Content
-   * - densest
-     - densest scene in both views, power workload, prints
-       FIGURE objects_per_line_densest, asserts no RQ_FULL, FT_OVERRUN or
-       LATE_REJECT and every object decided once
-   * - throughput
-     - 256 rear objects on one end line, 64-entry windows, no front write in
-       the measured lines, prints FIGURE objects_per_line
-   * - match_edges
-     - pairs, front-only and rear-only objects at both line ends, valves and
-       slots
-   * - labeling
-     - merge shapes, widened runs, alternating disjoint 256-run lines, label
-       exhaustion
-   * - overflow
-     - each capacity case and its counter
-   * - valve_delay
-     - 256 rear objects on one end line at VALVE_DELAY_MIN, late rejects at
-       delays 0 and 1, the 36-clock assertion
-   * - window
-     - window bounds from the line ring with queued objects waiting, sparse
-       traffic right after reset from random and all-ones memory
-   * - alignment
-     - line 0 of each view with marker offsets 0 to 2,175 clocks, after reset
-       and after quiesce
-   * - ahb
-     - every register, ERROR cases, commit against snapshot, irq
-   * - bist
-     - BIST start in traffic, BIST from quiesce, traffic after it
-   * - resets
-     - each reset alone in mid-traffic and both together, at minimum length,
-       from a random start state, in each cycle of each crossing, access in
-       the first cycle after
+The testbench's twelve runs, what each drives and what it checks are listed
+in the verification plan. The design review table names the run that covers
+each finding.

@@ -1,0 +1,233 @@
+from dataclasses import dataclass
+
+from scene import X_LAST, LINE_SAMPLES
+
+LABELS = 256
+RUNS_PER_LINE = 256
+AREA_MAX = 16383
+
+
+@dataclass
+class Run:
+    start: int
+    end: int
+    area: int
+    cls: int
+    score: int
+
+
+@dataclass
+class Blob:
+    x_min: int
+    x_max: int
+    area: int
+    cls: int
+    score: int
+
+    def add(self, other):
+        self.x_min = min(self.x_min, other.x_min)
+        self.x_max = max(self.x_max, other.x_max)
+        self.area = min(AREA_MAX, self.area + other.area)
+        if (other.score, -other.cls) > (self.score, -self.cls):
+            self.cls = other.cls
+            self.score = other.score
+
+
+@dataclass
+class ClosedObject:
+    view: str
+    x_min: int          # front coordinates
+    x_max: int
+    end_line: int
+    area: int
+    cls: int
+    score: int
+    pe_max: int         # own coordinates, sets the closing order and time
+
+    def record(self):
+        area = self.area
+        return (self.x_min | (self.x_max << 11) | ((self.end_line & 0xFFF) << 22)
+                | (area << 34) | (self.cls << 48) | (self.score << 56))
+
+
+@dataclass
+class LabelerCounters:
+    run_overflow: int = 0
+    label_exhausted: int = 0
+    x_overrun: int = 0
+    short_line: int = 0
+    small: int = 0
+    objects: int = 0
+
+
+def better(cls_a, score_a, cls_b, score_b):
+    return (score_b, -cls_b) > (score_a, -cls_a)
+
+
+def extract_runs(segments, settings_mask, conf_min, samples):
+    runs = []
+    last_x = min(samples, LINE_SAMPLES) - 1
+    for seg in segments:
+        if not (settings_mask >> seg.cls) & 1 or seg.conf < conf_min:
+            continue
+        start = seg.x_start
+        end = min(seg.x_end, last_x)
+        if start > end:
+            continue
+        if runs and runs[-1].end + 1 == start:
+            run = runs[-1]
+            run.end = end
+            run.area += end - start + 1
+            if better(run.cls, run.score, seg.cls, seg.conf):
+                run.cls, run.score = seg.cls, seg.conf
+        else:
+            runs.append(Run(start, end, end - start + 1, seg.cls, seg.conf))
+    return runs
+
+
+def widen_runs(runs):
+    """Fold every run past the 256th into the 256th, which ends at the line's last reject sample."""
+    # The widened run is [s256, e_last] for the merge and for the next line
+    # too, not [s256, 2047], so it touches nothing beyond its own samples.
+    if len(runs) <= RUNS_PER_LINE:
+        return runs, 0
+    widened = Run(runs[RUNS_PER_LINE - 1].start, runs[-1].end, 0, 0, 0)
+    first = True
+    for run in runs[RUNS_PER_LINE - 1:]:
+        widened.area += run.area
+        if first or better(widened.cls, widened.score, run.cls, run.score):
+            widened.cls, widened.score = run.cls, run.score
+        first = False
+    return runs[:RUNS_PER_LINE - 1] + [widened], len(runs) - RUNS_PER_LINE
+
+
+class Labeler:
+    def __init__(self, view, mirror):
+        self.view = view
+        self.mirror = mirror
+        self.counters = LabelerCounters()
+        self.previous_runs = []      # (start, end, blob id) of the line before
+        self.parent = {}             # blob id -> surviving blob id within a line
+        self.blobs = {}              # surviving blob id -> Blob
+        self.next_id = 0
+        self.line = 0
+        self.events = []             # (counter, line of the scan, pe_max or None)
+
+    def find(self, blob_id):
+        while self.parent[blob_id] != blob_id:
+            blob_id = self.parent[blob_id]
+        return blob_id
+
+    def new_blob(self, run):
+        blob_id = self.next_id
+        self.next_id += 1
+        self.parent[blob_id] = blob_id
+        self.blobs[blob_id] = Blob(run.start, run.end, run.area, run.cls, run.score)
+        return blob_id
+
+    def close(self, blob_id, pe_max, area_min, out):
+        blob = self.blobs.pop(blob_id)
+        if blob.area < area_min:
+            self.counters.small += 1
+            self.events.append(("SMALL", self.line, pe_max))
+            return
+        self.counters.objects += 1
+        x_min, x_max = blob.x_min, blob.x_max
+        if self.mirror:
+            x_min, x_max = X_LAST - blob.x_max, X_LAST - blob.x_min
+        out.append(ClosedObject(self.view, x_min, x_max, self.line - 1, blob.area,
+                                blob.cls, blob.score, pe_max))
+
+    def scan_line(self, segments, settings, samples):
+        """Scan one line. Returns the blobs of the line before that close in it, in closing order."""
+        if self.view == "front":
+            mask, conf_min, area_min = settings.front_class_mask, settings.front_conf_min, settings.front_area_min
+        else:
+            mask, conf_min, area_min = settings.rear_class_mask, settings.rear_conf_min, settings.rear_area_min
+
+        if samples > LINE_SAMPLES:
+            self.counters.x_overrun += 1
+            self.events.append(("X_OVERRUN", self.line, None))
+        runs = extract_runs(segments, mask, conf_min, samples)
+        runs, folded = widen_runs(runs)
+        self.counters.run_overflow += folded
+        self.events.extend([("RUN_OVERFLOW", self.line, None)] * folded)
+
+        # Right end of each open blob's rightmost run on the line before
+        pe_max = {}
+        for start, end, blob_id in self.previous_runs:
+            pe_max[blob_id] = max(pe_max.get(blob_id, -1), end)
+        waiting = sorted(pe_max, key=lambda blob_id: pe_max[blob_id])
+        continued = set()
+        labels_used = len(self.blobs)
+        closed = []
+        current_runs = []
+        pointer = 0
+        previous = self.previous_runs
+
+        def close_passed(limit):
+            nonlocal labels_used
+            while waiting and pe_max[waiting[0]] + 2 <= limit:
+                blob_id = waiting.pop(0)
+                root = self.find(blob_id)
+                if root != blob_id or root in continued:
+                    continue
+                labels_used -= 1
+                self.close(root, pe_max[blob_id], area_min, closed)
+
+        for run in runs:
+            close_passed(run.start)
+
+            while pointer < len(previous) and previous[pointer][1] < run.start - 1:
+                pointer += 1
+            roots = []
+            index = pointer
+            while index < len(previous) and previous[index][0] <= run.end + 1:
+                root = self.find(previous[index][2])
+                if root not in roots:
+                    roots.append(root)
+                index += 1
+
+            if not roots:
+                if labels_used >= LABELS:
+                    # A run that finds no free label is dropped from labeling
+                    # and does not reach the run table.
+                    self.counters.label_exhausted += 1
+                    self.events.append(("LABEL_EXHAUSTED", self.line, None))
+                    continue
+                labels_used += 1
+                blob_id = self.new_blob(run)
+            else:
+                blob_id = min(roots)
+                for other in roots:
+                    if other != blob_id:
+                        self.blobs[blob_id].add(self.blobs.pop(other))
+                        self.parent[other] = blob_id
+                # Merged-away labels count as free for the later runs of this
+                # line. Blob identity is kept by id, not label, so a reused
+                # label can never join the wrong blob here.
+                labels_used -= len(roots) - 1
+                self.blobs[blob_id].add(Blob(run.start, run.end, run.area, run.cls, run.score))
+                continued.add(blob_id)
+            current_runs.append((run.start, run.end, blob_id))
+
+        close_passed(1 << 30)
+        closed.sort(key=lambda obj: obj.pe_max)
+
+        # Survivors start the next line with flat ids
+        self.previous_runs = [(start, end, self.find(blob_id)) for start, end, blob_id in current_runs]
+        self.parent = {blob_id: blob_id for blob_id in self.blobs}
+        self.line += 1
+        return closed
+
+
+def label_view(view, lines, settings_by_line, samples):
+    """Label a whole stream. Returns (objects in closing order, counters)."""
+    labeler = Labeler(view, mirror=(view == "rear"))
+    objects = []
+    for number, segments in enumerate(lines):
+        objects.extend(labeler.scan_line(segments, settings_by_line[number], samples))
+    if samples < LINE_SAMPLES and len(lines) > 1:
+        labeler.counters.short_line = len(lines) - 1
+        labeler.events.extend(("SHORT_LINE", number + 1, None) for number in range(len(lines) - 1))
+    return objects, labeler.counters, labeler

@@ -1,0 +1,512 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dvm import Model, STATUS_NAMES, UNKNOWN
+from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write_words,
+                   write_segments, check_segments)
+from settings import Settings, class_mask
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CLEAR_MARGIN = 400     # clocks between a snapshot with clear and any counted event
+
+KIND_CODES = {"pair": 0, "front_only": 1, "rear_only": 2, "front_bypass": 3,
+              "rear_bypass": 4, "window_overflow": 5}
+OUTCOME_CODES = {"none": 0, "written": 1, "late": 2}
+
+FRONT_CLASSES = list(range(1, 64)) + [200]
+REAR_CLASSES = list(range(1, 64)) + [201]
+
+BASE = Settings(
+    front_class_mask=class_mask(FRONT_CLASSES),
+    rear_class_mask=class_mask(REAR_CLASSES),
+    front_conf_min=40, rear_conf_min=50,
+    front_area_min=1, rear_area_min=1,
+    skew_min=0, skew_nom=1, skew_max=2,
+    match_dist=16,
+    front_weight=2, rear_weight=1, pair_min=300,
+    front_only_min=180, rear_only_min=180, front_only_en=1, rear_only_en=1,
+    valve_delay=7, margin=0,
+)
+
+
+class Builder:
+    def __init__(self):
+        self.front = []
+        self.rear = []
+
+    def front_run(self, line, x_start, x_end, cls=5, conf=120):
+        self.front.append(Segment(line, x_start, x_end, cls, conf))
+
+    def rear_run(self, line, x_start, x_end, cls=5, conf=120):
+        """Rear segment given in the rear camera's own x."""
+        self.rear.append(Segment(line, x_start, x_end, cls, conf))
+
+    def rear_at_front(self, line, x_start, x_end, cls=5, conf=120):
+        """Rear segment placed by its front coordinates."""
+        self.rear.append(Segment(line, X_LAST - x_end, X_LAST - x_start, cls, conf))
+
+    def box(self, view, first_line, lines, x_start, x_end, cls=5, conf=120):
+        add = self.front_run if view == "front" else self.rear_at_front
+        for line in range(first_line, first_line + lines):
+            add(line, x_start, x_end, cls, conf)
+
+    def scene(self, timing):
+        front = sorted(self.front, key=lambda seg: (seg.line, seg.x_start))
+        rear = sorted(self.rear, key=lambda seg: (seg.line, seg.x_start))
+        check_segments(front)
+        check_segments(rear)
+        return Scene(timing, front, rear)
+
+
+# SCENARIOS
+
+def workload():
+    # Densest scene: column i holds objects three samples wide and four lines
+    # tall, phase i mod 4, so 64 objects of each view end on every line. The
+    # rear view is the mirror of the front view one line ahead, so each rear
+    # object pairs with the front object of the same box one line later and
+    # the queue holds about two lines of objects.
+    #
+    # Columns 0 and 1 stay put and are joined on line 1 into one tall blob.
+    # That leaves one label spare at every line start, which the lowest
+    # column of the closing phase needs when its new run moves left: the blob
+    # it replaces still holds its label until the scan is past it.
+    rng = random.Random(11)
+    dense = 24
+    builder = Builder()
+    conf = {}
+    for line in range(dense):
+        for column in range(256):
+            if column < 2:
+                if line == 1 and column == 0:
+                    builder.front_run(line, 0, 10, cls=2, conf=80)
+                    builder.rear_at_front(line - 1, 0, 10, cls=2, conf=80)
+                elif line != 1:
+                    builder.front_run(line, 8 * column, 8 * column + 2, cls=2, conf=80)
+                    if line >= 1:
+                        builder.rear_at_front(line - 1, 8 * column, 8 * column + 2, cls=2, conf=80)
+                continue
+            phase = column % 4
+            block = (line + phase) // 4
+            if 4 * block + 3 - phase >= dense:
+                continue            # only whole objects at the end
+            x = 8 * column + 4 * (block % 2)
+            key = (column, block)
+            if key not in conf:
+                conf[key] = rng.choice([60, 90, 120, 150, 200, 250])
+            builder.front_run(line, x, x + 2, cls=1 + column % 63, conf=conf[key])
+            if line >= 1:
+                builder.rear_at_front(line - 1, x, x + 2, cls=1 + (column * 7) % 63, conf=conf[key])
+    settings = BASE.with_(skew_min=1, skew_nom=1, skew_max=1, match_dist=8, valve_delay=5,
+                          pair_min=600, front_weight=2, rear_weight=2,
+                          front_only_min=240, rear_only_min=240)
+    timing = Timing(front_lines=dense + 10, rear_lines=dense + 9, rear_offset=700)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def throughput():
+    # 64 front objects on line 2, 256 rear objects on rear line 2 and no front
+    # object after them, so the lanes read full windows with no front write
+    # while the queue drains (front lines 4 and 5).
+    rng = random.Random(12)
+    builder = Builder()
+    for k in range(64):
+        x = 32 * k + 4
+        builder.front_run(2, x, x + 5, cls=7, conf=rng.randrange(60, 256))
+    for k in range(256):
+        x = 8 * k + 1
+        builder.rear_at_front(2, x, x + 2, cls=9, conf=rng.randrange(60, 256))
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=8, valve_delay=6,
+                          pair_min=500, rear_only_min=250, front_only_min=250)
+    timing = Timing(front_lines=14, rear_lines=14, rear_offset=50, event_first=4, event_last=5)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def match():
+    builder = Builder()
+    # Pairs at both ends of the line, one shifted across the valve border
+    builder.box("front", 2, 3, 0, 9, cls=3, conf=200)
+    builder.box("rear", 1, 3, 2, 12, cls=4, conf=150)
+    builder.box("front", 3, 2, 2030, 2047, cls=5, conf=160)
+    builder.box("rear", 1, 3, 2036, 2047, cls=6, conf=190)
+    # Front-only at both ends and a rear object outside its position bound
+    builder.box("front", 8, 2, 0, 3, cls=7, conf=230)
+    builder.box("front", 8, 1, 2040, 2047, cls=8, conf=220)
+    builder.box("rear", 7, 2, 1980, 2000, cls=9, conf=120)
+    # Rear-only at both ends: the review's defect at rear x 1,917 to 1,947
+    # must fire valves 6 to 8 with no margin and 5 to 8 here.
+    builder.rear_run(12, 1917, 1947, cls=10, conf=210)
+    builder.rear_run(13, 1917, 1947, cls=10, conf=200)
+    builder.rear_run(12, 0, 6, cls=11, conf=250)
+    builder.rear_run(14, 2043, 2047, cls=12, conf=240)
+    # Pair that does not reject, front-only under its minimum, masked classes
+    builder.box("front", 17, 2, 1000, 1020, cls=13, conf=70)
+    builder.box("rear", 16, 2, 1004, 1022, cls=14, conf=60)
+    builder.box("front", 17, 1, 1500, 1510, cls=15, conf=170)
+    builder.box("front", 17, 1, 600, 640, cls=100, conf=250)
+    builder.box("rear", 16, 1, 600, 640, cls=200, conf=250)
+    builder.box("front", 18, 1, 300, 340, cls=20, conf=39)
+    builder.box("rear", 17, 1, 300, 340, cls=20, conf=49)
+    # Blobs under AREA_MIN in each view
+    builder.front_run(20, 800, 801, cls=21, conf=250)
+    builder.rear_at_front(20, 900, 900, cls=21, conf=250)
+    # Two candidates at equal distance: the older entry wins
+    builder.box("front", 22, 1, 1200, 1210, cls=22, conf=200)
+    builder.box("front", 23, 1, 1220, 1230, cls=23, conf=200)
+    builder.box("rear", 21, 1, 1210, 1220, cls=24, conf=200)
+    settings = BASE.with_(skew_min=1, skew_nom=2, skew_max=3, valve_delay=9, margin=5,
+                          match_dist=24, front_area_min=3, rear_area_min=2,
+                          pair_min=400, front_only_min=200, rear_only_min=200)
+    timing = Timing(front_lines=36, rear_lines=36, rear_offset=2175)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def delay():
+    # 256 rear objects on rear line 3 at the shortest valve delay. Each rear
+    # object sits alone in its valve for its slot, so a late one shows as a
+    # missing bit. Front writes on lines 6 and 7 land while the queue drains.
+    rng = random.Random(14)
+    builder = Builder()
+    settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=2, margin=0,
+                          pair_min=250, front_weight=1, rear_weight=1,
+                          rear_only_min=128, front_only_min=128)
+    settings = settings.with_(valve_delay=settings.valve_delay_min())
+    for k in range(256):
+        x = 8 * k + 2
+        # One of the two objects in each valve rejects as rear-only. Valve 85
+        # is left out so that the slot's word is not all ones, which would
+        # read as an end record.
+        conf = 200 if k % 2 == 0 and k != 170 else 100
+        builder.rear_at_front(3, x, x + 2, cls=9, conf=conf)
+    # partners on the first and last window line, so slots 10 and 12 hold the
+    # pairs and slot 11 holds one rear-only object a valve
+    for index, valve in enumerate(range(1, 128, 3)):
+        line = 3 + 2 * (index % 2)
+        x = 16 * valve + 10
+        builder.front_run(line, x, x + 2, cls=3, conf=200)
+    for line in (6, 7):
+        for k in range(40):
+            x = 50 * k + 7 * line
+            builder.front_run(line, x, x + 3, cls=4, conf=rng.choice([100, 140]))
+    timing = Timing(front_lines=18, rear_lines=18, rear_offset=2000)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def sparse():
+    builder = Builder()
+    # Rear objects before any front entry: the window is empty
+    builder.rear_at_front(0, 100, 120, cls=2, conf=200)
+    builder.rear_at_front(1, 1800, 1830, cls=2, conf=200)
+    # Far apart but within MATCH_DIST 4095: pairs only with written entries
+    builder.front_run(3, 50, 60, cls=3, conf=200)
+    builder.rear_at_front(2, 1900, 1950, cls=4, conf=200)
+    builder.rear_at_front(2, 1000, 1010, cls=4, conf=200)
+    builder.front_run(11, 700, 720, cls=3, conf=200)
+    builder.rear_at_front(12, 705, 725, cls=4, conf=200)
+    builder.rear_at_front(20, 400, 410, cls=4, conf=200)
+    settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=4095, valve_delay=7,
+                          pair_min=100, front_only_min=100, rear_only_min=100)
+    timing = Timing(front_lines=30, rear_lines=30, rear_offset=10)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def merge():
+    builder = Builder()
+    # U shape closing at the bottom, and an inverted U splitting at the top
+    for line in range(1, 5):
+        builder.front_run(line, 100, 103, cls=5, conf=130)
+        builder.front_run(line, 120, 123, cls=6, conf=140)
+    builder.front_run(5, 100, 123, cls=7, conf=140)
+    builder.front_run(1, 300, 340, cls=8, conf=90)
+    for line in range(2, 6):
+        builder.front_run(line, 300, 305, cls=8, conf=90)
+        builder.front_run(line, 335, 340, cls=9, conf=95)
+    # Comb: twenty teeth joined by one run, a chain of twenty merges in a line
+    for line in range(1, 4):
+        for tooth in range(20):
+            builder.front_run(line, 500 + 10 * tooth, 502 + 10 * tooth, cls=10 + tooth, conf=100 + tooth)
+    builder.front_run(4, 500, 692, cls=10, conf=60)
+    # Staircase touching only at the corners
+    for step in range(5):
+        builder.front_run(1 + step, 900 + 6 * step, 905 + 6 * step, cls=31, conf=150)
+    # Mirrored copies in the rear view
+    for seg in list(builder.front):
+        builder.rear_at_front(seg.line, seg.x_start, seg.x_end, seg.cls, seg.conf)
+
+    # Alternating disjoint lines, 256 and 255 runs: labels are recycled within
+    # the line and none runs out.
+    for line in range(8, 14):
+        if line % 2 == 0:
+            for k in range(256):
+                builder.front_run(line, 8 * k, 8 * k + 1, cls=40, conf=60)
+        else:
+            for k in range(255):
+                builder.front_run(line, 8 * k + 4, 8 * k + 5, cls=41, conf=60)
+    # Alternating disjoint 256-run lines: the first run of each line that
+    # starts left of the first open blob finds no label and is dropped.
+    for line in range(16, 20):
+        offset = 0 if line % 2 == 0 else 4
+        for k in range(256):
+            builder.front_run(line, 8 * k + offset, 8 * k + offset + 1, cls=42, conf=60 if k else 250)
+    # Exhaustion after a stored run of the same line: dropped, not joined
+    for k in range(256):
+        builder.front_run(22, 8 * k, 8 * k + 1, cls=43, conf=60)
+    builder.front_run(23, 0, 0, cls=43, conf=250)
+    builder.front_run(23, 3, 3, cls=44, conf=255)
+    builder.front_run(23, 12, 2047, cls=45, conf=60)
+
+    # Rear: 256 open blobs followed by 256 disjoint runs shifted right (the
+    # review's case), then one run joining them. Exhaustion as the first run.
+    for k in range(256):
+        builder.rear_run(26, 8 * k, 8 * k, cls=46, conf=60)
+        builder.rear_run(27, 8 * k + 2, 8 * k + 2, cls=46, conf=60)
+    builder.rear_run(28, 0, 2047, cls=47, conf=60)
+    for k in range(256):
+        builder.rear_run(31, 8 * k + 2, 8 * k + 3, cls=48, conf=60)
+    builder.rear_run(32, 0, 0, cls=49, conf=250)
+    builder.rear_run(32, 6, 2047, cls=48, conf=60)
+
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
+                          pair_min=250, front_only_min=200, rear_only_min=200, margin=2)
+    timing = Timing(front_lines=42, rear_lines=42, rear_offset=1000)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+def overflow():
+    rng = random.Random(16)
+    builder = Builder()
+    first = BASE.with_(skew_min=0, skew_nom=0, skew_max=1, match_dist=8, valve_delay=6,
+                       pair_min=400, front_only_min=200, rear_only_min=200)
+
+    # Run table: 300 front runs and 270 rear runs in one line. The widened
+    # 256th run ends at the last reject sample, so the run at 1,800 on the
+    # next line does not touch it.
+    for k in range(300):
+        builder.front_run(1, 6 * k, 6 * k + 1, cls=50, conf=100 if k != 280 else 230)
+    builder.front_run(2, 0, 1490, cls=50, conf=60)
+    builder.front_run(2, 1800, 1805, cls=51, conf=220)
+    for k in range(270):
+        builder.rear_run(1, 7 * k, 7 * k + 2, cls=52, conf=100 if k != 262 else 230)
+    builder.rear_run(2, 0, 1780, cls=52, conf=60)
+    builder.rear_run(2, 1888, 1890, cls=52, conf=220)
+
+    # Labels: 256 open blobs, then a new run that finds none free. In the
+    # front view it follows a stored run of its line, in the rear it is the
+    # first run of its line. Both are dropped.
+    for k in range(256):
+        builder.front_run(4, 8 * k, 8 * k + 1, cls=53, conf=60)
+        builder.rear_run(4, 8 * k + 2, 8 * k + 3, cls=54, conf=60)
+    builder.front_run(5, 0, 0, cls=53, conf=60)
+    builder.front_run(5, 3, 3, cls=55, conf=250)
+    builder.front_run(5, 12, 2047, cls=53, conf=60)
+    builder.rear_run(5, 0, 0, cls=56, conf=250)
+    builder.rear_run(5, 6, 2047, cls=54, conf=60)
+
+    # Late rejects at VALVE_DELAY 1
+    second = first.with_(valve_delay=1)
+    builder.box("front", 13, 2, 400, 420, cls=3, conf=220)
+    builder.box("rear", 13, 2, 402, 418, cls=4, conf=220)
+    builder.box("front", 14, 1, 1500, 1520, cls=3, conf=220)
+    builder.box("rear", 14, 1, 100, 120, cls=4, conf=220)
+
+    # Window, queue and table. A rear object on line 22 sees 69 front entries.
+    # Rear lines 24 and 25 close 512 objects while the head waits for front
+    # line 27, so 257 of them find the queue full. The rear stream stops after
+    # line 27, so front entries from line 27 on never retire and the table
+    # fills up during the 1,279 front objects of lines 31 to 35.
+    third = first.with_(skew_min=0, skew_nom=0, skew_max=5, match_dist=8, valve_delay=10,
+                        rear_only_min=200, front_only_min=200)
+    for k in range(65):
+        builder.front_run(22, 30 * k + 10, 30 * k + 12, cls=57, conf=100)
+    builder.rear_at_front(22, 40, 42, cls=58, conf=210)
+    for k in range(256):
+        builder.rear_run(24, 8 * k, 8 * k, cls=59, conf=230 if k % 37 == 5 else 100)
+        builder.rear_run(25, 8 * k + 2, 8 * k + 2, cls=59, conf=230 if k % 41 == 7 else 100)
+    for k in range(4):
+        x = X_LAST - (8 * (10 + 60 * k) + 2)
+        builder.front_run(27, x, x, cls=60, conf=200)
+    for line in range(31, 36):
+        count = 255 if line == 35 else 256
+        shift = 2 * (line - 31)
+        for k in range(count):
+            conf = 230 if rng.random() < 0.01 else 100
+            builder.front_run(line, 8 * k + shift, 8 * k + shift, cls=61, conf=conf)
+
+    timing = Timing(front_lines=48, rear_lines=28, rear_offset=300, front_samples=2050)
+    phases = [(0, first), (11, second), (20, third)]
+    return builder.scene(timing), phases, {"commits": [10, 19]}
+
+
+def background(seed, lines, quiet, resume, settings):
+    """Sparse traffic with a pair, a front-only and a rear-only object every four lines."""
+    rng = random.Random(seed)
+    builder = Builder()
+    starts = list(range(1, quiet[0] - 7, 4)) + list(range(resume, lines - 10, 4))
+    for start in starts:
+        height = rng.randrange(1, 4)
+        x = rng.randrange(0, 1900)
+        width = rng.randrange(3, 40)
+        builder.box("front", start + settings.skew_min, height, x, x + width, cls=rng.randrange(1, 64),
+                    conf=rng.randrange(120, 256))
+        builder.box("rear", start, height, x + 2, x + width - 1, cls=rng.randrange(1, 64),
+                    conf=rng.randrange(120, 256))
+        x = rng.randrange(0, 1900)
+        builder.box("front", start + 1, rng.randrange(1, 3), x, x + rng.randrange(0, 30),
+                    cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
+        x = rng.randrange(0, 1900)
+        builder.box("rear", start + 2, rng.randrange(1, 3), x, x + rng.randrange(0, 30),
+                    cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
+    return builder
+
+
+def event_run(seed, quiet=(16, 24), resume=28, lines=52, alternate=False):
+    settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=12, valve_delay=7,
+                          pair_min=200, front_only_min=160, rear_only_min=160, margin=3)
+    builder = background(seed, lines, quiet, resume, settings)
+    timing = Timing(front_lines=lines, rear_lines=lines, rear_offset=400,
+                    event_first=quiet[0], event_last=quiet[1], resume_line=resume)
+    extra = {"resume": resume}
+    if alternate:
+        # Same decisions for this scene: class 250 never occurs and every
+        # blob is at least one sample.
+        extra["alternate"] = settings.with_(rear_class_mask=settings.rear_class_mask | (1 << 250),
+                                            front_area_min=0)
+    return builder.scene(timing), [(0, settings)], extra
+
+
+RUNS = {
+    "workload": workload,
+    "throughput": throughput,
+    "match": match,
+    "overflow": overflow,
+    "delay": delay,
+    "sparse": sparse,
+    "merge": merge,
+    "ahb": lambda: event_run(21),
+    "bist": lambda: event_run(22),
+    "core_reset": lambda: event_run(23),
+    "host_reset": lambda: event_run(24, alternate=True),
+    "both_resets": lambda: event_run(25),
+}
+RESTARTS = {"bist", "core_reset", "both_resets"}
+
+
+# CHECKS AND OUTPUT
+
+def check_commits(name, scene, phases, commits, result):
+    """A commit line and its neighbours must be blank and every earlier object decided."""
+    for commit in commits:
+        for seg in scene.front + scene.rear:
+            if commit - 1 <= seg.line <= commit + 2:
+                result.doubts.append(f"segment on line {seg.line} next to the commit at {commit}")
+                break
+        for decision in result.decisions:
+            if decision.t_lo < commit * LINE_CLOCKS <= decision.t_hi:
+                result.doubts.append(f"{decision.kind} decision in flight at the commit on line {commit}")
+
+
+def check_resume(scene, result, model, quiet, resume):
+    """Valve words from the resume line on may only come from objects after the quiet lines."""
+    for seg in scene.front + scene.rear:
+        if quiet[0] <= seg.line <= quiet[1] + 2:
+            result.doubts.append(f"segment on line {seg.line} inside the event window")
+    for decision in result.decisions:
+        if decision.outcome != "written":
+            continue
+        objects = [obj for obj in (decision.front, decision.rear) if obj is not None]
+        before = any(obj.end_line < quiet[0] for obj in objects)
+        if before and decision.target >= resume:
+            result.doubts.append(f"reject from before the event lands on line {decision.target}")
+    return model.status(result.events, clear_time=resume * LINE_CLOCKS, margin=CLEAR_MARGIN)
+
+
+def decision_word(decision):
+    front = decision.front.record() if decision.front else 0
+    rear = decision.rear.record() if decision.rear else 0
+    outcome = OUTCOME_CODES.get(decision.outcome, 3)
+    head = (KIND_CODES[decision.kind] << 8) | (int(decision.reject) << 4) | outcome
+    return (head << 144) | ((decision.target & 0xFFFF) << 128) | (front << 64) | rear
+
+
+def write_run(name, out_root, quiet_output=False):
+    scene, phases, extra = RUNS[name]()
+    model = Model(scene, phases)
+    result = model.run()
+    timing = scene.timing
+    status = result.status
+
+    commits = extra.get("commits", [])
+    check_commits(name, scene, phases, commits, result)
+    if "resume" in extra:
+        status = check_resume(scene, result, model, (timing.event_first, timing.event_last), extra["resume"])
+        for field in ("APPLY_LINE", "RQ_PEAK"):
+            status[STATUS_NAMES.index(field)] = UNKNOWN
+        if name in RESTARTS:
+            for field in ("FRONT_LINE", "REAR_LINE"):
+                status[STATUS_NAMES.index(field)] = UNKNOWN
+    if any(word == (1 << 128) - 1 for word in result.valves):
+        result.doubts.append("a valve word of all ones reads as an end record")
+    for problem in [p for _, settings in phases for p in settings.check_legal() if settings.valve_delay > 1]:
+        result.doubts.append(f"settings: {problem}")
+    if result.doubts:
+        raise SystemExit(f"{name}: model outcome is not exact:\n  " + "\n  ".join(sorted(set(result.doubts))[:20]))
+
+    # Every counted event has happened this many clocks after the last front line start
+    last_event = max(high for low, high, _ in result.events)
+    timing.settle_clocks = max(0, math.ceil(last_event - (timing.front_lines - 1) * timing.line_clocks))
+
+    folder = os.path.join(out_root, name)
+    os.makedirs(folder, exist_ok=True)
+    for stale in os.listdir(folder):
+        os.remove(os.path.join(folder, stale))
+    write_words(os.path.join(folder, "settings.hex"), phases[0][1].to_words())
+    if len(phases) > 1 or "alternate" in extra:
+        settings_list = [settings for _, settings in phases]
+        if "alternate" in extra:
+            settings_list.append(extra["alternate"])
+            commits = [timing.event_first]
+        for number, settings in enumerate(settings_list, start=1):
+            write_words(os.path.join(folder, f"settings_{number}.hex"), settings.to_words())
+        write_words(os.path.join(folder, "phases.hex"), commits, end=True)
+    write_segments(os.path.join(folder, "front_segments.hex"), scene.front)
+    write_segments(os.path.join(folder, "rear_segments.hex"), scene.rear)
+    write_words(os.path.join(folder, "timing.hex"), timing.words())
+    write_words(os.path.join(folder, "expected_valves.hex"), result.valves, digits=32)
+    write_words(os.path.join(folder, "expected_status.hex"), status)
+    write_words(os.path.join(folder, "expected_objects.hex"),
+                [decision_word(decision) for decision in result.decisions], digits=40, end=True)
+
+    def count(field):
+        value = status[STATUS_NAMES.index(field)]
+        return "?" if value == UNKNOWN else str(value)
+
+    valve_lines = sum(1 for word in result.valves if word)
+    late = sum(1 for decision in result.decisions if decision.outcome == "late")
+    rejects = sum(1 for decision in result.decisions if decision.outcome == "written")
+    summary = (f"{name:12s} lines {timing.front_lines:3d}/{timing.rear_lines:3d}  "
+               f"objects {len(result.front_objects):5d}/{len(result.rear_objects):4d}  "
+               f"pairs {sum(1 for d in result.decisions if d.kind == 'pair'):4d}  "
+               f"rejects {rejects:4d} late {late:3d}  valve lines {valve_lines:3d}  "
+               f"counted from clear: pairs {count('PAIRS')} rejects {count('REJECTS')}")
+    if not quiet_output:
+        print(summary)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    args = parser.parse_args()
+    for name in args.runs:
+        write_run(name, args.out)
+
+
+if __name__ == "__main__":
+    main()
