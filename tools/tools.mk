@@ -1,0 +1,23 @@
+# Synthesis, layout and their checks, by tool. The Makefile names only the
+# variables and macros defined here.
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := /usr/local/bin/laypnr
+
+# $(call synthesize,sources,top,sdc,folder): a run into folder/run. The netlist
+# is copied out only when its content changed, so that layout stages stay.
+define synthesize
+	rm -rf $(4)/run && mkdir -p $(4)/run
+	TMPDIR=/tmp SYNTH_TOP=$(2) SYNTH_SOURCES="$(1)" SYNTH_SDC=$(3) SYNTH_MODE=layout SYNTH_DIR=$(4)/run \
+	  $(SYNTHESIS_TOOL) tools/synth.tcl > $(4)/run/synth.log 2>&1 || { tail -30 $(4)/run/synth.log; exit 1; }
+	@if grep -n "SDC-002" $(4)/run/synth.log; then echo "synthesis: a constraint failed or matched nothing"; exit 1; fi
+	SYNTH_TOP=$(2) SYNTH_DIR=$(4)/run $(SYNTHESIS_TOOL) tools/count_cells.tcl > $(4)/run/count.log 2>&1 \
+	  || { tail -30 $(4)/run/count.log; exit 1; }
+	grep "FLOW-040" $(4)/run/synth.log
+	cmp -s $(4)/run/elbaite_dvm.v $(4)/elbaite_dvm.v || cp $(4)/run/elbaite_dvm.v $(4)/elbaite_dvm.v
+	cp $(4)/run/cells_by_unit.rpt $(4)/run/synth.log $(4)/
+endef
+
+# $(call layout_script,script): runs a layout script of OpenROAD commands
+define layout_script
+	$(LAYOUT_TOOL) -no_init -threads 4 -exit $(1)
+endef
