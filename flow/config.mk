@@ -1,0 +1,59 @@
+FLOW_CONFIG_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/..)
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export DESIGN_NAME = elbaite_dvm
+export DESIGN_NICKNAME = elbaite_dvm
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export NUM_CORES ?= 4
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step. The layout times the
+# layout mode of the constraints, which leaves scan_en free.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/elbaite_dvm.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/elbaite_dvm.sdc
+export SDC_MODE = layout
+export POST_SYNTH_TCL = $(FLOW_CONFIG_DIR)/check_constraints.tcl
+
+# LIBRARIES
+# The kit's own Liberty, as in synthesis and sign-off, at both corners.
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# The outline follows from the netlist's area with every flop at its scan size
+# (outline.tcl), so no CORE_UTILIZATION is given here.
+export FLOORPLAN_UTILIZATION = 0.53
+export FLOORPLAN_ASPECT = 1.6
+export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(FLOW_CONFIG_DIR)/tapcell.tcl
+
+# Tracks on the cells' grid, which the platform's own tracks miss
+export MAKE_TRACKS = $(FLOW_CONFIG_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_CONFIG_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# POWER GRID
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/supply_taps.tcl
+
+# PLACEMENT
+# Logic is held to 60% local density to leave room for hold cells, the tree
+# and repair within the 65% that each unit is budgeted at.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8

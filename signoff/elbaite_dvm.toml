@@ -1,0 +1,50 @@
+include = "signoff/elbaite_dvm.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/elbaite_dvm.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/elbaite_dvm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elbaite_dvm.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/elbaite_dvm.sdc"]
+
+# CAPTURE MODE LIMITS
+# Scan capture runs every register on core_clk at the shift rate, so it takes
+# the shift mode's clock and port limits.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
