@@ -1,0 +1,89 @@
+// Reject-class mask and confidence threshold of one view, shadow and active copies.
+module dvm_labeler_settings #(
+  parameter int VIEW = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         cfg_valid,
+  input  logic [5:0]   cfg_index,
+  input  logic [31:0]  cfg_data,
+  input  logic         cfg_apply,
+  input  logic         accept,
+  input  logic         line_begin,          // accepted line start of this view
+  output logic         cfg_pending,
+  output logic [255:0] mask,
+  output logic [7:0]   threshold
+);
+
+  localparam logic [5:0] MASK_WORD = (VIEW == 0) ? 6'd0 : 6'd8;
+  localparam logic [5:0] THRESHOLD_WORD = 6'd16;
+  localparam int THRESHOLD_BIT = (VIEW == 0) ? 0 : 8;
+
+  logic [255:0] shadow_mask;
+  logic [7:0]   shadow_threshold;
+  logic         copy;
+  logic         threshold_load;
+  logic         threshold_clk;
+  logic         active_clk;
+
+  // SHADOW
+  for (genvar word = 0; word < 8; word++) begin : g_shadow_word
+    logic        load;
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    assign load = cfg_valid && (cfg_index == MASK_WORD + 6'(word));
+
+    dvm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= cfg_data;
+    end
+
+    assign shadow_mask[32*word +: 32] = word_q;
+  end
+
+  assign threshold_load = cfg_valid && (cfg_index == THRESHOLD_WORD);
+
+  dvm_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gclk        (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    shadow_threshold <= cfg_data[THRESHOLD_BIT +: 8];
+  end
+
+  // APPLY
+  // The copy lands at the edge that also registers the line start sample, so the whole line is classified with it.
+  assign copy = (cfg_apply || cfg_pending) && (!accept || line_begin);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_pending <= 1'b0;
+    end else begin
+      cfg_pending <= (cfg_apply || cfg_pending) && !copy;
+    end
+  end
+
+  dvm_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    mask <= shadow_mask;
+    threshold <= shadow_threshold;
+  end
+
+endmodule
