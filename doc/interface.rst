@@ -244,9 +244,12 @@ The slave implements AHB-Lite on hclk with these rules.
 * A transfer is taken in its address phase when ``hsel``, ``hready`` and
   ``htrans[1]`` are high. IDLE and BUSY transfers get OKAY with no effect.
   SEQ is handled like NONSEQ, so bursts work as single transfers.
-* Every OKAY transfer has zero wait states: ``hreadyout`` stays high, read
-  data is driven in the data phase, and a write takes effect at the end of
-  its data phase. A read in the following data phase sees it.
+* Every OKAY transfer but a write to CTRL has zero wait states:
+  ``hreadyout`` stays high, read data is driven in the data phase, and a
+  write takes effect at the end of its data phase. A read in the following
+  data phase sees it. A write to CTRL takes one wait state, because whether
+  its command is refused depends on ``hwdata``, which arrives 10 ns into the
+  cycle and cannot reach ``hresp`` within the 9 ns output budget.
 * ERROR is the standard two-cycle response: one cycle with ``hreadyout`` low
   and ``hresp`` high, then one with both high. An ERROR transfer has no
   effect.
@@ -320,10 +323,12 @@ Every other address in the 4 KB window gets ERROR.
 Settings words
 --------------
 
-Settings word n is at 0x000 + 4n. The holding register is not reset by
-either reset and is unknown after power-up, so the host writes every word it
-relies on before the first commit. Reserved bits and words 24 to 63 read 0
-and are not stored.
+Settings word n is at 0x000 + 4n. The words are registers on the hclk side,
+which hresetn clears to 0, and a read returns them. A commit copies them
+into the holding register, which no reset clears, so the core keeps its
+committed settings across hresetn while the words read 0 until the host
+writes them again. Reserved bits and words 24 to 63 read 0 and are not
+stored.
 
 .. list-table::
    :header-rows: 1

@@ -749,9 +749,10 @@ Settings commit
 
 Settings cross from hclk to core_clk through a four-phase handshake.
 
-1. The host writes the settings words. They are stored in the holding
-   register on the hclk side, which hresetn does not reset.
-2. The host writes CTRL.COMMIT. The AHB side raises ``commit_req`` and sets
+1. The host writes the settings words, which are hclk-side registers that
+   hresetn clears.
+2. The host writes CTRL.COMMIT. The AHB side copies the words into the
+   holding register, which no reset clears, raises ``commit_req`` and sets
    COMMIT_BUSY. From now until the end of the handshake a write to a settings
    word gets an ERROR response and changes nothing.
 3. The core synchronizes the request. In the first core clock in which it
@@ -763,10 +764,16 @@ Settings cross from hclk to core_clk through a four-phase handshake.
    while both streams run. A landed commit that no unit has applied yet is
    simply replaced.
 4. The AHB side drops the request when it sees the acknowledge high.
-5. The core drops the acknowledge when the request is low and the copy has
-   finished. The commit has landed when the copy has finished.
+5. The core drops the acknowledge when the request is low, the copy has
+   finished and every unit has applied the new settings. The commit has
+   landed when the copy has finished.
 6. The AHB side clears COMMIT_BUSY and sets INT_STATUS.COMMIT_DONE when it
    sees the acknowledge low.
+
+While a stream is stopped in mid-run, a unit of that view cannot reach its
+apply point, so COMMIT_BUSY stays set. QUIESCE is refused while COMMIT_BUSY
+is set, so only core_rst_n clears this state. This is a known weakness of the
+current design.
 
 A landed commit clears CFG_NEEDED. The units then load their active settings
 from the shadow in one clock, at the first line start of their view after the
