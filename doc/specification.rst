@@ -217,7 +217,8 @@ pe_max. No two closing blobs share a pe_max. This is the closing order, and
 it is the order of the front object table and of the rear queue.
 
 A closed blob whose area is below the view's AREA_MIN is discarded and
-counted in F_SMALL or R_SMALL. Every other closed blob counts in F_OBJECTS or
+counted in F_SMALL or R_SMALL. The AREA_MIN is the one active for line n, the
+line in whose scan the blob closes. Every other closed blob counts in F_OBJECTS or
 R_OBJECTS and is passed on.
 
 A blob closes only while the next line is scanned. When a view's stream stops,
@@ -226,15 +227,15 @@ its last blobs stay open until its next line.
 Label recycling within the line (DR-12)
 =======================================
 
-Labels are 8 bits, so at most 256 blobs of a view are open at once. Labels
-are freed within the line, so that a line of new blobs can follow a line of
-blobs that are closing:
+Labels are 8 bits, so at most 256 labels of a view are in use at once. A
+label is in use from the run that takes it until it is freed:
 
-* The label of a blob that closes while line n is scanned is free for every
-  run of line n that starts at pe_max + 2 or later.
-* When a run joins several blobs, the labels that do not survive are free
-  for every later run of the same line.
-* Every other label freed in line n is free from line n + 1 on.
+* The label of a blob that closes while line n is scanned is freed when the
+  scan passes pe_max + 1, so it is free for every run of line n that starts
+  at pe_max + 2 or later. A blob discarded under AREA_MIN frees its label in
+  the same way.
+* A label merged away while line n is scanned stays in use through line
+  n + 1, whose lookups still name it, and is freed at the end of line n + 1.
 
 A run takes a new label only when it starts a new blob. Which free label it
 gets is free, since labels are not visible outside the labeler. The RTL must
@@ -244,10 +245,35 @@ label's new record never meets the old one.
 Label exhaustion
 ----------------
 
-A run that starts a new blob when no label is free is dropped from
-labeling. It is not stored in the run table and adds to no record, so its
-samples belong to no object. Each such run counts in F_LABEL_EXHAUSTED or
-R_LABEL_EXHAUSTED.
+A run that starts a new blob and finds no label free can wait for one. At
+most two runs wait at a time, and they are served oldest first. The labeler
+takes the events of line n in scan order: the runs of line n in ascending
+start, each one after the closes of the blobs whose pe_max + 1 is below its
+start. For each run that starts a new blob, with F labels free at that point:
+
+* If no run is waiting, it takes a label when F > 0 and waits otherwise.
+* If runs are waiting and F > 0, the oldest waiting run takes a label and
+  this run waits.
+* If one run is waiting and F = 0, this run waits too.
+* If two runs are waiting and F = 0, this run is dropped.
+
+A label freed while runs wait is therefore taken only at the next run that
+starts a new blob, or at the line end. At the end of line n the remaining
+blobs of line n - 1 close, the labels merged away in line n - 1 are freed,
+and then every waiting run in turn takes a label if one is free and is
+dropped otherwise.
+
+A dropped run adds to no record, so its samples belong to no object. It stays
+in the run table without a label, and the next line treats it as no run. Each
+dropped run counts in F_LABEL_EXHAUSTED or R_LABEL_EXHAUSTED.
+
+The outcome depends only on the order of runs and closes, not on clock
+timing, because a label closed one or two clocks before it is needed is handed
+over directly and the waiting runs are served at the line end only once the
+merge engine has drained. No run of line n waits or is dropped when
+B + A + N <= 256, where B is the number of blobs with runs on line n - 1, A the
+number of labels merged away in line n - 1 and N the number of runs of line n
+that start new blobs.
 
 Mirrored coordinates (DR-4)
 ===========================
@@ -533,7 +559,7 @@ Capacity cases
      - widened last run
      - F/R_RUN_OVERFLOW
    * - no free label
-     - run joins the previous run's blob, or is dropped
+     - run waits for a label, or is dropped
      - F/R_LABEL_EXHAUSTED
    * - samples beyond x = 2,047
      - ignored

@@ -25,6 +25,9 @@ module dvm_labeler #(
   output logic        event_run_overflow,
   output logic        event_label_exhausted,
   output logic        event_x_overrun,
+  output logic        event_short_line,
+  output logic        event_early_start,
+  output logic        event_small,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -40,7 +43,9 @@ module dvm_labeler #(
   // SETTINGS
   logic [255:0] mask;
   logic [7:0]   threshold;
+  logic [13:0]  area_min;
   logic         line_begin;
+  logic         line_parity;
 
   dvm_labeler_settings #(
     .VIEW (VIEW)
@@ -54,9 +59,11 @@ module dvm_labeler #(
     .cfg_apply   (cfg_apply),
     .accept      (accept),
     .line_begin  (line_begin),
+    .engine_odd  (line_parity),
     .cfg_pending (cfg_pending),
     .mask        (mask),
-    .threshold   (threshold)
+    .threshold   (threshold),
+    .area_min    (area_min)
   );
 
   // RUN EXTRACTION
@@ -102,6 +109,8 @@ module dvm_labeler #(
     .wide_area          (wide_area),
     .event_run_overflow (runs_overflow),
     .event_x_overrun    (event_x_overrun),
+    .event_short_line   (event_short_line),
+    .event_early_start  (event_early_start),
     .frontier_valid     (frontier_valid),
     .frontier           (frontier),
     .run_open           (run_open),
@@ -216,7 +225,6 @@ module dvm_labeler #(
   logic        e1_wide;
   logic        age;
   logic        finish;
-  logic        line_parity;
   logic [11:0] previous_line;
 
   dvm_labeler_sequencer u_sequencer (
@@ -338,6 +346,7 @@ module dvm_labeler #(
     .line_parity           (line_parity),
     .previous_line         (previous_line),
     .finish                (finish),
+    .area_min              (area_min),
     .lookup_root           (lookup_root),
     .free_label            (free_label),
     .free_valid            (free_valid),
@@ -361,6 +370,7 @@ module dvm_labeler #(
     .obj_valid             (obj_valid),
     .obj_record            (obj_record),
     .event_label_exhausted (event_label_exhausted),
+    .event_small           (event_small),
     .pending_count         (pending_count),
     .pipe_empty            (pipe_empty),
     .run_count             (run_count)

@@ -23,6 +23,7 @@ module dvm_labeler_pipeline #(
   input  logic        line_parity,
   input  logic [11:0] previous_line,
   input  logic        finish,
+  input  logic [13:0] area_min,
 
   // LABELS
   input  logic [7:0]  lookup_root,
@@ -54,6 +55,7 @@ module dvm_labeler_pipeline #(
   output logic        obj_valid,
   output logic [63:0] obj_record,
   output logic        event_label_exhausted,
+  output logic        event_small,
   output logic [1:0]  pending_count,
   output logic        pipe_empty,
   output logic [8:0]  run_count
@@ -565,17 +567,26 @@ module dvm_labeler_pipeline #(
   assign object_next[55:48] = data[43:36];
   assign object_next[63:56] = data[51:44];
 
+  // A blob under the area limit still frees its label, only its record is not passed on.
+  logic below_area;
+  logic pass_on;
+
+  assign below_area = data[35:22] < area_min;
+  assign pass_on = close && !below_area;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       obj_valid <= 1'b0;
+      event_small <= 1'b0;
     end else begin
-      obj_valid <= accept && close;
+      obj_valid <= accept && pass_on;
+      event_small <= accept && close && below_area;
     end
   end
 
   dvm_clock_gate u_object_gate (
     .clk         (clk),
-    .enable      (close),
+    .enable      (pass_on),
     .test_enable (scan_en),
     .gclk        (object_clk)
   );

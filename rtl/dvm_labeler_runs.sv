@@ -24,6 +24,8 @@ module dvm_labeler_runs (
   output logic [11:0]  wide_area,           // reject samples of the last widened run
   output logic         event_run_overflow,
   output logic         event_x_overrun,
+  output logic         event_short_line,
+  output logic         event_early_start,
   output logic         frontier_valid,      // a line is being scanned
   output logic [11:0]  frontier,            // no run of that line not yet pushed starts below it
   output logic         run_open,            // a run is open, it spans at least [open_start, open_stop]
@@ -34,6 +36,7 @@ module dvm_labeler_runs (
 
   localparam logic [10:0] LAST_X = 11'd2047;
   localparam logic [8:0] WIDE_RUN = 9'd255;
+  localparam logic [11:0] LINE_CLOCKS = 12'd2176;
 
   // LINE POSITION
   logic        in_line;
@@ -47,8 +50,11 @@ module dvm_labeler_runs (
   logic        overrun;
   logic        position_clk;
   logic        number_clk;
+  logic        quiet;                       // a line start now comes early
+  logic        early;
 
-  assign line_begin = accept && in_valid && in_line_start;
+  assign line_begin = accept && in_valid && in_line_start && !quiet;
+  assign early = accept && in_valid && in_line_start && quiet;
   assign take = accept && in_valid && (line_begin || in_line);
   assign x_in = line_begin ? 11'd0 : x + 11'd1;
   assign last_in = take && (x_in == LAST_X);
@@ -62,6 +68,8 @@ module dvm_labeler_runs (
       started <= 1'b0;
       line_start_event <= 1'b0;
       event_x_overrun <= 1'b0;
+      event_short_line <= 1'b0;
+      event_early_start <= 1'b0;
     end else begin
       in_line <= accept && (line_begin || (in_line && !last_in));
       line_full <= accept && !line_begin && (line_full || last_in);
@@ -69,6 +77,40 @@ module dvm_labeler_runs (
       started <= accept && (started || line_begin);
       line_start_event <= line_begin;
       event_x_overrun <= overrun;
+      event_short_line <= line_begin && in_line;
+      event_early_start <= early;
+    end
+  end
+
+  // EARLY START WINDOW
+  // Counts down from the clock after an accepted line start, so quiet falls exactly 2,176 clocks after it.
+  logic [11:0] hold;
+  logic        hold_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= 1'b0;
+    end else begin
+      quiet <= accept && (line_begin || (hold > 12'd1));
+    end
+  end
+
+  dvm_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (line_begin || quiet || !accept),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else if (!accept) begin
+      hold <= '0;
+    end else if (line_begin) begin
+      hold <= LINE_CLOCKS - 12'd1;
+    end else begin
+      hold <= (hold == 12'd0) ? 12'd0 : hold - 12'd1;
     end
   end
 

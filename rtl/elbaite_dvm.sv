@@ -379,14 +379,6 @@ module elbaite_dvm
   assign cfg_pending = {valve_pending, fusion_pending, correlator_pending, rear_labeler_pending, front_labeler_pending};
   assign units_idle  = table_idle && queue_idle && correlator_idle && fusion_idle && valve_idle;
 
-  // The labelers have no short line, early start or small blob events yet
-  assign front_short_line  = 1'b0;
-  assign rear_short_line   = 1'b0;
-  assign front_early_start = 1'b0;
-  assign rear_early_start  = 1'b0;
-  assign front_small       = 1'b0;
-  assign rear_small        = 1'b0;
-
   assign events[EVENT_F_RUN_OVERFLOW]    = front_run_overflow;
   assign events[EVENT_R_RUN_OVERFLOW]    = rear_run_overflow;
   assign events[EVENT_F_LABEL_EXHAUSTED] = front_label_exhausted;
@@ -507,6 +499,9 @@ module elbaite_dvm
     .event_run_overflow    (front_run_overflow),
     .event_label_exhausted (front_label_exhausted),
     .event_x_overrun       (front_x_overrun),
+    .event_short_line      (front_short_line),
+    .event_early_start     (front_early_start),
+    .event_small           (front_small),
     .bist_en               (bist_en),
     .bist_men              (bist_men),
     .bist_wen              (bist_wen),
@@ -546,6 +541,9 @@ module elbaite_dvm
     .event_run_overflow    (rear_run_overflow),
     .event_label_exhausted (rear_label_exhausted),
     .event_x_overrun       (rear_x_overrun),
+    .event_short_line      (rear_short_line),
+    .event_early_start     (rear_early_start),
+    .event_small           (rear_small),
     .bist_en               (bist_en),
     .bist_men              (bist_men),
     .bist_wen              (bist_wen),
