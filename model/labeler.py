@@ -54,6 +54,7 @@ class ClosedObject:
 class LabelerCounters:
     run_overflow: int = 0
     label_exhausted: int = 0
+    label_waits: int = 0        # not a status counter
     x_overrun: int = 0
     short_line: int = 0
     small: int = 0
@@ -110,6 +111,7 @@ class Labeler:
         self.parent = {}             # blob id -> surviving blob id within a line
         self.blobs = {}              # surviving blob id -> Blob
         self.next_id = 0
+        self.merged_before = 0       # labels merged away in the line before, freed at this line's end
         self.line = 0
         self.events = []             # (counter, line of the scan, pe_max or None)
 
@@ -157,23 +159,35 @@ class Labeler:
         pe_max = {}
         for start, end, blob_id in self.previous_runs:
             pe_max[blob_id] = max(pe_max.get(blob_id, -1), end)
-        waiting = sorted(pe_max, key=lambda blob_id: pe_max[blob_id])
+        closing = sorted(pe_max, key=lambda blob_id: pe_max[blob_id])
         continued = set()
-        labels_used = len(self.blobs)
+        labels_used = len(self.blobs) + self.merged_before
+        merged_now = 0
         closed = []
         current_runs = []
+        waiting = []                 # entries of current_runs, oldest first
         pointer = 0
         previous = self.previous_runs
 
         def close_passed(limit):
             nonlocal labels_used
-            while waiting and pe_max[waiting[0]] + 2 <= limit:
-                blob_id = waiting.pop(0)
+            while closing and pe_max[closing[0]] + 2 <= limit:
+                blob_id = closing.pop(0)
                 root = self.find(blob_id)
                 if root != blob_id or root in continued:
                     continue
                 labels_used -= 1
                 self.close(root, pe_max[blob_id], area_min, closed)
+
+        def take_label(entry):
+            nonlocal labels_used
+            labels_used += 1
+            entry[2] = self.new_blob(entry[3])
+
+        def drop(entry):
+            self.counters.label_exhausted += 1
+            self.events.append(("LABEL_EXHAUSTED", self.line, None))
+            entry[2] = None
 
         for run in runs:
             close_passed(run.start)
@@ -188,34 +202,51 @@ class Labeler:
                     roots.append(root)
                 index += 1
 
+            entry = [run.start, run.end, None, run]
+            current_runs.append(entry)
             if not roots:
-                if labels_used >= LABELS:
-                    # A run that finds no free label is dropped from labeling
-                    # and does not reach the run table.
-                    self.counters.label_exhausted += 1
-                    self.events.append(("LABEL_EXHAUSTED", self.line, None))
-                    continue
-                labels_used += 1
-                blob_id = self.new_blob(run)
-            else:
-                blob_id = min(roots)
-                for other in roots:
-                    if other != blob_id:
-                        self.blobs[blob_id].add(self.blobs.pop(other))
-                        self.parent[other] = blob_id
-                # Merged-away labels count as free for the later runs of this
-                # line. Blob identity is kept by id, not label, so a reused
-                # label can never join the wrong blob here.
-                labels_used -= len(roots) - 1
-                self.blobs[blob_id].add(Blob(run.start, run.end, run.area, run.cls, run.score))
-                continued.add(blob_id)
-            current_runs.append((run.start, run.end, blob_id))
+                # Exhaustion: at most two runs wait for a freed label, a third is dropped
+                free = LABELS - labels_used
+                if not waiting and free > 0:
+                    take_label(entry)
+                elif waiting and free > 0:
+                    take_label(waiting.pop(0))
+                    waiting.append(entry)
+                    self.counters.label_waits += 1
+                elif len(waiting) < 2:
+                    waiting.append(entry)
+                    self.counters.label_waits += 1
+                else:
+                    drop(entry)
+                continue
 
+            blob_id = min(roots)
+            for other in roots:
+                if other != blob_id:
+                    self.blobs[blob_id].add(self.blobs.pop(other))
+                    self.parent[other] = blob_id
+            # A merged-away label stays in use through the next line, whose
+            # lookups still name it.
+            merged_now += len(roots) - 1
+            self.blobs[blob_id].add(Blob(run.start, run.end, run.area, run.cls, run.score))
+            continued.add(blob_id)
+            entry[2] = blob_id
+
+        # Line end: last closes, labels merged away in the line before, then the waiting runs
         close_passed(1 << 30)
+        labels_used -= self.merged_before
+        for entry in waiting:
+            if labels_used < LABELS:
+                take_label(entry)
+            else:
+                drop(entry)
         closed.sort(key=lambda obj: obj.pe_max)
+        assert labels_used == len(self.blobs) + merged_now
+        self.merged_before = merged_now
 
-        # Survivors start the next line with flat ids
-        self.previous_runs = [(start, end, self.find(blob_id)) for start, end, blob_id in current_runs]
+        # Survivors start the next line with flat ids, dropped runs are no runs
+        self.previous_runs = [(start, end, self.find(blob_id))
+                              for start, end, blob_id, _ in current_runs if blob_id is not None]
         self.parent = {blob_id: blob_id for blob_id in self.blobs}
         self.line += 1
         return closed

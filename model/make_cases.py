@@ -74,7 +74,8 @@ def workload():
     # the queue holds about two lines of objects.
     #
     # Columns 0 and 1 stay put and are joined on line 1 into one tall blob.
-    # That leaves one label spare at every line start, which the lowest
+    # Once the label merged away is freed at the end of line 2, that leaves
+    # one label spare at every line start, which the lowest
     # column of the closing phase needs when its new run moves left: the blob
     # it replaces still holds its label until the scan is past it.
     rng = random.Random(11)
@@ -248,33 +249,55 @@ def merge():
         else:
             for k in range(255):
                 builder.front_run(line, 8 * k + 4, 8 * k + 5, cls=41, conf=60)
-    # Alternating disjoint 256-run lines: the first run of each line that
-    # starts left of the first open blob finds no label and is dropped.
+    # Alternating disjoint 256-run lines: the first run of each line starts
+    # left of the first open blob, waits for its close and takes its label.
     for line in range(16, 20):
         offset = 0 if line % 2 == 0 else 4
         for k in range(256):
             builder.front_run(line, 8 * k + offset, 8 * k + offset + 1, cls=42, conf=60 if k else 250)
-    # Exhaustion after a stored run of the same line: dropped, not joined
+    # Three new runs before the first close: two wait and take the labels
+    # of the blobs that close at the line end, the third is dropped and
+    # must not join the run after it.
     for k in range(256):
-        builder.front_run(22, 8 * k, 8 * k + 1, cls=43, conf=60)
-    builder.front_run(23, 0, 0, cls=43, conf=250)
-    builder.front_run(23, 3, 3, cls=44, conf=255)
-    builder.front_run(23, 12, 2047, cls=45, conf=60)
+        builder.front_run(22, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
+    builder.front_run(23, 0, 2, cls=44, conf=230)
+    builder.front_run(23, 4, 6, cls=44, conf=230)
+    builder.front_run(23, 8, 10, cls=44, conf=255)
+    for k in range(253):
+        builder.front_run(23, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
 
     # Rear: 256 open blobs followed by 256 disjoint runs shifted right (the
-    # review's case), then one run joining them. Exhaustion as the first run.
+    # review's case), then one run joining them.
     for k in range(256):
         builder.rear_run(26, 8 * k, 8 * k, cls=46, conf=60)
         builder.rear_run(27, 8 * k + 2, 8 * k + 2, cls=46, conf=60)
     builder.rear_run(28, 0, 2047, cls=47, conf=60)
+    # A label merged away in line 31 is held through line 32, so of three new
+    # runs there the third is dropped. The two blobs left open at the end of
+    # line 32 free the labels for the waiting two.
     for k in range(256):
-        builder.rear_run(31, 8 * k + 2, 8 * k + 3, cls=48, conf=60)
-    builder.rear_run(32, 0, 0, cls=49, conf=250)
-    builder.rear_run(32, 6, 2047, cls=48, conf=60)
+        builder.rear_run(30, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
+    for line in (31, 32):
+        if line == 32:
+            builder.rear_run(line, 0, 0, cls=49, conf=60)
+            builder.rear_run(line, 2, 2, cls=49, conf=60)
+            builder.rear_run(line, 4, 4, cls=49, conf=250)
+        builder.rear_run(line, 6, 14, cls=48, conf=60)
+        for k in range(2, 256 if line == 31 else 254):
+            builder.rear_run(line, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
+
+    # AREA_MIN 3: a two-sample blob that would reject is discarded, a
+    # three-sample one is kept. Every blob of two samples above is discarded
+    # too and frees its label when it closes.
+    builder.front_run(36, 1500, 1501, cls=50, conf=250)
+    builder.front_run(36, 1600, 1602, cls=50, conf=250)
+    builder.rear_at_front(36, 1000, 1001, cls=51, conf=250)
+    builder.rear_at_front(36, 1100, 1102, cls=51, conf=250)
 
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
-                          pair_min=250, front_only_min=200, rear_only_min=200, margin=2)
-    timing = Timing(front_lines=42, rear_lines=42, rear_offset=1000)
+                          pair_min=250, front_only_min=200, rear_only_min=200, margin=2,
+                          front_area_min=3, rear_area_min=3)
+    timing = Timing(front_lines=44, rear_lines=44, rear_offset=1000)
     return builder.scene(timing), [(0, settings)], {}
 
 
@@ -296,17 +319,19 @@ def overflow():
     builder.rear_run(2, 0, 1780, cls=52, conf=60)
     builder.rear_run(2, 1888, 1890, cls=52, conf=220)
 
-    # Labels: 256 open blobs, then a new run that finds none free. In the
-    # front view it follows a stored run of its line, in the rear it is the
-    # first run of its line. Both are dropped.
+    # Labels: 256 open blobs, then three new runs before the first close.
+    # The first two wait for the two blobs that close at the line end, the
+    # third is dropped, in each view. The long run joins the other 254 blobs,
+    # whose labels stay in use through line 6.
     for k in range(256):
-        builder.front_run(4, 8 * k, 8 * k + 1, cls=53, conf=60)
-        builder.rear_run(4, 8 * k + 2, 8 * k + 3, cls=54, conf=60)
-    builder.front_run(5, 0, 0, cls=53, conf=60)
-    builder.front_run(5, 3, 3, cls=55, conf=250)
-    builder.front_run(5, 12, 2047, cls=53, conf=60)
-    builder.rear_run(5, 0, 0, cls=56, conf=250)
-    builder.rear_run(5, 6, 2047, cls=54, conf=60)
+        builder.front_run(4, 8 * k + 6, 8 * k + 7, cls=53, conf=60)
+        builder.rear_run(4, 8 * k + 6, 8 * k + 6, cls=54, conf=60)
+    for view, cls in ((builder.front_run, 55), (builder.rear_run, 56)):
+        view(5, 0, 0, cls=cls, conf=60)
+        view(5, 2, 2, cls=cls, conf=60)
+        view(5, 4, 4, cls=cls, conf=250)
+    builder.front_run(5, 6, 8 * 253 + 7, cls=53, conf=60)
+    builder.rear_run(5, 6, 8 * 253 + 6, cls=54, conf=60)
 
     # Late rejects at VALVE_DELAY 1
     second = first.with_(valve_delay=1)
@@ -493,6 +518,8 @@ def write_run(name, out_root, quiet_output=False):
                f"objects {len(result.front_objects):5d}/{len(result.rear_objects):4d}  "
                f"pairs {sum(1 for d in result.decisions if d.kind == 'pair'):4d}  "
                f"rejects {rejects:4d} late {late:3d}  valve lines {valve_lines:3d}  "
+               f"labels waited {model.front_labeler.counters.label_waits}/{model.rear_labeler.counters.label_waits} "
+               f"dropped {model.front_labeler.counters.label_exhausted}/{model.rear_labeler.counters.label_exhausted}  "
                f"counted from clear: pairs {count('PAIRS')} rejects {count('REJECTS')}")
     if not quiet_output:
         print(summary)

@@ -6,6 +6,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dvm import run_model, STATUS_NAMES
+from labeler import Labeler
 from scene import Segment, Scene, Timing
 from settings import Settings, class_mask
 
@@ -77,23 +78,73 @@ class Labeling(unittest.TestCase):
         # 9 x 2,048 = 18,432 samples
         self.assertEqual(result.front_objects[0].area, 16383)
 
-    def test_exhausted_run_is_dropped(self):
+    def test_run_waits_for_line_end(self):
         front = [Segment(0, 8 * k, 8 * k + 1, 5, 100) for k in range(256)]
         front += [Segment(1, 0, 0, 5, 100), Segment(1, 3, 3, 6, 200)]
         result = run(front, [])
-        self.assertEqual(status(result)["F_LABEL_EXHAUSTED"], 1)
+        # [3,3] starts a blob with no label free and no close before x = 10,
+        # so it waits and takes a label at the line end
+        self.assertEqual(status(result)["F_LABEL_EXHAUSTED"], 0)
         first = [obj for obj in result.front_objects if obj.x_min == 0][0]
         self.assertEqual((first.x_max, first.area, first.score, first.end_line), (1, 3, 100, 1))
-        self.assertEqual(len(result.front_objects), 256)
+        late = [obj for obj in result.front_objects if obj.x_min == 3][0]
+        self.assertEqual((late.x_max, late.area, late.cls, late.score, late.end_line), (3, 1, 6, 200, 1))
+        self.assertEqual(len(result.front_objects), 257)
 
-    def test_labels_recycled_within_line(self):
-        right = [Segment(0, 8 * k, 8 * k, 5, 100) for k in range(256)]
-        right += [Segment(1, 8 * k + 2, 8 * k + 2, 5, 100) for k in range(256)]
-        self.assertEqual(status(run(right, []))["F_LABEL_EXHAUSTED"], 0)
-        left = [Segment(0, 8 * k + 4, 8 * k + 4, 5, 100) for k in range(256)]
-        left += [Segment(1, 8 * k, 8 * k, 5, 100) for k in range(256)]
-        # the run at x = 0 starts before the first old blob has been passed
-        self.assertEqual(status(run(left, []))["F_LABEL_EXHAUSTED"], 1)
+    def test_waiting_run_takes_label_freed_by_close(self):
+        front = [Segment(0, 8 * k + 4, 8 * k + 4, 5, 100) for k in range(256)]
+        front += [Segment(1, 0, 0, 6, 150), Segment(1, 8, 8, 7, 160)]
+        result = run(front, [])
+        # [0,0] waits; the blob at 4 closes before [8,8], whose turn hands
+        # that label to [0,0] while [8,8] waits for the line end
+        self.assertEqual(status(result)["F_LABEL_EXHAUSTED"], 0)
+        line_one = [(obj.x_min, obj.cls, obj.score) for obj in result.front_objects if obj.end_line == 1]
+        self.assertEqual(sorted(line_one), [(0, 6, 150), (8, 7, 160)])
+        self.assertEqual(len(result.front_objects), 258)
+
+    def test_third_waiting_run_is_dropped(self):
+        front = [Segment(0, 8 * k + 6, 8 * k + 6, 5, 100) for k in range(256)]
+        front += [Segment(1, 0, 0, 6, 150), Segment(1, 2, 2, 7, 160), Segment(1, 4, 4, 8, 170)]
+        result = run(front, [])
+        # no close before x = 8: two runs wait, the third is dropped
+        self.assertEqual(status(result)["F_LABEL_EXHAUSTED"], 1)
+        line_one = [obj.x_min for obj in result.front_objects if obj.end_line == 1]
+        self.assertEqual(sorted(line_one), [0, 2])
+        self.assertEqual(len(result.front_objects), 258)
+
+    def test_merged_label_freed_after_next_line(self):
+        front = [Segment(0, 8 * k + 6, 8 * k + 6, 5, 100) for k in range(256)]
+        front += [Segment(1, 6, 14, 5, 100)] + [Segment(1, 8 * k + 6, 8 * k + 6, 5, 100) for k in range(2, 256)]
+        front += [Segment(2, 0, 0, 6, 150), Segment(2, 2, 2, 7, 160), Segment(2, 4, 4, 8, 170)]
+        front += [Segment(2, 6, 14, 5, 100)] + [Segment(2, 8 * k + 6, 8 * k + 6, 5, 100) for k in range(2, 254)]
+        result = run(front, [])
+        # 255 blobs and the label merged away in line 1 hold all 256 labels
+        # through line 2, so [0,0] and [2,2] wait and [4,4] is dropped. Both
+        # waiting runs get the labels freed at the line end.
+        self.assertEqual(status(result)["F_LABEL_EXHAUSTED"], 1)
+        line_two = sorted(obj.x_min for obj in result.front_objects if obj.end_line == 2)
+        self.assertEqual(line_two[:3], [0, 2, 6])
+        self.assertEqual(len(line_two), 255)
+
+    def test_no_wait_within_label_budget(self):
+        rng = random.Random(9)
+        spare_lines = 0
+        for _ in range(20):
+            labeler = Labeler("front", mirror=False)
+            for line in range(6):
+                xs = sorted(rng.sample(range(0, 2040, 4), rng.randrange(90, 300)))
+                segments = [Segment(line, x, x + rng.randrange(0, 3), 5, 100) for x in xs]
+                previous = labeler.previous_runs
+                fresh = sum(1 for seg in segments
+                            if not any(start <= seg.x_end + 1 and end >= seg.x_start - 1
+                                       for start, end, _ in previous))
+                budget = len(labeler.blobs) + labeler.merged_before + fresh
+                dropped = labeler.counters.label_exhausted
+                labeler.scan_line(segments, PLAIN, 2048)
+                if budget <= 256:
+                    spare_lines += 1
+                    self.assertEqual(labeler.counters.label_exhausted, dropped)
+        self.assertGreater(spare_lines, 20)
 
     def test_masked_class_and_threshold(self):
         settings = PLAIN.with_(front_class_mask=class_mask([5]), front_conf_min=100)
