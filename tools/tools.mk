@@ -3,6 +3,14 @@
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 
+# Options of laypnr's own, given to the flow's stages. Its tree builder spends
+# skew on timing unless -max_skew bounds it: 0.2 ns keeps the port registers
+# near the mean arrival, and 0.1 ns keeps the SRAM branch together. CTS_ARGS
+# replaces the cluster size of the configuration, so it is repeated.
+LAYOUT_TOOL_SETTINGS := \
+  CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2" \
+  MACRO_CTS_OPTIONS="-max_skew 0.1"
+
 # $(call synthesize,sources,top,sdc,folder): a run into folder/run. The netlist
 # is copied out only when its content changed, so that layout stages stay.
 define synthesize
@@ -19,5 +27,5 @@ endef
 
 # $(call layout_script,script): runs a layout script of OpenROAD commands
 define layout_script
-	$(LAYOUT_TOOL) -no_init -threads 4 -exit $(1)
+	$(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)
 endef
