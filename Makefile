@@ -10,19 +10,27 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 RESULTS := $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(TOP)/base
 LOGS := $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/$(TOP)/base
 PLACED_DEF := $(BUILD)/$(TOP)_placed.def
-FLOW_FILES := $(wildcard flow/*.tcl) flow/config.mk
+FINAL_DEF := $(BUILD)/results/6_final.def
+FINAL_GDS := $(BUILD)/results/6_final.gds
+CTS_FILES := flow/tree_prepare.tcl flow/spares.tcl flow/check_spares.tcl flow/clock_tree.tcl
+ROUTE_FILES := flow/antennas.tcl flow/decap.tcl
+FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json
+FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*.tcl)) flow/config.mk
+NUM_CORES ?= 4
 
 # The stock flow, with this project's configuration. Synthesis is done here,
-# so the flow is told that its own synthesis results are up to date.
+# so the flow is told that its own synthesis results are up to date. The fill
+# rules are given here because the platform's settings overwrite the
+# configuration's, and tools/ adds the layout tool's own options.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=4 \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) FILL_CONFIG=$(CURDIR)/flow/fill.json $(LAYOUT_TOOL_SETTINGS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Warnings of the timer for a constraint whose object list matched nothing
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
-.PHONY: synth floorplan global-place place def image check-floorplan early clean-flow
+.PHONY: synth floorplan global-place place def image cts global-route route finish layout check-floorplan early clean-flow
 
 # SYNTHESIS
 synth: $(BUILD)/synth/synth.stamp
@@ -34,14 +42,33 @@ $(BUILD)/synth/synth.stamp: $(RTL_SOURCES) $(SDC) tools/synth.tcl tools/count_ce
 # LAYOUT
 # Each stage runs again only when an input's content changed: the netlist and
 # constraints are copied in only when they differ, and a change of the flow's
-# scripts or settings drops the results from the floorplan on.
+# scripts or settings drops the results from the floorplan on, and a change of
+# a later stage's own scripts drops the results from that stage on.
 $(BUILD)/flow.inputs: synth FORCE
 	mkdir -p $(RESULTS)
 	cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || { cp $(NETLIST) $(RESULTS)/1_2_yosys.v; rm -f $(RESULTS)/1_synth.*; }
 	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || { cp $(SDC) $(RESULTS)/1_2_yosys.sdc; rm -f $(RESULTS)/1_synth.*; }
 	sha256sum $(FLOW_FILES) > $@.new
-	cmp -s $@.new $@ || rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/1_synth.*
+	cmp -s $@.new $@ || rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/1_synth.*
 	mv $@.new $@
+
+# $(call stage_inputs,files,first stage): drops that stage's results and all
+# later ones when one of the files changed
+define stage_inputs
+	mkdir -p $(RESULTS)
+	sha256sum $(1) > $@.new
+	cmp -s $@.new $@ || rm -f $(foreach stage,$(2),$(RESULTS)/$(stage)_*)
+	mv $@.new $@
+endef
+
+$(BUILD)/cts.inputs: FORCE
+	$(call stage_inputs,$(CTS_FILES),4 5 6)
+
+$(BUILD)/route.inputs: FORCE
+	$(call stage_inputs,$(ROUTE_FILES),5 6)
+
+$(BUILD)/finish.inputs: FORCE
+	$(call stage_inputs,$(FINISH_FILES),6)
 
 $(RESULTS)/1_synth.odb: $(BUILD)/flow.inputs
 	$(FLOW) synth
@@ -67,6 +94,27 @@ image: $(BUILD)/$(TOP)_placed.png
 $(BUILD)/$(TOP)_placed.png: $(PLACED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ openroad -no_init -exit flow/image.tcl
 
+# Clock trees, with the spare cells placed first
+cts: place $(BUILD)/cts.inputs
+	$(FLOW) cts
+
+global-route: cts $(BUILD)/route.inputs
+	$(FLOW) $(RESULTS)/5_1_grt.odb
+
+route: global-route
+	$(FLOW) route
+
+# Metal fill, final database and DEF, and the merged GDS. Sign-off reads the
+# DEF and GDS from results/.
+finish: route $(BUILD)/finish.inputs
+	$(FLOW) finish
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(BUILD)/$(TOP)_routed.png \
+	  openroad -no_init -exit flow/image.tcl
+
+layout: finish
+
 # CHECKS
 check-floorplan:
 	LAYOUT_DB=$(RESULTS)/3_place.odb $(call layout_script,flow/check_floorplan.tcl)
@@ -75,6 +123,16 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/flow.inputs
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/*.inputs
 
 FORCE:
+
+# EQUIVALENCE
+include tools/equiv.mk
+
+equiv: $(RESULTS)/3_place.odb
+	$(call prove_equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.odb,$(BUILD)/synth/run/stages,$(RTL_SOURCES))
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci_steps.sh

@@ -57,3 +57,37 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/tree_prepare.tcl
+export CTS_CLUSTER_SIZE = 8
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/elbaite_dvm.sdc
+export MACRO_CLOCK_ADVANCE = 0.9
+
+# The SRAM inputs need up to 1.03 ns of hold at the slow corner, so repair
+# keeps a margin over the estimate.
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+# Antennas are repaired in the hook, with a margin under the kit's ratios.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/antennas.tcl
+
+# DETAILED ROUTE
+# Decap and fill cells go in before the router, so that its wires keep clear
+# of the decap cells' Metal1 (decap.tcl). No decap comes after it.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# FINISH
+# The fill rules (fill.json, given on the flow's command line, since the
+# platform sets its own) reach the kit's 35% density on Metal2 to Metal5 with
+# squares of up to 5 um, and leave TopMetal2 to the chip.
+export USE_FILL = 1
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+export PRE_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final_checks.tcl

@@ -1,0 +1,170 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set corners {slow fast}
+set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
+
+# Arrival of a clock's rising edge at a pin, midway between early and late
+proc clock_arrival {pin corner {clock core_clk}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "clock: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc register_arrivals {clock corner} {
+  set times {}
+  set block [ord::get_db_block]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock] && ![catch {clock_arrival [get_full_name $pin] $corner $clock} time]} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc macro_arrivals {corner} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {A_CLK A_BIST_CLK} {
+        lappend times [clock_arrival "[$inst getName]/$name" $corner]
+      }
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# MACRO BRANCH
+# The branch starts at the clock port beside the register tree's root, and
+# its buffers are the large ones, to get the far macros early enough.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+set register_roots {}
+foreach pin [$port_net getITerms] {
+  lappend register_roots "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_clock_root]
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect [$block findNet macro_clock]
+$root setLocation $port_x [[$block getCoreArea] yMin]
+$root setPlacementStatus PLACED
+detailed_placement
+set options [expr {[info exists ::env(MACRO_CTS_OPTIONS)] ? $::env(MACRO_CTS_OPTIONS) : ""}]
+clock_tree_synthesis -clk_nets macro_clock -sink_clustering_size 8 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$options
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# MACRO ADVANCE
+# Where the branch is not early enough, the register tree is pushed later by
+# buffers ahead of its root. The port budgets count from the registers' mean
+# arrival, so they move with it.
+set advance_target $::env(MACRO_CLOCK_ADVANCE)
+set pushed 0
+while 1 {
+  set advance [expr {[mean_clock_arrival core_clk slow] - [mean [macro_arrivals slow]]}]
+  if {$advance > $advance_target - 0.03 || $pushed >= 6} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_roots \
+    -buffer_name register_clock_delay -net_name register_clock_delay \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 10.0}]]
+  incr pushed
+  estimate_parasitics -placement
+}
+detailed_placement
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+puts $report "CLOCK TREE BEFORE REPAIR"
+puts $report "buffers ahead of the register tree: $pushed"
+foreach corner $corners {
+  set flops [mean_clock_arrival core_clk $corner]
+  set macros [macro_arrivals $corner]
+  puts $report [format "%-5s registers mean %.3f ns, macros %.3f to %.3f ns, advance %.3f ns" $corner \
+    $flops [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] [expr {$flops - [mean $macros]}]]
+}
+puts $report ""
+foreach corner $corners {
+  puts $report "HOLD CHECKS FAILING AT $corner"
+  with_output_to_variable text [list report_check_types -min_delay -violators -scenes $corner]
+  puts $report [expr {[llength [regexp -all -inline -line {\s-[0-9.]+$} $text]]}]
+}
+puts $report ""
+
+# TIMING REPAIR
+# Spare flops get dont_touch only now, since the tree builder will not drive a
+# dont_touch flop.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing_helper -setup
+set after_setup [dict create]
+foreach inst [$block getInsts] {
+  dict set after_setup [$inst getName] 1
+}
+repair_timing_helper -hold
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $after_setup [$inst getName]]} {
+    incr hold_cells
+  }
+}
+set setup_cells [expr {[dict size $after_setup] - [dict size $before]}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORT
+puts $report "AFTER REPAIR"
+puts $report "cells added by setup repair: $setup_cells"
+puts $report "cells added by hold repair: $hold_cells"
+foreach corner $corners {
+  with_output_to_variable text [list report_check_types -min_delay -violators -scenes $corner]
+  puts $report "$corner hold checks failing: [llength [regexp -all -inline -line {\s-[0-9.]+$} $text]]"
+}
+puts $report ""
+puts $report "ARRIVALS IN NS, MIDWAY BETWEEN EARLY AND LATE"
+puts $report [format "%-8s %-6s %6s %6s %6s %6s %6s" clock corner min mean max spread macros]
+foreach corner $corners {
+  set macros [macro_arrivals $corner]
+  foreach clock {core_clk hclk} {
+    set times [register_arrivals $clock $corner]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set macro_text ""
+    if {$clock eq "core_clk"} {
+      set macro_text [format "%.3f to %.3f, advance %.3f" [tcl::mathfunc::min {*}$macros] \
+        [tcl::mathfunc::max {*}$macros] [expr {[mean_clock_arrival core_clk $corner] - [mean $macros]}]]
+    }
+    puts $report [format "%-8s %-6s %6.3f %6.3f %6.3f %6.3f %s" $clock $corner $low [mean $times] $high \
+      [expr {$high - $low}] $macro_text]
+  }
+}
+puts $report ""
+foreach corner $corners {
+  with_output_to_variable text [list report_clock_skew -scenes $corner]
+  puts $report "SETUP SKEW AT $corner$text"
+  with_output_to_variable text [list report_clock_skew -hold -scenes $corner]
+  puts $report "HOLD SKEW AT $corner$text"
+}
+close $report

@@ -1,0 +1,2 @@
+# SPARE CELLS
+source [file join [file dirname [info script]] check_spares.tcl]

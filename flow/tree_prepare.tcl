@@ -1,0 +1,78 @@
+# PORT BUFFERS
+# The scan ports were joined after the flow buffered the ports, so those
+# without a buffer of their own get one beside the pin, kept by dont_touch
+# from later repair. The clocks go to their trees, and test_mode is constant in
+# every mode.
+# A scan input also gets a delay cell behind its buffer. In shift and capture
+# the fabric registers take core_clk through the clock mux, later than the
+# core's registers, and the layout mode never times that hold check.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in {core_clk hclk test_mode}} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+  set outside [odb::dbNet_create $block port_net_$name]
+  $port disconnect
+  $port connect $outside
+  set cells [list $buffer]
+  if {[string match scan_in* [$port getName]]} {
+    set delay [odb::dbInst_create $block $delay_master port_delay_$name]
+    set between [odb::dbNet_create $block port_delay_net_$name]
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm X] connect $between
+    [$delay findITerm A] connect $between
+    [$delay findITerm X] connect $net
+    lappend cells $delay
+  } elseif {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outside
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outside
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  foreach cell $cells {
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]
+    $cell setPlacementStatus PLACED
+    set_dont_touch [get_cells [$cell getName]]
+  }
+  incr buffered
+}
+puts "ports: $buffered buffers added"
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
+# MACRO CLOCK PINS
+# The SRAM clock pins leave core_clk while the register tree is built, or the
+# tree would balance them with the registers. clock_tree.tcl hangs them on an
+# early branch of their own.
+set block [ord::get_db_block]
+set macro_clock [odb::dbNet_create $block macro_clock]
+$macro_clock setSigType CLOCK
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK A_BIST_CLK} {
+    set pin [$inst findITerm $name]
+    $pin disconnect
+    $pin connect $macro_clock
+    incr moved
+  }
+}
+puts "clock: $moved macro clock pins set aside for their own branch"

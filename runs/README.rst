@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run below decided something about the layout flow, and each has a short
+record in this folder. Timing is at the slow corner for setup and the fast
+corner for hold, with 5% derates, on global-route estimates up to the global
+route and on extracted wires after the detailed route. Overflow is the global
+router's count of tracks over the derated capacity of its gcell edges. Area is
+the standard-cell area, fill and decap left out, and utilization counts cells
+and macros over the core.
+
+=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
+Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overflow  DRC    Area (um2)    Util
+=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
+`tree_trials`_         clock tree      n/a       n/a       n/a             n/a       n/a    n/a           n/a
+`route_decap`_         global route    +0.45     0.00      +0.10           1040      n/a    n/a           57%
+`layout_1`_            GDS             +0.51     0.00      -0.04           1040      0      1,739,033     57.4%
+`layout_2`_            GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
+`layout_3`_            GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+`fill_density`_        GDS             +0.37     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
+
+Figures in brackets are sign-off's own, over all modes and corners. Sign-off
+was run on its slack and electrical checks only, from the second layout on.
+
+.. _tree_trials: tree_trials.rst
+.. _route_decap: route_decap.rst
+.. _layout_1: layout_1.rst
+.. _layout_2: layout_2.rst
+.. _layout_3: layout_3.rst
+.. _fill_density: fill_density.rst

@@ -1,0 +1,41 @@
+Fill density
+============
+
+The kit's density deck (run_drc.py with only its density rules, 24 minutes on
+two threads) failed the fill of the third layout::
+
+    Violated rules are : {'M5.j', 'M2.j', 'M4Fil.h', 'M2Fil.h', 'M3Fil.h', 'M4.j', 'M3.j'}
+
+The platform's fill rules place 5 x 2 um shapes 1.2 um apart and 1.0 um from
+any other metal, which left every routing layer under the kit's 35% global
+density, and 72 windows of 800 um under 25%. Those rules also fill TopMetal2,
+which belongs to the chip.
+
+The flow now has its own fill rules (``flow/fill.json``): squares of 5, 3 and 2
+um, 0.6 um apart and 0.45 um from other metal (the kit asks for 0.6 and 0.42),
+and nothing on TopMetal2. The platform's settings overwrite FILL_CONFIG in the
+configuration, so the Makefile gives it on the flow's command line; the first
+try, from the configuration alone, changed nothing.
+
+Global density of the merged GDS, with fill, measured by a merge of each
+layer over the die (the deck's figure for the third layout matched it to
+0.1%):
+
+=========  ========  =============  ==============  ============
+Layer      Platform  Own, 0.7/0.6   Own, 0.6/0.45   Kit minimum
+=========  ========  =============  ==============  ============
+Metal1     41.1%     41.1%          41.1%           35%
+Metal2     18.9%     30.7%          33.6%           35%
+Metal3     24.5%     30.2%          33.2%           35%
+Metal4     21.9%     39.9%          42.4%           35%
+Metal5     31.7%     41.4%          45.7%           35%
+TopMetal1  44.3%     44.3%          44.3%           35%
+=========  ========  =============  ==============  ============
+
+The spacings in the heading are to other fill and to other metal, in um.
+
+Adding 2 x 5 and 5 x 2 shapes took space from the squares and lowered Metal2
+to 33.3%, so it was dropped. Metal2 and Metal3 still miss by about 1.5 points.
+The kit's deck was not run again on the last fill, and the 800 um windows
+(MxFil.h) are unchecked since then. Setup slack at the slow corner fell from
++0.43 to +0.37 ns with the denser fill.
