@@ -171,7 +171,7 @@ foreach point $points {
   }
   lappend anchors [dict get $cells mux]
   foreach tie {low_gates low_flop} {
-    set net [odb::dbNet_create $block "spare_${index}_$tie"]
+    set net [odb::dbNet_create $block "spare_${index}_${tie}_net"]
     [[dict get $cells $tie] findITerm L_LO] connect $net
     dict set cells ${tie}_net $net
   }
