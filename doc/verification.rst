@@ -1,0 +1,208 @@
+============
+Verification
+============
+
+The top-level testbench (tb/elbaite_dvm_tb.sv, module ``elbaite_dvm_tb``)
+drives ``elbaite_dvm`` at its ports only and checks it against the
+specification, the interface specification and the reference model's cases
+in tests/cases. It has twelve runs, chosen with ``+test=NAME``. A run reads
+its case folder with ``$readmemh`` from the repository root, prints its
+``FIGURE`` lines, and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+the reason. It writes no file and does not look inside the design.
+
+Testbench
+=========
+
+Clocks and resets
+-----------------
+
+core_clk runs at ``+period_ns`` (7.352 ns unless given) and hclk at 20 ns.
+The hclk phase is a non-integer number of nanoseconds that moves with
+``+seed``, and the two periods have no common multiple within a run, so the
+crossings meet every alignment. Both resets are applied at the minimum
+lengths of the specification (4 core_clk cycles, 8 hclk cycles). hresetn
+asserts between edges and is released at a falling edge of hclk, as the
+fabric releases it synchronously. At power-up both resets fall 1 ns after
+time 0, so that a reset that acts on its edge in simulation sees one.
+Nothing is judged before a reset has acted, because gate simulation starts
+from random and all-ones states.
+
+Inputs change at falling edges and outputs are sampled 2 ns before a rising
+edge of hclk, or at the falling edge of core_clk, so the bench has no race
+with the design's own edge in RTL or in a netlist without delays.
+
+Stream sources
+--------------
+
+Each view expands its segment list into lines of 2,176 clocks: one line
+start with the sample at x = 0, then 2,048 valid samples (or the count that
+timing.hex gives), then blanking. The rear view follows the front view by
+the offset in timing.hex. Outside valid samples the class, confidence and
+line-start pins carry random values, which the design must ignore. The
+densest scene and the throughput run drive zeros there instead, so that the
+power figure comes from the scene alone.
+
+Valve monitor
+-------------
+
+``vw_valid`` must be high exactly in the clock that follows edge 6 after
+each accepted front line start, and low in every other clock. ``vw_mask``
+must be zero whenever ``vw_valid`` is low. In strict mode every word is
+compared with expected_valves.hex for the case line that was driven, and a
+missing word fails too. Inside the event window of a run that restarts the
+core, the bench cannot know when line 0 starts again, so a word may follow
+any line start but must then be zero. Before line 0, during a reset and
+while quiesced, ``vw_valid`` must stay low.
+
+AHB-Lite master
+---------------
+
+Transfers run as lists with address and data phases overlapped, with
+optional idle cycles between them. Every response is checked against the
+rules of the interface specification:
+
+* a write to CTRL takes exactly one wait state before its response, and
+  every other transfer none;
+* ERROR takes exactly two cycles, ``hreadyout`` low with ``hresp`` high and
+  then both high;
+* ``hrdata`` is zero in every cycle that is not the data phase of a read
+  with OKAY, including idle cycles between lists.
+
+Status checks
+-------------
+
+Counters are read through a snapshot and compared with expected_status.hex.
+A word given as FFFFFFFF is a line word after a restart, APPLY_LINE or
+RQ_PEAK and is not compared. STATUS.FAULT must match the fault counters of
+the case.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 33 37 17
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - densest scene, 34 lines, both views
+     - every valve word and counter, fault counters and FAULT zero;
+       prints FIGURE objects_per_line_densest from two snapshots 27 lines
+       apart
+     - DR-1, DR-11, power
+   * - throughput
+     - 64 front and 256 rear objects on one line
+     - snapshots back to back from the start of front line 4 to that of
+       line 5, no front write or retirement in between, a settle in every
+       interval; prints FIGURE objects_per_line from the least-squares
+       slope, fails under 136
+     - DR-1
+   * - match
+     - pairs, front-only and rear-only objects at both line ends
+     - every valve word and counter
+     - DR-4
+   * - overflow
+     - widened runs, exhausted labels, late rejects, window, queue and
+       table overflows, three settings phases, 2,050-sample lines
+     - every valve word and counter, commits at the phase lines
+     - DR-2, DR-12
+   * - delay
+     - 256 rear objects on one end line at VALVE_DELAY_MIN
+     - every reject in its slot
+     - DR-2
+   * - sparse
+     - sparse front traffic right after reset
+     - no phantom pair, every valve word
+     - DR-3
+   * - merge
+     - merge chains, U shapes, alternating disjoint 256-run lines
+     - every valve word and counter
+     - DR-11, DR-12
+   * - ahb
+     - every register and ERROR case, transfer types, pipelined and
+       foreign transfers, commands and their refusals, commit against
+       snapshot, irq, hresetn in traffic
+     - responses, read data, reset values, access in the first hclk cycle
+       after hresetn, snapshot with clear
+     - DR-6
+   * - bist
+     - BIST_START in traffic, quiesce, BIST, traffic after it
+     - ERROR in traffic and during BIST, PASS on all macros, no valve word
+       while quiesced, CFG_NEEDED, every word after the resume line
+     - DR-5, second review case 5
+   * - core_reset
+     - core_rst_n in each cycle of a commit, then once in traffic
+     - ERROR to commands during and in the first cycle after it, counters
+       and line numbers cleared, streams ignored, CFG_NEEDED and its
+       interrupt, every word after the resume line
+     - second review case 5
+   * - host_reset
+     - hresetn in traffic during commits, then hresetn in each cycle of a
+       commit against the probe scene
+     - access in the first hclk cycle after each reset, the core running on,
+       old or new settings whole in every line's valve word
+     - DR-6, DR-7, second review case 4
+   * - both_resets
+     - both resets from the power-up state, in each cycle of a commit and of
+       a snapshot, then in traffic
+     - registers as after power-up, first-cycle access, every word after
+       the resume line
+     - DR-7
+
+Runs with an event (ahb, bist, core_reset, host_reset, both_resets) play
+their case without a break and place the event inside the case's event
+window. At the start of the resume line the bench takes a snapshot with
+clear, and expected_status.hex counts from there.
+
+The probe scene of host_reset is built by the bench. Every line holds five
+one-line front objects, alternating between two groups of valves. Settings A
+and B differ in the front class mask, CONF_MIN and AREA_MIN, and each of the
+five objects is rejected under a different combination of them, so each
+valve word shows which set its line used and a mix of the two gives a word
+that neither set can give. The area test of a one-line blob uses the
+AREA_MIN of the next line, in whose scan the blob closes. The bench learns
+from APPLY_LINE whether a cut commit landed and checks every later word
+against that set. Each commit is made 76 clocks before a line start, so
+that its handshake does not wait through a line, and the cut moves through
+every cycle of the handshake when it is 40 hclk cycles or shorter, otherwise
+through its first 16 and its last 10 cycles, where the request and the
+acknowledge cross.
+
+Running
+=======
+
+The sign-off command builds the bench from design.json and runs it once for
+each plusargs entry, from the repository root. A build by hand needs the
+kit's cell models (sg13g2_udp.v, sg13g2_stdcell.v) and, with FUNCTIONAL
+defined, its SRAM models (RM_IHPSG13_1P_core_behavioral_bm_bist.v and the
+256x64 and 256x32 macros), then the RTL with rtl/dvm_pkg.sv first, then
+tb/elbaite_dvm_tb.sv. A run takes ``+test=NAME``, ``+seed=N`` and
+``+period_ns=7.352``.
+
+``+failure_limit=N`` lets a run go on past the first eight failures, and
+``+ahb_trace`` prints every sampled bus cycle. ``+case_root=DIR`` reads the
+cases from another folder, which is how the valve and status checks were
+seen to fail on a corrupted case.
+
+Limits
+======
+
+* The observation points of the interface specification are not used,
+  because the bench must not reach inside the design. The bound of 36 clocks
+  from release to wheel write is therefore not asserted, and only shows as
+  a late reject in delay and workload.
+* FT_OVERRUN in the overflow case is exact for LANES = 4 only.
+* Whether a settings write gets ERROR while the core is not ready is not
+  checked, because the interface specification lists it only for the cycle
+  after hresetn.
+* Scan, test_mode and the SRAMs' timing are outside this bench.
+* A commit made while the streams are stopped stays busy until a line
+  start (the specification's known weakness), so the ahb run re-initializes
+  the core through a quiesce before each such commit.
+* The twelve runs take about 300 s together in the simulator that sign-off
+  uses, at 29 to 31 us of simulated time a second with the kit's cell
+  models, against the 40 s that sign-off allows. The bench's own share of
+  that time is below 1%.
