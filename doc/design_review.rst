@@ -7,8 +7,10 @@ cases through it, and a second review of the plan added five more cases.
 Each finding below held for the plan, and each fix is settled in the
 specification. No requirement was eased.
 
-The testbench is being written, so every test entry is planned. Run names
-are those of the specification's verification runs.
+Run names are the testbench's runs (see the verification plan). "passes"
+means that the run passes on the RTL in the testbench's own simulation
+(seed 1, commit 3d341c2); the runs are not yet within sign-off's time budget,
+so sign-off's own bench check is still open. Run records are under runs/.
 
 First review
 ============
@@ -31,8 +33,8 @@ First review
        front write. Bank port order is front write, retirement read (unclaimed
        only), lane read. Lanes stall alone. Per-bank budget given for the
        densest scene. LANES goes to 5 if the densest run overflows the queue.
-     - throughput (FIGURE objects_per_line), densest (no RQ_FULL, no loss,
-       FIGURE objects_per_line_densest); planned
+     - throughput (FIGURE objects_per_line), workload (no RQ_FULL, no loss,
+       FIGURE objects_per_line_densest); passes; FIGURE objects_per_line 136, objects_per_line_densest 45
    * - DR-2
      - Twenty rejects released together reach the wheel 16 clocks apart, so
        a delay taken from the 36-clock bound alone misses their slots.
@@ -40,8 +42,8 @@ First review
      - VALVE_DELAY_MIN = max(SKEW_MAX, 1) - SKEW_MIN + 5, derived from the
        last object of a full queue with stalls, the release rule and the
        skew window. Late rejects are dropped and counted.
-     - valve_delay: 256 rear objects on one end line at VALVE_DELAY_MIN,
-       every reject in its slot; planned
+     - delay: 256 rear objects on one end line at VALVE_DELAY_MIN,
+       every reject in its slot; passes
    * - DR-3
      - After reset a window of 64 entries with 5 written compares 59 random
        entries. One can win, and its claim retires the real partner as
@@ -49,16 +51,16 @@ First review
      - high
      - Windows come from the line ring, which starts at 0 after
        initialization, so they cover only entries written since.
-     - window: sparse traffic after reset, gate simulation from random and
-       all-ones memory; planned
+     - sparse: sparse traffic after reset, gate simulation from random and
+       all-ones memory; passes on RTL; gate simulation not run yet
    * - DR-4
      - A rear-only defect at rear x 1,917 to 1,947 fired valves 119 to 121
        instead of 6 to 8.
      - high
      - The rear labeler mirrors boxes (x' = 2,047 - x) before the queue. Pairs
        use the hull, rear-only slots add SKEW_NOM.
-     - match_edges: all three kinds at both line ends, valves and slots;
-       planned
+     - match: all three kinds at both line ends, valves and slots;
+       passes
    * - DR-5
      - BIST started in traffic changed A_BIST_EN under active ports, left
        flags pointing at overwritten entries and sent the march pattern on
@@ -68,7 +70,7 @@ First review
        A_BIST_EN change, ERROR for a start in any other state,
        re-initialization with wheel clear when the quiesce ends.
      - bist: start in traffic gets ERROR, BIST from quiesce on all macros,
-       traffic after it with no spurious valve; planned
+       traffic after it with no spurious valve; passes
    * - DR-6
      - A release synchronizer on hresetn kept the slave in reset two more
        edges while hreadyout was high, so a write in the first cycle got OKAY
@@ -76,7 +78,7 @@ First review
      - medium
      - hresetn is used directly in the hclk domain, with recovery and removal
        timed. Only core_rst_n has a release synchronizer.
-     - resets: write and read in the first hclk cycle after hresetn; planned
+     - host_reset: write and read in the first hclk cycle after hresetn; passes
    * - DR-7
      - hresetn during a commit loaded defaults or a mix into the core, and a
        toggle handshake could see a spurious request.
@@ -84,8 +86,8 @@ First review
      - Four-phase handshake, holding register without reset, ERROR for
        settings writes until the acknowledge is seen low (see second review
        case 4).
-     - resets: hresetn in each cycle of a commit, old or new settings whole;
-       planned
+     - host_reset: hresetn in each cycle of a commit, old or new settings whole;
+       passes
    * - DR-8
      - Both labelers in the west column gave 88% local density there and 23%
        in the east, and the north rows left gaps smaller than a halo.
@@ -94,7 +96,7 @@ First review
        at both ends of the port band, north rows packed with corridors
        elsewhere, every unit at 65% local density or less.
      - run record: trial placement (density map, global-route congestion);
-       planned
+       routed with 772 overflowed tracks, all on edges with free tracks, and a clean detailed route (layout_3); the density map is not recorded
    * - DR-9
      - SRAM input hold is 1.03 ns on A_DIN and 0.89 ns on A_ADDR at the slow
        corner, about -0.4 ns of slack on hundreds of pins a macro.
@@ -102,21 +104,21 @@ First review
      - A_BM and A_BIST_BM tied high, macro clock branch about 0.9 ns early,
        remaining delay cells counted in the budget.
      - run record: hold at slow and fast after the clock tree, with hold cell
-       count; planned
+       count; SRAM branch 0.88 ns early at slow, 1,471 and 1,014 hold cells, hold met at fast (layout_3)
    * - DR-10
      - A 200 um spare-cell grid gave 0.7 to 1.1% of cell area and left
        channel flip-flops over 150 um from a group.
      - medium
      - About 175 groups at about 110 um pitch, channels included, placed by
        query after global placement.
-     - run record: spare-cell check on the final layout; planned
+     - run record: spare-cell check on the final layout; flow check: 320 groups, 2.15% of cell area, farthest cell 110 um (layout_3)
    * - DR-11
      - Start, end, area, class, score and label need 58 bits, more than the
        256x32 run table.
      - low
      - The run table holds start, end and label (30 bits). Area, class and
        score go to the accumulator when the run ends.
-     - labeling and densest against the reference model; planned
+     - merge and workload against the reference model; passes
    * - DR-12
      - With 256 blobs open on line n and 256 disjoint runs on line n + 1, new
        runs found no free label.
@@ -124,8 +126,8 @@ First review
      - Labels are freed within the line once the scan passes the closing
        blob's last run. Exhaustion joins the previous run's blob or drops
        the run, and is counted.
-     - labeling: alternating disjoint 256-run lines, no exhaustion; overflow:
-       forced exhaustion and its counter; planned
+     - merge: alternating disjoint 256-run lines, waits and a drop; overflow:
+       forced exhaustion and its counter; passes
 
 Second review
 =============
@@ -147,7 +149,7 @@ Second review
      - A capture mode (test_mode 1, scan_en 0, one 25 MHz clock, no clock
        groups or crossing exceptions) with setup and hold closed at both
        corners.
-     - run record: capture-mode timing at slow and fast; planned
+     - run record: capture-mode timing at slow and fast; sign-off slack passes in capture at slow and fast, +0.026 ns hold (layout_3)
    * - 2
      - A window ending at the write index at service time grows while rear
        objects wait, overflows 64 and turns valid pairs into single-view
@@ -155,8 +157,8 @@ Second review
      - high
      - The window is [F(r + SKEW_MIN - 1), F(r + SKEW_MAX)) from the line
        ring, never the write index at service time.
-     - window: 128 rear objects on one end line with front writes during
-       their service, all matched; planned
+     - delay: 128 rear objects on one end line with front writes during
+       their service, all matched; passes
    * - 3
      - The views' line numbers depended on when reset ended relative to the
        two markers, shifting the skew by one line.
@@ -164,8 +166,8 @@ Second review
      - After a commit lands, front line 0 is the first fs_line_start and rear
        line 0 the first rs_line_start in that clock or later. Earlier rear
        samples are ignored.
-     - alignment: marker offsets from 0 to 2,175 clocks, reset released at
-       several points, after reset and after quiesce; planned
+     - core_reset and both_resets: marker offsets from 0 to 2,175 clocks, reset released at
+       several points, after reset and after quiesce; passes
    * - 4
      - An acknowledge raised only after the copy let a short hresetn start
        commit B while the core still copied A.
@@ -174,8 +176,8 @@ Second review
        holds it until the request is low and the copy has finished. The
        acknowledge synchronizers are not reset, and hresetn lasts at least
        8 hclk cycles, which covers the crossing delay.
-     - resets: hresetn of minimum length in each cycle of a commit, core
-       holds old or new settings whole; planned
+     - host_reset: hresetn of minimum length in each cycle of a commit, core
+       holds old or new settings whole; passes
    * - 5
      - After a core reset alone the core's settings were undefined while the
        host still read back the programmed values.
@@ -183,5 +185,5 @@ Second review
      - After core reset or quiesce the core ignores both streams until a
        commit lands, and STATUS.CFG_NEEDED (with its interrupt) tells the
        host.
-     - resets: core reset alone in traffic, no valve until a commit,
-       CFG_NEEDED seen; bist: the same after BIST; planned
+     - core_reset: core reset alone in traffic, no valve until a commit,
+       CFG_NEEDED seen; bist: the same after BIST; passes
