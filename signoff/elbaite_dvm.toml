@@ -2,10 +2,13 @@ include = "signoff/elbaite_dvm.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/elbaite_dvm.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$layout/synth/elbaite_dvm.v"
+def = "$layout/results/6_final.def"
+gds = "$layout/results/6_final.gds"
 
 # MODES
 [[mode]]
@@ -41,6 +44,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
 
 # SCAN
 [[inserted]]
