@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Runs the landing checks and prints one summary line.
+# A step whose name stands as a key in signoff/pending is reported as open
+# and does not fail the run; every other failure does.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+open=0
+
+is_pending() {
+  [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  elif is_pending "$name"; then
+    echo "ci: $name failed and is listed in signoff/pending"
+    tail -20 "build/ci/$name.log"
+    open=$((open + 1))
+  else
+    echo "ci: $name FAILED"
+    tail -40 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  echo "ci: $name started $(date +%T)"
+  "$@" > "build/ci/$name.log" 2>&1
+  record "$name" $?
+}
+
+# MODEL AND CASES
+run model_selftest python3 -m unittest discover -s model
+run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py --out build/ci/cases > /dev/null && diff -r -x README.rst build/ci/cases tests/cases'
+
+# FUNCTION AND LAYOUT, SIDE BY SIDE
+run_function() {
+  signoff run signoff/elbaite_dvm.toml --only lock,design,bench -j 4 --out build/ci/function
+}
+run_layout() {
+  make --no-print-directory place check-floorplan
+}
+( run_function > build/ci/function.log 2>&1; echo $? > build/ci/function.status ) &
+function_job=$!
+( run_layout > build/ci/layout.log 2>&1; echo $? > build/ci/layout.status ) &
+layout_job=$!
+wait $function_job $layout_job
+record function "$(cat build/ci/function.status)"
+record layout "$(cat build/ci/layout.status)"
+
+# EQUIVALENCE AND EARLY SIGN-OFF OF THE PLACED DESIGN
+if [ "$(cat build/ci/layout.status)" -eq 0 ]; then
+  run equiv make --no-print-directory equiv
+  run early signoff run signoff/elbaite_dvm.toml --early build/flow/elbaite_dvm_placed.def -j 6 --out build/ci/early
+else
+  echo "ci: equiv and early not run, the layout failed"
+  failed=$((failed + 2))
+fi
+
+echo "ci: $open open (listed in signoff/pending)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
