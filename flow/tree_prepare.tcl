@@ -23,13 +23,13 @@ foreach port [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} [$port getName]]
-  # An inner net that keeps the port's name would be the port itself in the
-  # written netlist, shorted to the buffer's output.
+  # The net at the pin takes the port's name, as the netlist writer expects,
+  # so the inner net that had it is renamed.
   if {[$net getName] eq [$port getName]} {
     $net rename port_inner_$name
   }
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-  set outside [odb::dbNet_create $block port_net_$name]
+  set outside [odb::dbNet_create $block [$port getName]]
   $port disconnect
   $port connect $outside
   set cells [list $buffer]
