@@ -1,0 +1,16 @@
+# The testbench in the four-state simulator, which sign-off does not run.
+# $(call simulate_four_state,folder,run,seed): one run, log in folder/run_seed.log
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+define simulate_four_state
+	mkdir -p $(1)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) tb/elbaite_dvm_tb.sv > $(1)/files.f
+	poppy sim -f $(1)/files.f --top elbaite_dvm_tb --seed $(3) +test=$(2) +seed=$(3) +period_ns=7.352 > $(1)/$(2)_$(3).log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(2)_$(3).log | tail -1); \
+	  echo "$(2): $$verdict"; test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+endef
