@@ -136,3 +136,13 @@ equiv: $(RESULTS)/3_place.odb
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci_steps.sh
+
+# FOUR-STATE SIMULATION
+include tools/sim.mk
+BENCH_RUNS := workload throughput match overflow delay sparse merge ahb bist core_reset host_reset both_resets
+SEED ?= 1
+
+bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
+
+bench-four-state-%:
+	$(call simulate_four_state,build/four_state,$*,$(SEED))
