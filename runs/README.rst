@@ -12,12 +12,14 @@ and macros over the core.
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overflow  DRC    Area (um2)    Util
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
+`trial_synthesis`_     synthesis       +0.005    n/a       n/a             n/a       n/a    1,281,035     n/a
 `tree_trials`_         clock tree      n/a       n/a       n/a             n/a       n/a    n/a           n/a
 `route_decap`_         global route    +0.45     0.00      +0.10           1040      n/a    n/a           57%
 `layout_1`_            GDS             +0.51     0.00      -0.04           1040      0      1,739,033     57.4%
 `layout_2`_            GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
 `layout_3`_            GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
 `fill_density`_        GDS             +0.37     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+`signoff_first`_       sign-off        (+0.648)  0.00      (+0.044)        772       n/a    1,729,740     57.2%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -29,3 +31,5 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _layout_2: layout_2.rst
 .. _layout_3: layout_3.rst
 .. _fill_density: fill_density.rst
+.. _signoff_first: signoff_first.rst
+.. _trial_synthesis: r01_trial_synthesis.rst

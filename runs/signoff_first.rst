@@ -1,0 +1,60 @@
+First whole sign-off
+====================
+
+We ran the whole sign-off (``signoff run signoff/elbaite_dvm.toml -j 8``)
+once, on the layout built from commit 432465a: the routed design of run
+``fill_density`` with the spare tie nets renamed. It started at 19:56 and
+its DRC and mutant checks were still running when this record was written;
+their outcome is not recorded here.
+
+Results
+-------
+
+::
+
+    PASS  lock, design, size, placement, antenna, grid, equiv
+    FAIL  structure    fail undriven: port_buffer_scan_in_2.A ... (6)
+                       fail drivers: scan_in[2] ... scan_in[7]
+                       fail unread_input: htrans[0]
+    FAIL  crossings    fail unlisted/func: 1466 crossings with no [[crossing]] entry
+    PASS  parasitics, electrical, corners, slack (63 of 63), bench (16 of 16)
+          note: the runs took 117 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage, exceptions, clocks, constrained, sdc, macros, power
+    PASS  rtl          note: not a full proof: 1 of 53320 compare points rest on
+                       20000 random cycles (u_fusion.decision_reject)
+    PASS  ir           VDD 0.21 %, VSS 0.18 % (limit 1.6 %)
+    PASS  lvs          the kit's SRAMs as black boxes
+    PASS  gatesim (24 of 24), routing (6 of 6)
+
+Worst slack from the timing reports of each mode and corner:
+
+=========  ===============  ==============  =============
+Mode       Corner           Setup (ns)      Hold (ns)
+=========  ===============  ==============  =============
+func       slow_1p08V_125C  +0.648          +0.453
+func       fast_1p32V_m40C  +4.528          +0.128
+shift      slow_1p08V_125C  +16.040         +0.315
+shift      fast_1p32V_m40C  +20.765         +0.044
+capture    slow_1p08V_125C  +16.040         +0.315
+capture    fast_1p32V_m40C  +20.765         +0.044
+=========  ===============  ==============  =============
+
+Diagnosis and fix
+-----------------
+
+- structure: the flow's port buffers for the scan inputs left the port's
+  name on the inner net, so the written netlist joined each port to its
+  delay cell's output. htrans[0] is unread by design. Fixed in 7efe1bf (the
+  net at the pin keeps the port's name) and listed under [[allow]].
+- crossings: no crossing was listed yet. Every crossing now has an entry
+  with its scheme and reason.
+
+After the fix, ``signoff run ... -D layout=build/flow2 --only
+structure,crossings`` on the layout rebuilt from 7efe1bf gave::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    11 of 11 items passed
+          note: listed with a reason, and not verified: other/u_ahb.g_holding[*].g_bit[*].g_used.stored
+
+Not run or not recorded: the DRC decks with fill density and the mutants
+check of this run, and a whole sign-off of the layout of 7efe1bf.
