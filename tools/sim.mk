@@ -14,3 +14,13 @@ define simulate_four_state
 	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(2)_$(3).log | tail -1); \
 	  echo "$(2): $$verdict"; test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 endef
+
+# $(call check_no_x,folder): the idle bench of tests/no_x, log in folder/no_x.log
+define check_no_x
+	mkdir -p $(1)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) tests/no_x/no_x_tb.sv > $(1)/files.f
+	poppy sim -f $(1)/files.f --top no_x_tb --seed 1 --threads 2 --build-threads 2 > $(1)/no_x.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^NO_X (PASS|FAIL)' $(1)/no_x.log | tail -1); \
+	  grep '^unknown ' $(1)/no_x.log; \
+	  echo "simulator exit $$status, $${verdict:-no verdict}"; test $$status -eq 0 && test "$${verdict%% edges*}" = "NO_X PASS"
+endef
