@@ -146,3 +146,19 @@ bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
 
 bench-four-state-%:
 	$(call simulate_four_state,build/four_state,$*,$(SEED))
+
+# OWN CHECKS
+# Outside CI: control outputs known after reset, TopMetal2 left to the chip,
+# and decap or fill in every row gap.
+.PHONY: check-no-x check-topmetal2 check-row-gaps
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach width,32 64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.lef)
+
+check-no-x:
+	$(call check_no_x,build/no_x)
+
+check-topmetal2:
+	$(or $(PYTHON_EXE),python3) scripts/check_topmetal2.py $(FINAL_GDS)
+
+check-row-gaps:
+	python3 scripts/check_row_gaps.py $(KIT_LEF) $(SRAM_LEFS) $(FINAL_DEF)

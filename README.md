@@ -32,7 +32,7 @@ sign-off figures are from the whole sign-off run on the layout of commit
 | Antenna and LVS on the final GDS | clean, no waiver | antenna 0, LVS clean (macros as black boxes) | met |
 | DRC on the final GDS with fill | clean, no waiver | not recorded; the kit's density rules fail on Metal2 and Metal3 | open |
 | Fill density | kit rules | Metal2 33.6%, Metal3 33.2% against the kit's 35% | open |
-| Decap in every row gap that fits one | after the last change | decap cells then fill cells close every gap in the flow | no own check yet |
+| Decap in every row gap that fits one | after the last change | `make check-row-gaps`: 632 rows, 43,743 gaps, none empty | met |
 | Spare-cell groups | about 2% of cell area, every instance within 150 um | 320 groups, 2.15%, farthest cell 110 um | met (flow check) |
 | BIST passes on every macro, final netlist | pass | gate simulation of all twelve runs, the bist run included, passes on the final netlist | met |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
@@ -48,6 +48,9 @@ make check-floorplan  # placed design against the floorplan and scan targets
 make equiv            # placed netlist against the RTL
 make early            # sign-off's constraint checks on the placed DEF
 make ci               # the test command: everything CI runs
+make check-no-x       # control outputs known after both resets, four-state, idle inputs
+make check-topmetal2  # TopMetal2 shapes and wide-line spacing on the final GDS
+make check-row-gaps   # decap or fill in every row gap of the final DEF
 ```
 
 `make ci` is the test command. It runs the model's self-test, checks that
@@ -118,7 +121,9 @@ Open:
   labeler's run queue; the testbench cannot observe the 36-clock
   release-to-wheel bound, which an assertion in the top level holds in RTL
   simulation only.
-- Not yet done: hand-off views (LEF, Liberty, netlist, SPEF), the project's
-  own scripts for scan shift through all chains, the four-state check that
-  no control output is unknown after reset, decap coverage and TopMetal2
-  checks, and RTL freeze.
+- Not yet done: hand-off views (LEF, Liberty, netlist, SPEF), a `make
+  signoff` target, the scan shift simulation through all chains on the
+  final netlist, and RTL freeze. The checks `check-no-x` (no unknown
+  control output after reset, RTL), `check-topmetal2` (no TopMetal2 shape,
+  none of the kit's TM2.bR spacing) and `check-row-gaps` pass on the current
+  design and are not yet run by a sign-off target.
