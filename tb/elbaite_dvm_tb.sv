@@ -1133,7 +1133,7 @@ module elbaite_dvm_tb;
     take_snapshot(1'b1, {what, ": clear at the resume line"});
   endtask
 
-  // RUN HELPERS
+  // RUN SUPPORT
   int lanes = 4;
 
   task automatic read_params(string what);
