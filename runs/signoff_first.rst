@@ -4,8 +4,8 @@ First whole sign-off
 We ran the whole sign-off (``signoff run signoff/elbaite_dvm.toml -j 8``)
 once, on the layout built from commit 432465a: the routed design of run
 ``fill_density`` with the spare tie nets renamed. It started at 19:56 and
-its DRC and mutant checks were still running when this record was written;
-their outcome is not recorded here.
+its DRC checks were still running when this record was written; their
+outcome is not recorded here.
 
 Results
 -------
@@ -25,6 +25,16 @@ Results
     PASS  ir           VDD 0.21 %, VSS 0.18 % (limit 1.6 %)
     PASS  lvs          the kit's SRAMs as black boxes
     PASS  gatesim (24 of 24), routing (6 of 6)
+    FAIL  mutants      fail all: 60 % (at least 85), 18 of 30 caught
+                       the control draw of 20 passed
+
+The twelve survivors of the first draw are listed in signoff/pending. Among
+them: u_front_labeler.u_run_fifo.room stuck at 1, u_core_control.copy_index[2]
+inverted, u_fusion.rear_low[9] stuck at 0, bit 2 of the rear-only skew term of
+u_valve.target stuck at 0, u_correlator.claim_valid_delayed never reset, and
+two line ring clock-gate enables stuck at 1. None is answered yet; each needs
+a test that shows it, and the bench's run time (117 s for twelve runs) made
+this check take 54 minutes.
 
 Worst slack from the timing reports of each mode and corner:
 
@@ -56,5 +66,5 @@ structure,crossings`` on the layout rebuilt from 7efe1bf gave::
     PASS  crossings    11 of 11 items passed
           note: listed with a reason, and not verified: other/u_ahb.g_holding[*].g_bit[*].g_used.stored
 
-Not run or not recorded: the DRC decks with fill density and the mutants
-check of this run, and a whole sign-off of the layout of 7efe1bf.
+Not run or not recorded: the DRC decks with fill density of this run, and
+a whole sign-off of the layout of 7efe1bf.

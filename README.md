@@ -108,8 +108,10 @@ Open:
 - The equivalence proof of the placed netlist in CI is inconclusive within
   its 15-minute budget (`signoff/pending`, key `equiv`); sign-off's own
   equiv and rtl checks pass.
-- The testbench's twelve runs take 117 s in sign-off against a budget of
-  40 s, so mutants are not run in CI yet, and their result is not recorded.
+- Mutants: the first whole sign-off caught 18 of 30 (bar 85%); the twelve
+  survivors need sharper tests (`signoff/pending`). The testbench's twelve
+  runs take 117 s in sign-off against a budget of 40 s, so mutants are not
+  run in CI yet.
   The RTL simulates slowly because of its many clock gates and per-bit
   registers.
 - The design is 62,170 cells after synthesis, twice the planned 31,000 and
