@@ -19,7 +19,7 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `layout_2`_            GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
 `layout_3`_            GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
 `fill_density`_        GDS             +0.37     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
-`signoff_first`_       sign-off        (+0.648)  0.00      (+0.044)        772       n/a    1,729,740     57.2%
+`signoff_first`_       sign-off        (+0.648)  0.00      (+0.026)        772       3      1,729,740     57.2%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off

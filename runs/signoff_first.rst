@@ -4,8 +4,8 @@ First whole sign-off
 We ran the whole sign-off (``signoff run signoff/elbaite_dvm.toml -j 8``)
 once, on the layout built from commit 432465a: the routed design of run
 ``fill_density`` with the spare tie nets renamed. It started at 19:56 and
-its DRC checks were still running when this record was written; their
-outcome is not recorded here.
+it ended after 72 minutes with SIGNOFF FAIL: 25 checks passed, and
+mutants, structure, crossings, drc and record failed.
 
 Results
 -------
@@ -27,6 +27,13 @@ Results
     PASS  gatesim (24 of 24), routing (6 of 6)
     FAIL  mutants      fail all: 60 % (at least 85), 18 of 30 caught
                        the control draw of 20 passed
+    FAIL  drc          fail rule/M2.j: Min. global Metal2 density 35.00 %
+                       fail rule/M3.j: Min. global Metal3 density 35.00 %
+                       fail rule/TM2.c: Min. global TopMetal2 density 25.00 %
+    PASS  goals        bench_objects_per_line 136 (at least 136)
+    ERROR record       runs/signoff.csv has no row for elbaite_dvm
+    figures: power_mw=32.406 setup_slack_ns=0.64829 hold_slack_ns=0.025557
+             cell_area_um2=1.7297e+06 core_area_um2=4.8341e+06
 
 The twelve survivors of the first draw are listed in signoff/pending. Among
 them: u_front_labeler.u_run_fifo.room stuck at 1, u_core_control.copy_index[2]
@@ -36,7 +43,8 @@ two line ring clock-gate enables stuck at 1. None is answered yet; each needs
 a test that shows it, and the bench's run time (117 s for twelve runs) made
 this check take 54 minutes.
 
-Worst slack from the timing reports of each mode and corner:
+The worst hold slack over every mode and corner is +0.026 ns (the figure
+hold_slack_ns). The first path of each timing report:
 
 =========  ===============  ==============  =============
 Mode       Corner           Setup (ns)      Hold (ns)
@@ -66,5 +74,10 @@ structure,crossings`` on the layout rebuilt from 7efe1bf gave::
     PASS  crossings    11 of 11 items passed
           note: listed with a reason, and not verified: other/u_ahb.g_holding[*].g_bit[*].g_used.stored
 
-Not run or not recorded: the DRC decks with fill density of this run, and
-a whole sign-off of the layout of 7efe1bf.
+Every rule of the kit's main and extra decks passed but the three global
+density rules. TopMetal2 belongs to the chip, so the block draws none and
+cannot meet TM2.c; that item stays open for the chip level. Metal2 and
+Metal3 need more fill (run record fill_density). The run was made without
+--record, so record has nothing to compare.
+
+Not run: a whole sign-off of the layout of 7efe1bf.

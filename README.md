@@ -27,10 +27,10 @@ sign-off figures are from the whole sign-off run on the layout of commit
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Setup, slow corner, 5% OCV, func, shift and capture | >= 0 | +0.648 ns (func, slow); shift and capture +16.0 ns | met |
-| Hold, slow and fast corners, every mode | >= 0 | +0.044 ns (shift and capture, fast); func +0.128 ns | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | VDD 0.21%, VSS 0.18% at the workload's power | met |
+| Hold, slow and fast corners, every mode | >= 0 | +0.026 ns, worst over every mode and corner | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | VDD 0.21%, VSS 0.18% at the workload's 32.4 mW | met |
 | Antenna and LVS on the final GDS | clean, no waiver | antenna 0, LVS clean (macros as black boxes) | met |
-| DRC on the final GDS with fill | clean, no waiver | not recorded; the kit's density rules fail on Metal2 and Metal3 | open |
+| DRC on the final GDS with fill | clean, no waiver | every rule of the main and extra decks passes but global density M2.j, M3.j and TM2.c | open |
 | Fill density | kit rules | Metal2 33.6%, Metal3 33.2% against the kit's 35% | open |
 | Decap in every row gap that fits one | after the last change | `make check-row-gaps`: 632 rows, 43,743 gaps, none empty | met |
 | Spare-cell groups | about 2% of cell area, every instance within 150 um | 320 groups, 2.15%, farthest cell 110 um | met (flow check) |
@@ -102,9 +102,11 @@ Closed:
 
 Open:
 
-- Fill density on Metal2 and Metal3 is 1.5 points under the kit's 35%, and
-  the DRC decks' result on the final GDS is not recorded (`fill_density`,
-  `signoff_first`).
+- DRC: the global density rules M2.j and M3.j fail (Metal2 33.6%, Metal3
+  33.2% against 35%), and TM2.c (TopMetal2 at least 25%) cannot be met by
+  the block, because TopMetal2 belongs to the chip; every other rule passes
+  (`fill_density`, `signoff_first`).
+- runs/signoff.csv is not written yet, so sign-off's record check fails.
 - The equivalence proof of the placed netlist in CI is inconclusive within
   its 15-minute budget (`signoff/pending`, key `equiv`); sign-off's own
   equiv and rtl checks pass.
