@@ -1,0 +1,41 @@
+# ROUTED NETLIST IN THE FOUR-STATE SIMULATOR
+# The kit's models come from SIM_MODELS, so tools/sim.mk must be included first.
+GATE_NETLIST ?= build/flow/results/ihp-sg13g2/elbaite_dvm/base/6_1_fill.v
+SCAN_LISTING ?= $(subst /results/,/reports/,$(dir $(GATE_NETLIST)))scan_chains.rpt
+NETLIST_SIM_BUILD ?= build/netlist_sim
+NETLIST_SIM_OPTIONS := -nospecify --seed 1 --threads 2 --build-threads 2
+
+# Registers start unknown. NETLIST_SIM_START='-initreg random:1' starts them
+# at random values instead, to see past an unknown that the RTL hides.
+NETLIST_SIM_START ?=
+
+.PHONY: check-scan check-bist-netlist
+
+# Chain lengths are traced in the netlist and compared with the stitching listing
+check-scan:
+	mkdir -p $(NETLIST_SIM_BUILD)
+	python3 scripts/scan_chains.py $(GATE_NETLIST) --listing $(SCAN_LISTING) \
+	  --lengths $(NETLIST_SIM_BUILD)/scan_lengths.f --order $(NETLIST_SIM_BUILD)/scan_order.txt \
+	  > $(NETLIST_SIM_BUILD)/scan_chains.log 2>&1; \
+	  chains=$$?; cat $(NETLIST_SIM_BUILD)/scan_chains.log; \
+	  test -s $(NETLIST_SIM_BUILD)/scan_lengths.f || : > $(NETLIST_SIM_BUILD)/scan_lengths.f; \
+	  printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) tests/scan/scan_shift_tb.sv > $(NETLIST_SIM_BUILD)/scan_files.f; \
+	  poppy sim -f $(NETLIST_SIM_BUILD)/scan_files.f -f $(NETLIST_SIM_BUILD)/scan_lengths.f --top scan_shift_tb \
+	    $(NETLIST_SIM_OPTIONS) +shift_period_ns=40 > $(NETLIST_SIM_BUILD)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^(shift|chain [0-9]+:|SHIFT )' $(NETLIST_SIM_BUILD)/scan_shift.log; \
+	  echo "simulator exit $$status"; \
+	  if test $$chains -eq 0 && test $$status -eq 0 && grep -qx 'SHIFT PASS' $(NETLIST_SIM_BUILD)/scan_shift.log; \
+	  then echo "SCAN PASS"; else echo "SCAN FAIL"; exit 1; fi
+
+# The system testbench's BIST run, scan held off, with a line a macro from
+# every BIST_RESULT read
+check-bist-netlist:
+	mkdir -p $(NETLIST_SIM_BUILD)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) tb/elbaite_dvm_tb.sv \
+	  tests/scan/bist_result_monitor.sv > $(NETLIST_SIM_BUILD)/bist_files.f
+	poppy sim -f $(NETLIST_SIM_BUILD)/bist_files.f --top elbaite_dvm_tb --top bist_result_monitor \
+	  $(NETLIST_SIM_OPTIONS) $(NETLIST_SIM_START) +test=bist +seed=1 +period_ns=7.352 > $(NETLIST_SIM_BUILD)/bist.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(NETLIST_SIM_BUILD)/bist.log | tail -1); \
+	  grep -E 'BIST_RESULT|^  macro' $(NETLIST_SIM_BUILD)/bist.log; \
+	  echo "simulator exit $$status, $${verdict:-no verdict}"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
