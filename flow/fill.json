@@ -27,12 +27,16 @@
         "width": [
           5.0,
           3.0,
-          2.0
+          2.0,
+          1.5,
+          1.0
         ],
         "height": [
           5.0,
           3.0,
-          2.0
+          2.0,
+          1.5,
+          1.0
         ],
         "space_to_fill": 0.6,
         "space_to_non_fill": 0.45
@@ -48,12 +52,16 @@
         "width": [
           5.0,
           3.0,
-          2.0
+          2.0,
+          1.5,
+          1.0
         ],
         "height": [
           5.0,
           3.0,
-          2.0
+          2.0,
+          1.5,
+          1.0
         ],
         "space_to_fill": 0.6,
         "space_to_non_fill": 0.45

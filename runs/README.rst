@@ -18,7 +18,7 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `layout_1`_            GDS             +0.51     0.00      -0.04           1040      0      1,739,033     57.4%
 `layout_2`_            GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
 `layout_3`_            GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
-`fill_density`_        GDS             +0.37     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+`fill_density`_        GDS             +0.36     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
 `signoff_first`_       sign-off        (+0.648)  0.00      (+0.026)        772       3      1,729,740     57.2%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 

@@ -39,3 +39,27 @@ to 33.3%, so it was dropped. Metal2 and Metal3 still miss by about 1.5 points.
 The kit's deck was not run again on the last fill, and the 800 um windows
 (MxFil.h) are unchecked since then. Setup slack at the slow corner fell from
 +0.43 to +0.37 ns with the denser fill.
+
+Smaller squares
+---------------
+
+The kit's filler rules allow squares down to 1 um, 0.42 um from other
+metal. Squares of 1.5 and 1 um were added after the 5, 3 and 2 um ones on
+Metal2 and Metal3, with the spacings unchanged, and the layout of 7efe1bf
+was rebuilt with them (clock tree to GDS):
+
+=========  ==============  ===========
+Layer      Before          1.5 and 1 um
+=========  ==============  ===========
+Metal2     33.6%           38.4%
+Metal3     33.2%           36.8%
+=========  ==============  ===========
+
+The kit's density deck (run_drc.py --density_only, 19 minutes on two
+threads) then found only TM2.c::
+
+    Violated rules are : {'TM2.c'}
+
+so the global rules M2.j and M3.j and every 800 um window rule pass. The
+final report's slow-corner setup slack moved from +0.37 to +0.36 ns and the
+fast-corner hold slack stayed at +0.05 ns.
