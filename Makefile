@@ -9,10 +9,11 @@ SDC := constraints/elbaite_dvm.sdc
 NETLIST := $(BUILD)/synth/$(TOP).v
 RESULTS := $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(TOP)/base
 LOGS := $(CURDIR)/$(BUILD)/logs/ihp-sg13g2/$(TOP)/base
+REPORTS := $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/$(TOP)/base
 PLACED_DEF := $(BUILD)/$(TOP)_placed.def
 FINAL_DEF := $(BUILD)/results/6_final.def
 FINAL_GDS := $(BUILD)/results/6_final.gds
-CTS_FILES := flow/tree_prepare.tcl flow/spares.tcl flow/check_spares.tcl flow/clock_tree.tcl
+CTS_FILES := flow/clock_arrivals.tcl flow/tree_prepare.tcl flow/spares.tcl flow/check_spares.tcl flow/clock_tree.tcl
 ROUTE_FILES := flow/antennas.tcl flow/decap.tcl
 FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json
 FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*.tcl)) flow/config.mk
@@ -139,6 +140,7 @@ ci:
 
 # FOUR-STATE SIMULATION
 include tools/sim.mk
+include tools/netlist_sim.mk
 BENCH_RUNS := workload throughput match overflow delay sparse merge ahb bist core_reset host_reset both_resets
 SEED ?= 1
 
@@ -147,10 +149,17 @@ bench-four-state: $(addprefix bench-four-state-,$(BENCH_RUNS))
 bench-four-state-%:
 	$(call simulate_four_state,build/four_state,$*,$(SEED))
 
+# SIGN-OFF
+# The layout from the committed files, the whole sign-off and the own checks.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+.PHONY: signoff
+signoff: layout
+	bash scripts/signoff_steps.sh
+
 # OWN CHECKS
 # Outside CI: control outputs known after reset, TopMetal2 left to the chip,
-# and decap or fill in every row gap.
-.PHONY: check-no-x check-topmetal2 check-row-gaps
+# decap or fill in every row gap, and the clock tree's targets.
+.PHONY: check-no-x check-topmetal2 check-row-gaps check-clocks
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach width,32 64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.lef)
 
@@ -162,3 +171,6 @@ check-topmetal2:
 
 check-row-gaps:
 	python3 scripts/check_row_gaps.py $(KIT_LEF) $(SRAM_LEFS) $(FINAL_DEF)
+
+check-clocks:
+	python3 scripts/check_clocks.py $(REPORTS)/final.rpt

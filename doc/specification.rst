@@ -1086,6 +1086,35 @@ bank, with their test enable from scan_en. The SRAM clock pins sit on an
 early branch of the core_clk tree, about 0.9 ns ahead of the mean flip-flop
 arrival at the slow corner, for the macros' input hold (DR-9).
 
+The clock trees are held to the targets below on the final layout. Arrivals
+are taken midway between early and late, with the final report's parasitics.
+The register tree is built with a skew bound of 0.2 ns, and the limit leaves
+room for the repair that follows it. The insertion delay is kept within a
+third of the period, so that the chip's tree can balance the block against
+its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Figure
+     - Definition
+     - Target
+   * - Register skew
+     - spread of the arrivals of core_clk, or of hclk, over every register
+       clock pin, at each corner
+     - at most 0.25 ns
+   * - Insertion delay
+     - mean core_clk arrival at the registers, slow corner
+     - at most 2.45 ns
+   * - Macro advance
+     - mean register arrival less the mean arrival at the 26 SRAM clock pins,
+       slow corner
+     - 0.75 to 1.05 ns
+   * - Macro branch spread
+     - spread of the arrivals over the 26 SRAM clock pins, at each corner
+     - at most 0.10 ns
+
 Clock-domain crossings, all behind synchronizer wrappers:
 
 .. list-table::

@@ -4,42 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 set corners {slow fast}
 set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 
-# Arrival of a clock's rising edge at a pin, midway between early and late
-proc clock_arrival {pin corner {clock core_clk}} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    error "clock: no arrival of $clock at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-proc register_arrivals {clock corner} {
-  set times {}
-  set block [ord::get_db_block]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {![[$inst getMaster] isBlock] && ![catch {clock_arrival [get_full_name $pin] $corner $clock} time]} {
-      lappend times $time
-    }
-  }
-  return $times
-}
-
-proc macro_arrivals {corner} {
-  set times {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach name {A_CLK A_BIST_CLK} {
-        lappend times [clock_arrival "[$inst getName]/$name" $corner]
-      }
-    }
-  }
-  return $times
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # MACRO BRANCH
 # The branch starts at the clock port beside the register tree's root, and

@@ -56,6 +56,39 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts $report [format "cells %d, cell area %.0f um2, macro area %.0f um2, utilization %.1f%%" $cells \
   $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# CLOCKS
+# Arrivals at every register and macro clock pin, one line a clock and corner,
+# for the project's own check of skew, insertion delay and the macro advance.
+# The layout constraints leave test_mode free, so core_clk also reaches the
+# hclk registers through the test clock mux, where it has no arrival in func.
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+set hclk_pins {}
+foreach pin [all_registers -rise_clock hclk -edge_triggered -clock_pins] {
+  dict set hclk_pins [get_full_name $pin] 1
+}
+foreach corner {slow fast} {
+  set macros [macro_arrivals $corner]
+  foreach clock {core_clk hclk} {
+    set pins [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
+    set times [register_arrivals $clock $corner]
+    set muxed 0
+    set missing 0
+    foreach pin $::missing_arrivals {
+      if {$clock eq "core_clk" && [dict exists $hclk_pins $pin]} {
+        incr muxed
+      } else {
+        incr missing
+        puts $report "no arrival of $clock at $corner: $pin"
+      }
+    }
+    puts $report [format "clock %s %s registers %d of %d pins, %d on hclk, %d without arrival, arrival min %.3f mean %.3f max %.3f ns" \
+      $clock $corner [llength $times] $pins $muxed $missing \
+      [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+  puts $report [format "clock core_clk %s macros %d pins, arrival min %.3f mean %.3f max %.3f ns" $corner \
+    [llength $macros] [tcl::mathfunc::min {*}$macros] [mean $macros] [tcl::mathfunc::max {*}$macros]]
+}
 close $report
 
 set file [open $::env(REPORTS_DIR)/final.rpt]
