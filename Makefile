@@ -134,6 +134,9 @@ include tools/equiv.mk
 equiv: $(RESULTS)/3_place.odb
 	$(call prove_equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.odb,$(BUILD)/synth/run/stages,$(RTL_SOURCES))
 
+# HAND-OFF VIEWS
+include tools/views.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci_steps.sh

@@ -64,8 +64,12 @@ switch $mode {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk hclk}]
+# Timing views are written with SDC_DRIVERS=0, because a timing model may
+# count the clock port's driver into every arc.
+if {![info exists ::env(SDC_DRIVERS)] || $::env(SDC_DRIVERS)} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk hclk}]
+}
 set_load 0.020 [all_outputs]
 set_load 0.030 $valve_outputs
 

@@ -52,10 +52,101 @@ Constraints and views
   arrival at the registers: the classifier streams have 2.9 ns of input
   delay, the valve word 4.0 ns of output delay on a 30 fF load, and AHB-Lite
   10 ns in and 9 ns out.
-* The layout flow builds the GDS with fill and a DEF of the final layout.
-  The other hand-off views (LEF, Liberty for each corner, netlist, SPEF) do
-  not have make targets yet, and nothing is a release until sign-off passes.
-  The README lists what is still open.
+* The layout flow builds the GDS with fill and a DEF of the final layout,
+  and ``make views`` writes the other hand-off views (below). Nothing is a
+  release until sign-off passes, and the README lists what is still open.
+
+Hand-off views
+==============
+
+The views are written from the routed database by ``make views`` into
+``build/flow/views/`` (another layout or folder is given by VIEWS_LAYOUT,
+VIEWS_DEF and VIEWS_DIR). The run takes about two minutes and ends with the
+checks below, which ``make check-views`` repeats on their own.
+
+================================  =============================================
+File                              Content
+================================  =============================================
+``elbaite_dvm.lef``               Abstract with pins and obstructions
+``elbaite_dvm.gds``               The layout, with fill (copy of the flow's)
+``elbaite_dvm.v``                 Netlist without supply pins
+``elbaite_dvm.pg.v``              Netlist with VDD and VSS
+``elbaite_dvm_CORNER.lib``        Timing model for each corner
+``elbaite_dvm_CORNER.spef``       Parasitics for each corner
+``elbaite_dvm_MODE.sdc``          Constraints of func, shift and capture
+================================  =============================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+
+How they are made
+-----------------
+
+* The abstract blocks every layer from Metal1 to TopMetal1 over the whole
+  outline, so the chip reaches the block only at its pins. Signal pins are
+  those of the DEF. VDD and VSS have five pins each on TopMetal1, as in
+  Supply.
+* The netlists leave out the fill and decap cells, which have no signal pin.
+  The DEF holds six inner nets named after the scan inputs scan_in[2] to
+  scan_in[7], whose ports drive other nets. In Verilog such a name would
+  mean the port, so these nets are renamed net_scan_in_2\_ to
+  net_scan_in_7\_ in the netlists, the parasitics and the timing models.
+* Parasitics are extracted once with the flow's extraction rules, which give
+  the typical file. The kit's own minimum and maximum rules put this
+  layout's wire capacitance 12% and its resistance 11% on either side of
+  their nominal. The slow and fast files therefore carry the same values
+  with C_UNIT and R_UNIT scaled by 1.12 and 1.11, and by 0.88 and 0.89.
+* Each timing model is written in a session of its own with only that
+  corner's libraries and parasitics loaded. With several corners loaded,
+  the fast model takes delays of the slow corner and hides hold misses at
+  the top.
+* The models are of the functional mode, with clocks propagated through the
+  built tree. The constraints are read with SDC_DRIVERS=0, which leaves out
+  the port drivers, because a timing model may count the clock port's
+  driver into every arc. Our 5% derates are also left out, since the chip
+  applies its own to the block's arcs.
+* The constraint files are written per mode at the slow corner. Each port
+  budget is tied to the register clock pin that the constraints chose on
+  this layout, so the files need none of the project's own procedures.
+
+What they are checked for
+-------------------------
+
+* The abstract is read back by the layout tool. Its size, pin names,
+  directions, shapes and order along each edge must equal the DEF, and
+  TopMetal2 must be free of obstructions.
+* Both netlists must have the DEF's ports and, for every cell with a signal
+  pin, the DEF's count.
+* Each model must be read by the timer without a message, have every port
+  of the DEF and the supply pins, a clock-to-output arc on every output,
+  and setup and hold arcs on every input. The exceptions are test_mode and
+  scan_en (held at 0), htrans[0] (read by no register) and the hold arc of
+  core_rst_n (removal is left to its synchronizer).
+* Each model's clock-to-output arcs and clock tree latency, at zero clock
+  slew and no external load, must agree within 1% with flat timing of the
+  netlist and that corner's parasitics. This holds both for the first
+  point of each table and for the model timed as an instance in a wrapper.
+  The slow, typical and fast values must fall in that order for every
+  output.
+* Each parasitics file must load against the netlist without a message and
+  leave no driver with a load unannotated.
+
+For the current layout every check passes. The spare cells' 1,600 unused
+outputs have no wire and so no parasitics. A fast model that we wrote with
+both corners loaded was 265 ps (8.2%) slower than flat timing on hrdata[2]
+and failed the check.
+
+=========  ===============  ===============  ============  ============  ==========
+Corner     Clock-to-output  Clock-to-output  core_clk      hclk          Widest gap
+           latest (ns)      earliest (ns)    latency (ns)  latency (ns)  to flat
+=========  ===============  ===============  ============  ============  ==========
+slow       10.200           2.416            2.446         1.516         +16 ps
+typ        5.949            1.462            1.513         0.964         +7 ps
+fast       3.610            0.932            0.973         0.636         +1 ps
+=========  ===============  ===============  ============  ============  ==========
+
+The models carry no arcs for the test modes. Scan shift and capture can be
+timed flat with the netlist, the parasitics and the shift and capture
+constraint files.
 
 Test
 ====
