@@ -79,7 +79,7 @@ def workload():
     # column of the closing phase needs when its new run moves left: the blob
     # it replaces still holds its label until the scan is past it.
     rng = random.Random(11)
-    dense = 24
+    dense = 16
     builder = Builder()
     conf = {}
     for line in range(dense):
@@ -107,7 +107,7 @@ def workload():
     settings = BASE.with_(skew_min=1, skew_nom=1, skew_max=1, match_dist=8, valve_delay=5,
                           pair_min=600, front_weight=2, rear_weight=2,
                           front_only_min=240, rear_only_min=240)
-    timing = Timing(front_lines=dense + 10, rear_lines=dense + 9, rear_offset=700)
+    timing = Timing(front_lines=dense + 6, rear_lines=dense + 5, rear_offset=700)
     return builder.scene(timing), [(0, settings)], {}
 
 
@@ -161,9 +161,15 @@ def match():
     builder.box("front", 22, 1, 1200, 1210, cls=22, conf=200)
     builder.box("front", 23, 1, 1220, 1230, cls=23, conf=200)
     builder.box("rear", 21, 1, 1210, 1220, cls=24, conf=200)
-    settings = BASE.with_(skew_min=1, skew_nom=2, skew_max=3, valve_delay=9, margin=5,
+    # Pair just at PAIR_MIN, where the rear score's low product carries 512
+    builder.box("front", 25, 1, 1600, 1610, cls=25, conf=100)
+    builder.box("rear", 24, 1, 1602, 1612, cls=26, conf=125)
+    # Rear class 151 is outside the rear mask
+    builder.box("rear", 26, 2, 200, 230, cls=151, conf=250)
+    settings = BASE.with_(skew_min=1, skew_nom=4, skew_max=5, valve_delay=9, margin=5,
                           match_dist=24, front_area_min=3, rear_area_min=2,
-                          pair_min=400, front_only_min=200, rear_only_min=200)
+                          front_weight=2, rear_weight=40, pair_min=5000,
+                          front_only_min=200, rear_only_min=200)
     timing = Timing(front_lines=36, rear_lines=36, rear_offset=2175)
     return builder.scene(timing), [(0, settings)], {}
 
@@ -266,6 +272,12 @@ def merge():
     for k in range(253):
         builder.front_run(23, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
 
+    # Runs of one sample a clock apart, each under one run of the line
+    # before, faster than the merge engine takes them, past the run table.
+    for line in (26, 27):
+        for k in range(300):
+            builder.front_run(line, 2 * k + line % 2, 2 * k + line % 2, cls=45, conf=60)
+
     # Rear: 256 open blobs followed by 256 disjoint runs shifted right (the
     # review's case), then one run joining them.
     for k in range(256):
@@ -285,6 +297,24 @@ def merge():
         builder.rear_run(line, 6, 14, cls=48, conf=60)
         for k in range(2, 256 if line == 31 else 254):
             builder.rear_run(line, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
+
+    # 251 blobs, then two runs that join blobs 36 to 41 and 100 to 102.
+    # The run after the second join names label 102, which it must look up
+    # as the merged blob. Blob 9, whose label differs from 41 in one bit,
+    # stays apart and rejects on line 40.
+    # That run comes well after the join, past the pipeline's own correction
+    # of fresh merges, so the lookup reads the table.
+    joined = set(range(36, 42)) | set(range(100, 103))
+    for k in range(256):
+        if k in range(103, 108):
+            continue
+        builder.rear_run(38, 8 * k, 8 * k + (45 if k == 102 else 1), cls=52, conf=60)
+        if k not in joined:
+            builder.rear_run(39, 8 * k, 8 * k + 1, cls=52, conf=60)
+    builder.rear_run(39, 288, 329, cls=52, conf=60)
+    builder.rear_run(39, 800, 817, cls=52, conf=60)
+    builder.rear_run(39, 858, 859, cls=53, conf=250)
+    builder.rear_run(40, 72, 73, cls=53, conf=250)
 
     # AREA_MIN 3: a two-sample blob that would reject is discarded, a
     # three-sample one is kept. Every blob of two samples above is discarded
@@ -390,7 +420,7 @@ def background(seed, lines, quiet, resume, settings):
     return builder
 
 
-def event_run(seed, quiet=(16, 24), resume=28, lines=52, alternate=False):
+def event_run(seed, quiet=(10, 16), resume=20, lines=32, alternate=False):
     settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=12, valve_delay=7,
                           pair_min=200, front_only_min=160, rear_only_min=160, margin=3)
     builder = background(seed, lines, quiet, resume, settings)

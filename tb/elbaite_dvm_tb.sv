@@ -1925,7 +1925,15 @@ module elbaite_dvm_tb;
   // AREA_MIN), which apply at a line start, so each line's valve word shows
   // which set the line used. A mix of the two gives a word that neither set
   // can give.
+  //
+  // On the two pair lines a rear object lies on front object 4. The pair
+  // does not reject, so that object's valve stays clear. Its window starts
+  // at the line ring entry of the line before (25 and 57, and no shorter run
+  // reaches 57), and a wrong entry leaves the front object unclaimed and
+  // rejected.
   localparam int PROBE_DELAY = 6;
+  localparam int PROBE_PAIR_FIRST = 26;
+  localparam int PROBE_PAIR_LAST = 58;
   logic [31:0] probe_settings [2][SETTINGS_WORDS];
   int probe_active [MAX_LINES];
 
@@ -1934,6 +1942,7 @@ module elbaite_dvm_tb;
       for (int index = 0; index < settings_total; index++)
         probe_settings[set][index] = 32'h0;
       probe_settings[set][0] = set == 0 ? 32'h0000_000A : 32'h0000_000C;   // classes 1 and 3, or 2 and 3
+      probe_settings[set][8] = 32'h0000_0008;                               // rear class 3, at rear CONF_MIN 255
       probe_settings[set][16] = set == 0 ? 32'h0000_FF64 : 32'h0000_FF96;  // front CONF_MIN 100 or 150
       probe_settings[set][17] = set == 0 ? 32'h0000_0004 : 32'h0000_0008;  // front AREA_MIN 4 or 8
       probe_settings[set][21] = 32'h0001_FFFF;
@@ -1947,8 +1956,14 @@ module elbaite_dvm_tb;
     return (line % 2 == 0 ? 10 : 70) + 10 * object;
   endfunction
 
+  function automatic bit probe_pair_line(int line);
+    return line == PROBE_PAIR_FIRST || line == PROBE_PAIR_LAST;
+  endfunction
+
   function automatic void probe_segments(int lines);
     int count;
+    int x_start;
+    int pair_lines [2];
     logic [7:0] classes [5];
     logic [7:0] confs [5];
     int widths [5];
@@ -1966,8 +1981,14 @@ module elbaite_dvm_tb;
       end
     front_segments[count] = '1;
     front_segment_count = count;
-    rear_segments[0] = '1;
-    rear_segment_count = 0;
+    pair_lines = '{PROBE_PAIR_FIRST, PROBE_PAIR_LAST};
+    for (int pair = 0; pair < 2 + loop_zero; pair++) begin
+      x_start = 16 * probe_valve(pair_lines[pair], 4) + 2;
+      rear_segments[pair] = {2'b00, 12'(pair_lines[pair]), 11'(2047 - (x_start + widths[4] - 1)), 11'(2047 - x_start),
+                             classes[4], 8'd255};
+    end
+    rear_segments[2] = '1;
+    rear_segment_count = 2;
   endfunction
 
   // Valves of a line's objects. The class mask and CONF_MIN come from the
@@ -1984,7 +2005,8 @@ module elbaite_dvm_tb;
     end
     if (close_set == 0)
       word[probe_valve(line, 3)] = 1'b1;
-    word[probe_valve(line, 4)] = 1'b1;
+    if (!probe_pair_line(line))
+      word[probe_valve(line, 4)] = 1'b1;
     return word;
   endfunction
 
@@ -2103,6 +2125,8 @@ module elbaite_dvm_tb;
     end
 
     lines = line + PROBE_DELAY + 2;
+    if (lines < PROBE_PAIR_LAST + PROBE_DELAY + 2)
+      lines = PROBE_PAIR_LAST + PROBE_DELAY + 2;
     stream_end[0] = lines;
     stream_end[1] = lines;
     expected_valve_count = lines;
