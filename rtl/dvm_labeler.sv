@@ -133,8 +133,11 @@ module dvm_labeler #(
   logic        fifo_overflow;
   logic        fifo_empty;
 
+  // Eight entries carry the first runs of a line while the merge engine
+  // still closes the line before. With four, a line whose last sample came a
+  // clock before the next line start overflowed the queue.
   dvm_labeler_run_fifo #(
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_run_fifo (
     .clk            (clk),
     .rst_n          (rst_n),
