@@ -37,10 +37,13 @@ Stream sources
 Each view expands its segment list into lines of 2,176 clocks: one line
 start with the sample at x = 0, then 2,048 valid samples (or the count that
 timing.hex gives), then blanking. The rear view follows the front view by
-the offset in timing.hex. Outside valid samples the class, confidence and
-line-start pins carry random values, which the design must ignore. The
-densest scene and the throughput run drive zeros there instead, so that the
-power figure comes from the scene alone.
+the offset in timing.hex. timing.hex can also give each view a gap in
+``valid`` inside every line, as a sample position and a number of clocks.
+The samples from that position on come that many clocks later, so the gap
+takes clocks from the blanking. Outside valid samples the class,
+confidence and line-start pins carry random values, which the design must
+ignore. The densest scene and the throughput run drive zeros there
+instead, so that the power figure comes from the scene alone.
 
 Valve monitor
 -------------
@@ -122,7 +125,9 @@ Runs
    * - merge
      - merge chains, U shapes, alternating disjoint 256-run lines,
        one-sample runs a clock apart, joins among 251 open blobs with a
-       later run on a joined label
+       later run on a joined label, a gap of 127 clocks in ``valid``
+       before the last sample of every line, and two lines of 450
+       one-sample runs in both views that end just before that gap
      - every valve word and counter
      - DR-11, DR-12
    * - ahb
@@ -161,6 +166,14 @@ Runs with an event (ahb, bist, core_reset, host_reset, both_resets) play
 their case without a break and place the event inside the case's event
 window. At the start of the resume line the bench takes a snapshot with
 clear, and expected_status.hex counts from there.
+
+The gap in merge moves every line end to one clock before the next line
+start, so the labeler must close the line while the next line's runs
+arrive. With the run queue at its former four entries, merge failed on
+F_RUN_OVERFLOW (577 against 476) and R_RUN_OVERFLOW (438 against 388).
+A run that finds the queue full is joined to the queued run before it.
+A front gap alone, without lines 42 and 43, already gave 139 against 88 in
+the front view. With eight entries both counts match.
 
 The probe scene of host_reset is built by the bench. Every line holds five
 one-line front objects, alternating between two groups of valves. Settings A
@@ -201,10 +214,13 @@ run fails.
      - Verdict
    * - 0
      - front run queue ``room`` stuck at 1
-     - Not reached. It acts only when a line end is pushed into a full
-       run queue. The merge engine kept up with one run every two clocks
-       in every scene we built (merge chains, closes between new runs,
-       three-sample spacing), so the queue never fills.
+     - Not reached. It acts only when an entry is pushed into a full run
+       queue. The gap in merge fills a queue of four entries at the ends
+       of lines 42 and 43, but the queue now has eight, and with ``room``
+       stuck at 1 in both views all twelve runs still pass. No legal
+       stream that we built fills eight entries. One that did would join
+       runs and so break the run count, which has no queue in the
+       specification.
    * - 1
      - ``copy_index[2]`` inverted
      - No port effect. The copy still takes all 24 words exactly once, in
@@ -291,17 +307,15 @@ Limits
 * A commit made while the streams are stopped stays busy until a line
   start (the specification's known weakness), so the ahb run re-initializes
   the core through a quiesce before each such commit.
-* The twelve runs take 83 to 86 s together in sign-off's bench check, against
-  the 40 s that sign-off allows. The design simulates at 50 to 95 us of
-  simulated time a second, so a 2,176-clock line costs about 0.2 s.
+* The twelve runs take 83 to 102 s together in sign-off's bench check,
+  depending on the machine's load, against the 40 s that sign-off allows.
+  The gap scene added two lines (32 us of simulated time) to merge. The
+  design simulates at 50 to 95 us of simulated time a second, so a
+  2,176-clock line costs about 0.2 s.
   host_reset alone takes 18 s, because its probe scene must reach front
   line 58. The design has 829 latch-based clock gates, each of which
   makes its register bank a clock of its own in the simulator, and this is
   the likely cause of the low rate.
-* Gaps in ``*_valid`` are not driven. In a trial with a bench that drove
-  them, lines of 450 one-sample runs whose last sample came one clock
-  before the next line start gave 1,305 F_RUN_OVERFLOW where the model
-  gives 1,164, so the front labeler's run queue overflows in a legal
-  stream. The same lines with the last sample eight clocks before the line
-  start matched the model. That case is not a run of this bench, because
-  every run must pass for the mutant check.
+* Gaps in ``*_valid`` are driven only in merge, as one gap before sample
+  2,047 of every line. Only the rear run of line 28 (x = 0 to 2,047) spans
+  it. Short or repeated gaps, and gaps in the other runs, are not driven.

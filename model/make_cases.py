@@ -324,10 +324,22 @@ def merge():
     builder.rear_at_front(36, 1000, 1001, cls=51, conf=250)
     builder.rear_at_front(36, 1100, 1102, cls=51, conf=250)
 
+    # Every line has a gap of 127 clocks in valid before its last sample, so
+    # the line end comes one clock before the next line start. Lines 42 and
+    # 43 of both views hold 450 one-sample runs a clock apart, the last 200
+    # just before the gap, which keeps the run queue full at that line end
+    # while the next line's first runs arrive. Line 41 stays blank, so that
+    # blob 9 still closes on rear line 40.
+    for line in (42, 43):
+        for x in list(range(0, 500, 2)) + list(range(1647, 2047, 2)):
+            builder.front_run(line, x + line % 2, x + line % 2, cls=45, conf=60)
+            builder.rear_run(line, x + line % 2, x + line % 2, cls=46, conf=60)
+
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
                           pair_min=250, front_only_min=200, rear_only_min=200, margin=2,
                           front_area_min=3, rear_area_min=3)
-    timing = Timing(front_lines=44, rear_lines=44, rear_offset=1000)
+    timing = Timing(front_lines=46, rear_lines=46, rear_offset=1000,
+                    front_gap_at=X_LAST, front_gap_clocks=127, rear_gap_at=X_LAST, rear_gap_clocks=127)
     return builder.scene(timing), [(0, settings)], {}
 
 
@@ -505,6 +517,9 @@ def write_run(name, out_root, quiet_output=False):
         if name in RESTARTS:
             for field in ("FRONT_LINE", "REAR_LINE"):
                 status[STATUS_NAMES.index(field)] = UNKNOWN
+    if (timing.front_samples + timing.front_gap_clocks > timing.line_clocks
+            or timing.rear_samples + timing.rear_gap_clocks > timing.line_clocks):
+        result.doubts.append("samples and gap do not fit in a line")
     if any(word == (1 << 128) - 1 for word in result.valves):
         result.doubts.append("a valve word of all ones reads as an end record")
     for problem in [p for _, settings in phases for p in settings.check_legal() if settings.valve_delay > 1]:

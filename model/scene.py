@@ -36,15 +36,20 @@ class Timing:
     event_last: int = NONE_WORD
     resume_line: int = NONE_WORD
     settle_clocks: int = NONE_WORD
+    front_gap_at: int = 0       # samples before the gap in valid
+    front_gap_clocks: int = 0
+    rear_gap_at: int = 0
+    rear_gap_clocks: int = 0
 
     def words(self):
         return [self.front_lines, self.rear_lines, self.rear_offset, self.line_clocks,
                 self.front_samples, self.rear_samples, self.event_first, self.event_last,
-                self.resume_line, self.settle_clocks]
+                self.resume_line, self.settle_clocks, self.front_gap_at, self.front_gap_clocks,
+                self.rear_gap_at, self.rear_gap_clocks]
 
     @classmethod
     def from_words(cls, words):
-        return cls(*words[:10])
+        return cls(*words[:14])
 
 
 @dataclass

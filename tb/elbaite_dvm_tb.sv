@@ -319,10 +319,16 @@ module elbaite_dvm_tb;
     stream_clocks[1] = case_line_clocks;
     stream_samples[0] = timing_words[4] === 32'hFFFF_FFFF ? ACTIVE_SAMPLES : int'(timing_words[4]);
     stream_samples[1] = timing_words[5] === 32'hFFFF_FFFF ? ACTIVE_SAMPLES : int'(timing_words[5]);
+    for (int view = 0; view < 2; view++) begin
+      stream_gap_at[view] = timing_words[10 + 2 * view] === 32'hFFFF_FFFF ? 0 : int'(timing_words[10 + 2 * view]);
+      stream_gap_clocks[view] = timing_words[11 + 2 * view] === 32'hFFFF_FFFF ? 0 : int'(timing_words[11 + 2 * view]);
+    end
     if (case_line_clocks < 16 || case_line_clocks > 4 * LINE_CLOCKS
-        || stream_samples[0] > case_line_clocks || stream_samples[1] > case_line_clocks)
-      fail($sformatf("%s: line of %0d clocks with %0d and %0d samples", name, case_line_clocks,
-                     stream_samples[0], stream_samples[1]));
+        || stream_samples[0] + stream_gap_clocks[0] > case_line_clocks
+        || stream_samples[1] + stream_gap_clocks[1] > case_line_clocks)
+      fail($sformatf("%s: line of %0d clocks with %0d and %0d samples and gaps of %0d and %0d clocks",
+                     name, case_line_clocks, stream_samples[0], stream_samples[1],
+                     stream_gap_clocks[0], stream_gap_clocks[1]));
     if (case_front_lines < 1 || case_front_lines > MAX_LINES || case_rear_lines > MAX_LINES)
       fail($sformatf("%s: line counts %0d and %0d out of range", name, case_front_lines, case_rear_lines));
     if (case_rear_offset < 0 || case_rear_offset >= LINE_CLOCKS)
@@ -387,6 +393,7 @@ module elbaite_dvm_tb;
   // Both views are driven at the falling edge of core_clk from their
   // segment lists, one 2,176-clock line at a time. Outside valid samples
   // the class and confidence pins carry noise, which the design must ignore.
+  // A gap in valid, where timing.hex gives one, delays the rest of the line.
   logic [15:0] line_samples [2][ACTIVE_SAMPLES];
   bit stream_on [2] = '{1'b0, 1'b0};
   int stream_line [2] = '{0, 0};
@@ -396,6 +403,8 @@ module elbaite_dvm_tb;
   int stream_pointer [2] = '{0, 0};
   int stream_samples [2] = '{ACTIVE_SAMPLES, ACTIVE_SAMPLES};   // samples a line
   int stream_clocks [2] = '{LINE_CLOCKS, LINE_CLOCKS};          // clocks a line
+  int stream_gap_at [2] = '{0, 0};       // samples of a line before its gap in valid
+  int stream_gap_clocks [2] = '{0, 0};   // clocks of that gap, 0 for none
   int stream_since [2] = '{1 << 20, 1 << 20};                   // clocks since the last line start that the core accepts
   bit stream_noise = 1'b1;
   bit stream_blank = 1'b0;   // lines without a reject sample, whatever the segment lists hold
@@ -435,6 +444,7 @@ module elbaite_dvm_tb;
     logic valid;
     logic start;
     logic [15:0] sample;
+    int index;
     valid = 1'b0;
     start = 1'b0;
     sample = stream_noise ? 16'($urandom) : 16'h0000;
@@ -446,10 +456,13 @@ module elbaite_dvm_tb;
       end else begin
         if (stream_phase[view] == 0)
           fill_line(view, stream_line[view]);
-        if (stream_phase[view] < stream_samples[view]) begin
+        index = stream_phase[view];
+        if (index >= stream_gap_at[view])
+          index = index < stream_gap_at[view] + stream_gap_clocks[view] ? -1 : index - stream_gap_clocks[view];   // -1 in the gap
+        if (index >= 0 && index < stream_samples[view]) begin
           valid = 1'b1;
-          start = stream_phase[view] == 0;
-          sample = stream_phase[view] < ACTIVE_SAMPLES ? line_samples[view][stream_phase[view]] : 16'h0000;
+          start = index == 0;
+          sample = index < ACTIVE_SAMPLES ? line_samples[view][index] : 16'h0000;
         end
         stream_phase[view]++;
         if (stream_phase[view] == stream_clocks[view]) begin
@@ -2051,6 +2064,8 @@ module elbaite_dvm_tb;
     stream_samples[1] = ACTIVE_SAMPLES;
     stream_clocks[0] = LINE_CLOCKS;
     stream_clocks[1] = LINE_CLOCKS;
+    stream_gap_clocks[0] = 0;
+    stream_gap_clocks[1] = 0;
     expected_valve_count = lines;
     probe_expect(0, 0, 200);
     write_settings(probe_settings[0]);
