@@ -67,6 +67,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/elbaite_dvm.sdc
 export MACRO_CLOCK_ADVANCE = 0.9
 
+# Routed nets came out up to 16% over the cells' capacitance limit and 22%
+# over the SRAMs' slew limit, and 25% in hand still left a net at 334 fF, so
+# repair keeps 40%. Sign-off's slow corner takes 1.12 times the extracted
+# capacitance, which cost the worst path 0.17 ns against the flow's own
+# final report, so setup repair keeps 0.2 ns in hand.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0.2
+
 # The SRAM inputs need up to 1.03 ns of hold at the slow corner, so repair
 # keeps a margin over the estimate.
 export HOLD_SLACK_MARGIN = 0.1

@@ -26,6 +26,41 @@ proc first_stage {inst} {
   regexp {(^|[./])stage_1($|[\[$])} [$inst getName]
 }
 
+# Flops clocked through the fabric clock mux. In shift their tree arrives
+# about 0.5 ns before the core's at the fast corner, and the layout
+# constraints, which hold test_mode at 0, never time a link from one of them
+# into a core flop for hold. They therefore go last in their chain, where
+# every link from them leads to another fabric flop or to the scan output.
+proc fabric_clocked {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "scan: no driver on the clock net [$net getName] of [$inst getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "scan: clock of [$inst getName] passes $master"
+    }
+  }
+  error "scan: clock of [$inst getName] not traced to a port or the fabric clock mux"
+}
+
 proc snake {flops band upward} {
   set rows {}
   foreach flop $flops {
@@ -85,6 +120,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [snake [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
     [snake [lrange $stripe $half end] $band 0]]
 
+  set core_order {}
+  set fabric_order {}
+  foreach inst $order {
+    if {[fabric_clocked $inst]} {
+      lappend fabric_order $inst
+    } else {
+      lappend core_order $inst
+    }
+  }
+  set order [concat $core_order $fabric_order]
+
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0 && [first_stage [lindex $order $index]]} {incr index -1} {}
   if {$index < 0} {
@@ -120,8 +166,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $port connect [[[lindex $order end] findITerm Q] getNet]
 
-  puts $report [format "chain %d  %5d flops  from %s  to %s" $chain [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $report [format "chain %d  %5d flops  from %s  to %s  fabric %d" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName] [llength $fabric_order]]
 }
 close $report
 puts "scan: $total flops in $chains chains of [expr {$total / $chains}] to [expr {($total + $chains - 1) / $chains}]"

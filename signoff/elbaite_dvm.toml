@@ -95,6 +95,6 @@ reason = "BIST results are held once the controller ends, and the fabric loads t
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_ahb.g_holding[*].g_bit[*].g_used.stored"]
+from = ["u_ahb.*"]
 to = ["scan_out"]
-reason = "a scan chain ends on a holding register bit; scan_out is read by the tester only in shift, where one clock runs every register"
+reason = "fabric flops go last in their chains, so such a chain ends on a fabric register bit, which one depends on placement; scan_out is read by the tester only in shift, where one clock runs every register"
