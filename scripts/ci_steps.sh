@@ -43,7 +43,7 @@ run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py 
 
 # FUNCTION AND LAYOUT, SIDE BY SIDE
 run_function() {
-  signoff run signoff/elbaite_dvm.toml --only lock,design,bench -j 4 --out build/ci/function
+  signoff run signoff/elbaite_dvm.toml --only lock,design,bench,coverage -j 4 --out build/ci/function
 }
 run_layout() {
   make --no-print-directory place check-floorplan
