@@ -10,10 +10,10 @@ registers and their timing are in the interface specification.
 Outline and pins
 ================
 
-* The outline follows from the trial synthesis at 53% utilization and 1.6:1.
-  The current core is 2,780.16 x 1,738.80 um inside a die of
-  2,800.32 x 1,761.48 um (run record ``r01_trial_synthesis``). It is frozen
-  at RTL freeze and will change until then.
+* The outline follows from the synthesized area at scan size at 53%
+  utilization and 1.6:1. At RTL freeze (commit 830c142) the core is
+  2,794.08 x 1,746.36 um inside a die of 2,814.24 x 1,769.04 um, and this
+  outline is frozen.
 * Every signal pin is on the south edge, west to east: front stream, rear
   stream, core_clk and core_rst_n, valve word, AHB-Lite, test. Pins are on
   Metal2 and Metal4.
