@@ -21,6 +21,7 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `fill_density`_        GDS             +0.36     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
 `signoff_first`_       sign-off        (+0.648)  0.00      (+0.026)        772       3      1,729,740     57.2%
 `layout_4`_            GDS             +0.41     0.00      +0.08           939       0      1,753,503     57.2%
+`signoff_second`_      sign-off        (+0.440)  0.00      (+0.018)        148       1      1,778,566     57.7%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -34,4 +35,5 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _fill_density: fill_density.rst
 .. _signoff_first: signoff_first.rst
 .. _layout_4: layout_4.rst
+.. _signoff_second: signoff_second.rst
 .. _trial_synthesis: r01_trial_synthesis.rst

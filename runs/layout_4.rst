@@ -60,3 +60,29 @@ check-clocks): register skew 0.242 ns slow and 0.139 ns fast, insertion
 2.350 ns, macro advance 0.957 ns. Hold repair added 539 cells, against
 1,471 in the third layout. The spare cells are 308 groups, 2.04% of the
 cell area, with no cell farther than 130 um from one.
+
+Sign-off subsets and the last three changes
+-------------------------------------------
+
+Sign-off's slack, electrical, clocks, structure and crossings checks on that
+layout found three faults that the flow's own reports did not show:
+
+* 39 hold misses in shift and capture at the fast corner (worst -0.028 ns),
+  on scan links from fabric flops into core flops. The layout constraints
+  hold test_mode at 0, so no repair ever timed those links, while in test
+  the fabric tree runs about 0.5 ns ahead of the core's. The stitching now
+  puts fabric flops last in their chains (066ee57).
+* Nets over the cells' 300 fF limit (347.6 fF) and one SRAM input over its
+  slew limit (0.724 ns against 0.595 ns). Repair margins of 25% still left a
+  net at 334 fF, and the flow's slow setup read 0.17 ns better than
+  sign-off's on one path; 40% margins and 0.2 ns of setup margin cleared
+  both (066ee57).
+* In the whole sign-off that followed, one antenna fault on a BIST address
+  net at the front accumulator (ratio 203.19 against 200) that the router's
+  own check passes. A diode beside each of the 156 SRAM BIST control and
+  address inputs cleared it (2b3b959), and that whole run was stopped.
+
+The final layout, from 2b3b959: global route overflow 148 tracks, slow
+setup +0.35 ns and fast hold +0.08 ns in the flow's final report, router
+and antenna clean, 84,192 cells, utilization 57.7%. Its whole sign-off is
+run record ``signoff_second``.

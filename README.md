@@ -11,32 +11,41 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
 ![Routed layout](runs/elbaite_dvm_routed.png)
 
-**Status: not signed off.** The design reaches a routed GDS with fill at
-full size. The first whole sign-off run passed timing in every mode and
-corner, equivalence, gate simulation, coverage, power, IR drop, routing,
-antennas and LVS; what it did not pass is listed under Open below and in
-`signoff/pending`.
+**Status: not signed off.** The design reaches a routed GDS with fill
+at full size, and the whole sign-off ends SIGNOFF OPEN: 27 checks pass, and
+the two that do not (mutants, one short of its bar, and the kit's TopMetal2
+density rule, which belongs to the chip) are listed in `signoff/pending`.
+
+**RTL freeze** is declared at commit 830c142, the last change to `rtl/`.
+Its synthesis (63,027 cells) sizes the outline at 53% utilization: core
+2,794.08 x 1,746.36 um, die 2,814.24 x 1,769.04 um. After freeze an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and measured results
 
-Layout figures are from the layout built from commit 7efe1bf (run records
-`layout_3` and `fill_density` in `runs/`, whose flow settings it shares);
-sign-off figures are from the whole sign-off run on the layout of commit
-432465a, recorded in `runs/signoff_first.rst`.
+Every figure below is from the whole sign-off run of 2026-12-26 on the layout
+built from commit 2b3b959 (run records `signoff_second` and `layout_4` in
+`runs/`), unless the row names another source.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, func, shift and capture | >= 0 | +0.648 ns (func, slow); shift and capture +16.0 ns | met |
-| Hold, slow and fast corners, every mode | >= 0 | +0.026 ns, worst over every mode and corner | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | VDD 0.21%, VSS 0.18% at the workload's 32.4 mW | met |
-| Antenna and LVS on the final GDS | clean, no waiver | antenna 0, LVS clean (macros as black boxes) | met |
-| DRC on the final GDS with fill | clean, no waiver | every rule of the main and extra decks passes but global density M2.j, M3.j and TM2.c | open |
-| Fill density | kit rules | Metal2 33.6%, Metal3 33.2% against the kit's 35% | open |
-| Decap in every row gap that fits one | after the last change | `make check-row-gaps`: 632 rows, 43,743 gaps, none empty | met |
-| Spare-cell groups | about 2% of cell area, every instance within 150 um | 320 groups, 2.15%, farthest cell 110 um | met (flow check) |
-| BIST passes on every macro, final netlist | pass | gate simulation of all twelve runs, the bist run included, passes on the final netlist | met |
+| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.440 ns (func, slow); shift and capture +14.8 ns | met |
+| Hold, every mode and corner | >= 0 | +0.018 ns (capture and shift, fast) | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.209% (2.5 mV) at the workload's 32.95 mW | met |
+| Antenna and LVS | clean, no waiver | antenna clean, LVS clean (SRAMs as black boxes) | met |
+| DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c) |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean, `make check-topmetal2`: no TopMetal2 shape | met |
+| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | skew 0.219 ns, insertion 2.375 ns, advance 1.011 ns (`make check-clocks`) | met |
+| Scan | eight chains within one flop, shift through each on the routed netlist | 2,125 and 2,126 flops, every chain shifts its pattern (`make check-scan`) | met |
+| BIST on every macro, routed netlist | pass | sign-off's gate simulation of all twelve runs passes; the four-state run from unknown registers fails (listed) | open (own check) |
+| Decap in every row gap that fits one | after the last change | 634 rows, 39,787 gaps, none empty (`make check-row-gaps`) | met |
+| Spare-cell groups | about 2% of cell area, every cell within 150 um | 308 groups, 2.04%, farthest cell 130 um (flow's final stage) | met |
+| Coverage | 90% lines and branches | 99.6% lines, 96.3% branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | open |
+| Testbench run time | 12 runs under 40 s | 119 s in sign-off's bench check | open |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
-| Cells | about 31,000 (ceiling 62,000) | 62,170 after synthesis | open: twice the plan |
+| Cells | about 31,000 planned, sign-off ceiling 1.5 times the locked 62,000 | 63,027 after synthesis, 57,753 logic cells | met (ceiling), twice the plan |
 
 ## Building
 
@@ -51,13 +60,19 @@ make ci               # the test command: everything CI runs
 make check-no-x       # control outputs known after both resets, four-state, idle inputs
 make check-topmetal2  # TopMetal2 shapes and wide-line spacing on the final GDS
 make check-row-gaps   # decap or fill in every row gap of the final DEF
+make check-clocks     # clock tree targets on the final report
+make check-scan       # shift through all eight chains of the routed netlist
+make check-bist-netlist  # the bist run on the routed netlist, four-state
+make views            # hand-off views of the routed block, and their checks
+make signoff          # layout, the whole sign-off, then every own check above
 ```
 
 `make ci` is the test command. It runs the model's self-test, checks that
-the committed cases are current, runs sign-off's lock, design and bench
-checks, the flow through placement with the floorplan check, the
-equivalence check of the placed netlist and sign-off's early checks, and
-prints `N passed, M failed`.
+the committed cases are current, runs sign-off's lock, design, bench and
+coverage checks, the flow through placement with the floorplan check, the
+equivalence proof of the placed netlist and sign-off's early checks, and
+prints `N passed, M failed`. `make signoff SIGNOFF_ARGS=--record` rewrites
+runs/signoff.csv.
 
 `build/` holds every result. The project needs the machine's `signoff`
 command (the sign-off of record; only `SIGNOFF PASS` is signed off), the IHP
@@ -84,50 +99,61 @@ equivalence tools and the steps each runs are listed in
 
 Closed:
 
-- Specification, interface, design review table (DR-1 to DR-12 and the five
-  cases of the second review) and integration notes, in `doc/`.
-- Reference model with hand-worked self-tests, and generated cases for the
-  twelve testbench runs.
-- RTL of every unit at full size (LANES = 4), the testbench and its twelve
-  runs, which pass on the RTL in sign-off's bench check, in gate simulation
-  of the synthesized and final netlists, and in the four-state simulator
-  (`make bench-four-state`).
-- Constraints for func, shift and capture; synthesis; floorplan, pins, power
-  grid, scan swap and stitching, placement, clock trees with the early SRAM
-  branch, routing, antenna repair, spare cells, decap, fill and GDS.
-- Sign-off's timing, electrical, clocks, constraints, equivalence, rtl,
-  power, IR, routing, antenna, grid, macros and LVS checks on the routed
-  layout (run record `signoff_first`); structure and crossings on the layout
-  of commit 7efe1bf.
+- Specification with the clock tree targets, interface, design review table
+  (DR-1 to DR-12 and the five cases of the second review), verification plan
+  with the mutation survivors' verdicts, and integration notes with the
+  hand-off views, in `doc/`.
+- Reference model with self-tests, and generated cases for the twelve runs.
+- RTL of every unit at full size (LANES = 4), frozen at 830c142. The last
+  RTL change deepened the labelers' run queue to eight entries, after a
+  testbench scene with gaps in valid overflowed the four-entry queue.
+- Testbench: twelve runs that pass on the RTL, in gate simulation of the
+  synthesized and routed netlists, and with gaps in valid in the merge run.
+- Sign-off: every check but mutants and drc passes on the layout of 2b3b959
+  (run record `signoff_second`); runs/signoff.csv holds its figures.
+- Own checks run by `make signoff`: floorplan and scan targets, clock tree
+  targets, row gaps, TopMetal2, unknown outputs after reset, scan shift
+  through all eight chains and the hand-off views pass.
+- Equivalence of the placed netlist with the RTL in CI: proved, with RTL x
+  taken as a don't-care at the five listed sites (tools/README.rst).
+- Hand-off views (`make views`): abstract, netlists, a timing model and
+  parasitics for each corner, constraints for each mode.
+- CI (`make ci`): model, cases, sign-off's lock, design, bench and coverage,
+  the flow through placement with the floorplan check, the equivalence proof
+  and sign-off's early checks; about six minutes.
 
 Open:
 
-- DRC: the global density rules M2.j and M3.j fail (Metal2 33.6%, Metal3
-  33.2% against 35%), and TM2.c (TopMetal2 at least 25%) cannot be met by
-  the block, because TopMetal2 belongs to the chip; every other rule passes
-  (`fill_density`, `signoff_first`).
-- runs/signoff.csv is not written yet, so sign-off's record check fails.
-- The equivalence proof of the placed netlist in CI is inconclusive within
-  its 15-minute budget (`signoff/pending`, key `equiv`); sign-off's own
-  equiv and rtl checks pass.
-- Mutants: the first whole sign-off caught 18 of 30 (bar 85%); the twelve
-  survivors need sharper tests (`signoff/pending`). The testbench's twelve
-  runs take 117 s in sign-off against a budget of 40 s, so mutants are not
-  run in CI yet.
-  The RTL simulates slowly because of its many clock gates and per-bit
-  registers.
-- The design is 62,170 cells after synthesis, twice the planned 31,000 and
-  170 over the specification's ceiling; the labelers are 19,000 cells each
-  against 9,500 planned.
+- Mutants: 25 of 30 caught against the bar of 26 (`signoff/pending`). Of the
+  five survivors three have no effect at the ports, one only adds latency
+  and one needs a full run queue, which no legal stream reaches with eight
+  entries. Mutants are not run in CI, because the check takes about 30
+  minutes at the present bench speed.
+- DRC rule TM2.c (global TopMetal2 density at least 25%): the block draws no
+  TopMetal2, which the requirements give to the chip, and the locked density
+  setting applies the kit's chip-level rule to the block. This limit
+  misstates the requirements for the block and stays open until the chip's
+  TopMetal2 is added.
+- The routed netlist's bist run from unknown registers fails in the
+  four-state simulator (`check-bist-netlist`, listed in `signoff/pending`):
+  the correlator's retirement limit ORs a bit with its own complement while
+  a setting is still unknown. From zeros and from random starts it passes.
+- Testbench run time: 119 s for the twelve runs against the budget of 40 s.
+  About 830 latch clock gates, each a clock of its own in the simulator,
+  take most of the time; one gate per merge table instead of one per entry
+  would make the model about 3.4 times faster but costs about 58,000 um2 of
+  multiplexers, so the RTL keeps its gates.
+- Cells: 63,027 after synthesis, twice the planned 31,000; the labelers are
+  19,700 cells each against 9,500 planned. Sign-off's size check passes.
 - Known weaknesses: COMMIT_BUSY stays set while a stream stops in mid-run
-  with a commit pending, and only core_rst_n clears it; a widened 256th run
-  followed by a dense burst at the start of the next line overflows the
-  labeler's run queue; the testbench cannot observe the 36-clock
-  release-to-wheel bound, which an assertion in the top level holds in RTL
-  simulation only.
-- Not yet done: hand-off views (LEF, Liberty, netlist, SPEF), a `make
-  signoff` target, the scan shift simulation through all chains on the
-  final netlist, and RTL freeze. The checks `check-no-x` (no unknown
-  control output after reset, RTL), `check-topmetal2` (no TopMetal2 shape,
-  none of the kit's TM2.bR spacing) and `check-row-gaps` pass on the current
-  design and are not yet run by a sign-off target.
+  with a commit pending, and only core_rst_n clears it. The testbench cannot
+  observe the 36-clock release-to-wheel bound, which an assertion in the top
+  level holds in RTL simulation only. Gaps in valid are driven only in the
+  merge run, as one gap a line. The correlator's retirement takes its line
+  age one clock before it reads the line ring; with a full ring and an age
+  of exactly 63, a line that closes in that clock could overwrite the slot
+  being read, which no run reaches and no test shows yet. The hand-off
+  timing models are of the functional mode only, and leave out the
+  crossing bounds.
+- The worst hold slack is +0.018 ns (capture and shift, fast corner), from a
+  core snapshot register to its fabric status register.
