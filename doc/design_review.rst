@@ -8,9 +8,10 @@ Each finding below held for the plan, and each fix is settled in the
 specification. No requirement was eased.
 
 Run names are the testbench's runs (see the verification plan). "passes"
-means that the run passes on the RTL in the testbench's own simulation
-(seed 1, commit 3d341c2); the runs are not yet within sign-off's time budget,
-so sign-off's own bench check is still open. Run records are under runs/.
+means that the run passes on the RTL in sign-off's bench check and in gate
+simulation of both netlists (run record signoff_second, layout of commit
+2b3b959). The twelve runs take 119 s there, over sign-off's 40 s budget,
+which sign-off notes without failing the check. Run records are under runs/.
 
 First review
 ============

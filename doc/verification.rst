@@ -307,7 +307,7 @@ Limits
 * A commit made while the streams are stopped stays busy until a line
   start (the specification's known weakness), so the ahb run re-initializes
   the core through a quiesce before each such commit.
-* The twelve runs take 83 to 102 s together in sign-off's bench check,
+* The twelve runs take 83 to 119 s together in sign-off's bench check,
   depending on the machine's load, against the 40 s that sign-off allows.
   The gap scene added two lines (32 us of simulated time) to merge. The
   design simulates at 50 to 95 us of simulated time a second, so a
