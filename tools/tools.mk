@@ -25,6 +25,12 @@ define synthesize
 	cp $(4)/run/cells_by_unit.rpt $(4)/run/synth.log $(4)/
 endef
 
+# ECO on the routed design, run inside the flow's environment
+ECO_SCRIPT := tools/eco.tcl
+define run_eco
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+endef
+
 # $(call layout_script,script): runs a layout script of OpenROAD commands
 define layout_script
 	$(LAYOUT_TOOL) -no_init -threads $(NUM_CORES) -exit $(1)

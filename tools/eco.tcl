@@ -1,0 +1,48 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+
+# CAPTURE MODE
+# The layout mode leaves the crossings between core_clk and hclk without hold
+# checks. In capture and shift the fabric registers run on core_clk, about
+# 0.19 ns after the core's registers at the fast corner, so the paths from the
+# snapshot into the status registers are padded here on the routed design.
+set ::env(SDC_MODE) capture
+set ::clock_tree_built 1
+load_design 5_3_fillcell.odb 1_2_yosys.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc hold_report {title} {
+  puts "ECO $title"
+  report_worst_slack -min -digits 3
+  report_worst_slack -max -digits 3
+}
+
+# PARASITICS
+set rcx_args [list -ext_model_file $::env(RCX_RULES)]
+extract_parasitics -for_timing {*}$rcx_args
+hold_report "before"
+
+# REPAIR
+# Decap and fill cells come out so that the hold cells find room, and go back
+# before the router's last pass, which clears their Metal1.
+remove_fillers
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+repair_routed_timing -hold_margin 0.08 -skip_design \
+  -extract_args $rcx_args -route_args $route_args
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+puts "ECO cells added: $cells_added"
+
+# DECAP AND FILL
+filler_placement "$::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1"
+global_connect
+check_placement -verbose
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+extract_parasitics -for_timing {*}$rcx_args
+hold_report "after"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
