@@ -15,6 +15,7 @@ FINAL_DEF := $(BUILD)/results/6_final.def
 FINAL_GDS := $(BUILD)/results/6_final.gds
 CTS_FILES := flow/clock_arrivals.tcl flow/tree_prepare.tcl flow/spares.tcl flow/check_spares.tcl flow/clock_tree.tcl
 ROUTE_FILES := flow/antennas.tcl flow/decap.tcl
+ECO_FILES := $(ECO_SCRIPT)
 FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json
 FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*.tcl)) flow/config.mk
 NUM_CORES ?= 4
@@ -31,7 +32,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Warnings of the timer for a constraint whose object list matched nothing
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
-.PHONY: synth floorplan global-place place def image cts global-route route finish layout check-floorplan early clean-flow
+.PHONY: synth floorplan global-place place def image cts global-route route eco finish layout check-floorplan early clean-flow
 
 # SYNTHESIS
 synth: $(BUILD)/synth/synth.stamp
@@ -67,6 +68,9 @@ $(BUILD)/cts.inputs: FORCE
 
 $(BUILD)/route.inputs: FORCE
 	$(call stage_inputs,$(ROUTE_FILES),5 6)
+
+$(BUILD)/eco.inputs: FORCE
+	$(call stage_inputs,$(ECO_FILES),5_4 6)
 
 $(BUILD)/finish.inputs: FORCE
 	$(call stage_inputs,$(FINISH_FILES),6)
@@ -105,9 +109,19 @@ global-route: cts $(BUILD)/route.inputs
 route: global-route
 	$(FLOW) route
 
+# Hold repair in the test modes on the routed design. Its database replaces
+# the routed one that the finish stage reads, and it starts again from the
+# router's own result whenever it runs.
+eco: route $(BUILD)/eco.inputs
+	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
+	  $(call run_eco); \
+	  test -f $(RESULTS)/5_4_eco.odb || { echo "eco: no database written"; exit 1; }; \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	fi
+
 # Metal fill, final database and DEF, and the merged GDS. Sign-off reads the
 # DEF and GDS from results/.
-finish: route $(BUILD)/finish.inputs
+finish: eco $(BUILD)/finish.inputs
 	$(FLOW) finish
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)

@@ -1079,8 +1079,12 @@ Clocking and modes
 The test clock mux is a wrapper cell that clocks every hclk register from
 core_clk when test_mode is 1, so one clock shifts all eight chains and no
 lock-up latches are needed. In capture the paths between the two domains are
-synchronous and are timed for setup and hold like any other path. In
-test_mode the core release synchronizer is bypassed, so scan controls the
+synchronous and are timed for setup and hold like any other path. There the
+fabric branch of the tree arrives about 0.19 ns after the core's registers at
+the fast corner, and the paths from the snapshot registers into the status
+registers had 0.02 ns of hold slack. An ECO on the routed design pads every
+hold path of capture mode to 0.08 ns or more, timed on extracted parasitics.
+In test_mode the core release synchronizer is bypassed, so scan controls the
 reset. Clock gates (sg13g2_slgcp_1 behind a wrapper) sit on every register
 bank, with their test enable from scan_en. The SRAM clock pins sit on an
 early branch of the core_clk tree, about 0.9 ns ahead of the mean flip-flop
