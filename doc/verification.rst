@@ -75,12 +75,16 @@ Status checks
 -------------
 
 Counters are read through a snapshot and compared with expected_status.hex.
-A word given as FFFFFFFF is a line word after a restart, APPLY_LINE or
-RQ_PEAK and is not compared. STATUS.FAULT must match the fault counters of
-the case.
+A word given as FFFFFFFF is a line word after a restart, APPLY_LINE,
+RQ_PEAK or, in host_reset, a counter that depends on which commits landed.
+Such a counter must be nonzero, and the other words are not compared.
+STATUS.FAULT must match the fault counters of the case.
 
 Runs
 ====
+
+Each case line is 2,176 core clocks (16 us). The simulator's rate is set by
+the design, so the sum of the lines below is what sets the bench time.
 
 .. list-table::
    :header-rows: 1
@@ -91,110 +95,145 @@ Runs
      - Checks
      - Covers
    * - workload
-     - densest scene, 16 dense lines of 22, both views
+     - 13 lines, densest scene on lines 0 to 7 of both views (509 front and
+       445 rear objects)
      - every valve word and counter, fault counters and FAULT zero;
-       prints FIGURE objects_per_line_densest from two snapshots 15 lines
-       apart
+       prints FIGURE objects_per_line_densest from snapshots at lines 4
+       and 8
      - DR-1, DR-11, power
    * - throughput
-     - 64 front and 256 rear objects on one line
-     - snapshots back to back from the start of front line 4 to that of
-       line 5, no front write or retirement in between, a settle in every
+     - 7 lines, 64 front and 256 rear objects on line 0
+     - snapshots back to back from the start of front line 2 to that of
+       line 3, no front write or retirement in between, a settle in every
        interval; prints FIGURE objects_per_line from the least-squares
        slope, fails under 136
      - DR-1
    * - match
-     - pairs, front-only and rear-only objects at both line ends,
-       SKEW_NOM 4, a pair at exactly PAIR_MIN, a rear class outside the
-       mask
+     - 13 lines, 9 objects a view: pairs, front-only and rear-only objects
+       at both line ends, SKEW_NOM 4, a pair at exactly PAIR_MIN, two
+       candidates at equal distance, a rear class outside the mask
      - every valve word and counter
      - DR-4
    * - overflow
-     - widened runs, exhausted labels, late rejects, window, queue and
-       table overflows, three settings phases, 2,050-sample lines
-     - every valve word and counter, commits at the phase lines
+     - 31 front and 16 rear lines of 2,050 samples: late rejects, then
+       widened runs, exhausted labels, window, queue and table overflows
+       in a second settings phase
+     - every valve word and counter, the commit at line 3
      - DR-2, DR-12
    * - delay
-     - 256 rear objects on one end line at VALVE_DELAY_MIN
+     - 12 lines, 256 rear objects on one end line at VALVE_DELAY_MIN,
+       80 front writes while the queue drains
      - every reject in its slot
      - DR-2
    * - sparse
-     - sparse front traffic right after reset
+     - 11 lines, 2 front and 6 rear objects right after reset
      - no phantom pair, every valve word
      - DR-3
    * - merge
-     - merge chains, U shapes, alternating disjoint 256-run lines,
-       one-sample runs a clock apart, joins among 251 open blobs with a
-       later run on a joined label, a gap of 127 clocks in ``valid``
-       before the last sample of every line, and two lines of 450
-       one-sample runs in both views that end just before that gap
+     - 21 lines: merge chains, U shapes, disjoint 256-run lines, one-sample
+       runs a clock apart, joins among 251 open blobs with a later run on a
+       joined label, a gap of 127 clocks in ``valid`` before the last sample
+       of every line, and two lines of 450 one-sample runs in both views
+       that end just before that gap
      - every valve word and counter
      - DR-11, DR-12
    * - ahb
-     - every register and ERROR case, transfer types, pipelined and
-       foreign transfers, commands and their refusals, commit against
-       snapshot, irq, hresetn in traffic
+     - 9 lines; every register and ERROR case, transfer types, pipelined
+       and foreign transfers, commands and their refusals, commit against
+       snapshot, irq, then commit and snapshot and hresetn in traffic
      - responses, read data, reset values, access in the first hclk cycle
        after hresetn, snapshot with clear
      - DR-6
    * - bist
-     - BIST_START in traffic, quiesce, BIST, traffic after it
+     - 10 lines; BIST_START in traffic, quiesce, BIST, traffic after it
      - ERROR in traffic and during BIST, PASS on all macros, no valve word
        while quiesced, CFG_NEEDED, every word after the resume line
      - DR-5, second review case 5
    * - core_reset
-     - core_rst_n in each cycle of a commit, then once in traffic
+     - 10 lines; core_rst_n in each cycle of a commit, then once in traffic
      - ERROR to commands during and in the first cycle after it, counters
        and line numbers cleared, streams ignored, CFG_NEEDED and its
-       interrupt, every word after the resume line
+       interrupt, every word after the resume line, no word from before the
+       reset
      - second review case 5
    * - host_reset
-     - hresetn in traffic during commits, then hresetn in each cycle of a
-       commit against the probe scene
-     - access in the first hclk cycle after each reset, the core running on,
-       old or new settings whole in every line's valve word, line ring
-       entries 25 and 57
+     - 66 lines of the probe scene; hresetn in each cycle of a commit in
+       traffic
+     - access in the first hclk cycles after each reset, the core running
+       on, old or new settings whole in every line's valve word, line ring
+       entries 25 and 57, the ring's line count past 64
      - DR-6, DR-7, second review case 4
    * - both_resets
-     - both resets from the power-up state, in each cycle of a commit and of
-       a snapshot, then in traffic
+     - 10 lines; both resets from the power-up state, in each cycle of a
+       commit and of a snapshot, then in traffic
      - registers as after power-up, first-cycle access, every word after
-       the resume line
+       the resume line, no word from before the resets
      - DR-7
 
-Runs with an event (ahb, bist, core_reset, host_reset, both_resets) play
-their case without a break and place the event inside the case's event
-window. At the start of the resume line the bench takes a snapshot with
-clear, and expected_status.hex counts from there.
+In the signoff run of 2026-12-26 (``--only lock,design,bench,coverage``)
+workload printed objects_per_line_densest 63 and throughput objects_per_line
+136. The densest figure was 47 before, because its window then ran to the
+last line and took in the drain after the dense lines. It now lies inside
+the dense lines, where 64 objects of each view end on every line.
+
+Runs with an event (ahb, bist, core_reset, both_resets) carry a pair, a
+front-only and a rear-only object on line 0 and again on the resume line,
+line 3. In ahb the second group is on line 2, because the core runs on. The
+runs play their case without a break and place the event inside the case's
+event window, which starts at line 1 (line 0 in ahb). At the start of the
+resume line the bench takes a snapshot with clear, and expected_status.hex
+counts from there.
+
+In bist, core_reset and both_resets the event restarts the core, which
+clears the wheel and drops every object in flight. The rejects of line 0
+target line 6, after the resume line, so their words are expected to be
+zero there. The case holds, from the resume line on, the words and counts
+of the objects after the event window alone. A wheel that kept a reject
+through the restart fails on line 6. In ahb the core runs on, and every
+word is checked.
 
 The gap in merge moves every line end to one clock before the next line
 start, so the labeler must close the line while the next line's runs
-arrive. With the run queue at its former four entries, merge failed on
-F_RUN_OVERFLOW (577 against 476) and R_RUN_OVERFLOW (438 against 388).
-A run that finds the queue full is joined to the queued run before it.
-A front gap alone, without lines 42 and 43, already gave 139 against 88 in
-the front view. With eight entries both counts match.
+arrive. In the earlier, longer version of this scene, with the run queue at
+its former four entries, merge failed on F_RUN_OVERFLOW (577 against 476)
+and R_RUN_OVERFLOW (438 against 388). A run that finds the queue full is
+joined to the queued run before it. A front gap alone, without the two
+lines of 450 runs, already gave 139 against 88 in the front view. With
+eight entries both counts match.
 
-The probe scene of host_reset is built by the bench. Every line holds five
-one-line front objects, alternating between two groups of valves. Settings A
-and B differ in the front class mask, CONF_MIN and AREA_MIN, and each of the
-five objects is rejected under a different combination of them, so each
-valve word shows which set its line used and a mix of the two gives a word
-that neither set can give. The area test of a one-line blob uses the
-AREA_MIN of the next line, in whose scan the blob closes. The bench learns
-from APPLY_LINE whether a cut commit landed and checks every later word
-against that set. Each commit is made 76 clocks before a line start, so
-that its handshake does not wait through a line, and the cut moves through
-every cycle of the handshake when it is 40 hclk cycles or shorter, otherwise
-through its first 16 and its last 10 cycles, where the request and the
-acknowledge cross.
+The probe scene of host_reset is generated with the other cases. Every
+line holds five one-line front objects, alternating between two groups of
+valves. Settings A (settings.hex) and B (settings_2.hex) differ in the front
+class mask, CONF_MIN and AREA_MIN, and each of the five objects is rejected
+under a different combination of them, so each valve word shows which set
+its line used and a mix of the two gives a word that neither set can give.
+The area test of a one-line blob uses the AREA_MIN of the next line, in
+whose scan the blob closes. The bench builds its own words for both sets and
+first checks its words for set A against the case. It learns from
+APPLY_LINE whether a cut commit landed and checks every later word against
+that set.
 
-On front lines 26 and 58 a rear object lies exactly on the always-rejected
-object. The probe settings never reject a pair, so that valve stays clear in
-those two lines. Each pair's window starts at the line ring entry of the line
-before (entries 25 and 57), and no other run reaches entry 57. A wrong
-entry leaves the front object unclaimed, and it then fires its valve. The
-probe runs to line 65 at least for this reason.
+A running core applies a commit at the second front line start after its
+copy, so the handshake lasts a little over one line (831 hclk cycles) and a
+commit is made every two lines, 76 clocks before a line start. The first
+commit has no reset and gives the length of the handshake. The cut then
+moves through every cycle of the handshake when it is 40 hclk cycles or
+shorter, otherwise through its first 17 cycles, its last 11 and the cycle
+after it, where the request and the acknowledge cross. The 30 commits take
+60 lines. A stopped core applies at once, which core_reset and both_resets
+use for their sweeps.
+
+On front lines 26 and 58 a rear object of the line before lies exactly on
+the always-rejected object. The probe settings never reject a pair, so that
+valve stays clear in those two lines. Each pair's window starts at the line
+ring entry of the line before (entries 25 and 57), and no other run reaches
+entry 57. A wrong entry leaves the front object unclaimed, and it then fires
+its valve. On lines 1 to 64 sixteen more front objects a line pass under
+both sets and pair without a reject with a rear object on the line before.
+They bring the front table past its last entry near line 50, so that the
+lanes read across the end of their banks, and the run goes past line 64, so
+that the ring's line count saturates. Both take so many lines that no other
+run reaches them.
 
 Mutation survivors
 ==================
@@ -216,7 +255,7 @@ run fails.
      - front run queue ``room`` stuck at 1
      - Not reached. It acts only when an entry is pushed into a full run
        queue. The gap in merge fills a queue of four entries at the ends
-       of lines 42 and 43, but the queue now has eight, and with ``room``
+       of lines 18 and 19, but the queue now has eight, and with ``room``
        stuck at 1 in both views all twelve runs still pass. No legal
        stream that we built fills eight entries. One that did would join
        runs and so break the run count, which has no queue in the
@@ -239,12 +278,12 @@ run fails.
        before the reset ends.
    * - 8, 14
      - line ring slots 25 and 57 load in every clock
-     - Caught by host_reset, where the probe pairs on lines 26 and 58 lose
-       their partner. Slot 25 also upsets merge (late rejects and
-       front-only decisions).
+     - Caught by host_reset, where the probe pairs on lines 26 and 58 and
+       the filler pairs of those lines lose their partners. No other run
+       reaches line 25.
    * - 16
      - prefetch reads slot 5 instead of slot 1
-     - Caught by merge. The front one-sample runs of lines 26 and 27 no
+     - Caught by merge. The front one-sample runs of lines 15 and 16 no
        longer join into one blob.
    * - 17
      - rear queue takes an object directly only when the head is leaving
@@ -270,11 +309,13 @@ caught by merge through the run that names label 102 after its join. 105
 effect, because word 22 is copied after them. 108 (the rear early-start
 window flag never reset) has no port effect for the same reason as 7. 107
 (a new front run taken as the end of a touched run when a label was assigned
-in the clock before) is not reached, because no scene we built queued two
-new runs back to back.
+in the clock before) is caught by merge, where the three new runs of front
+line 10 are queued back to back. No label runs out, and a blob across most
+of the line rejects on line 16.
 
-With these cases the main draw catches 25 of 30 and the control draw 17 of
-20. The main draw is one short of its bar of 26.
+With these cases the main draw catches 25 of 30 and the control draw 18 of
+20 (signoff run of 2026-12-26, ``--only mutants``), the same mutants as in
+the last whole sign-off. The main draw is one short of its bar of 26.
 
 Running
 =======
@@ -307,15 +348,19 @@ Limits
 * A commit made while the streams are stopped stays busy until a line
   start (the specification's known weakness), so the ahb run re-initializes
   the core through a quiesce before each such commit.
-* The twelve runs take 83 to 119 s together in sign-off's bench check,
-  depending on the machine's load, against the 40 s that sign-off allows.
-  The gap scene added two lines (32 us of simulated time) to merge. The
-  design simulates at 50 to 95 us of simulated time a second, so a
-  2,176-clock line costs about 0.2 s.
-  host_reset alone takes 18 s, because its probe scene must reach front
-  line 58. The design has 829 latch-based clock gates, each of which
-  makes its register bank a clock of its own in the simulator, and this is
-  the likely cause of the low rate.
+* The twelve runs simulate 3.71 ms together, 213 lines of 2,176 clocks,
+  and took 54 s in sign-off's bench check (signoff run of 2026-12-26,
+  ``--only lock,design,bench,coverage``), against the 40 s that sign-off
+  allows. The design simulates at 50 to 85 us of simulated time a second,
+  so a line costs 0.2 to 0.3 s. The design has 829 latch-based clock
+  gates, each of which makes its register bank a clock of its own in the
+  simulator, and this is the likely cause of the low rate.
+* host_reset alone takes 66 lines and 13 to 17 s. Its probe pair must reach
+  line ring entry 57, which line 58 first uses, and the ring's line count
+  saturates only after line 64. The 30 commits of its sweep, two lines
+  each, fit in the same lines. The other eleven runs take 147 lines, and
+  most of a run's length is its valve delay of 5 or 6 lines after its last
+  object, so none of them can lose much more without losing what it tests.
 * Gaps in ``*_valid`` are driven only in merge, as one gap before sample
-  2,047 of every line. Only the rear run of line 28 (x = 0 to 2,047) spans
+  2,047 of every line. Only the rear run of line 12 (x = 0 to 2,047) spans
   it. Short or repeated gaps, and gaps in the other runs, are not driven.

@@ -79,7 +79,7 @@ def workload():
     # column of the closing phase needs when its new run moves left: the blob
     # it replaces still holds its label until the scan is past it.
     rng = random.Random(11)
-    dense = 16
+    dense = 8
     builder = Builder()
     conf = {}
     for line in range(dense):
@@ -107,77 +107,77 @@ def workload():
     settings = BASE.with_(skew_min=1, skew_nom=1, skew_max=1, match_dist=8, valve_delay=5,
                           pair_min=600, front_weight=2, rear_weight=2,
                           front_only_min=240, rear_only_min=240)
-    timing = Timing(front_lines=dense + 6, rear_lines=dense + 5, rear_offset=700)
+    timing = Timing(front_lines=dense + 5, rear_lines=dense + 4, rear_offset=700, event_first=4, event_last=dense)
     return builder.scene(timing), [(0, settings)], {}
 
 
 def throughput():
-    # 64 front objects on line 2, 256 rear objects on rear line 2 and no front
+    # 64 front objects on line 0, 256 rear objects on rear line 0 and no front
     # object after them, so the lanes read full windows with no front write
-    # while the queue drains (front lines 4 and 5).
+    # while the queue drains (front lines 2 and 3).
     rng = random.Random(12)
     builder = Builder()
     for k in range(64):
         x = 32 * k + 4
-        builder.front_run(2, x, x + 5, cls=7, conf=rng.randrange(60, 256))
+        builder.front_run(0, x, x + 5, cls=7, conf=rng.randrange(60, 256))
     for k in range(256):
         x = 8 * k + 1
-        builder.rear_at_front(2, x, x + 2, cls=9, conf=rng.randrange(60, 256))
+        builder.rear_at_front(0, x, x + 2, cls=9, conf=rng.randrange(60, 256))
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=8, valve_delay=6,
                           pair_min=500, rear_only_min=250, front_only_min=250)
-    timing = Timing(front_lines=14, rear_lines=14, rear_offset=50, event_first=4, event_last=5)
+    timing = Timing(front_lines=7, rear_lines=7, rear_offset=50, event_first=2, event_last=3)
     return builder.scene(timing), [(0, settings)], {}
 
 
 def match():
     builder = Builder()
     # Pairs at both ends of the line, one shifted across the valve border
-    builder.box("front", 2, 3, 0, 9, cls=3, conf=200)
-    builder.box("rear", 1, 3, 2, 12, cls=4, conf=150)
+    builder.box("front", 3, 2, 0, 9, cls=3, conf=200)
+    builder.box("rear", 0, 1, 2, 12, cls=4, conf=150)
     builder.box("front", 3, 2, 2030, 2047, cls=5, conf=160)
-    builder.box("rear", 1, 3, 2036, 2047, cls=6, conf=190)
+    builder.box("rear", 0, 1, 2036, 2047, cls=6, conf=190)
     # Front-only at both ends and a rear object outside its position bound
-    builder.box("front", 8, 2, 0, 3, cls=7, conf=230)
-    builder.box("front", 8, 1, 2040, 2047, cls=8, conf=220)
-    builder.box("rear", 7, 2, 1980, 2000, cls=9, conf=120)
+    builder.box("front", 0, 2, 0, 3, cls=7, conf=230)
+    builder.box("front", 0, 1, 2040, 2047, cls=8, conf=220)
+    builder.box("rear", 0, 2, 1980, 2000, cls=9, conf=120)
     # Rear-only at both ends: the review's defect at rear x 1,917 to 1,947
     # must fire valves 6 to 8 with no margin and 5 to 8 here.
-    builder.rear_run(12, 1917, 1947, cls=10, conf=210)
-    builder.rear_run(13, 1917, 1947, cls=10, conf=200)
-    builder.rear_run(12, 0, 6, cls=11, conf=250)
-    builder.rear_run(14, 2043, 2047, cls=12, conf=240)
+    builder.rear_run(1, 1917, 1947, cls=10, conf=210)
+    builder.rear_run(2, 1917, 1947, cls=10, conf=200)
+    builder.rear_run(2, 0, 6, cls=11, conf=250)
+    builder.rear_run(2, 2043, 2047, cls=12, conf=240)
     # Pair that does not reject, front-only under its minimum, masked classes
-    builder.box("front", 17, 2, 1000, 1020, cls=13, conf=70)
-    builder.box("rear", 16, 2, 1004, 1022, cls=14, conf=60)
-    builder.box("front", 17, 1, 1500, 1510, cls=15, conf=170)
-    builder.box("front", 17, 1, 600, 640, cls=100, conf=250)
-    builder.box("rear", 16, 1, 600, 640, cls=200, conf=250)
-    builder.box("front", 18, 1, 300, 340, cls=20, conf=39)
-    builder.box("rear", 17, 1, 300, 340, cls=20, conf=49)
+    builder.box("front", 4, 2, 1000, 1020, cls=13, conf=70)
+    builder.box("rear", 0, 2, 1004, 1022, cls=14, conf=60)
+    builder.box("front", 5, 1, 1500, 1510, cls=15, conf=170)
+    builder.box("front", 5, 1, 600, 640, cls=100, conf=250)
+    builder.box("rear", 1, 1, 600, 640, cls=200, conf=250)
+    builder.box("front", 5, 1, 300, 340, cls=20, conf=39)
+    builder.box("rear", 1, 1, 300, 340, cls=20, conf=49)
     # Blobs under AREA_MIN in each view
-    builder.front_run(20, 800, 801, cls=21, conf=250)
-    builder.rear_at_front(20, 900, 900, cls=21, conf=250)
+    builder.front_run(5, 800, 801, cls=21, conf=250)
+    builder.rear_at_front(1, 900, 900, cls=21, conf=250)
     # Two candidates at equal distance: the older entry wins
-    builder.box("front", 22, 1, 1200, 1210, cls=22, conf=200)
-    builder.box("front", 23, 1, 1220, 1230, cls=23, conf=200)
-    builder.box("rear", 21, 1, 1210, 1220, cls=24, conf=200)
+    builder.box("front", 5, 1, 1200, 1210, cls=22, conf=200)
+    builder.box("front", 6, 1, 1220, 1230, cls=23, conf=200)
+    builder.box("rear", 1, 1, 1210, 1220, cls=24, conf=200)
     # Pair just at PAIR_MIN, where the rear score's low product carries 512
-    builder.box("front", 25, 1, 1600, 1610, cls=25, conf=100)
-    builder.box("rear", 24, 1, 1602, 1612, cls=26, conf=125)
+    builder.box("front", 6, 1, 1600, 1610, cls=25, conf=100)
+    builder.box("rear", 2, 1, 1602, 1612, cls=26, conf=125)
     # Rear class 151 is outside the rear mask
-    builder.box("rear", 26, 2, 200, 230, cls=151, conf=250)
-    settings = BASE.with_(skew_min=1, skew_nom=4, skew_max=5, valve_delay=9, margin=5,
+    builder.box("rear", 0, 2, 200, 230, cls=151, conf=250)
+    settings = BASE.with_(skew_min=4, skew_nom=4, skew_max=5, valve_delay=6, margin=5,
                           match_dist=24, front_area_min=3, rear_area_min=2,
                           front_weight=2, rear_weight=40, pair_min=5000,
                           front_only_min=200, rear_only_min=200)
-    timing = Timing(front_lines=36, rear_lines=36, rear_offset=2175)
+    timing = Timing(front_lines=13, rear_lines=13, rear_offset=2175)
     return builder.scene(timing), [(0, settings)], {}
 
 
 def delay():
-    # 256 rear objects on rear line 3 at the shortest valve delay. Each rear
+    # 256 rear objects on rear line 0 at the shortest valve delay. Each rear
     # object sits alone in its valve for its slot, so a late one shows as a
-    # missing bit. Front writes on lines 6 and 7 land while the queue drains.
+    # missing bit. Front writes on lines 3 and 4 land while the queue drains.
     rng = random.Random(14)
     builder = Builder()
     settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=2, margin=0,
@@ -190,18 +190,18 @@ def delay():
         # is left out so that the slot's word is not all ones, which would
         # read as an end record.
         conf = 200 if k % 2 == 0 and k != 170 else 100
-        builder.rear_at_front(3, x, x + 2, cls=9, conf=conf)
-    # partners on the first and last window line, so slots 10 and 12 hold the
-    # pairs and slot 11 holds one rear-only object a valve
+        builder.rear_at_front(0, x, x + 2, cls=9, conf=conf)
+    # partners on the first and last window line, so slots 7 and 9 hold the
+    # pairs and slot 8 holds one rear-only object a valve
     for index, valve in enumerate(range(1, 128, 3)):
-        line = 3 + 2 * (index % 2)
+        line = 2 * (index % 2)
         x = 16 * valve + 10
         builder.front_run(line, x, x + 2, cls=3, conf=200)
-    for line in (6, 7):
+    for line in (3, 4):
         for k in range(40):
             x = 50 * k + 7 * line
             builder.front_run(line, x, x + 3, cls=4, conf=rng.choice([100, 140]))
-    timing = Timing(front_lines=18, rear_lines=18, rear_offset=2000)
+    timing = Timing(front_lines=12, rear_lines=12, rear_offset=2000)
     return builder.scene(timing), [(0, settings)], {}
 
 
@@ -209,136 +209,129 @@ def sparse():
     builder = Builder()
     # Rear objects before any front entry: the window is empty
     builder.rear_at_front(0, 100, 120, cls=2, conf=200)
-    builder.rear_at_front(1, 1800, 1830, cls=2, conf=200)
+    builder.rear_at_front(0, 1800, 1830, cls=2, conf=200)
     # Far apart but within MATCH_DIST 4095: pairs only with written entries
-    builder.front_run(3, 50, 60, cls=3, conf=200)
-    builder.rear_at_front(2, 1900, 1950, cls=4, conf=200)
-    builder.rear_at_front(2, 1000, 1010, cls=4, conf=200)
-    builder.front_run(11, 700, 720, cls=3, conf=200)
-    builder.rear_at_front(12, 705, 725, cls=4, conf=200)
-    builder.rear_at_front(20, 400, 410, cls=4, conf=200)
-    settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=4095, valve_delay=7,
+    builder.front_run(1, 50, 60, cls=3, conf=200)
+    builder.rear_at_front(1, 1900, 1950, cls=4, conf=200)
+    builder.rear_at_front(1, 1000, 1010, cls=4, conf=200)
+    builder.front_run(2, 700, 720, cls=3, conf=200)
+    builder.rear_at_front(3, 705, 725, cls=4, conf=200)
+    builder.rear_at_front(4, 400, 410, cls=4, conf=200)
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4095, valve_delay=6,
                           pair_min=100, front_only_min=100, rear_only_min=100)
-    timing = Timing(front_lines=30, rear_lines=30, rear_offset=10)
+    timing = Timing(front_lines=11, rear_lines=11, rear_offset=10)
     return builder.scene(timing), [(0, settings)], {}
 
 
 def merge():
     builder = Builder()
     # U shape closing at the bottom, and an inverted U splitting at the top
-    for line in range(1, 5):
+    for line in range(0, 4):
         builder.front_run(line, 100, 103, cls=5, conf=130)
         builder.front_run(line, 120, 123, cls=6, conf=140)
-    builder.front_run(5, 100, 123, cls=7, conf=140)
-    builder.front_run(1, 300, 340, cls=8, conf=90)
-    for line in range(2, 6):
+    builder.front_run(4, 100, 123, cls=7, conf=140)
+    builder.front_run(0, 300, 340, cls=8, conf=90)
+    for line in range(1, 5):
         builder.front_run(line, 300, 305, cls=8, conf=90)
         builder.front_run(line, 335, 340, cls=9, conf=95)
     # Comb: twenty teeth joined by one run, a chain of twenty merges in a line
-    for line in range(1, 4):
+    for line in range(0, 3):
         for tooth in range(20):
             builder.front_run(line, 500 + 10 * tooth, 502 + 10 * tooth, cls=10 + tooth, conf=100 + tooth)
-    builder.front_run(4, 500, 692, cls=10, conf=60)
+    builder.front_run(3, 500, 692, cls=10, conf=60)
     # Staircase touching only at the corners
     for step in range(5):
-        builder.front_run(1 + step, 900 + 6 * step, 905 + 6 * step, cls=31, conf=150)
+        builder.front_run(step, 900 + 6 * step, 905 + 6 * step, cls=31, conf=150)
     # Mirrored copies in the rear view
     for seg in list(builder.front):
         builder.rear_at_front(seg.line, seg.x_start, seg.x_end, seg.cls, seg.conf)
 
-    # Alternating disjoint lines, 256 and 255 runs: labels are recycled within
-    # the line and none runs out.
-    for line in range(8, 14):
-        if line % 2 == 0:
-            for k in range(256):
-                builder.front_run(line, 8 * k, 8 * k + 1, cls=40, conf=60)
-        else:
-            for k in range(255):
-                builder.front_run(line, 8 * k + 4, 8 * k + 5, cls=41, conf=60)
-    # Alternating disjoint 256-run lines: the first run of each line starts
-    # left of the first open blob, waits for its close and takes its label.
-    for line in range(16, 20):
-        offset = 0 if line % 2 == 0 else 4
+    # AREA_MIN 3: a two-sample blob that would reject is discarded, a
+    # three-sample one is kept. Every blob of two samples below is discarded
+    # too and frees its label when it closes.
+    builder.front_run(2, 1500, 1501, cls=50, conf=250)
+    builder.front_run(2, 1600, 1602, cls=50, conf=250)
+    builder.rear_at_front(2, 1000, 1001, cls=51, conf=250)
+    builder.rear_at_front(2, 1100, 1102, cls=51, conf=250)
+
+    # Disjoint 256-run lines: the first run of the second line starts left
+    # of the first open blob, waits for its close and takes its label.
+    for line, offset in ((6, 4), (7, 0)):
         for k in range(256):
             builder.front_run(line, 8 * k + offset, 8 * k + offset + 1, cls=42, conf=60 if k else 250)
     # Three new runs before the first close: two wait and take the labels
     # of the blobs that close at the line end, the third is dropped and
     # must not join the run after it.
     for k in range(256):
-        builder.front_run(22, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
-    builder.front_run(23, 0, 2, cls=44, conf=230)
-    builder.front_run(23, 4, 6, cls=44, conf=230)
-    builder.front_run(23, 8, 10, cls=44, conf=255)
+        builder.front_run(9, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
+    builder.front_run(10, 0, 2, cls=44, conf=230)
+    builder.front_run(10, 4, 6, cls=44, conf=230)
+    builder.front_run(10, 8, 10, cls=44, conf=255)
     for k in range(253):
-        builder.front_run(23, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
-
+        builder.front_run(10, 7 * k + 13, 7 * k + 14, cls=43, conf=60)
+    # Disjoint lines of 256 and 255 runs: labels are recycled within the line
+    # and none runs out.
+    for k in range(256):
+        builder.front_run(12, 8 * k, 8 * k + 1, cls=40, conf=60)
+    for k in range(255):
+        builder.front_run(13, 8 * k + 4, 8 * k + 5, cls=41, conf=60)
     # Runs of one sample a clock apart, each under one run of the line
     # before, faster than the merge engine takes them, past the run table.
-    for line in (26, 27):
+    for line, offset in ((15, 0), (16, 1)):
         for k in range(300):
-            builder.front_run(line, 2 * k + line % 2, 2 * k + line % 2, cls=45, conf=60)
-
-    # Rear: 256 open blobs followed by 256 disjoint runs shifted right (the
-    # review's case), then one run joining them.
-    for k in range(256):
-        builder.rear_run(26, 8 * k, 8 * k, cls=46, conf=60)
-        builder.rear_run(27, 8 * k + 2, 8 * k + 2, cls=46, conf=60)
-    builder.rear_run(28, 0, 2047, cls=47, conf=60)
-    # A label merged away in line 31 is held through line 32, so of three new
-    # runs there the third is dropped. The two blobs left open at the end of
-    # line 32 free the labels for the waiting two.
-    for k in range(256):
-        builder.rear_run(30, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
-    for line in (31, 32):
-        if line == 32:
-            builder.rear_run(line, 0, 0, cls=49, conf=60)
-            builder.rear_run(line, 2, 2, cls=49, conf=60)
-            builder.rear_run(line, 4, 4, cls=49, conf=250)
-        builder.rear_run(line, 6, 14, cls=48, conf=60)
-        for k in range(2, 256 if line == 31 else 254):
-            builder.rear_run(line, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
+            builder.front_run(line, 2 * k + offset, 2 * k + offset, cls=45, conf=60)
 
     # 251 blobs, then two runs that join blobs 36 to 41 and 100 to 102.
     # The run after the second join names label 102, which it must look up
     # as the merged blob. Blob 9, whose label differs from 41 in one bit,
-    # stays apart and rejects on line 40.
+    # stays apart and rejects on line 8.
     # That run comes well after the join, past the pipeline's own correction
     # of fresh merges, so the lookup reads the table.
     joined = set(range(36, 42)) | set(range(100, 103))
     for k in range(256):
         if k in range(103, 108):
             continue
-        builder.rear_run(38, 8 * k, 8 * k + (45 if k == 102 else 1), cls=52, conf=60)
+        builder.rear_run(6, 8 * k, 8 * k + (45 if k == 102 else 1), cls=52, conf=60)
         if k not in joined:
-            builder.rear_run(39, 8 * k, 8 * k + 1, cls=52, conf=60)
-    builder.rear_run(39, 288, 329, cls=52, conf=60)
-    builder.rear_run(39, 800, 817, cls=52, conf=60)
-    builder.rear_run(39, 858, 859, cls=53, conf=250)
-    builder.rear_run(40, 72, 73, cls=53, conf=250)
-
-    # AREA_MIN 3: a two-sample blob that would reject is discarded, a
-    # three-sample one is kept. Every blob of two samples above is discarded
-    # too and frees its label when it closes.
-    builder.front_run(36, 1500, 1501, cls=50, conf=250)
-    builder.front_run(36, 1600, 1602, cls=50, conf=250)
-    builder.rear_at_front(36, 1000, 1001, cls=51, conf=250)
-    builder.rear_at_front(36, 1100, 1102, cls=51, conf=250)
+            builder.rear_run(7, 8 * k, 8 * k + 1, cls=52, conf=60)
+    builder.rear_run(7, 288, 329, cls=52, conf=60)
+    builder.rear_run(7, 800, 817, cls=52, conf=60)
+    builder.rear_run(7, 858, 859, cls=53, conf=250)
+    builder.rear_run(8, 72, 73, cls=53, conf=250)
+    # 256 open blobs followed by 256 disjoint runs shifted right (the
+    # review's case), then one run joining them.
+    for k in range(256):
+        builder.rear_run(10, 8 * k, 8 * k, cls=46, conf=60)
+        builder.rear_run(11, 8 * k + 2, 8 * k + 2, cls=46, conf=60)
+    builder.rear_run(12, 0, 2047, cls=47, conf=60)
+    # A label merged away in line 15 is held through line 16, so of three new
+    # runs there the third is dropped. The two blobs left open at the end of
+    # line 16 free the labels for the waiting two.
+    for k in range(256):
+        builder.rear_run(14, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
+    for line in (15, 16):
+        if line == 16:
+            builder.rear_run(line, 0, 0, cls=49, conf=60)
+            builder.rear_run(line, 2, 2, cls=49, conf=60)
+            builder.rear_run(line, 4, 4, cls=49, conf=250)
+        builder.rear_run(line, 6, 14, cls=48, conf=60)
+        for k in range(2, 256 if line == 15 else 254):
+            builder.rear_run(line, 8 * k + 6, 8 * k + 6, cls=48, conf=60)
 
     # Every line has a gap of 127 clocks in valid before its last sample, so
-    # the line end comes one clock before the next line start. Lines 42 and
-    # 43 of both views hold 450 one-sample runs a clock apart, the last 200
+    # the line end comes one clock before the next line start. Lines 18 and
+    # 19 of both views hold 450 one-sample runs a clock apart, the last 200
     # just before the gap, which keeps the run queue full at that line end
-    # while the next line's first runs arrive. Line 41 stays blank, so that
-    # blob 9 still closes on rear line 40.
-    for line in (42, 43):
+    # while the next line's first runs arrive.
+    for line, offset in ((18, 0), (19, 1)):
         for x in list(range(0, 500, 2)) + list(range(1647, 2047, 2)):
-            builder.front_run(line, x + line % 2, x + line % 2, cls=45, conf=60)
-            builder.rear_run(line, x + line % 2, x + line % 2, cls=46, conf=60)
+            builder.front_run(line, x + offset, x + offset, cls=45, conf=60)
+            builder.rear_run(line, x + offset, x + offset, cls=46, conf=60)
 
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
                           pair_min=250, front_only_min=200, rear_only_min=200, margin=2,
                           front_area_min=3, rear_area_min=3)
-    timing = Timing(front_lines=46, rear_lines=46, rear_offset=1000,
+    timing = Timing(front_lines=21, rear_lines=21, rear_offset=1000,
                     front_gap_at=X_LAST, front_gap_clocks=127, rear_gap_at=X_LAST, rear_gap_clocks=127)
     return builder.scene(timing), [(0, settings)], {}
 
@@ -346,105 +339,130 @@ def merge():
 def overflow():
     rng = random.Random(16)
     builder = Builder()
-    first = BASE.with_(skew_min=0, skew_nom=0, skew_max=1, match_dist=8, valve_delay=6,
-                       pair_min=400, front_only_min=200, rear_only_min=200)
+
+    # Late rejects at VALVE_DELAY 1
+    late = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=8, valve_delay=1,
+                      pair_min=400, front_only_min=200, rear_only_min=200)
+    builder.box("front", 0, 1, 400, 420, cls=3, conf=220)
+    builder.box("rear", 0, 1, 402, 418, cls=4, conf=220)
+    builder.box("front", 0, 1, 1500, 1520, cls=3, conf=220)
+    builder.box("rear", 0, 1, 100, 120, cls=4, conf=220)
+
+    # The rest runs at SKEW_MIN 5 and SKEW_MAX 6, so that a rear object's
+    # window holds front lines r + 5 and r + 6 and it waits for them.
+    main = late.with_(skew_min=5, skew_nom=5, skew_max=6, valve_delay=6)
 
     # Run table: 300 front runs and 270 rear runs in one line. The widened
     # 256th run ends at the last reject sample, so the run at 1,800 on the
     # next line does not touch it.
     for k in range(300):
-        builder.front_run(1, 6 * k, 6 * k + 1, cls=50, conf=100 if k != 280 else 230)
-    builder.front_run(2, 0, 1490, cls=50, conf=60)
-    builder.front_run(2, 1800, 1805, cls=51, conf=220)
+        builder.front_run(6, 6 * k, 6 * k + 1, cls=50, conf=100 if k != 280 else 230)
+    builder.front_run(7, 0, 1490, cls=50, conf=60)
+    builder.front_run(7, 1800, 1805, cls=51, conf=220)
     for k in range(270):
-        builder.rear_run(1, 7 * k, 7 * k + 2, cls=52, conf=100 if k != 262 else 230)
-    builder.rear_run(2, 0, 1780, cls=52, conf=60)
-    builder.rear_run(2, 1888, 1890, cls=52, conf=220)
+        builder.rear_run(6, 7 * k, 7 * k + 2, cls=52, conf=100 if k != 262 else 230)
+    builder.rear_run(7, 0, 1780, cls=52, conf=60)
+    builder.rear_run(7, 1888, 1890, cls=52, conf=220)
 
     # Labels: 256 open blobs, then three new runs before the first close.
     # The first two wait for the two blobs that close at the line end, the
-    # third is dropped, in each view. The long run joins the other 254 blobs,
-    # whose labels stay in use through line 6.
+    # third is dropped, in each view. The long run joins the other 254 blobs.
     for k in range(256):
-        builder.front_run(4, 8 * k + 6, 8 * k + 7, cls=53, conf=60)
-        builder.rear_run(4, 8 * k + 6, 8 * k + 6, cls=54, conf=60)
+        builder.front_run(9, 8 * k + 6, 8 * k + 7, cls=53, conf=60)
+        builder.rear_run(9, 8 * k + 6, 8 * k + 6, cls=54, conf=60)
     for view, cls in ((builder.front_run, 55), (builder.rear_run, 56)):
-        view(5, 0, 0, cls=cls, conf=60)
-        view(5, 2, 2, cls=cls, conf=60)
-        view(5, 4, 4, cls=cls, conf=250)
-    builder.front_run(5, 6, 8 * 253 + 7, cls=53, conf=60)
-    builder.rear_run(5, 6, 8 * 253 + 6, cls=54, conf=60)
+        view(10, 0, 0, cls=cls, conf=60)
+        view(10, 2, 2, cls=cls, conf=60)
+        view(10, 4, 4, cls=cls, conf=250)
+    builder.front_run(10, 6, 8 * 253 + 7, cls=53, conf=60)
+    builder.rear_run(10, 6, 8 * 253 + 6, cls=54, conf=60)
 
-    # Late rejects at VALVE_DELAY 1
-    second = first.with_(valve_delay=1)
-    builder.box("front", 13, 2, 400, 420, cls=3, conf=220)
-    builder.box("rear", 13, 2, 402, 418, cls=4, conf=220)
-    builder.box("front", 14, 1, 1500, 1520, cls=3, conf=220)
-    builder.box("rear", 14, 1, 100, 120, cls=4, conf=220)
-
-    # Window, queue and table. A rear object on line 22 sees 69 front entries.
-    # Rear lines 24 and 25 close 512 objects while the head waits for front
-    # line 27, so 257 of them find the queue full. The rear stream stops after
-    # line 27, so front entries from line 27 on never retire and the table
-    # fills up during the 1,279 front objects of lines 31 to 35.
-    third = first.with_(skew_min=0, skew_nom=0, skew_max=5, match_dist=8, valve_delay=10,
-                        rear_only_min=200, front_only_min=200)
-    for k in range(65):
-        builder.front_run(22, 30 * k + 10, 30 * k + 12, cls=57, conf=100)
-    builder.rear_at_front(22, 40, 42, cls=58, conf=210)
+    # Window, queue and table. A rear object on line 11 sees 70 front
+    # entries. Rear lines 13 and 14 close 512 objects while the head waits
+    # for front line 19, so 257 of them find the queue full. The rear stream
+    # stops after line 15, so front entries from line 20 on never retire and
+    # the table fills up during the 1,279 front objects of lines 20 to 24.
+    for k in range(70):
+        builder.front_run(17, 29 * k + 10, 29 * k + 12, cls=57, conf=100)
+    builder.rear_at_front(11, 5, 7, cls=58, conf=210)
     for k in range(256):
-        builder.rear_run(24, 8 * k, 8 * k, cls=59, conf=230 if k % 37 == 5 else 100)
-        builder.rear_run(25, 8 * k + 2, 8 * k + 2, cls=59, conf=230 if k % 41 == 7 else 100)
+        builder.rear_run(13, 8 * k, 8 * k, cls=59, conf=230 if k % 37 == 5 else 100)
+        builder.rear_run(14, 8 * k + 2, 8 * k + 2, cls=59, conf=230 if k % 41 == 7 else 100)
     for k in range(4):
         x = X_LAST - (8 * (10 + 60 * k) + 2)
-        builder.front_run(27, x, x, cls=60, conf=200)
-    for line in range(31, 36):
-        count = 255 if line == 35 else 256
-        shift = 2 * (line - 31)
+        builder.front_run(18, x, x, cls=60, conf=200)
+    for line in range(20, 25):
+        count = 255 if line == 24 else 256
+        shift = 2 * (line - 20)
         for k in range(count):
             conf = 230 if rng.random() < 0.01 else 100
             builder.front_run(line, 8 * k + shift, 8 * k + shift, cls=61, conf=conf)
 
-    timing = Timing(front_lines=48, rear_lines=28, rear_offset=300, front_samples=2050)
-    phases = [(0, first), (11, second), (20, third)]
-    return builder.scene(timing), phases, {"commits": [10, 19]}
+    timing = Timing(front_lines=31, rear_lines=16, rear_offset=300, front_samples=2050)
+    phases = [(0, late), (4, main)]
+    return builder.scene(timing), phases, {"commits": [3]}
 
 
-def background(seed, lines, quiet, resume, settings):
-    """Sparse traffic with a pair, a front-only and a rear-only object every four lines."""
+def probe():
+    # Five front objects of one line each on every line, alternating between
+    # two groups of valves so that consecutive lines never touch. Settings A
+    # and B differ only in the front labeler's class mask, CONF_MIN and
+    # AREA_MIN, and each object is rejected under another combination of
+    # them, so a line's valve word shows which set it used. A rear object
+    # on rear lines 25 and 57 lies exactly on object 4 of the next front line
+    # and pairs with it without a reject. Its window starts at line ring entry
+    # 25 or 57.
+    #
+    # On lines 1 to 64, sixteen more front objects a line, in valves of their
+    # own, pass under both sets and pair with a rear object on the line before
+    # without a reject. They bring the front table past its last entry near
+    # line 50, and the run goes past line 64, so that the ring count saturates.
+    builder = Builder()
+    lines = 66
+    shapes = [(1, 200, 10), (2, 200, 10), (3, 120, 10), (3, 200, 6), (3, 200, 12)]
+    fillers = [list(range(0, 8)) + list(range(112, 120)), list(range(52, 60)) + list(range(120, 128))]
+    for line in range(lines):
+        for index, (cls, conf, width) in enumerate(shapes):
+            x = 16 * ((10 if line % 2 == 0 else 70) + 10 * index) + 2
+            builder.front_run(line, x, x + width - 1, cls=cls, conf=conf)
+            if index == 4 and line in (26, 58):
+                builder.rear_at_front(line - 1, x, x + width - 1, cls=cls, conf=255)
+        if 0 < line < lines - 1:
+            for valve in fillers[line % 2]:
+                builder.front_run(line, 16 * valve + 4, 16 * valve + 11, cls=3, conf=255)
+                builder.rear_at_front(line - 1, 16 * valve + 4, 16 * valve + 11, cls=3, conf=255)
+    first = Settings(front_class_mask=class_mask([1, 3]), rear_class_mask=class_mask([3]),
+                     front_conf_min=100, rear_conf_min=255, front_area_min=4,
+                     skew_min=1, skew_nom=1, skew_max=1, pair_min=130050,
+                     front_only_en=1, valve_delay=5)
+    second = first.with_(front_class_mask=class_mask([2, 3]), front_conf_min=150, front_area_min=8)
+    timing = Timing(front_lines=lines, rear_lines=lines, rear_offset=300, event_first=0)
+    return builder.scene(timing), [(0, first)], {"alternate": second}
+
+
+def traffic_group(builder, rng, line, settings):
+    """A pair, a front-only and a rear-only object, each one line tall, on one line."""
+    x = rng.randrange(500, 1000)
+    width = rng.randrange(3, 40)
+    builder.front_run(line + settings.skew_min, x, x + width, cls=rng.randrange(1, 64), conf=rng.randrange(120, 256))
+    builder.rear_at_front(line, x + 2, x + width - 1, cls=rng.randrange(1, 64), conf=rng.randrange(120, 256))
+    x = rng.randrange(1100, 1500)
+    builder.front_run(line, x, x + rng.randrange(0, 30), cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
+    x = rng.randrange(1600, 1990)
+    builder.rear_at_front(line, x, x + rng.randrange(0, 30), cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
+
+
+def event_run(seed, event=(1, 3), resume=3, traffic=(0, 3), lines=10):
+    """Traffic on line 0 before the event window and again on the resume line."""
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=12, valve_delay=6,
+                          pair_min=200, front_only_min=160, rear_only_min=160, margin=3)
     rng = random.Random(seed)
     builder = Builder()
-    starts = list(range(1, quiet[0] - 7, 4)) + list(range(resume, lines - 10, 4))
-    for start in starts:
-        height = rng.randrange(1, 4)
-        x = rng.randrange(0, 1900)
-        width = rng.randrange(3, 40)
-        builder.box("front", start + settings.skew_min, height, x, x + width, cls=rng.randrange(1, 64),
-                    conf=rng.randrange(120, 256))
-        builder.box("rear", start, height, x + 2, x + width - 1, cls=rng.randrange(1, 64),
-                    conf=rng.randrange(120, 256))
-        x = rng.randrange(0, 1900)
-        builder.box("front", start + 1, rng.randrange(1, 3), x, x + rng.randrange(0, 30),
-                    cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
-        x = rng.randrange(0, 1900)
-        builder.box("rear", start + 2, rng.randrange(1, 3), x, x + rng.randrange(0, 30),
-                    cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
-    return builder
-
-
-def event_run(seed, quiet=(10, 16), resume=20, lines=32, alternate=False):
-    settings = BASE.with_(skew_min=0, skew_nom=1, skew_max=2, match_dist=12, valve_delay=7,
-                          pair_min=200, front_only_min=160, rear_only_min=160, margin=3)
-    builder = background(seed, lines, quiet, resume, settings)
+    for line in traffic:
+        traffic_group(builder, rng, line, settings)
     timing = Timing(front_lines=lines, rear_lines=lines, rear_offset=400,
-                    event_first=quiet[0], event_last=quiet[1], resume_line=resume)
-    extra = {"resume": resume}
-    if alternate:
-        # Same decisions for this scene: class 250 never occurs and every
-        # blob is at least one sample.
-        extra["alternate"] = settings.with_(rear_class_mask=settings.rear_class_mask | (1 << 250),
-                                            front_area_min=0)
-    return builder.scene(timing), [(0, settings)], extra
+                    event_first=event[0], event_last=event[1], resume_line=resume)
+    return builder.scene(timing), [(0, settings)], {"resume": resume}
 
 
 RUNS = {
@@ -455,10 +473,10 @@ RUNS = {
     "delay": delay,
     "sparse": sparse,
     "merge": merge,
-    "ahb": lambda: event_run(21),
-    "bist": lambda: event_run(22),
+    "ahb": lambda: event_run(21, event=(0, 3), resume=3, traffic=(0, 2), lines=9),
+    "bist": lambda: event_run(22, event=(1, 3), resume=3, lines=10),
     "core_reset": lambda: event_run(23),
-    "host_reset": lambda: event_run(24, alternate=True),
+    "host_reset": probe,
     "both_resets": lambda: event_run(25),
 }
 RESTARTS = {"bist", "core_reset", "both_resets"}
@@ -478,19 +496,27 @@ def check_commits(name, scene, phases, commits, result):
                 result.doubts.append(f"{decision.kind} decision in flight at the commit on line {commit}")
 
 
-def check_resume(scene, result, model, quiet, resume):
-    """Valve words from the resume line on may only come from objects after the quiet lines."""
+def check_resume(scene, phases, result, model, window, resume, restart):
+    """Counts from the snapshot with clear at the resume line, and the valve words a restart leaves.
+
+    A restart clears the wheel and drops every object in flight, so from the
+    resume line on the words and counts are those of the objects after the
+    window alone.
+    """
+    if not restart:
+        return model.status(result.events, clear_time=resume * LINE_CLOCKS, margin=CLEAR_MARGIN)
     for seg in scene.front + scene.rear:
-        if quiet[0] <= seg.line <= quiet[1] + 2:
+        if window[0] <= seg.line < resume:
             result.doubts.append(f"segment on line {seg.line} inside the event window")
-    for decision in result.decisions:
-        if decision.outcome != "written":
-            continue
-        objects = [obj for obj in (decision.front, decision.rear) if obj is not None]
-        before = any(obj.end_line < quiet[0] for obj in objects)
-        if before and decision.target >= resume:
-            result.doubts.append(f"reject from before the event lands on line {decision.target}")
-    return model.status(result.events, clear_time=resume * LINE_CLOCKS, margin=CLEAR_MARGIN)
+    after = Scene(scene.timing, [seg for seg in scene.front if seg.line >= resume],
+                  [seg for seg in scene.rear if seg.line >= resume])
+    after_model = Model(after, phases)
+    after_result = after_model.run()
+    result.doubts.extend(after_result.doubts)
+    for line in range(resume, len(result.valves)):
+        result.valves[line] = after_result.valves[line]
+    result.events = after_result.events
+    return after_model.status(after_result.events, clear_time=resume * LINE_CLOCKS, margin=CLEAR_MARGIN)
 
 
 def decision_word(decision):
@@ -511,12 +537,21 @@ def write_run(name, out_root, quiet_output=False):
     commits = extra.get("commits", [])
     check_commits(name, scene, phases, commits, result)
     if "resume" in extra:
-        status = check_resume(scene, result, model, (timing.event_first, timing.event_last), extra["resume"])
+        status = check_resume(scene, phases, result, model, (timing.event_first, timing.event_last),
+                              extra["resume"], name in RESTARTS)
         for field in ("APPLY_LINE", "RQ_PEAK"):
             status[STATUS_NAMES.index(field)] = UNKNOWN
         if name in RESTARTS:
             for field in ("FRONT_LINE", "REAR_LINE"):
                 status[STATUS_NAMES.index(field)] = UNKNOWN
+    if "alternate" in extra:
+        # A word that the alternate set would change depends on which commits land
+        other = Model(scene, [(0, extra["alternate"])]).run()
+        result.doubts.extend(other.doubts)
+        for index, word in enumerate(other.status):
+            if word != status[index]:
+                status[index] = UNKNOWN
+        status[STATUS_NAMES.index("APPLY_LINE")] = UNKNOWN
     if (timing.front_samples + timing.front_gap_clocks > timing.line_clocks
             or timing.rear_samples + timing.rear_gap_clocks > timing.line_clocks):
         result.doubts.append("samples and gap do not fit in a line")

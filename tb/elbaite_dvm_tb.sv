@@ -1241,10 +1241,10 @@ module elbaite_dvm_tb;
     stream_noise = 1'b0;
     power_up();
     read_params("workload");
-    first_line = 6;
-    last_line = case_front_lines - 1;
-    if (last_line - first_line < 2)
-      fail($sformatf("workload: %0d lines leave no measured window", case_front_lines));
+    first_line = event_first;
+    last_line = event_last;
+    if (first_line < 0 || last_line - first_line < 2 || last_line >= case_front_lines)
+      fail($sformatf("workload: measured window from line %0d to %0d not within the case", first_line, last_line));
     start_case("workload");
     wait_front_position(first_line, 1100);
     take_snapshot(1'b0, "workload: window start");
@@ -1678,7 +1678,7 @@ module elbaite_dvm_tb;
 
     // QUIESCE
     // No line start is near, so no valve word is due once QUIESCE is written.
-    wait_front_position(event_first, 900);
+    wait_front_position(event_first, 300);
     clear_interrupts(INT_EVENTS);
     disarm_valves(1'b0);
     ahb_write(ADDR_CTRL, CTRL_QUIESCE);
@@ -1859,112 +1859,25 @@ module elbaite_dvm_tb;
     finish_case("core_reset");
   endtask
 
-  // hresetn alone in traffic with accesses in the first hclk cycle after
-  // it, each time in a later cycle of a commit, then in each cycle of a
-  // commit against the probe scene.
-  task automatic run_host_reset();
-    logic [31:0] status;
-    int set;
-    load_case("host_reset");
-    power_up();
-    read_params("host_reset");
-    if (phase_count != 1 || phase_lines[0] != event_first)
-      fail("host_reset: the case must commit settings_2 at the first window line");
-    start_case("host_reset");
-
-    // COMMITS IN TRAFFIC, EACH CUT BY HRESETN
-    // The two sets differ only in fields that the scene never exercises,
-    // so every valve word stays checked. The first commit starts at the
-    // line start that the case gives, the others shortly before a line
-    // start, one every two lines, because a commit in traffic takes about a
-    // line.
-    set = 0;
-    for (int step = 0; event_first + 2 * step + 3 < event_last; step++) begin
-      wait_front_position(event_first + 2 * step - 1, 1500);
-      require_streaming("host_reset: commit in traffic");
-      wait_status(COMMIT_BUSY, 1'b0, LINE_CLOCKS, "host_reset: previous commit");
-      write_settings(set == 0 ? phase_settings[0] : case_settings);
-      set = 1 - set;
-      if (step == 0)
-        wait_front_position(event_first, 0);
-      else
-        wait_front_position(event_first + 2 * step - 1, PROBE_COMMIT_PHASE);
-      ahb_write(ADDR_CTRL, CTRL_COMMIT);
-      repeat (step) @(posedge hclk);
-      #(reset_fraction(step));
-      host_reset_pulse();
-      xfer_clear();
-      if (step % 2 == 0) begin
-        xfer_add(1'b1, ADDR_INT_ENABLE, 32'h05);
-        xfer_add(1'b0, ADDR_INT_ENABLE, 32'h0);
-        xfer_add(1'b0, ADDR_STATUS, 32'h0);
-      end else begin
-        xfer_add(1'b0, ADDR_STATUS, 32'h0);
-        xfer_add(1'b1, ADDR_INT_ENABLE, 32'h05);
-        xfer_add(1'b0, ADDR_INT_ENABLE, 32'h0);
-      end
-      xfer_add(1'b0, ADDR_INT_STATUS, 32'h0);
-      xfer_add(1'b0, ADDR_CTRL, 32'h0);
-      xfer_add(1'b0, ADDR_BIST_RESULT, 32'h0);
-      xfer_add(1'b0, ADDR_STATUS_WORD + 12'(4 * W_F_OBJECTS), 32'h0);
-      xfer_add(1'b0, 12'h040, 32'h0);
-      ahb_start_now = 1'b1;
-      ahb_execute();
-      status = xfer_rdata[step % 2 == 0 ? 2 : 0];
-      if (xfer_rdata[7] !== 32'h0)
-        fail($sformatf("host_reset: settings word 16 reads %h after hresetn, expected 0", xfer_rdata[7]));
-      for (int index = 0; index < xfer_count; index++)
-        if (xfer_error[index] !== 1'b0)
-          fail($sformatf("host_reset: transfer %0d after hresetn at commit cycle %0d got ERROR", index, step));
-      if (xfer_rdata[step % 2 == 0 ? 1 : 2] !== 32'h05 || xfer_rdata[3] !== 32'h0 || xfer_rdata[4] !== 32'h0
-          || xfer_rdata[5] !== 32'h0 || xfer_rdata[6] !== 32'h0)
-        fail($sformatf("host_reset: after hresetn at commit cycle %0d INT_STATUS %h CTRL %h BIST_RESULT %h copy %h", step,
-                       xfer_rdata[3], xfer_rdata[4], xfer_rdata[5], xfer_rdata[6]));
-      if ((status & 32'h0B3) !== ((32'h1 << CORE_READY) | (32'h1 << STREAMING)))
-        fail($sformatf("host_reset: STATUS %h in the first cycles after hresetn, the core must run on", status));
-      ahb_write(ADDR_INT_ENABLE, 32'h0);
-    end
-    wait_status(COMMIT_BUSY, 1'b0, LINE_CLOCKS, "host_reset: last commit");
-    event_end("host_reset");
-    finish_case("host_reset");
-
-    run_commit_probe();
-  endtask
-
   // COMMIT PROBE
-  // Front objects of one line each, on every line, alternating between two
-  // groups of valves so that consecutive lines never touch. Settings A and
-  // B differ only in the front labeler's fields (class mask, CONF_MIN and
-  // AREA_MIN), which apply at a line start, so each line's valve word shows
-  // which set the line used. A mix of the two gives a word that neither set
-  // can give.
+  // The host_reset case holds five front objects of one line on every line,
+  // in two groups of valves that alternate by line. Settings A (settings.hex)
+  // and B (settings_2.hex) differ only in the front labeler's class mask,
+  // CONF_MIN and AREA_MIN, which apply at a line start, so each line's valve
+  // word shows which set the line used. A mix of the two gives a word that
+  // neither set can give. The area test of a one-line blob uses the AREA_MIN
+  // of the next line, in whose scan the blob closes.
   //
-  // On the two pair lines a rear object lies on front object 4. The pair
-  // does not reject, so that object's valve stays clear. Its window starts
-  // at the line ring entry of the line before (25 and 57, and no shorter run
-  // reaches 57), and a wrong entry leaves the front object unclaimed and
-  // rejected.
-  localparam int PROBE_DELAY = 6;
+  // On front lines 26 and 58 a rear object of the line before lies exactly on
+  // object 4 and pairs with it without a reject, so that valve stays clear.
+  // Its window starts at line ring entry 25 or 57, and a wrong entry leaves
+  // the front object unclaimed and rejected. The sixteen more objects a line
+  // that fill the front table pair in the same way and never show in a word.
+  localparam int PROBE_DELAY = 5;
   localparam int PROBE_PAIR_FIRST = 26;
   localparam int PROBE_PAIR_LAST = 58;
-  logic [31:0] probe_settings [2][SETTINGS_WORDS];
   int probe_active [MAX_LINES];
 
-  function automatic void probe_build();
-    for (int set = 0; set < 2; set++) begin
-      for (int index = 0; index < settings_total; index++)
-        probe_settings[set][index] = 32'h0;
-      probe_settings[set][0] = set == 0 ? 32'h0000_000A : 32'h0000_000C;   // classes 1 and 3, or 2 and 3
-      probe_settings[set][8] = 32'h0000_0008;                               // rear class 3, at rear CONF_MIN 255
-      probe_settings[set][16] = set == 0 ? 32'h0000_FF64 : 32'h0000_FF96;  // front CONF_MIN 100 or 150
-      probe_settings[set][17] = set == 0 ? 32'h0000_0004 : 32'h0000_0008;  // front AREA_MIN 4 or 8
-      probe_settings[set][21] = 32'h0001_FFFF;
-      probe_settings[set][22] = 32'h0001_0000;                              // front-only decisions, any score
-      probe_settings[set][23] = PROBE_DELAY;
-    end
-  endfunction
-
-  // Object j of a line: class, confidence, width, and its valve.
   function automatic int probe_valve(int line, int object);
     return (line % 2 == 0 ? 10 : 70) + 10 * object;
   endfunction
@@ -1973,40 +1886,8 @@ module elbaite_dvm_tb;
     return line == PROBE_PAIR_FIRST || line == PROBE_PAIR_LAST;
   endfunction
 
-  function automatic void probe_segments(int lines);
-    int count;
-    int x_start;
-    int pair_lines [2];
-    logic [7:0] classes [5];
-    logic [7:0] confs [5];
-    int widths [5];
-    classes = '{8'd1, 8'd2, 8'd3, 8'd3, 8'd3};
-    confs = '{8'd200, 8'd200, 8'd120, 8'd200, 8'd200};
-    widths = '{10, 10, 10, 6, 12};
-    count = 0;
-    for (int line = 0; line < lines; line++)
-      for (int object = 0; object < 5 + loop_zero; object++) begin
-        int x_start;
-        x_start = 16 * probe_valve(line, object) + 2;
-        front_segments[count] = {2'b00, 12'(line), 11'(x_start), 11'(x_start + widths[object] - 1), classes[object],
-                                 confs[object]};
-        count++;
-      end
-    front_segments[count] = '1;
-    front_segment_count = count;
-    pair_lines = '{PROBE_PAIR_FIRST, PROBE_PAIR_LAST};
-    for (int pair = 0; pair < 2 + loop_zero; pair++) begin
-      x_start = 16 * probe_valve(pair_lines[pair], 4) + 2;
-      rear_segments[pair] = {2'b00, 12'(pair_lines[pair]), 11'(2047 - (x_start + widths[4] - 1)), 11'(2047 - x_start),
-                             classes[4], 8'd255};
-    end
-    rear_segments[2] = '1;
-    rear_segment_count = 2;
-  endfunction
-
-  // Valves of a line's objects. The class mask and CONF_MIN come from the
-  // set that the line starts with, and AREA_MIN from the set of the next
-  // line, in whose scan the one-line blobs close.
+  // Set A rejects objects 0 and 2, set B object 1, and object 3 only under
+  // the AREA_MIN of set A.
   function automatic logic [127:0] probe_word(int line, int set, int close_set);
     logic [127:0] word;
     word = '0;
@@ -2024,22 +1905,60 @@ module elbaite_dvm_tb;
   endfunction
 
   function automatic void probe_expect(int from_line, int set, int lines);
-    for (int line = from_line; line < lines; line++)
+    for (int line = from_line; line <= lines; line++)
       probe_active[line] = set;
     for (int line = 0; line < lines; line++)
       expected_valves[line] = line < PROBE_DELAY ? '0 : probe_word(line - PROBE_DELAY, probe_active[line - PROBE_DELAY],
                                                                  probe_active[line + 1 - PROBE_DELAY]);
   endfunction
 
-  // hresetn clears the settings words, so every commit writes all of them.
-  task automatic write_probe_set(int set);
-    write_settings(probe_settings[set]);
+  // Accesses in the first hclk cycles after hresetn, in two orders. The core
+  // runs on, the registers read their reset values and the settings words 0.
+  task automatic host_reset_access(int step);
+    logic [31:0] enable;
+    logic [31:0] status;
+    enable = 32'((step % 31) + 1);
+    xfer_clear();
+    if (step % 2 == 0) begin
+      xfer_add(1'b1, ADDR_INT_ENABLE, enable);
+      xfer_add(1'b0, ADDR_INT_ENABLE, 32'h0);
+      xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    end else begin
+      xfer_add(1'b0, ADDR_STATUS, 32'h0);
+      xfer_add(1'b1, ADDR_INT_ENABLE, enable);
+      xfer_add(1'b0, ADDR_INT_ENABLE, 32'h0);
+    end
+    xfer_add(1'b0, ADDR_INT_STATUS, 32'h0);
+    xfer_add(1'b0, ADDR_CTRL, 32'h0);
+    xfer_add(1'b0, ADDR_BIST_RESULT, 32'h0);
+    xfer_add(1'b0, ADDR_STATUS_WORD + 12'(4 * W_F_OBJECTS), 32'h0);
+    xfer_add(1'b0, 12'h040, 32'h0);
+    ahb_start_now = 1'b1;
+    ahb_execute();
+    status = xfer_rdata[step % 2 == 0 ? 2 : 0];
+    for (int index = 0; index < xfer_count; index++)
+      if (xfer_error[index] !== 1'b0)
+        fail($sformatf("host_reset: transfer %0d after hresetn at commit cycle %0d got ERROR", index, step));
+    if (xfer_rdata[step % 2 == 0 ? 1 : 2] !== enable)
+      fail($sformatf("host_reset: INT_ENABLE reads %h after writing %h in the first cycle after hresetn at commit cycle %0d",
+                     xfer_rdata[step % 2 == 0 ? 1 : 2], enable, step));
+    if (xfer_rdata[3] !== 32'h0 || xfer_rdata[4] !== 32'h0 || xfer_rdata[5] !== 32'h0 || xfer_rdata[6] !== 32'h0)
+      fail($sformatf("host_reset: after hresetn at commit cycle %0d INT_STATUS %h CTRL %h BIST_RESULT %h copy %h", step,
+                     xfer_rdata[3], xfer_rdata[4], xfer_rdata[5], xfer_rdata[6]));
+    if (xfer_rdata[7] !== 32'h0)
+      fail($sformatf("host_reset: settings word 16 reads %h after hresetn, expected 0", xfer_rdata[7]));
+    if ((status & 32'h0B3) !== ((32'h1 << CORE_READY) | (32'h1 << STREAMING)))
+      fail($sformatf("host_reset: STATUS %h in the first cycles after hresetn, the core must run on", status));
+    ahb_write(ADDR_INT_ENABLE, 32'h0);
   endtask
 
-  // A commit is made shortly before a line start, so that its handshake
-  // does not wait through a line, and one commit is made every two lines,
-  // so that each apply line belongs to one commit.
-  task automatic run_commit_probe();
+  // hresetn alone in each cycle of a commit in traffic. A running core
+  // applies a commit at the second front line start after its copy, so a
+  // commit is made every two lines, shortly before a line start, and each
+  // apply line belongs to one commit. The first commit has no reset and
+  // gives the length of the handshake. The bench learns from APPLY_LINE
+  // whether a cut commit landed and checks every later word against that set.
+  task automatic run_host_reset();
     int lines;
     int active;
     int applied;
@@ -2048,55 +1967,41 @@ module elbaite_dvm_tb;
     int line;
     int steps [$];
     logic [31:0] status;
+    load_case("host_reset");
+    power_up();
+    read_params("host_reset");
+    lines = case_front_lines;
+    if (phase_count != 1 || event_first < 0 || phase_lines[0] != event_first || case_settings[23][7:0] != 8'(PROBE_DELAY))
+      fail($sformatf("host_reset: the case must commit settings_2.hex from line %0d at VALVE_DELAY %0d", event_first,
+                     PROBE_DELAY));
+    for (int index = 0; index < lines; index++)
+      if (expected_valves[index] !== (index < PROBE_DELAY ? '0 : probe_word(index - PROBE_DELAY, 0, 0)))
+        fail($sformatf("host_reset: the bench's word for line %0d under set A is not the case's", index));
+    probe_expect(0, 0, lines);
 
-    // Re-initialize through a quiesce, so that line numbering starts again.
-    ahb_write(ADDR_CTRL, CTRL_QUIESCE);
-    wait_status(QUIESCED, 1'b1, 60, "host_reset: quiesce before the probe");
-    ahb_write(ADDR_CTRL, 32'h0);
-    streams_reinit();
-    wait_status(QUIESCED, 1'b0, 60, "host_reset: end of quiesce");
-    wait_core_ready("host_reset: end of quiesce");
-    stop_streams();
-    probe_build();
-    lines = MAX_LINES - 1;
-    probe_segments(200);
-    stream_samples[0] = ACTIVE_SAMPLES;
-    stream_samples[1] = ACTIVE_SAMPLES;
-    stream_clocks[0] = LINE_CLOCKS;
-    stream_clocks[1] = LINE_CLOCKS;
-    stream_gap_clocks[0] = 0;
-    stream_gap_clocks[1] = 0;
-    expected_valve_count = lines;
-    probe_expect(0, 0, 200);
-    write_settings(probe_settings[0]);
-    commit("host_reset: probe set A");
+    start_case("host_reset");
     take_snapshot(1'b0, "host_reset: probe start");
     applied = int'(status_words[W_APPLY_LINE]);
     active = 0;
-    arm_valves_strict();
-    launch_streams(0, lines, lines, 300);
-
-    // The first commit has no reset and gives the length of the
-    // handshake. Each later one is cut by hresetn one cycle further on.
-    line = 2;
+    line = event_first;
     cycles = 0;
-    step = -1;
     steps.push_back(-1);
     while (steps.size() > 0) begin
       step = steps.pop_front();
-      if (line + PROBE_DELAY + 4 >= 200) begin
-        fail("host_reset: probe ran out of lines");
+      if (line + 2 + PROBE_DELAY >= lines) begin
+        fail($sformatf("host_reset: the probe ran out of lines with %0d cuts left", steps.size() + 1));
         break;
       end
       wait_front_position(line, 1500);
+      require_streaming("host_reset: probe commit");
       wait_status(COMMIT_BUSY, 1'b0, LINE_CLOCKS, "host_reset: probe commit before");
-      write_probe_set(1 - active);
+      write_settings(active == 0 ? phase_settings[0] : case_settings);
       wait_front_position(line, PROBE_COMMIT_PHASE);
       ahb_write(ADDR_CTRL, CTRL_COMMIT);
       if (step < 0) begin
         longint start;
         start = hclk_cycle;
-        wait_status(COMMIT_BUSY, 1'b0, LINE_CLOCKS, "host_reset: probe commit");
+        wait_status(COMMIT_BUSY, 1'b0, 2 * LINE_CLOCKS, "host_reset: probe commit");
         cycles = int'(hclk_cycle - start);
         note($sformatf("host_reset: probe commit handshake %0d hclk cycles", cycles));
         for (int cut = 0; cut <= cycles + 1; cut++)
@@ -2106,17 +2011,8 @@ module elbaite_dvm_tb;
         repeat (step) @(posedge hclk);
         #(reset_fraction(step));
         host_reset_pulse();
-        xfer_clear();
-        xfer_add(1'b1, ADDR_INT_ENABLE, 32'(step) & INT_EVENTS);
-        xfer_add(1'b0, ADDR_INT_ENABLE, 32'h0);
-        xfer_add(1'b0, ADDR_STATUS, 32'h0);
-        ahb_start_now = 1'b1;
-        ahb_execute();
-        if (xfer_error[0] !== 1'b0 || xfer_error[1] !== 1'b0 || xfer_rdata[1] !== (32'(step) & INT_EVENTS)
-            || (xfer_rdata[2] & 32'h0B3) !== ((32'h1 << CORE_READY) | (32'h1 << STREAMING)))
-          fail($sformatf("host_reset: first cycle after hresetn at commit cycle %0d: INT_ENABLE %h STATUS %h", step,
-                         xfer_rdata[1], xfer_rdata[2]));
-        wait_status(COMMIT_BUSY, 1'b0, LINE_CLOCKS, $sformatf("host_reset: commit cut at cycle %0d", step));
+        host_reset_access(step);
+        wait_status(COMMIT_BUSY, 1'b0, 2 * LINE_CLOCKS, $sformatf("host_reset: commit cut at cycle %0d", step));
       end
 
       // A commit that landed applies by the second line start after it.
@@ -2129,7 +2025,7 @@ module elbaite_dvm_tb;
           fail($sformatf("host_reset: APPLY_LINE %0d in line %0d after a commit in line %0d", applied, line, line - 2));
         end else begin
           active = 1 - active;
-          probe_expect(applied, active, 200);
+          probe_expect(applied, active, lines);
         end
       end else if (step < 0) begin
         fail("host_reset: a commit without a reset did not apply");
@@ -2138,15 +2034,7 @@ module elbaite_dvm_tb;
       if (status[CFG_NEEDED] !== 1'b0 || status[STREAMING] !== 1'b1)
         fail($sformatf("host_reset: STATUS %h after the commit cut at cycle %0d", status, step));
     end
-
-    lines = line + PROBE_DELAY + 2;
-    if (lines < PROBE_PAIR_LAST + PROBE_DELAY + 2)
-      lines = PROBE_PAIR_LAST + PROBE_DELAY + 2;
-    stream_end[0] = lines;
-    stream_end[1] = lines;
-    expected_valve_count = lines;
-    wait_streams_done();
-    check_all_valves(lines - 1);
+    finish_case("host_reset");
   endtask
 
   // Both resets together: first from the state the design powers up in,
