@@ -42,8 +42,9 @@ run model_selftest python3 -m unittest discover -s model
 run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py --out build/ci/cases > /dev/null && diff -r -x README.rst build/ci/cases tests/cases'
 
 # FUNCTION AND LAYOUT, SIDE BY SIDE
+# The function checks take ten threads and the layout four.
 run_function() {
-  signoff run signoff/elbaite_dvm.toml --only lock,design,bench,coverage -j 4 --out build/ci/function
+  signoff run signoff/elbaite_dvm.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/function
 }
 run_layout() {
   make --no-print-directory place check-floorplan
@@ -54,6 +55,13 @@ function_job=$!
 layout_job=$!
 wait $function_job $layout_job
 record function "$(cat build/ci/function.status)"
+# Sign-off passes a run whose only failures are listed in signoff/pending, so
+# its open checks are counted here.
+function_open=$(grep -o 'open: [a-z, ]*' build/ci/function.log | head -1 | sed 's/^open: //; s/;.*//')
+if [ -n "$function_open" ]; then
+  echo "ci: function checks open (listed in signoff/pending): $function_open"
+  open=$((open + $(echo "$function_open" | tr ',' '\n' | grep -c .)))
+fi
 record layout "$(cat build/ci/layout.status)"
 
 # EQUIVALENCE AND EARLY SIGN-OFF OF THE PLACED DESIGN
