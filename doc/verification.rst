@@ -95,8 +95,9 @@ the design, so the sum of the lines below is what sets the bench time.
      - Checks
      - Covers
    * - workload
-     - 13 lines, densest scene on lines 0 to 7 of both views (509 front and
-       445 rear objects)
+     - 13 lines, densest scene of 256 runs a line on front lines 0 to 4
+       and rear lines 0 to 3, thinning out after them (509 front and 445
+       rear objects); power is taken over front line 3
      - every valve word and counter, fault counters and FAULT zero;
        prints FIGURE objects_per_line_densest from snapshots at lines 4
        and 8
@@ -174,7 +175,11 @@ In the signoff run of 2026-12-26 (``--only lock,design,bench,coverage``)
 workload printed objects_per_line_densest 63 and throughput objects_per_line
 136. The densest figure was 47 before, because its window then ran to the
 last line and took in the drain after the dense lines. It now lies inside
-the dense lines, where 64 objects of each view end on every line.
+the dense lines, where 64 objects of each view end on every line. The power
+figure is taken over front line 3 alone, between the times that workload
+prints as FIGURE power_from_ns and power_to_ns, because it is the only whole
+line in which both views carry 256 runs and the lanes settle a full line of
+objects.
 
 Runs with an event (ahb, bist, core_reset, both_resets) carry a pair, a
 front-only and a rear-only object on line 0 and again on the resume line,

@@ -1227,8 +1227,26 @@ module elbaite_dvm_tb;
     play_case(run);
   endtask
 
+  // Waits for the falling edge that drives the start of a front line and
+  // gives its time. If the front view stops first, the run fails and the
+  // time of the stop is given instead.
+  task automatic front_line_start(int line, string what, output longint start_ns);
+    wait_front_position(line, 0);
+    if (!stream_on[0] || stream_line[0] != line || stream_phase[0] != 0) begin
+      fail($sformatf("%s: front line %0d never started", what, line));
+      start_ns = $time;
+      return;
+    end
+    @(negedge core_clk);
+    start_ns = $time;
+  endtask
+
   // Densest scene. Settled rear objects are counted between two snapshots
   // taken at the same clock of two lines.
+  // Power is measured over front line 3 alone. It is the only whole line in
+  // which both views carry 256 runs and the lanes settle a full line of
+  // objects. The lanes first settle late in line 2, and the runs thin out
+  // from front line 5, in the rear view already 700 clocks into line 4.
   task automatic run_workload();
     int first_line;
     int last_line;
@@ -1237,6 +1255,10 @@ module elbaite_dvm_tb;
     longint cycle_first;
     longint cycle_last;
     int rate;
+    int power_first = 3;
+    int power_last = 4;
+    longint power_from;
+    longint power_to;
     load_case("workload");
     stream_noise = 1'b0;
     power_up();
@@ -1246,6 +1268,16 @@ module elbaite_dvm_tb;
     if (first_line < 0 || last_line - first_line < 2 || last_line >= case_front_lines)
       fail($sformatf("workload: measured window from line %0d to %0d not within the case", first_line, last_line));
     start_case("workload");
+
+    // Power window
+    front_line_start(power_first, "workload: power window", power_from);
+    front_line_start(power_last, "workload: power window", power_to);
+    $display("FIGURE power_from_ns %0d", power_from);
+    $display("FIGURE power_to_ns %0d", power_to);
+    if (power_to <= power_from)
+      fail($sformatf("workload: power window from %0d to %0d ns is empty", power_from, power_to));
+
+    // Densest rate
     wait_front_position(first_line, 1100);
     take_snapshot(1'b0, "workload: window start");
     settled_first = int'(status_words[W_PAIRS] + status_words[W_REAR_ONLY]);
