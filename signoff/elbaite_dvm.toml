@@ -45,6 +45,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# POWER
+# The workload's front line 3 is the one whole line on which both views carry
+# 256 runs and every lane is busy, so power is taken over that line.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
