@@ -158,8 +158,8 @@ Second review
      - high
      - The window is [F(r + SKEW_MIN - 1), F(r + SKEW_MAX)) from the line
        ring, never the write index at service time.
-     - delay: 128 rear objects on one end line with front writes during
-       their service, all matched; passes
+     - delay: 256 rear objects on one end line at VALVE_DELAY_MIN with
+       front writes during their service, every reject in its slot; passes
    * - 3
      - The views' line numbers depended on when reset ended relative to the
        two markers, shifting the skew by one line.

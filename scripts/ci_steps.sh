@@ -57,7 +57,7 @@ wait $function_job $layout_job
 record function "$(cat build/ci/function.status)"
 # Sign-off passes a run whose only failures are listed in signoff/pending, so
 # its open checks are counted here.
-function_open=$(grep -o 'open: [a-z, ]*' build/ci/function.log | head -1 | sed 's/^open: //; s/;.*//')
+function_open=$(grep '^SIGNOFF' build/ci/function.log | grep -o 'open: [a-z, ]*' | sed 's/^open: //')
 if [ -n "$function_open" ]; then
   echo "ci: function checks open (listed in signoff/pending): $function_open"
   open=$((open + $(echo "$function_open" | tr ',' '\n' | grep -c .)))
