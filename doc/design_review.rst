@@ -9,8 +9,8 @@ specification. No requirement was eased.
 
 Run names are the testbench's runs (see the verification plan). "passes"
 means that the run passes on the RTL in sign-off's bench check and in gate
-simulation of both netlists (run record signoff_second, layout of commit
-2b3b959). The twelve runs take 119 s there, over sign-off's 40 s budget,
+simulation of both netlists (run record signoff_third, layout of commit
+5510e66). The twelve runs take 60 s there, over sign-off's 40 s budget,
 which sign-off notes without failing the check. Run records are under runs/.
 
 First review
@@ -35,7 +35,7 @@ First review
        only), lane read. Lanes stall alone. Per-bank budget given for the
        densest scene. LANES goes to 5 if the densest run overflows the queue.
      - throughput (FIGURE objects_per_line), workload (no RQ_FULL, no loss,
-       FIGURE objects_per_line_densest); passes; FIGURE objects_per_line 136, objects_per_line_densest 45
+       FIGURE objects_per_line_densest); passes; FIGURE objects_per_line 136, objects_per_line_densest 63
    * - DR-2
      - Twenty rejects released together reach the wheel 16 clocks apart, so
        a delay taken from the 36-clock bound alone misses their slots.

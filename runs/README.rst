@@ -23,6 +23,7 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `layout_4`_            GDS             +0.41     0.00      +0.08           939       0      1,753,503     57.2%
 `signoff_second`_      sign-off        (+0.440)  0.00      (+0.018)        148       1      1,778,566     57.7%
 `eco_1`_               GDS             +0.34     0.00      +0.10 (+0.097)  148       0      1,800,857     58.2%
+`signoff_third`_       sign-off        (+0.433)  0.00      (+0.097)        148       1      1,800,857     58.2%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -38,4 +39,5 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _layout_4: layout_4.rst
 .. _signoff_second: signoff_second.rst
 .. _eco_1: eco_1.rst
+.. _signoff_third: signoff_third.rst
 .. _trial_synthesis: r01_trial_synthesis.rst

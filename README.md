@@ -25,25 +25,25 @@ its commit.
 ## Targets and measured results
 
 Every figure below is from the whole sign-off run of 2026-12-26 on the layout
-built from commit 2b3b959 (run records `signoff_second` and `layout_4` in
+built from commit 5510e66 (run records `signoff_third` and `eco_1` in
 `runs/`), unless the row names another source.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.440 ns (func, slow); shift and capture +14.8 ns | met |
-| Hold, every mode and corner | >= 0 | +0.018 ns (capture and shift, fast) | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.209% (2.5 mV) at the workload's 32.95 mW | met |
+| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.433 ns (func, slow); shift and capture +14.8 ns | met |
+| Hold, every mode and corner | >= 0 | +0.097 ns (every mode, fast) | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.253% (3.04 mV) at 41.18 mW, the workload's densest line | met |
 | Antenna and LVS | clean, no waiver | antenna clean, LVS clean (SRAMs as black boxes) | met |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c) |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean, `make check-topmetal2`: no TopMetal2 shape | met |
-| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | skew 0.219 ns, insertion 2.375 ns, advance 1.011 ns (`make check-clocks`) | met |
+| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | skew 0.220 ns, insertion 2.375 ns, advance 1.011 ns (`make check-clocks`) | met |
 | Scan | eight chains within one flop, shift through each on the routed netlist | 2,125 and 2,126 flops, every chain shifts its pattern (`make check-scan`) | met |
 | BIST on every macro, routed netlist | pass | sign-off's gate simulation of all twelve runs passes; the four-state run from unknown registers fails (listed) | open (own check) |
-| Decap in every row gap that fits one | after the last change | 634 rows, 39,787 gaps, none empty (`make check-row-gaps`) | met |
-| Spare-cell groups | about 2% of cell area, every cell within 150 um | 308 groups, 2.04%, farthest cell 130 um (flow's final stage) | met |
-| Coverage | 90% lines and branches | 99.6% lines, 96.3% branches | met |
+| Decap in every row gap that fits one | after the last change | 634 rows, 40,519 gaps, none empty (`make check-row-gaps`) | met |
+| Spare-cell groups | about 2% of cell area, every cell within 150 um | 309 groups, 1.99%, farthest cell 134 um (flow's final stage) | met |
+| Coverage | 90% lines and branches | 99.6% lines, 96.4% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | open |
-| Testbench run time | 12 runs under 40 s | 119 s in sign-off's bench check | open |
+| Testbench run time | 12 runs under 40 s | 60 s in sign-off's bench check (53 s in CI) | open |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
 | Cells | about 31,000 planned, sign-off ceiling 1.5 times the locked 62,000 | 63,027 after synthesis, 57,753 logic cells | met (ceiling), twice the plan |
 
@@ -52,7 +52,7 @@ built from commit 2b3b959 (run records `signoff_second` and `layout_4` in
 ```
 make synth            # synthesis, cell counts by unit in build/flow/synth/cells_by_unit.rpt
 make place            # floorplan, power grid, scan, placement; DEF and picture
-make layout           # clock trees, routing, fill, GDS
+make layout           # clock trees, routing, hold ECO, fill, GDS
 make check-floorplan  # placed design against the floorplan and scan targets
 make equiv            # placed netlist against the RTL
 make early            # sign-off's constraint checks on the placed DEF
@@ -68,10 +68,10 @@ make signoff          # layout, the whole sign-off, then every own check above
 ```
 
 `make ci` is the test command. It runs the model's self-test, checks that
-the committed cases are current, runs sign-off's lock, design, bench and
-coverage checks, the flow through placement with the floorplan check, the
-equivalence proof of the placed netlist and sign-off's early checks, and
-prints `N passed, M failed`. `make signoff SIGNOFF_ARGS=--record` rewrites
+the committed cases are current, runs sign-off's lock, design, bench,
+coverage and mutant checks, the flow through placement with the floorplan
+check, the equivalence proof of the placed netlist and sign-off's early
+checks, and prints `N passed, M failed` with the open items. `make signoff SIGNOFF_ARGS=--record` rewrites
 runs/signoff.csv.
 
 `build/` holds every result. The project needs the machine's `signoff`
@@ -109,8 +109,14 @@ Closed:
   testbench scene with gaps in valid overflowed the four-entry queue.
 - Testbench: twelve runs that pass on the RTL, in gate simulation of the
   synthesized and routed netlists, and with gaps in valid in the merge run.
-- Sign-off: every check but mutants and drc passes on the layout of 2b3b959
-  (run record `signoff_second`); runs/signoff.csv holds its figures.
+  Their scenes were shortened from 119 s to 60 s of bench time with every
+  mutant verdict and coverage kept; sign-off's power is taken over the
+  workload's densest line.
+- Layout: a scripted hold ECO on the routed design (`tools/eco.tcl`, run
+  record `eco_1`) pads the capture and shift paths from the core's snapshot
+  into the fabric's status registers, which only the test modes time.
+- Sign-off: every check but mutants and drc passes on the layout of 5510e66
+  (run record `signoff_third`); runs/signoff.csv holds its figures.
 - Own checks run by `make signoff`: floorplan and scan targets, clock tree
   targets, row gaps, TopMetal2, unknown outputs after reset, scan shift
   through all eight chains and the hand-off views pass.
@@ -118,17 +124,16 @@ Closed:
   taken as a don't-care at the five listed sites (tools/README.rst).
 - Hand-off views (`make views`): abstract, netlists, a timing model and
   parasitics for each corner, constraints for each mode.
-- CI (`make ci`): model, cases, sign-off's lock, design, bench and coverage,
-  the flow through placement with the floorplan check, the equivalence proof
-  and sign-off's early checks; about six minutes.
+- CI (`make ci`): model, cases, sign-off's lock, design, bench, coverage
+  and mutants, the flow through placement with the floorplan check, the
+  equivalence proof and sign-off's early checks; about eleven minutes.
 
 Open:
 
 - Mutants: 25 of 30 caught against the bar of 26 (`signoff/pending`). Of the
   five survivors three have no effect at the ports, one only adds latency
   and one needs a full run queue, which no legal stream reaches with eight
-  entries. Mutants are not run in CI, because the check takes about 30
-  minutes at the present bench speed.
+  entries. CI runs the check and reports it as open.
 - DRC rule TM2.c (global TopMetal2 density at least 25%): the block draws no
   TopMetal2, which the requirements give to the chip, and the locked density
   setting applies the kit's chip-level rule to the block. This limit
@@ -138,11 +143,15 @@ Open:
   four-state simulator (`check-bist-netlist`, listed in `signoff/pending`):
   the correlator's retirement limit ORs a bit with its own complement while
   a setting is still unknown. From zeros and from random starts it passes.
-- Testbench run time: 119 s for the twelve runs against the budget of 40 s.
-  About 830 latch clock gates, each a clock of its own in the simulator,
-  take most of the time; one gate per merge table instead of one per entry
-  would make the model about 3.4 times faster but costs about 58,000 um2 of
-  multiplexers, so the RTL keeps its gates.
+- Testbench run time: 60 s for the twelve runs in the whole sign-off (53 s
+  in CI) against the budget of 40 s. About 830 latch clock gates, each a
+  clock of its own in the simulator, set a rate of about 70 us of simulated
+  time a second, and the runs need about 3.6 ms: host_reset alone needs 66
+  lines, because the line ring's slot 57 and its saturated line count are
+  reached only past line 64, and most other runs are their objects plus the
+  shortest legal valve delay. One gate per merge table instead of one per
+  entry would make the model about 3.4 times faster but costs about
+  58,000 um2 of multiplexers, so the RTL keeps its gates.
 - Cells: 63,027 after synthesis, twice the planned 31,000; the labelers are
   19,700 cells each against 9,500 planned. Sign-off's size check passes.
 - Known weaknesses: COMMIT_BUSY stays set while a stream stops in mid-run
@@ -154,6 +163,7 @@ Open:
   of exactly 63, a line that closes in that clock could overwrite the slot
   being read, which no run reaches and no test shows yet. The hand-off
   timing models are of the functional mode only, and leave out the
-  crossing bounds.
-- The worst hold slack is +0.018 ns (capture and shift, fast corner), from a
-  core snapshot register to its fabric status register.
+  crossing bounds. The power window is fixed to front lines 3 and 4 of the
+  workload case, so a change of that case must move it. The GDS has had
+  sign-off's antenna check only, not the stricter copy of the kit's antenna
+  deck that sign-off's notes suggest for macro inputs.
