@@ -77,7 +77,11 @@ views                  pass    slow model within 19 ps of flat timing
 
 check-bist-netlist fails as before and as listed in signoff/pending.
 
-Not run: the strict copy of the kit's antenna deck on the GDS (the machine's
-memory was taken by sign-off's DRC while there was time for it), and the
-four-state testbench runs (`make bench-four-state`) on the new scenes,
-except ahb and host_reset, which passed there.
+After the run, the stricter copy of the kit's antenna deck that sign-off's
+notes give for macro inputs (a diode counts only where it is drawn, not the
+deck's own allowance) ran on the final GDS in 45 minutes with KLayout and
+reported no marker in any of its 31 rules. It is not part of ``make
+signoff``.
+
+Not run: the four-state testbench runs (``make bench-four-state``) on the
+new scenes, except ahb and host_reset, which passed there.

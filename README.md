@@ -33,7 +33,7 @@ built from commit 5510e66 (run records `signoff_third` and `eco_1` in
 | Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.433 ns (func, slow); shift and capture +14.8 ns | met |
 | Hold, every mode and corner | >= 0 | +0.097 ns (every mode, fast) | met |
 | Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.253% (3.04 mV) at 41.18 mW, the workload's densest line | met |
-| Antenna and LVS | clean, no waiver | antenna clean, LVS clean (SRAMs as black boxes) | met |
+| Antenna and LVS | clean, no waiver | antenna clean, also in a stricter copy of the kit's deck (run by hand, `signoff_third`); LVS clean (SRAMs as black boxes) | met |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c) |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean, `make check-topmetal2`: no TopMetal2 shape | met |
 | Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | skew 0.220 ns, insertion 2.375 ns, advance 1.011 ns (`make check-clocks`) | met |
@@ -164,6 +164,7 @@ Open:
   being read, which no run reaches and no test shows yet. The hand-off
   timing models are of the functional mode only, and leave out the
   crossing bounds. The power window is fixed to front lines 3 and 4 of the
-  workload case, so a change of that case must move it. The GDS has had
-  sign-off's antenna check only, not the stricter copy of the kit's antenna
-  deck that sign-off's notes suggest for macro inputs.
+  workload case, so a change of that case must move it. In a running core
+  the commit handshake lasts 831 hclk cycles, and host_reset cuts it with
+  hresetn only in its first 17 cycles, its last 11 and the one after, not in
+  every cycle.
