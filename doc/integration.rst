@@ -130,7 +130,8 @@ What they are checked for
 * Each parasitics file must load against the netlist without a message and
   leave no driver with a load unannotated.
 
-For the current layout every check passes. The spare cells' 1,600 unused
+For the layout of 5510e66 every check passes (``make signoff`` of
+2026-12-26, run record signoff_third). The spare cells' 1,545 unused
 outputs have no wire and so no parasitics. A fast model that we wrote with
 both corners loaded was 265 ps (8.2%) slower than flat timing on hrdata[2]
 and failed the check.
@@ -139,9 +140,9 @@ and failed the check.
 Corner     Clock-to-output  Clock-to-output  core_clk      hclk          Widest gap
            latest (ns)      earliest (ns)    latency (ns)  latency (ns)  to flat
 =========  ===============  ===============  ============  ============  ==========
-slow       10.200           2.416            2.446         1.516         +16 ps
-typ        5.949            1.462            1.513         0.964         +7 ps
-fast       3.610            0.932            0.973         0.636         +1 ps
+slow       10.177           2.278            2.576         1.588         +19 ps
+typ        5.900            1.388            1.596         1.004         +9 ps
+fast       3.627            0.895            1.030         0.664         +2 ps
 =========  ===============  ===============  ============  ============  ==========
 
 The models carry no arcs for the test modes. Scan shift and capture can be
