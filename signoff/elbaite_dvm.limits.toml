@@ -26,6 +26,12 @@ modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.22]
 
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0               # scan capture, every register on core_clk at the shift rate
+uncertainty_ns = [0.05, 0.22]
+
 [[timing.port]]
 name = ["fs_*", "rs_*"]
 modes = ["func"]
@@ -57,6 +63,12 @@ input_pct = [0.0, 40.0]        # 16 ns of the 40 ns shift period
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = ["core_clk", "hclk"]
 driver = "sg13g2_buf_8"
 
@@ -75,3 +87,7 @@ density = true
 [[goal]]
 figure = "bench_objects_per_line"   # FIGURE objects_per_line from the workload run
 min = 136
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 2,814.24 x 1,769.04 um die, core 1.6:1 at 53%
+max = 4978600

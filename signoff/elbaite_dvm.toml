@@ -23,21 +23,6 @@ sdc = ["constraints/elbaite_dvm.sdc"]
 name = "capture"
 sdc = ["constraints/elbaite_dvm.sdc"]
 
-# CAPTURE MODE LIMITS
-# Scan capture runs every register on core_clk at the shift rate, so it takes
-# the shift mode's clock and port limits.
-[[timing.clock]]
-name = ["*"]
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.22]
-
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
