@@ -17,7 +17,9 @@ CTS_FILES := flow/clock_arrivals.tcl flow/tree_prepare.tcl flow/spares.tcl flow/
 ROUTE_FILES := flow/antennas.tcl flow/decap.tcl
 ECO_FILES := $(ECO_SCRIPT)
 FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json
-FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES),$(wildcard flow/*.tcl)) flow/config.mk
+# Scripts that read a layout but change none: the views, the checks and the pictures
+READ_ONLY_FILES := $(wildcard flow/views*.tcl) flow/check_floorplan.tcl flow/image.tcl flow/write_def.tcl
+FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(READ_ONLY_FILES),$(wildcard flow/*.tcl)) flow/config.mk
 NUM_CORES ?= 4
 
 # The stock flow, with this project's configuration. Synthesis is done here,
