@@ -827,6 +827,10 @@ of the last apply is kept in the status word APPLY_LINE. After core reset or
 quiesce the first commit applies to every unit at front line 0 and rear
 line 0.
 
+core_rst_n sets every active setting to zero, so that nothing in the core
+reads an undefined setting before the first commit. The shadow copies are
+not reset, and a commit writes every one of them before any unit applies.
+
 Status snapshot
 ===============
 
@@ -985,9 +989,10 @@ directly in the hclk domain (DR-6).
      - Leaves
      - Minimum length
    * - core_rst_n alone
-     - every core flip-flop except the settings shadow and active copies
-       and the core snapshot register, all counters, the core side of every
-       handshake, the hclk-side core-ready flag (asynchronously)
+     - every core flip-flop except the settings shadow copies and the core
+       snapshot register, all counters, the core side of every handshake,
+       the hclk-side core-ready flag (asynchronously), the active settings
+       (to zero)
      - the hclk side, settings holding register, SRAM contents
      - 4 core_clk cycles, hclk need not run
    * - hresetn alone

@@ -118,10 +118,17 @@ module dvm_correlator #(
     .gclk        (active_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    skew_min <= shadow_skew_min;
-    skew_max <= shadow_skew_max;
-    match_distance <= shadow_match_distance;
+  // Zero until the first commit lands, because retirement reads skew_min before it.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_min <= '0;
+      skew_max <= '0;
+      match_distance <= '0;
+    end else begin
+      skew_min <= shadow_skew_min;
+      skew_max <= shadow_skew_max;
+      match_distance <= shadow_match_distance;
+    end
   end
 
   // COMPLETED LINES

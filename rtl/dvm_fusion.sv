@@ -115,14 +115,25 @@ module dvm_fusion (
     .gclk        (active_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    front_weight <= shadow_front_weight;
-    rear_weight <= shadow_rear_weight;
-    pair_min <= shadow_pair_min;
-    front_min <= shadow_front_min;
-    rear_min <= shadow_rear_min;
-    front_enable <= shadow_front_enable;
-    rear_enable <= shadow_rear_enable;
+  // Zero until the first commit lands, because nothing defines the shadows before it.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_weight <= '0;
+      rear_weight <= '0;
+      pair_min <= '0;
+      front_min <= '0;
+      rear_min <= '0;
+      front_enable <= '0;
+      rear_enable <= '0;
+    end else begin
+      front_weight <= shadow_front_weight;
+      rear_weight <= shadow_rear_weight;
+      pair_min <= shadow_pair_min;
+      front_min <= shadow_front_min;
+      rear_min <= shadow_rear_min;
+      front_enable <= shadow_front_enable;
+      rear_enable <= shadow_rear_enable;
+    end
   end
 
   // INPUT SELECTION

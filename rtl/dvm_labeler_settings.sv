@@ -102,10 +102,17 @@ module dvm_labeler_settings #(
     .gclk        (active_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    mask <= shadow_mask;
-    threshold <= shadow_threshold;
-    active_area <= shadow_area;
+  // Zero until the first commit lands, because nothing defines the shadows before it.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask <= '0;
+      threshold <= '0;
+      active_area <= '0;
+    end else begin
+      mask <= shadow_mask;
+      threshold <= shadow_threshold;
+      active_area <= shadow_area;
+    end
   end
 
   // AREA BY LINE PARITY

@@ -97,10 +97,17 @@ module dvm_valve (
     .gclk        (active_clk)
   );
 
-  always_ff @(posedge active_clk) begin
-    skew_nominal <= shadow_skew_nominal;
-    delay <= shadow_delay;
-    margin <= shadow_margin;
+  // Zero until the first commit lands, because nothing defines the shadows before it.
+  always_ff @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_nominal <= '0;
+      delay <= '0;
+      margin <= '0;
+    end else begin
+      skew_nominal <= shadow_skew_nominal;
+      delay <= shadow_delay;
+      margin <= shadow_margin;
+    end
   end
 
   // WHEEL CLEAR
