@@ -99,6 +99,7 @@ module dvm_core_control
   logic                          quiesce_exit;
   commit_t                       commit_state;
   logic [4:0]                    copy_index;
+  logic [31:0]                   copy_word;
   logic [1:0]                    settle_count;
   logic                          copy_active;
   logic                          copy_last;
@@ -307,11 +308,22 @@ module dvm_core_control
     .gclk        (cfg_data_clk)
   );
 
+  // copy_index never passes the last word, but its five bits could, so the word is chosen by a mux
+  // over the existing words alone.
+  always_comb begin
+    copy_word = holding[0];
+    for (int word = 1; word < SETTINGS_WORDS; word++) begin
+      if (copy_index == 5'(word)) begin
+        copy_word = holding[word];
+      end
+    end
+  end
+
   always_ff @(posedge cfg_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_data <= 32'd0;
     end else begin
-      cfg_data <= holding[copy_index];
+      cfg_data <= copy_word;
     end
   end
 

@@ -27,7 +27,17 @@ module dvm_object_fifo #(
   assign do_push = push && !clear;
   assign do_pop = pop && out_valid && !clear;
   assign out_valid = (count != '0);
-  assign out_data = slots[read_pointer*WIDTH+:WIDTH];
+
+  // The read pointer only counts to DEPTH - 1, but a pointer of POINTER_BITS can name more slots
+  // than there are, so the read is a mux over the existing slots alone.
+  always_comb begin
+    out_data = slots[0+:WIDTH];
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      if (read_pointer == POINTER_BITS'(slot)) begin
+        out_data = slots[slot*WIDTH+:WIDTH];
+      end
+    end
+  end
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
