@@ -1,15 +1,48 @@
 #!/usr/bin/env python3
 
 import argparse
+import hashlib
+import json
 import re
 import subprocess
 import sys
 import tempfile
 from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+MODELS = ["func", "test"]
+MODES = ["func", "shift", "capture"]
 SUPPLIES = {"POWER", "GROUND"}
+PIN_TABLE = "pin_order.csv"
+PIN_COLUMNS = ["pin", "interface", "direction", "layer", "x_um"]
+
+# The test model is written from the shift constraints with scan_en
+# released, so its flat reference releases it too.
+MODEL_SOURCES = {"func": ("func", []), "test": ("shift", ["scan_en"])}
+
+# Clocks and test controls of each mode, from the specification's Clocking
+# and modes tables
+MODE_CLOCKS = {"func": {"core_clk": 7.352, "hclk": 20.0}, "shift": {"core_clk": 40.0}, "capture": {"core_clk": 40.0}}
+MODE_CASES = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"},
+              "capture": {"test_mode": "1", "scan_en": "0"}}
+SCAN_INPUTS = ["scan_en"] + [f"scan_in[{i}]" for i in range(8)]
+SCAN_OUTPUTS = [f"scan_out[{i}]" for i in range(8)]
+
+# BOUNDS AGAINST FLAT TIMING
+# Clock-to-output and clock tree latency may differ from flat timing by 1% of
+# the flat value. An input's setup and hold slack, timed from an ideal edge at
+# the block's clock pin, may be 10 ps better in the model than flat, a fifth
+# of the 0.05 ns hold uncertainty, since a better slack hides a miss at the
+# chip. It may be 25 ps worse, which costs the chip margin only. The layout
+# tool's timer, which writes the models, and the flat reference's timer
+# differ by up to 14 ps on the same netlist and parasitics (hold of the
+# AHB-Lite inputs at the fast corner). A wider gap means that the model is
+# of another corner, mode or layout.
+FLAT_SHARE = 0.01
+FLAT_SLACK_BETTER = 0.010
+FLAT_SLACK_WORSE = 0.025
 
 # DEF rotations, as (x, y) -> (a*x + b*y, c*x + d*y)
 ORIENTATIONS = {
@@ -23,18 +56,22 @@ class Report:
         self.failed = []
 
     def result(self, name, passed, text):
-        print(f"views: {name}: {'PASS' if passed else 'FAIL'}: {text}")
+        print(f"views: {name}: {'PASS' if passed else 'FAIL'}: {text}", flush=True)
         if not passed:
             self.failed.append(name)
 
 
+def listed(problems, limit=20):
+    return "".join(f"\n  {p}" for p in problems[:limit])
+
+
 # DEF
 def read_def(path):
-    """Die, pins {name: (direction, use, [(layer, rect)])} and cell counts."""
+    """Die, pins {name: (direction, use, [(layer, rect)])} and components [(name, master)]"""
     die = None
     scale = 1000.0
     pins = {}
-    cells = Counter()
+    components = []
     section = None
     pin = None
     shape = None
@@ -55,7 +92,7 @@ def read_def(path):
                 if words[1] == "PINS":
                     break
             elif section == "COMPONENTS" and words[0] == "-":
-                cells[words[2]] += 1
+                components.append((words[1], words[2]))
             elif section == "PINS":
                 if words[0] == "-":
                     pin = words[1]
@@ -78,9 +115,9 @@ def read_def(path):
                             (x + max(p[0] for p in corners)) / scale, (y + max(p[1] for p in corners)) / scale,
                         ]
                         pins[pin][2].append((shape[0], [round(v, 3) for v in rect]))
-    if die is None or not pins:
-        raise SystemExit(f"views: {path} has no DIEAREA or no PINS")
-    return die, pins, cells
+    if die is None or not pins or not components:
+        raise SystemExit(f"views: {path} has no DIEAREA, PINS or COMPONENTS")
+    return die, pins, components
 
 
 def side(rect, die):
@@ -105,6 +142,25 @@ def pin_order(pins, die):
         edge, position = side(shapes[0][1], die)
         order.setdefault(edge, []).append((position, name))
     return {edge: [name for _, name in sorted(found)] for edge, found in order.items()}
+
+
+# GDS
+def check_gds(report, views, top, source):
+    copy = views / f"{top}.gds"
+    if not copy.exists() or not source.exists():
+        report.result("gds", False, f"{copy if not copy.exists() else source} is missing")
+        return
+
+    def digest(path):
+        hashing = hashlib.sha256()
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 22), b""):
+                hashing.update(block)
+        return hashing.hexdigest()
+
+    same = digest(copy) == digest(source)
+    report.result("gds", same, f"{copy.stat().st_size} bytes, "
+                  + ("equal to the final GDS" if same else f"differs from {source}"))
 
 
 # ABSTRACT
@@ -145,6 +201,18 @@ def check_lef(report, views, top, die, def_pins):
     for edge in sorted(set(order) | set(lef_order)):
         if order.get(edge) != lef_order.get(edge):
             problems.append(f"pin order on side {edge} differs from the DEF")
+
+    # Five taps a rail on TopMetal1 at the north edge
+    supplies = {n: p[2] for n, p in lef_pins.items() if p[1] in SUPPLIES}
+    if sorted(supplies) != ["VDD", "VSS"]:
+        problems.append(f"supply pins {sorted(supplies)}, not VDD and VSS")
+    for name, shapes in sorted(supplies.items()):
+        if len(shapes) != 5:
+            problems.append(f"{name} has {len(shapes)} shapes, not 5")
+        for layer, rect in shapes:
+            if layer != "TopMetal1" or rect[3] != round(die[3], 3):
+                problems.append(f"{name} shape on {layer} at {rect} is not on TopMetal1 at the north edge")
+
     # The chip's grid runs on TopMetal2, so the block may block every layer but that
     text = (views / f"{top}.lef").read_text()
     blocked = re.findall(r"^\s*LAYER (\S+) ;", text.split("\n  OBS\n", 1)[-1], re.M) if "\n  OBS\n" in text else []
@@ -152,19 +220,118 @@ def check_lef(report, views, top, die, def_pins):
         problems.append("no obstructions")
     if "TopMetal2" in blocked:
         problems.append("TopMetal2 is obstructed")
-    supplies = {n: len(p[2]) for n, p in lef_pins.items() if p[1] in SUPPLIES}
-    layers = sorted({s[0] for n, p in lef_pins.items() if p[1] in SUPPLIES for s in p[2]})
+    layers = sorted({s[0] for shapes in supplies.values() for s in shapes})
     sides = ", ".join(f"{edge} {len(names)}" for edge, names in sorted(lef_order.items()))
     text = (f"{len(lef_signals)} signal pins of {len(signals)} (sides: {sides}), "
-            f"supplies {supplies} on {layers}, obstructions on {', '.join(blocked)}")
-    report.result("lef", not problems, text + "".join(f"\n  {p}" for p in problems[:20]))
+            f"supplies { {n: len(s) for n, s in supplies.items()} } on {layers}, obstructions on {', '.join(blocked)}")
+    report.result("lef", not problems, text + listed(problems))
+
+
+# PIN TABLE
+def interface_ports(path):
+    """[(pin, direction)] west to east, from the interface specification's Ports table"""
+    text = path.read_text()
+    match = re.search(r"^Ports\n=+\n.*?^\.\. list-table::\n((?:[ \t]+[^\n]*\n|\n)+)", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"{path} has no table under Ports")
+    rows = []
+    for row in re.split(r"^   \* - ", match.group(1), flags=re.M)[1:]:
+        cells = [row.split("\n", 1)[0].strip()] + re.findall(r"^     - (.*)$", row, re.M)
+        rows.append(cells)
+    if not rows or rows[0][:3] != ["Port", "Width", "Dir"]:
+        raise ValueError(f"{path}: the Ports table does not start with Port, Width, Dir")
+    ports = []
+    for name, width, direction, *_ in rows[1:]:
+        direction = {"in": "input", "out": "output"}[direction]
+        if int(width) == 1:
+            ports.append((name, direction))
+        else:
+            ports += [(f"{name}[{bit}]", direction) for bit in range(int(width))]
+    return ports
+
+
+def check_pin_table(report, views, die, def_pins, specification):
+    path = views / PIN_TABLE
+    if not path.exists():
+        report.result("pins", False, f"{path} is missing")
+        return
+    try:
+        ports = interface_ports(specification)
+    except (ValueError, KeyError) as error:
+        report.result("pins", False, f"the pin order of the specification cannot be read: {error}")
+        return
+    lines = path.read_text().splitlines()
+    problems = []
+    if not lines or lines[0].split(",") != PIN_COLUMNS:
+        problems.append(f"header {lines[:1]}, not {','.join(PIN_COLUMNS)}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        cells = line.split(",")
+        if len(cells) != len(PIN_COLUMNS):
+            problems.append(f"line {number} has {len(cells)} fields: {line}")
+            continue
+        rows.append(dict(zip(PIN_COLUMNS, cells)))
+
+    # Against the DEF
+    signals = {n: p for n, p in def_pins.items() if p[1] not in SUPPLIES}
+    names = [row["pin"] for row in rows]
+    for name in sorted(set(signals) - set(names)):
+        problems.append(f"{name} of the DEF is missing")
+    for name, count in sorted(Counter(names).items()):
+        if name not in signals:
+            problems.append(f"{name} is not a signal pin of the DEF")
+        elif count > 1:
+            problems.append(f"{name} is listed {count} times")
+    for row in rows:
+        if row["pin"] not in signals:
+            continue
+        direction, _, shapes = signals[row["pin"]]
+        layer, rect = shapes[0]
+        expected = {"direction": direction.lower(), "layer": layer, "x_um": f"{(rect[0] + rect[2]) / 2:.3f}"}
+        if side(rect, die)[0] != "S":
+            problems.append(f"{row['pin']} is on side {side(rect, die)[0]} in the DEF")
+        for column, value in expected.items():
+            if row[column] != value:
+                problems.append(f"{row['pin']} {column} is {row[column]}, and {value} in the DEF")
+    positions = [float(row["x_um"]) for row in rows]
+    if positions != sorted(positions):
+        problems.append("rows are not in order of x")
+
+    # Against the specification's order, west to east
+    if names != [name for name, _ in ports]:
+        for at, (name, wanted) in enumerate(zip(names, [name for name, _ in ports])):
+            if name != wanted:
+                problems.append(f"row {at + 1} is {name}, and {wanted} in the specification's order")
+                break
+        if len(names) != len(ports):
+            problems.append(f"{len(names)} rows against {len(ports)} ports of the specification")
+    for row, (name, direction) in zip(rows, ports):
+        if row["pin"] == name and row["direction"] != direction:
+            problems.append(f"{name} is {row['direction']}, and {direction} in the specification")
+
+    # Each interface in one run along the edge
+    groups = []
+    for row in rows:
+        if not row["interface"]:
+            problems.append(f"{row['pin']} has no interface")
+        elif not groups or groups[-1][0] != row["interface"]:
+            groups.append([row["interface"], 0])
+        if groups:
+            groups[-1][1] += 1
+    split = [g for g, n in Counter(g for g, _ in groups).items() if n > 1]
+    if split:
+        problems.append(f"interfaces split along the edge: {split}")
+    layers = dict(Counter(row["layer"] for row in rows))
+    text = (f"{len(rows)} pins west to east on {layers}: "
+            + ", ".join(f"{name} {count}" for name, count in groups))
+    report.result("pins", not problems, text + listed(problems))
 
 
 # NETLISTS
-def physical_masters(kit, used):
-    """Masters among used whose pins are all supplies"""
+def read_lefs(kit):
+    """{master: (class, signal pin count)} of the kit's cells and SRAMs"""
     lefs = [kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted((kit / "sg13g2_sram/lef").glob("*.lef"))
-    signals = {}
+    masters = {}
     master = None
     use = None
     for lef in lefs:
@@ -172,19 +339,33 @@ def physical_masters(kit, used):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 master = words[1]
-                signals.setdefault(master, 0)
+                masters[master] = ["", 0]
+            elif words[:1] == ["CLASS"] and master is not None and not masters[master][0] and use is None:
+                masters[master][0] = " ".join(w for w in words[1:] if w != ";")
             elif words[:1] == ["PIN"]:
                 use = "SIGNAL"
             elif words[:1] == ["USE"] and use is not None:
                 use = words[1]
             elif len(words) >= 2 and words[0] == "END" and use is not None and master is not None:
-                if words[1] not in (master,):
-                    signals[master] += use not in SUPPLIES
+                if words[1] != master:
+                    masters[master][1] += use not in SUPPLIES
                     use = None
-    unknown = sorted(set(used) - set(signals))
+    return masters
+
+
+def physical_only(components, masters):
+    """Components left out of the simulation netlist: no signal pin (fill,
+    decap, taps), antenna diodes and the spare groups' ties"""
+    unknown = sorted({m for _, m in components} - set(masters))
     if unknown:
         raise SystemExit(f"views: no LEF for {unknown}")
-    return {m for m in used if not signals[m]}
+    left_out = Counter()
+    for name, master in components:
+        kind, signals = masters[master]
+        if (not signals or kind == "CORE ANTENNACELL"
+                or (re.fullmatch(r"spare_\d+_low_\w+", name) and master.startswith("sg13g2_tie"))):
+            left_out[master] += 1
+    return left_out
 
 
 def read_verilog(path):
@@ -207,29 +388,238 @@ def read_verilog(path):
     return ports, cells
 
 
-def check_netlists(report, views, top, kit, def_pins, def_cells):
-    physical = physical_masters(kit, def_cells)
-    expected = Counter({m: n for m, n in def_cells.items() if m not in physical})
+def check_netlists(report, views, top, masters, def_pins, components):
+    every = Counter(m for _, m in components)
+    left_out = physical_only(components, masters)
     directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
-    for name, supplies in ((f"{top}.v", False), (f"{top}.pg.v", True)):
+    for name, layout in ((f"{top}.pg.v", True), (f"{top}.v", False)):
         path = views / name
         if not path.exists():
             report.result(f"netlist {name}", False, "missing")
             continue
+        expected = every if layout else every - left_out
         ports, cells = read_verilog(path)
         problems = []
         for master in sorted(set(expected) | set(cells)):
             if expected[master] != cells[master]:
-                problems.append(f"{master}: {cells[master]} in the netlist, {expected[master]} in the DEF")
-        wanted = {n: directions[p[0]] for n, p in def_pins.items() if supplies or p[1] not in SUPPLIES}
+                problems.append(f"{master}: {cells[master]} in the netlist, {expected[master]} expected from the DEF")
+        wanted = {n: directions[p[0]] for n, p in def_pins.items() if layout or p[1] not in SUPPLIES}
         if ports != wanted:
             missing = sorted(set(wanted) - set(ports))
             extra = sorted(set(ports) - set(wanted))
             problems.append(f"ports differ from the DEF: missing {missing[:5]}, extra {extra[:5]}")
-        text = (f"{sum(cells.values())} cells of {len(cells)} kinds, {len(ports)} ports; DEF has "
-                f"{sum(def_cells.values())} components, {sum(def_cells[m] for m in physical)} without a signal pin "
-                f"({', '.join(sorted(physical))})")
-        report.result(f"netlist {name}", not problems, text + "".join(f"\n  {p}" for p in problems[:20]))
+        if layout:
+            text = f"{sum(cells.values())} cells, every component of the DEF, {len(ports)} ports with the supplies"
+        else:
+            text = (f"{sum(cells.values())} cells, {len(ports)} ports; left out of the DEF's "
+                    f"{sum(every.values())} components: " + ", ".join(f"{m} {n}" for m, n in sorted(left_out.items())))
+        report.result(f"netlist {name}", not problems, text + listed(problems))
+
+
+def check_simulation_netlist(report, views, top, kit, masters):
+    """The simulation netlist links against the cell libraries without a message"""
+    path = views / f"{top}.v"
+    if not path.exists():
+        return
+    script = corner_libraries(kit, masters, CORNERS[1])
+    script += f"puts \"LINK START\"\nread_verilog {path}\nlink_design {top}\nputs \"LINK END\"\n"
+    status, log = run_sta(script, 600)
+    said = messages(log.split("LINK START", 1)[-1])
+    passed = status == 0 and "LINK END" in log and not said
+    report.result("netlist link", passed, f"{path.name} linked by the timer with exit {status}, "
+                  + (" | ".join(said[:5]) if said else "no message"))
+
+
+def timing_netlist(views, top, target):
+    """The layout netlist without its supply ports and connections, which
+    the cell libraries do not know"""
+    text = (views / f"{top}.pg.v").read_text()
+    header, body = text.split(";", 1)
+    header = re.sub(r"\s*\b(VDD|VSS),", "", header)
+    body = re.sub(r"^\s*inout (VDD|VSS);\n", "", body, flags=re.M)
+    body = re.sub(r",?\s*\.(VDD|VSS)\(\w+\)", "", body)
+    target.write_text(header + ";" + body)
+
+
+# TIMER SESSIONS
+def run_sta(script, timeout):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
+        file.write(script)
+    try:
+        done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", file.name],
+                              capture_output=True, text=True, timeout=timeout)
+        return done.returncode, done.stdout + done.stderr
+    except subprocess.TimeoutExpired:
+        return -1, f"timed out after {timeout} s"
+    finally:
+        Path(file.name).unlink()
+
+
+def messages(log):
+    return [line for line in log.splitlines() if re.search(r"\b(Warning|Error|WARNING|ERROR)\b", line)]
+
+
+def corner_libraries(kit, masters, corner):
+    cell_corner, sram_corner = {"fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_m55C")}.get(corner, (corner, corner))
+    libs = [kit / f"sg13g2_stdcell/lib/sg13g2_stdcell_{cell_corner}.lib"]
+    libs += [kit / f"sg13g2_sram/lib/{m}_{sram_corner}.lib" for m in sorted(masters) if m.startswith("RM_IHPSG13")]
+    return "".join(f"read_liberty {lib}\n" for lib in libs)
+
+
+def constraints(views, top, model):
+    """Clocks, case analysis and ideal input delays of a model's mode: each
+    input is timed from its clock's edge at the block's pin, with no budget,
+    no driver and no output load, so that the arcs alone shape the paths"""
+    mode, released = MODEL_SOURCES[model]
+    text = (views / f"{top}_{mode}.sdc").read_text()
+    lines = []
+    for line in text.splitlines():
+        if re.match(r"(create_clock|set_propagated_clock)\b", line):
+            lines.append(line)
+        elif line.startswith("set_case_analysis") and not any(f"{{{p}}}" in line for p in released):
+            lines.append(line)
+    clocks = {}
+    for clock, port in re.findall(r"^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$", text, re.M):
+        clocks.setdefault(port, clock)
+    for port, clock in sorted(clocks.items()):
+        lines.append(f"set_input_delay 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]")
+    return "\n".join(lines) + "\nset_load 0 [all_outputs]\n"
+
+
+PATHS = """
+foreach kind {max min} {
+  foreach port [all_outputs] {
+    foreach end [find_timing_paths -to $port -unconstrained -path_delay $kind] {
+      puts "ARRIVAL $kind [get_full_name $port] [get_property [lindex [get_property $end points] end] arrival]"
+    }
+  }
+  foreach port [all_inputs -no_clocks] {
+    foreach end [find_timing_paths -from $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+      puts "SLACK $kind [get_full_name $port] [get_property $end slack]"
+    }
+  }
+}
+"""
+
+ANNOTATION = """
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+puts $text
+foreach line [split $text "\\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  puts "[expr {$loads ? {LOADED} : {UNLOADED}}] $name"
+}
+"""
+
+
+def read_paths(log):
+    found = {"latest": {}, "earliest": {}, "setup": {}, "hold": {}}
+    for kind, name, value in re.findall(r"^ARRIVAL (max|min) (\S+) (\S+)", log, re.M):
+        found["latest" if kind == "max" else "earliest"][name] = float(value)
+    for kind, name, value in re.findall(r"^SLACK (max|min) (\S+) (\S+)", log, re.M):
+        table = found["setup" if kind == "max" else "hold"]
+        table[name] = min(table.get(name, float(value)), float(value))
+    return found
+
+
+def flat_timing(views, top, kit, masters, corner, model, netlist):
+    """One session: the layout netlist and the corner's parasitics, the
+    annotation, then the paths and the clock latencies"""
+    script = corner_libraries(kit, masters, corner)
+    script += (f"read_verilog {netlist}\nlink_design {top}\n"
+               f"puts \"SPEF START\"\nread_spef {views / f'{top}_{corner}.spef'}\nputs \"SPEF END\"\n")
+    script += ANNOTATION + constraints(views, top, model) + PATHS + "puts \"LATENCY\"\nreport_clock_latency -digits 4\n"
+    status, log = run_sta(script, 1800)
+    found = {"status": status, "tail": log.splitlines()[-3:]}
+    found["spef"] = log.split("SPEF START", 1)[-1].split("SPEF END", 1)[0].strip().splitlines()
+    rest = log.split("SPEF END", 1)[-1]
+    found["annotation"] = rest.split("\nARRIVAL", 1)[0]
+    found.update(read_paths(rest))
+    latency = rest.split("\nLATENCY", 1)[-1] if "\nLATENCY" in rest else ""
+    found["latency"] = {}
+    for block in re.split(r"^Clock ", latency, flags=re.M)[1:]:
+        values = [float(v) for v in re.findall(r"^\s*-?[\d.]+\s+(-?[\d.]+) latency", block, re.M)]
+        if values:
+            found["latency"][block.split()[0]] = max(values)
+    return found
+
+
+# PARASITICS
+def check_spef(report, views, top, flat):
+    units = {}
+    for corner in CORNERS:
+        path = views / f"{top}_{corner}.spef"
+        if not path.exists():
+            report.result(f"spef {corner}", False, "missing")
+            continue
+        with open(path) as file:
+            for line in file:
+                if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
+                    units.setdefault(corner, []).append(float(line.split()[1]))
+                if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
+                    break
+        timing = flat[("func", corner)]
+        annotation = timing["annotation"]
+        found = dict((kind, int(n)) for n, kind in re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", annotation))
+        loaded = re.findall(r"^LOADED (\S+)", annotation, re.M)
+        unloaded = re.findall(r"^UNLOADED (\S+)", annotation, re.M)
+        passed = (timing["status"] == 0 and not timing["spef"] and len(found) == 2
+                  and not found["partially unannotated"] and found["unannotated"] == len(unloaded) and not loaded)
+        said = "; ".join(timing["spef"][:5]) if timing["spef"] else "nothing"
+        text = (f"read_spef said {said}; unannotated drivers {found.get('unannotated')}, of which "
+                f"{len(loaded)} drive a load and {len(unloaded)} none; partially unannotated "
+                f"{found.get('partially unannotated')}")
+        if loaded:
+            text += f" (first: {', '.join(loaded[:5])})"
+        if timing["status"]:
+            text += f"; exit {timing['status']}: " + " | ".join(timing["tail"])
+        report.result(f"spef {corner}", passed, text)
+    ordered = len(units) == len(CORNERS) and all(
+        len(units[c]) == 2 for c in CORNERS) and all(
+        units[CORNERS[0]][i] > units[CORNERS[1]][i] > units[CORNERS[2]][i] for i in (0, 1))
+    report.result("spef corners", ordered, "C_UNIT and R_UNIT slow, typ, fast: "
+                  + ", ".join(f"{c} {units.get(c)}" for c in CORNERS))
+
+
+# CONSTRAINTS
+def check_sdc(report, views, top, kit, masters, netlist, jobs):
+    def load(mode):
+        path = views / f"{top}_{mode}.sdc"
+        if not path.exists():
+            return None
+        script = corner_libraries(kit, masters, CORNERS[0])
+        script += f"read_verilog {netlist}\nlink_design {top}\nputs \"SDC START\"\nread_sdc {path}\nputs \"SDC END\"\n"
+        return run_sta(script, 900)
+
+    with ThreadPoolExecutor(jobs) as pool:
+        sessions = dict(zip(MODES, pool.map(load, MODES)))
+    for mode in MODES:
+        path = views / f"{top}_{mode}.sdc"
+        if sessions[mode] is None:
+            report.result(f"sdc {mode}", False, f"{path} is missing")
+            continue
+        status, log = sessions[mode]
+        problems = []
+        said = messages(log.split("SDC START", 1)[-1].split("SDC END", 1)[0]) if "SDC END" in log else log.splitlines()[-3:]
+        if status or "SDC END" not in log or said:
+            problems.append(f"the timer read it with exit {status}: " + " | ".join(said[:5]))
+        text = path.read_text()
+        clocks = {name: float(period) for name, period in
+                  re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
+        if clocks != MODE_CLOCKS[mode]:
+            problems.append(f"clocks {clocks}, not {MODE_CLOCKS[mode]}")
+        cases = dict((port, value) for value, port in
+                     re.findall(r"^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]", text, re.M))
+        if cases != MODE_CASES[mode]:
+            problems.append(f"case analysis {cases}, not {MODE_CASES[mode]}")
+        budgets = len(re.findall(r"^set_(?:input|output)_delay ", text, re.M))
+        report.result(f"sdc {mode}", not problems,
+                      f"clocks {clocks}, case analysis {cases}, {budgets} port delays" + listed(problems))
 
 
 # LIBERTY
@@ -311,17 +701,6 @@ def clock_to_output(pin):
     return (max(late) if late else None, min(early) if early else None)
 
 
-def run_sta(script, timeout):
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
-        file.write(script)
-    try:
-        done = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", file.name],
-                              capture_output=True, text=True, timeout=timeout)
-    finally:
-        Path(file.name).unlink()
-    return done.returncode, done.stdout + done.stderr
-
-
 def write_wrapper(path, top, def_pins):
     """A module holding one instance of the block, port for port"""
     buses = {}
@@ -340,245 +719,185 @@ def write_wrapper(path, top, def_pins):
     path.write_text("\n".join(lines))
 
 
-def check_liberty(report, views, top, def_pins, no_arcs, no_hold, flat):
-    views_found = {}
-    wrapper = views / "check" / f"{top}_wrapper.v"
-    wrapper.parent.mkdir(exist_ok=True)
-    write_wrapper(wrapper, top, def_pins)
-    for corner in CORNERS:
-        path = views / f"{top}_{corner}.lib"
-        if not path.exists():
-            report.result(f"liberty {corner}", False, "missing")
-            continue
-        script = (f"read_liberty {path}\nputs \"CELLS [get_name [get_lib_cells */{top}]]\"\n"
-                  f"read_verilog {wrapper}\nlink_design {top}_wrapper\n"
-                  + INSTANCE.replace("SDC", str(views / f"{top}_func.sdc")))
-        status, log = run_sta(script, 300)
-        reading = log.split(f"CELLS {top}", 1)[0]
-        messages = [line for line in reading.splitlines() if re.search(r"\b(Warning|Error|WARNING|ERROR)\b", line)]
-        if status or messages or f"CELLS {top}" not in log:
-            report.result(f"liberty {corner}", False, f"the timer read it with exit {status}: " + " | ".join(messages[:5] or log.splitlines()[-3:]))
-            continue
-        try:
-            pins, supplies = liberty_pins(path, top)
-        except ValueError as error:
-            report.result(f"liberty {corner}", False, str(error))
-            continue
-        problems = []
-        signals = {n: p for n, p in def_pins.items() if p[1] not in SUPPLIES}
-        if set(pins) != set(signals):
-            problems.append(f"ports differ from the DEF: missing {sorted(set(signals) - set(pins))[:5]}, "
-                            f"extra {sorted(set(pins) - set(signals))[:5]}")
-        if supplies != {n for n, p in def_pins.items() if p[1] in SUPPLIES}:
-            problems.append(f"supply pins {sorted(supplies)}")
-        clocks = {n for n, p in pins.items() if p[2].get("clock") == "true"}
-        for name in sorted(set(no_arcs + no_hold) - set(pins)):
-            problems.append(f"{name} is listed but is no port")
-        counts = Counter()
-        for name, pin in sorted(pins.items()):
-            kinds = {kind for _, kind, _, _ in arcs(pin)}
-            direction = pin[2].get("direction")
-            if name in no_arcs:
-                counts["without arcs"] += 1
-                if kinds:
-                    problems.append(f"{name} is listed as without arcs but has {sorted(kinds)}")
-            elif name in clocks:
-                counts["clock"] += 1
-                if not kinds & {"min_clock_tree_path", "max_clock_tree_path"}:
-                    problems.append(f"clock {name} has no clock tree path")
-            elif direction == "output":
-                counts["output"] += 1
-                if not kinds & {"rising_edge", "falling_edge"}:
-                    problems.append(f"output {name} has no clock-to-output arc")
-            elif direction == "input":
-                counts["input"] += 1
-                if not kinds & {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}:
-                    problems.append(f"input {name} has no setup arc")
-                if name not in no_hold and not kinds & {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}:
-                    problems.append(f"input {name} has no hold arc")
-        outputs = {n: clock_to_output(p) for n, p in pins.items() if p[2].get("direction") == "output"}
-        late = [v[0] for v in outputs.values() if v[0] is not None]
-        early = [v[1] for v in outputs.values() if v[1] is not None]
-        latency = {}
-        for name in sorted(clocks):
-            for _, kind, _, tables in arcs(pins[name]):
-                if kind == "max_clock_tree_path":
-                    latency[name] = max(v for v in tables.values() if v is not None)
-        views_found[corner] = (outputs, latency)
-
-        # Against flat timing of the same corner, with no load on the outputs,
-        # by the tables' first points and by the model timed as an instance
-        timing = flat[corner]
-        gaps = []
-        for kind, label in (("max", "latest"), ("min", "earliest")):
-            placed = {n: float(v) for n, v in re.findall(rf"^ARRIVAL {kind} (\S+) (\S+)", log, re.M)}
-            for name in sorted(outputs):
-                measured = timing[label].get(name)
-                if name not in placed or measured is None:
-                    problems.append(f"{name} {label} as an instance: model {placed.get(name)}, flat {measured}")
-                else:
-                    gaps.append((abs(placed[name] - measured) / measured, placed[name] - measured,
-                                 f"{name} {label} as an instance"))
-        for name, (model_late, model_early) in sorted(outputs.items()):
-            for label, model, measured in (("latest", model_late, timing["latest"].get(name)),
-                                           ("earliest", model_early, timing["earliest"].get(name))):
-                if model is None or measured is None:
-                    problems.append(f"{name} {label}: model {model}, flat {measured}")
-                else:
-                    gaps.append((abs(model - measured) / measured, model - measured, f"{name} {label}"))
-        for name, model in latency.items():
-            measured = timing["latency"].get(name)
-            if measured is None:
-                problems.append(f"clock {name}: no flat latency")
-            else:
-                gaps.append((abs(model - measured) / measured, model - measured, f"{name} latency"))
-        gaps.sort(reverse=True)
-        for share, gap, label in gaps:
-            if share > FLAT_TOLERANCE:
-                problems.append(f"{label} is {gap * 1000:+.0f} ps from flat timing ({share:.1%})")
-        worst = f"{gaps[0][2]} {gaps[0][1] * 1000:+.0f} ps ({gaps[0][0]:.1%})" if gaps else "none"
-        text = (f"{len(pins)} ports ({dict(counts)}); widest gap to flat timing: {worst}; clock-to-output latest {max(late, default=0):.3f} ns, "
-                f"earliest {min(early, default=0):.3f} ns; clock tree latest "
-                + ", ".join(f"{n} {v:.3f} ns" for n, v in latency.items()))
-        report.result(f"liberty {corner}", not problems, text + "".join(f"\n  {p}" for p in problems[:20]))
-
-    # A fast view written with the slow corner loaded has the slow clock-to-output
-    if len(views_found) == len(CORNERS):
-        problems = []
-        for name in sorted(views_found[CORNERS[0]][0]):
-            for side_index, label in ((0, "latest"), (1, "earliest")):
-                values = [views_found[c][0].get(name, (None, None))[side_index] for c in CORNERS]
-                if None in values:
-                    continue
-                if not values[0] > values[1] > values[2]:
-                    problems.append(f"{name} {label} clock-to-output slow, typ, fast: {values}")
-        for name in views_found[CORNERS[0]][1]:
-            values = [views_found[c][1].get(name) for c in CORNERS]
-            if None in values or not values[0] > values[1] > values[2]:
-                problems.append(f"{name} clock tree latency slow, typ, fast: {values}")
-        report.result("liberty corners", not problems,
-                      "slow > typ > fast for every output's clock-to-output and every clock's tree latency"
-                      + "".join(f"\n  {p}" for p in problems[:20]))
-    else:
-        report.result("liberty corners", False, "not every corner's view could be read")
+SETUP_KINDS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
+HOLD_KINDS = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
 
 
-# FLAT TIMING
-# One timer session a corner on the netlist and that corner's parasitics:
-# first the annotation, then the latest and earliest arrival at each output
-# and the clock latencies. Only the clocks and case analysis of the written
-# functional constraints are applied, with no driver and no output load, so
-# that port budgets and crossing bounds do not shape the paths.
-# An unannotated driver whose net has no load (an unused spare output) has
-# no wire to extract, so only the loaded ones count.
-FLAT_TOLERANCE = 0.01
-CORNER_LIBS = {
-    "slow_1p08V_125C": ("slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ_1p20V_25C": ("typ_1p20V_25C", "typ_1p20V_25C"),
-    "fast_1p32V_m40C": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
-}
-FLAT = """
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-puts $text
-foreach line [split $text "\\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  set net [get_nets -quiet -of_objects $pin]
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  puts "[expr {$loads ? {LOADED} : {UNLOADED}}] $name"
-}
-foreach line [split [exec grep -E "^(create_clock|set_propagated_clock|set_case_analysis)" SDC] "\\n"] {
-  eval $line
-}
-set_load 0 [all_outputs]
-foreach kind {max min} {
-  foreach port [all_outputs] {
-    foreach end [find_timing_paths -to $port -unconstrained -path_delay $kind] {
-      puts "ARRIVAL $kind [get_full_name $port] [get_property [lindex [get_property $end points] end] arrival]"
-    }
-  }
-}
-puts "LATENCY"
-report_clock_latency -digits 4
-"""
+def check_model(report, views, top, model, corner, def_pins, no_arcs, no_hold, flat, jobs_result):
+    name = f"liberty {model} {corner}"
+    path = views / f"{top}_{model}_{corner}.lib"
+    if not path.exists():
+        report.result(name, False, "missing")
+        return None
+    status, log = jobs_result
+    reading = log.split(f"CELLS {top}", 1)[0]
+    said = messages(reading)
+    if status or said or f"CELLS {top}" not in log:
+        report.result(name, False, f"the timer read it with exit {status}: " + " | ".join(said[:5] or log.splitlines()[-3:]))
+        return None
+    try:
+        pins, supplies = liberty_pins(path, top)
+    except ValueError as error:
+        report.result(name, False, str(error))
+        return None
+    problems = []
+    signals = {n: p for n, p in def_pins.items() if p[1] not in SUPPLIES}
+    if set(pins) != set(signals):
+        problems.append(f"ports differ from the DEF: missing {sorted(set(signals) - set(pins))[:5]}, "
+                        f"extra {sorted(set(pins) - set(signals))[:5]}")
+    if supplies != {n for n, p in def_pins.items() if p[1] in SUPPLIES}:
+        problems.append(f"supply pins {sorted(supplies)}")
+    clocks = {n for n, p in pins.items() if p[2].get("clock") == "true"}
+    for port in sorted(set(no_arcs + no_hold) - set(pins)):
+        problems.append(f"{port} is listed but is no port")
+    counts = Counter()
+    for port, pin in sorted(pins.items()):
+        kinds = {kind for _, kind, _, _ in arcs(pin)}
+        direction = pin[2].get("direction")
+        if port in no_arcs:
+            counts["without arcs"] += 1
+            if kinds:
+                problems.append(f"{port} is listed as without arcs but has {sorted(kinds)}")
+        elif port in clocks:
+            counts["clock"] += 1
+            if not kinds & {"min_clock_tree_path", "max_clock_tree_path"}:
+                problems.append(f"clock {port} has no clock tree path")
+        elif direction == "output":
+            counts["output"] += 1
+            if not kinds & {"rising_edge", "falling_edge"}:
+                problems.append(f"output {port} has no clock-to-output arc")
+        elif direction == "input":
+            counts["input"] += 1
+            if not kinds & SETUP_KINDS:
+                problems.append(f"input {port} has no setup arc")
+            if port not in no_hold and not kinds & HOLD_KINDS:
+                problems.append(f"input {port} has no hold arc")
+
+    # Scan ports of the test model, each on core_clk
+    if model == "test":
+        for port in SCAN_INPUTS + SCAN_OUTPUTS:
+            wanted = {"rising_edge"} if port in SCAN_OUTPUTS else {"setup_rising", "hold_rising"}
+            found = {kind for related, kind, _, _ in arcs(pins[port]) if related == "core_clk"} if port in pins else set()
+            if not wanted <= found:
+                problems.append(f"scan port {port} has no {sorted(wanted - found)} arc on core_clk")
+
+    outputs = {n: clock_to_output(p) for n, p in pins.items() if p[2].get("direction") == "output"}
+    latency = {}
+    for port in sorted(clocks):
+        for _, kind, _, tables in arcs(pins[port]):
+            if kind == "max_clock_tree_path":
+                latency[port] = max(v for v in tables.values() if v is not None)
+
+    # Against flat timing of the same corner and mode, by the tables' first
+    # points and by the model timed as an instance
+    timing = flat[(model, corner)]
+    placed = read_paths(log)
+    gaps = []
+
+    def compare(label, model_value, measured, below, above):
+        if model_value is None or measured is None:
+            problems.append(f"{label}: model {model_value}, flat {measured}")
+        else:
+            gap = model_value - measured
+            gaps.append((gap / above if gap > 0 else -gap / below, gap, label))
+
+    def share(measured):
+        return FLAT_SHARE * abs(measured) if measured else 1
+
+    for port in sorted(outputs):
+        for label in ("latest", "earliest"):
+            measured = timing[label].get(port)
+            compare(f"{port} {label} as an instance", placed[label].get(port), measured, share(measured), share(measured))
+        for label, model_value in zip(("latest", "earliest"), outputs[port]):
+            measured = timing[label].get(port)
+            compare(f"{port} {label}", model_value, measured, share(measured), share(measured))
+    for port in sorted(latency):
+        measured = timing["latency"].get(port)
+        compare(f"{port} latency", latency[port], measured, share(measured), share(measured))
+    for label in ("setup", "hold"):
+        skipped = set(no_arcs) | (set(no_hold) if label == "hold" else set())
+        for port in sorted((set(timing[label]) | set(placed[label])) - skipped):
+            compare(f"{port} {label} slack", placed[label].get(port), timing[label].get(port),
+                    FLAT_SLACK_WORSE, FLAT_SLACK_BETTER)
+    gaps.sort(reverse=True)
+    for part, gap, label in gaps:
+        if part > 1:
+            problems.append(f"{label} is {gap * 1000:+.0f} ps from flat timing")
+    widest = {}
+    for _, gap, label in gaps:
+        kind = "slack" if label.endswith("slack") else "arrival"
+        widest.setdefault(kind, f"{label} {gap * 1000:+.0f} ps")
+    late = [v[0] for v in outputs.values() if v[0] is not None]
+    early = [v[1] for v in outputs.values() if v[1] is not None]
+    worst_setup = min(timing["setup"].values(), default=0)
+    worst_hold = min(timing["hold"].values(), default=0)
+    text = (f"{len(pins)} ports ({dict(counts)}); widest gaps to flat timing: {widest.get('arrival')}, "
+            f"{widest.get('slack')} ({len(gaps)} compared); clock-to-output latest {max(late, default=0):.3f} ns, "
+            f"earliest {min(early, default=0):.3f} ns; input slack from an ideal edge, setup {worst_setup:.3f} ns, "
+            f"hold {worst_hold:.3f} ns; clock tree latest " + ", ".join(f"{n} {v:.3f} ns" for n, v in latency.items()))
+    report.result(name, not problems, text + listed(problems))
+    return outputs, latency
 
 
-# The model in a wrapper, with the same clocks and case analysis
-INSTANCE = """
-foreach line [split [exec grep -E "^(create_clock|set_propagated_clock|set_case_analysis)" SDC] "\\n"] {
-  eval $line
-}
-set_load 0 [all_outputs]
-foreach kind {max min} {
-  foreach port [all_outputs] {
-    foreach end [find_timing_paths -to $port -unconstrained -path_delay $kind] {
-      puts "ARRIVAL $kind [get_full_name $port] [get_property [lindex [get_property $end points] end] arrival]"
-    }
-  }
-}
-"""
+def instance_script(views, top, model, corner, wrapper):
+    path = views / f"{top}_{model}_{corner}.lib"
+    return (f"read_liberty {path}\nputs \"CELLS [get_name [get_lib_cells */{top}]]\"\n"
+            f"read_verilog {wrapper}\nlink_design {top}_wrapper\n" + constraints(views, top, model) + PATHS)
 
 
-def flat_timing(views, top, kit, cells, corner):
-    cell_corner, sram_corner = CORNER_LIBS[corner]
-    libs = [kit / f"sg13g2_stdcell/lib/sg13g2_stdcell_{cell_corner}.lib"]
-    libs += [kit / f"sg13g2_sram/lib/{m}_{sram_corner}.lib" for m in sorted(cells) if m.startswith("RM_IHPSG13")]
-    script = "".join(f"read_liberty {lib}\n" for lib in libs)
-    script += (f"read_verilog {views / (top + '.v')}\nlink_design {top}\n"
-               f"puts \"SPEF START\"\nread_spef {views / f'{top}_{corner}.spef'}\nputs \"SPEF END\"\n")
-    script += FLAT.replace("SDC", str(views / f"{top}_func.sdc"))
-    status, log = run_sta(script, 1200)
-    found = {"status": status, "log": log}
-    found["spef"] = log.split("SPEF START", 1)[-1].split("SPEF END", 1)[0].strip().splitlines()
-    rest = log.split("SPEF END", 1)[-1]
-    found["annotation"] = rest.split("\nARRIVAL", 1)[0]
-    latency = rest.split("\nLATENCY", 1)[-1] if "\nLATENCY" in rest else ""
-    found["latest"] = {n: float(v) for n, v in re.findall(r"^ARRIVAL max (\S+) (\S+)", rest, re.M)}
-    found["earliest"] = {n: float(v) for n, v in re.findall(r"^ARRIVAL min (\S+) (\S+)", rest, re.M)}
-    found["latency"] = {}
-    for block in re.split(r"^Clock ", latency, flags=re.M)[1:]:
-        values = [float(v) for v in re.findall(r"^\s*-?[\d.]+\s+(-?[\d.]+) latency", block, re.M)]
-        if values:
-            found["latency"][block.split()[0]] = max(values)
-    return found
+def check_corners(report, model, found):
+    """A fast model written with the slow corner loaded has the slow clock-to-output"""
+    name = f"liberty {model} corners"
+    if len(found) != len(CORNERS) or None in found.values():
+        report.result(name, False, "not every corner's model could be read")
+        return
+    problems = []
+    for port in sorted(found[CORNERS[0]][0]):
+        for index, label in ((0, "latest"), (1, "earliest")):
+            values = [found[c][0].get(port, (None, None))[index] for c in CORNERS]
+            if None not in values and not values[0] > values[1] > values[2]:
+                problems.append(f"{port} {label} clock-to-output slow, typ, fast: {values}")
+    for port in found[CORNERS[0]][1]:
+        values = [found[c][1].get(port) for c in CORNERS]
+        if None in values or not values[0] > values[1] > values[2]:
+            problems.append(f"{port} clock tree latency slow, typ, fast: {values}")
+    report.result(name, not problems, "slow > typ > fast for every output's clock-to-output and every clock's tree latency"
+                  + listed(problems))
 
 
-def check_spef(report, views, top, flat):
-    units = {}
-    for corner in CORNERS:
-        path = views / f"{top}_{corner}.spef"
-        if not path.exists():
-            report.result(f"spef {corner}", False, "missing")
-            continue
-        with open(path) as file:
-            for line in file:
-                if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
-                    units.setdefault(corner, []).append(float(line.split()[1]))
-                if line.startswith("*NAME_MAP") or line.startswith("*PORTS"):
-                    break
-        timing = flat[corner]
-        annotation = timing["annotation"]
-        found = dict((kind, int(n)) for n, kind in re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", annotation))
-        loaded = re.findall(r"^LOADED (\S+)", annotation, re.M)
-        unloaded = re.findall(r"^UNLOADED (\S+)", annotation, re.M)
-        passed = (timing["status"] == 0 and not timing["spef"] and len(found) == 2
-                  and not found["partially unannotated"] and found["unannotated"] == len(unloaded) and not loaded)
-        said = "; ".join(timing["spef"][:5]) if timing["spef"] else "nothing"
-        text = (f"read_spef said {said}; unannotated drivers {found.get('unannotated')}, of which "
-                f"{len(loaded)} drive a load and {len(unloaded)} none; partially unannotated "
-                f"{found.get('partially unannotated')}")
-        if loaded:
-            text += f" (first: {', '.join(loaded[:5])})"
-        if timing["status"]:
-            text += f"; exit {timing['status']}: " + " | ".join(timing["log"].splitlines()[-3:])
-        report.result(f"spef {corner}", passed, text)
-    if len(units) == len(CORNERS):
-        ordered = all(units[CORNERS[0]][i] > units[CORNERS[1]][i] > units[CORNERS[2]][i] for i in (0, 1))
-        report.result("spef corners", ordered, "C_UNIT and R_UNIT slow, typ, fast: "
-                      + ", ".join(f"{c} {units[c]}" for c in CORNERS))
+# DELIBERATE FAULTS
+# The views are linked into another folder, two pins of the pin table swap
+# names, and one arc of the slow functional model is 0.2 ns later. The check
+# of that folder must fail on exactly these two items.
+FAULT_PINS = ("fs_class[3]", "fs_class[4]")
+FAULT_ARC = ("func", "slow_1p08V_125C", "irq", 0.2)
+
+
+def make_faulty_copy(views, top, target):
+    target.mkdir(parents=True)
+    (target / "check").mkdir()
+    model, corner, port, delay = FAULT_ARC
+    changed = {PIN_TABLE, f"{top}_{model}_{corner}.lib"}
+    for path in views.iterdir():
+        if path.is_file() and path.name not in changed:
+            (target / path.name).symlink_to(path.resolve())
+    (target / "check" / "lef_pins.txt").symlink_to((views / "check" / "lef_pins.txt").resolve())
+
+    swap = {FAULT_PINS[0]: FAULT_PINS[1], FAULT_PINS[1]: FAULT_PINS[0]}
+    rows = []
+    for line in (views / PIN_TABLE).read_text().splitlines():
+        name, rest = line.split(",", 1)
+        rows.append(f"{swap.get(name, name)},{rest}")
+    (target / PIN_TABLE).write_text("\n".join(rows) + "\n")
+
+    text = (views / f"{top}_{model}_{corner}.lib").read_text()
+    start = re.search(rf'\bpin\s*\(\s*"?{re.escape(port)}"?\s*\)', text)
+    arc = re.compile(r"(cell_rise\s*\([^)]*\)\s*\{.*?values\s*\()(.*?)(\)\s*;)", re.S).search(text, start.end()) if start else None
+    if not arc:
+        raise SystemExit(f"views: no cell_rise table of {port} to alter")
+    values = re.sub(r"-?\d+\.\d+(?:e-?\d+)?", lambda m: f"{float(m.group()) + delay:.6f}", arc.group(2))
+    (target / f"{top}_{model}_{corner}.lib").write_text(text[:arc.start(2)] + values + text[arc.end(2):])
+    return {"pins", f"liberty {model} {corner}"}
 
 
 def main():
@@ -586,25 +905,80 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--gds", type=Path, required=True, help="the final GDS that the views copy")
     parser.add_argument("--kit", type=Path, required=True)
-    parser.add_argument("--no-arcs", default="", help="ports that have no arcs in the views")
-    parser.add_argument("--no-hold", default="", help="inputs without a hold check")
-    parser.add_argument("--only", nargs="*", default=["lef", "netlist", "liberty", "spef"])
+    parser.add_argument("--ports", type=Path, required=True, help="the interface specification, for the pin order")
+    for model in MODELS:
+        parser.add_argument(f"--no-arcs-{model}", default="", help="ports that have no arcs in this model")
+        parser.add_argument(f"--no-hold-{model}", default="", help="inputs without a hold check in this model")
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions at a time")
+    parser.add_argument("--fault", type=Path, help="check a faulty copy of the views in this folder instead")
     args = parser.parse_args()
 
+    views = args.views
+    expected_failures = None
+    if args.fault:
+        if args.fault.exists():
+            raise SystemExit(f"views: {args.fault} exists")
+        expected_failures = make_faulty_copy(views, args.top, args.fault)
+        views = args.fault
+
     report = Report()
-    die, def_pins, def_cells = read_def(args.def_file)
-    if "lef" in args.only:
-        check_lef(report, args.views, args.top, die, def_pins)
-    if "netlist" in args.only:
-        check_netlists(report, args.views, args.top, args.kit, def_pins, def_cells)
-    flat = {}
-    if "liberty" in args.only or "spef" in args.only:
-        flat = {c: flat_timing(args.views, args.top, args.kit, def_cells, c) for c in CORNERS}
-    if "spef" in args.only:
-        check_spef(report, args.views, args.top, flat)
-    if "liberty" in args.only:
-        check_liberty(report, args.views, args.top, def_pins, args.no_arcs.split(), args.no_hold.split(), flat)
+    die, def_pins, components = read_def(args.def_file)
+    masters = read_lefs(args.kit)
+    check_gds(report, views, args.top, args.gds)
+    check_lef(report, views, args.top, die, def_pins)
+    check_pin_table(report, views, die, def_pins, args.ports)
+    check_netlists(report, views, args.top, masters, def_pins, components)
+    used = {m for _, m in components}
+
+    netlist = views / "check" / f"{args.top}_timing.v"
+    if not (views / f"{args.top}.pg.v").exists():
+        report.result("timing", False, "no layout netlist, so no flat timing")
+        print(f"views: {len(report.failed)} checks failed: {', '.join(report.failed)}")
+        sys.exit(1)
+    timing_netlist(views, args.top, netlist)
+    check_simulation_netlist(report, views, args.top, args.kit, used)
+    check_sdc(report, views, args.top, args.kit, used, netlist, args.jobs)
+
+    # Flat timing of each model's mode at each corner, kept beside the
+    # check; a faulty copy reuses that of the views it was made from.
+    sessions = [(model, corner) for model in MODELS for corner in CORNERS]
+    stored = (args.views if args.fault else views) / "check" / "flat.json"
+    if args.fault:
+        flat = {tuple(key.split()): value for key, value in json.loads(stored.read_text()).items()}
+    else:
+        with ThreadPoolExecutor(args.jobs) as pool:
+            results = pool.map(lambda s: flat_timing(views, args.top, args.kit, used, s[1], s[0], netlist), sessions)
+            flat = dict(zip(sessions, results))
+        stored.write_text(json.dumps({" ".join(key): value for key, value in flat.items()}))
+    for key, timing in flat.items():
+        if timing["status"] or not timing["latest"]:
+            report.result(f"flat {' '.join(key)}", False, f"exit {timing['status']}: " + " | ".join(timing["tail"]))
+    check_spef(report, views, args.top, flat)
+
+    wrapper = views / "check" / f"{args.top}_wrapper.v"
+    write_wrapper(wrapper, args.top, def_pins)
+    with ThreadPoolExecutor(args.jobs) as pool:
+        instances = dict(zip(sessions, pool.map(
+            lambda s: run_sta(instance_script(views, args.top, s[0], s[1], wrapper), 600)
+            if (views / f"{args.top}_{s[0]}_{s[1]}.lib").exists() else None, sessions)))
+    for model in MODELS:
+        found = {}
+        for corner in CORNERS:
+            found[corner] = check_model(report, views, args.top, model, corner, def_pins,
+                                        getattr(args, f"no_arcs_{model}").split(),
+                                        getattr(args, f"no_hold_{model}").split(),
+                                        flat, instances[(model, corner)] or (0, ""))
+        check_corners(report, model, found)
+
+    if expected_failures is not None:
+        if set(report.failed) == expected_failures:
+            print(f"views: the faulty copy failed exactly on {', '.join(sorted(expected_failures))}, as it should")
+            sys.exit(0)
+        print(f"views: the faulty copy failed on {report.failed or 'nothing'}, "
+              f"not exactly on {', '.join(sorted(expected_failures))}")
+        sys.exit(1)
     if report.failed:
         print(f"views: {len(report.failed)} checks failed: {', '.join(report.failed)}")
         sys.exit(1)
