@@ -5,7 +5,7 @@ KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-EQUIV_BAD_PORT := hrdata[5]
+EQUIV_BAD_PORT := hrdata[1]
 
 comma := ,
 space := $(subst ,, )
