@@ -5,9 +5,12 @@ SCAN_LISTING ?= $(subst /results/,/reports/,$(dir $(GATE_NETLIST)))scan_chains.r
 NETLIST_SIM_BUILD ?= build/netlist_sim
 NETLIST_SIM_OPTIONS := -nospecify --seed 1 --threads 2 --build-threads 2
 
-# Registers start unknown. NETLIST_SIM_START='-initreg random:1' starts them
-# at random values instead, to see past an unknown that the RTL hides.
-NETLIST_SIM_START ?=
+# Register starts of the BIST run: unknown, all zeros and random values.
+# Random values see past an unknown that the RTL hides.
+BIST_STARTS := unknown zero random
+bist_start_unknown :=
+bist_start_zero := -initreg 0
+bist_start_random := -initreg random:1
 
 .PHONY: check-scan check-bist-netlist
 
@@ -28,14 +31,25 @@ check-scan:
 	  then echo "SCAN PASS"; else echo "SCAN FAIL"; exit 1; fi
 
 # The system testbench's BIST run, scan held off, with a line a macro from
-# every BIST_RESULT read
+# every BIST_RESULT read, from each register start side by side
 check-bist-netlist:
 	mkdir -p $(NETLIST_SIM_BUILD)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) tb/elbaite_dvm_tb.sv \
 	  tests/scan/bist_result_monitor.sv > $(NETLIST_SIM_BUILD)/bist_files.f
-	poppy sim -f $(NETLIST_SIM_BUILD)/bist_files.f --top elbaite_dvm_tb --top bist_result_monitor \
-	  $(NETLIST_SIM_OPTIONS) $(NETLIST_SIM_START) +test=bist +seed=1 +period_ns=7.352 > $(NETLIST_SIM_BUILD)/bist.log 2>&1; \
-	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(NETLIST_SIM_BUILD)/bist.log | tail -1); \
-	  grep -E 'BIST_RESULT|^  macro' $(NETLIST_SIM_BUILD)/bist.log; \
-	  echo "simulator exit $$status, $${verdict:-no verdict}"; \
-	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+	@for start in $(BIST_STARTS); do \
+	  case $$start in unknown) options="$(bist_start_unknown)";; zero) options="$(bist_start_zero)";; random) options="$(bist_start_random)";; esac; \
+	  ( poppy sim -f $(NETLIST_SIM_BUILD)/bist_files.f --top elbaite_dvm_tb --top bist_result_monitor \
+	    $(NETLIST_SIM_OPTIONS) $$options +test=bist +seed=1 +period_ns=7.352 \
+	    > $(NETLIST_SIM_BUILD)/bist_$$start.log 2>&1; echo $$? > $(NETLIST_SIM_BUILD)/bist_$$start.status ) & \
+	done; wait; \
+	failed=""; \
+	for start in $(BIST_STARTS); do \
+	  log=$(NETLIST_SIM_BUILD)/bist_$$start.log; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  status=$$(cat $(NETLIST_SIM_BUILD)/bist_$$start.status); \
+	  good=$$(grep -E '^  macro [0-9]+, .*: pass$$' $$log | sort -u | wc -l); \
+	  bad=$$(grep -E '^  macro [0-9]+, ' $$log | grep -vcE ': pass$$'); \
+	  echo "bist, $$start start: simulator exit $$status, $${verdict:-no verdict}, $$good of 13 macros good, $$bad bad or unknown"; \
+	  test "$$status" = 0 && test "$$verdict" = "BENCH PASS" && test $$good -eq 13 && test $$bad -eq 0 || failed="$$failed $$start"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "BIST PASS"; else echo "BIST FAIL from$$failed"; exit 1; fi
