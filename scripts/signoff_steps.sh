@@ -39,9 +39,12 @@ run signoff signoff run signoff/elbaite_dvm.toml -j "${SIGNOFF_CORES:-8}" ${SIGN
 
 # OWN CHECKS
 for check in check-floorplan check-clocks check-row-gaps check-topmetal2 check-no-x \
-  check-scan check-bist-netlist views; do
+  check-scan check-bist-netlist; do
   run "$check" make --no-print-directory "$check"
 done
+
+# Each timing model takes a session of one thread, three side by side
+run views make --no-print-directory views VIEWS_JOBS=3 NUM_CORES=1
 
 echo "signoff: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
