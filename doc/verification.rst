@@ -122,10 +122,13 @@ the design, so the sum of the lines below is what sets the bench time.
      - every valve word and counter, the commit at line 3
      - DR-2, DR-12
    * - delay
-     - 12 lines, 256 rear objects on one end line at VALVE_DELAY_MIN,
-       80 front writes while the queue drains
-     - every reject in its slot
-     - DR-2
+     - 66 front and 2 rear lines, 256 rear objects on one end line at
+       VALVE_DELAY_MIN, 80 front writes while the queue drains; the rear
+       stream stops after rear line 1 and the front runs on to line 65
+     - every reject in its slot; no front entry past line 0 retires, also
+       when the completion of front line 64 overwrites line ring entry 0
+       at line age 63
+     - DR-2, line ring at age 63
    * - sparse
      - 11 lines, 2 front and 6 rear objects right after reset
      - no phantom pair, every valve word
@@ -237,8 +240,64 @@ its valve. On lines 1 to 64 sixteen more front objects a line pass under
 both sets and pair without a reject with a rear object on the line before.
 They bring the front table past its last entry near line 50, so that the
 lanes read across the end of their banks, and the run goes past line 64, so
-that the ring's line count saturates. Both take so many lines that no other
-run reaches them.
+that the ring's line count saturates. The table's wrap takes so many lines
+that no other run reaches it. The ring's count saturates in delay too (below).
+
+Line ring at age 63
+-------------------
+
+The correlator limits retirement to F(L), where L is the oldest end line of
+a rear object not yet settled, minus one, plus SKEW_MIN (specification,
+Front-only retirement). A listed weakness says that the RTL takes the age of
+line L (newest completed front line minus L) one clock before it reads ring
+entry L, so that with a full ring and an age of exactly 63, a front line
+completed in that clock overwrites the entry being read with F(L + 64).
+
+Retirement follows the rear stream, so L lags the newest completed front
+line by the skew spread and a few lines of queue at most, about 50 lines in
+a legal stream that keeps the rear view running (spread at most 48). The
+age reaches 63 only when the rear view stops while the front view runs on
+for 64 lines. host_reset cannot host this: its probe needs front-only
+retirement in every line, and so the rear view in every line. The shortest
+stream takes 66 front lines: the ring's count must be 64 and L at least 0
+(at L = -1 the ring's count never exceeds the age).
+
+delay therefore runs 66 front lines and 2 rear lines. The rear view
+completes rear line 0 and stops, so L = 0 (SKEW_MIN 0) from front line 2 on.
+The scan of front line 65, the last, completes front line 64 and writes ring
+entry 0 while L = 0 is 63 lines old. The front entries of lines 2 to 4 (the
+unclaimed 80 of lines 3 and 4) and one front-only reject on line 60, whose
+slot 67 lies beyond the case, must never retire: the specification allows
+retirement of entry k only once the rear labeler has completed rear line
+Lf - SKEW_MIN. The case expects FRONT_ONLY 0, REJECTS 166 (the pairs and
+rear-only objects of rear line 0), LATE_REJECT 0 and STATUS.FAULT 0, and
+the final snapshot waits 2,340 clocks into line 65, past the completion of
+line 64.
+
+That the situation is reached was shown with a scratch copy of the RTL
+(build/tb_h2/probe_rtl, not committed) with a $display in
+dvm_correlator.sv: at 1,060,382.6 ns the ring writes entry 0 with F(64) =
+120 (completion of line 64, completed count 64); in the next clock, at
+1,060,390.0 ns, the retirement limit is loaded with retire_age 63,
+count_3 64 and slot 0, which now reads 120 instead of F(0) = 22, and the
+limit goes from entry 22 to entry 120 and is then held (age 64). A copy of
+the case that ends after front line 64 (65 lines, line 64 never completed)
+reaches age 63 with a full ring but no overwrite, and passes.
+
+Result on the RTL, at 830c142 and again at 70dd6be (the settings reset,
+which leaves the ring and retirement as they were): delay failed. At the
+final snapshot (1,064,846.9 ns) LATE_REJECT read 48 (expected 0),
+FRONT_ONLY 81 (0) and REJECTS 167 (166), and STATUS.FAULT read 1 at
+1,063,967 ns (expected 0). The 81 unclaimed entries of lines 3, 4 and 60
+retired as front-only at the end of line 65, 48 of them rejects for slots
+10 and 11 that had long been sent, and one for slot 67. This was the
+weakness, shown at the ports.
+
+The correlator now holds the retirement limit in the clock after a front
+line completes when the ring slot that it reads is the one just written, as
+it does for any line more than 63 lines old. With that change delay passes
+with every run of the bench (signoff run of 2026-12-26, ``--only
+design,bench``).
 
 Mutation survivors
 ==================
@@ -258,13 +317,13 @@ run fails.
      - Verdict
    * - 0
      - front run queue ``room`` stuck at 1
-     - Not reached. It acts only when an entry is pushed into a full run
-       queue. The gap in merge fills a queue of four entries at the ends
-       of lines 18 and 19, but the queue now has eight, and with ``room``
-       stuck at 1 in both views all twelve runs still pass. No legal
-       stream that we built fills eight entries. One that did would join
-       runs and so break the run count, which has no queue in the
-       specification.
+     - Reached only with an RTL fault. It acts only when an entry is pushed
+       into a full run queue. The one push into a full queue that the
+       unmutated RTL gets right is a line end onto a queued run, and that
+       needs eight entries queued at x = 2,047, which no legal stream gives
+       (attempt 1 below). A legal stream does fill the queue at a line
+       start (attempt 2), but then runs are pushed into the full queue, and
+       the unmutated RTL joins them and fails the run itself.
    * - 1
      - ``copy_index[2]`` inverted
      - No port effect. The copy still takes all 24 words exactly once, in
@@ -294,7 +353,11 @@ run fails.
      - rear queue takes an object directly only when the head is leaving
      - Latency only. An object that reaches an empty queue passes through
        the SRAM and reaches the head three clocks later. When a decision is
-       made inside a line is free, so no port rule sees it.
+       made inside a line is free, so no port rule sees it, and every
+       reject of the twelve runs, at VALVE_DELAY_MIN, reaches the wheel at
+       least 4,073 clocks before its readout (attempt 3). RQ_PEAK shows it,
+       but the specification sets no time from a close to the release
+       (attempt 4).
    * - 20
      - rear class mask bit 151 stuck at 1
      - Caught by match. The rear object of class 151 becomes a rear-only
@@ -302,7 +365,8 @@ run fails.
    * - 24
      - BIST collar ``fail`` never reset
      - No port effect. Every BIST clears it before its first compare, and
-       BIST_RESULT takes it only when a BIST ends.
+       BIST_RESULT takes it only when a BIST ends. Set aside by sign-off's
+       rule in the run of 2026-12-26 (below).
    * - 27
      - bit 5 of label 9's entry inverted in the merge compare
      - Caught by merge. Blob 9 joins blobs 36 to 41 when label 41 is
@@ -318,9 +382,86 @@ in the clock before) is caught by merge, where the three new runs of front
 line 10 are queued back to back. No label runs out, and a blob across most
 of the line rejects on line 16.
 
-With these cases the main draw catches 25 of 30 and the control draw 18 of
-20 (signoff run of 2026-12-26, ``--only mutants``), the same mutants as in
-the last whole sign-off. The main draw is one short of its bar of 26.
+Attempts on the survivors
+-------------------------
+
+Mutants 1, 7 and 24 change no port (table above). The attempts of
+2026-12-26 on the two others, each measured with the bench on the RTL and,
+for the queue depths and slacks, with a $display in a scratch copy of the
+RTL that is not committed:
+
+1. Mutant 0, a line end into a full queue. The only push into a full run
+   queue that the unmutated RTL handles exactly is a line end onto a queued
+   run, which it folds into that run. Stream: front line 0 with 255
+   one-sample runs on the even x from 1,538 to 2,046, line 1 with 254 on the
+   odd x from 1,539 to 2,045, each touching two runs of line 0, and the line
+   end in the clock after the last run. At most one entry was queued at the
+   line end. The merge engine dispatches one event a clock, and this, the
+   densest pattern of runs, needs exactly one (two touches every two
+   clocks). The port rules that hold a dispatch back (a read three clocks
+   after a write, a touch two clocks after a label assignment) were worked
+   through for runs of three samples over one-sample runs and for single
+   touches inside this pattern: each held clock is paid for by an event
+   that the pattern leaves out, so the queue does not grow inside a line,
+   and a queue of eight at x = 2,047 was not reached. Not caught.
+2. Mutant 0, a full queue at a line start. Scene ``run_queue``
+   (``python3 model/make_cases.py --scratch run_queue --out DIR``, then
+   ``+test=sparse +case_root=DIR``): front line 0 holds 256 one-sample
+   blobs from x = 6, line 1 starts with three new runs before any close
+   (two wait, one is dropped) and ends one clock before line 2 starts (gap
+   in valid before its last sample), and line 2 starts with one-sample runs
+   on every odd x up to 71, then a lone front-only reject at x = 73. The
+   two label grants at the end of line 1 hold the engine while the runs of
+   line 2 arrive, the queue fills, and 13 runs between x = 17 and 73 find
+   it full. The unmutated RTL joins each to the run queued before it: the
+   valve word of front line 8 is 0000001F instead of 00000010 (at
+   133,416.7 ns, the lone reject joined to the blob of the odd runs), and
+   the final snapshot reads F_RUN_OVERFLOW 13 (expected 0), F_OBJECTS and
+   FRONT_ONLY 225 (226). The specification has no run queue:
+   F_RUN_OVERFLOW counts only intervals after the 256th run of a line, and
+   label exhaustion is stated not to depend on clock timing. The same scene
+   passes without the gap (at most one entry queued) and without the
+   waiting runs (at most two). This is an RTL fault, not a catch of mutant
+   0, so the scene stays outside the twelve runs until the RTL is changed.
+3. Mutant 17, a late reject. The mutant delays by three clocks only an
+   object that reaches an empty rear queue. The slack of every written
+   reject to the readout of its slot, over all twelve runs, all at
+   VALVE_DELAY_MIN, is at least 4,073 clocks (delay, the pairs of slot 7;
+   throughput 4,732, workload 5,578). A lone object has more. With
+   SKEW_MAX of 2 or more it reaches the empty queue lines before it is
+   eligible, which absorbs the three clocks. With SKEW_MAX 0 or 1 it is
+   decided within tens of clocks of its close, and even the latest close
+   that the stream rules allow (rear line r + 1 starting 2,175 clocks after
+   front line r + 1, pe_max 2,047) leaves about two lines before slot
+   r + SKEW_MAX + 5 is read; the analysis of the shortest valve delay keeps
+   0.93 line in reserve even for a full queue. Three clocks cannot make a
+   reject late. Not caught.
+4. Mutant 17, RQ_PEAK. The mutant keeps an object that reaches an empty
+   queue three clocks longer. Two one-sample rear objects on rear line 0 at
+   rear x = 100 and 103 (or 104), closing three or four clocks apart, with
+   rear line 1 starting 2,100 clocks after front line 1 so that both are
+   eligible at once and the lanes free, read RQ_PEAK 1 on the RTL and 2
+   under mutant 17 (scratch copy of the bench that prints RQ_PEAK, on the
+   mutant build). The specification bounds no time from a close to the
+   release, so a peak of 1 is no rule that the bench may check, and the
+   check was not added. A bound on that time in the specification (for an
+   object that reaches an empty queue eligible, with free lanes) would make
+   this a check that catches mutant 17.
+
+With the committed cases the mutant check does not score: delay fails on
+the RTL with no mutant on, and sign-off stops there (signoff run of
+2026-12-26 in build/tb_h2/mutants, ``--only mutants``). Scored on a copy of
+the tree whose delay case ends one line earlier, at 65 front lines, so that
+front line 64 is never completed and the line ring is not overwritten
+(build/tb_h2/wt_mutants, RTL of 70dd6be), the main draw catches 26 of 30
+and the control draw 18 of 20, which meets both bars. The caught mutants
+are those of the last whole sign-off (25 of 30, 18 of 20) but one: sign-off
+set mutant 24 aside in this run, without a proof, under its rule for
+changes of a RAM's idle pins, unused reads or scan mode, and drew mutant 30
+instead (bit 6 of
+``take_lower`` stuck at 0 in the front label table's entry 118), which
+workload catches. The survivors 0, 1, 7 and 17, and 105 and 108 in the
+control draw, are those above; the attempts above caught none of them.
 
 Running
 =======
@@ -353,19 +494,25 @@ Limits
 * A commit made while the streams are stopped stays busy until a line
   start (the specification's known weakness), so the ahb run re-initializes
   the core through a quiesce before each such commit.
-* The twelve runs simulate 3.71 ms together, 213 lines of 2,176 clocks,
-  and took 54 s in sign-off's bench check (signoff run of 2026-12-26,
-  ``--only lock,design,bench,coverage``), against the 40 s that sign-off
-  allows. The design simulates at 50 to 85 us of simulated time a second,
+* The twelve runs simulate 4.57 ms together, 267 lines of 2,176 clocks,
+  and took 57 s in sign-off's bench check (signoff run of 2026-12-26 in
+  build/tb_h2/func, ``--only lock,design,bench,coverage``, in which delay
+  fails on the RTL), against the 40 s that sign-off allows. delay took
+  12.4 s of them. A second check on a busier machine, with delay at 65
+  lines (build/tb_h2/wt_func), took 69 s, delay 17.2 s. Before it was lengthened from 12 to 66 lines for the line
+  ring at age 63, the runs simulated 3.71 ms, 213 lines, and took 54 to
+  60 s. The design simulates at 50 to 90 us of simulated time a second,
   so a line costs 0.2 to 0.3 s. The design has 829 latch-based clock
   gates, each of which makes its register bank a clock of its own in the
   simulator, and this is the likely cause of the low rate.
-* host_reset alone takes 66 lines and 13 to 17 s. Its probe pair must reach
-  line ring entry 57, which line 58 first uses, and the ring's line count
-  saturates only after line 64. The 30 commits of its sweep, two lines
-  each, fit in the same lines. The other eleven runs take 147 lines, and
-  most of a run's length is its valve delay of 5 or 6 lines after its last
-  object, so none of them can lose much more without losing what it tests.
+* host_reset and delay take 66 lines each and 12 to 17 s each. The probe
+  pair of host_reset must reach line ring entry 57, which line 58 first
+  uses, and the ring's line count saturates only after line 64. The 30
+  commits of its sweep, two lines each, fit in the same lines. delay needs
+  64 completed front lines after its rear view stops (Line ring at age 63).
+  The other ten runs take 135 lines, and most of a run's length is its
+  valve delay of 5 or 6 lines after its last object, so none of them can
+  lose much more without losing what it tests.
 * Gaps in ``*_valid`` are driven only in merge, as one gap before sample
   2,047 of every line. Only the rear run of line 12 (x = 0 to 2,047) spans
   it. Short or repeated gaps, and gaps in the other runs, are not driven.

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dvm import Model, STATUS_NAMES, UNKNOWN
+from dvm import Model, STATUS_NAMES, UNKNOWN, DECIDE_LATENCY
 from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write_words,
                    write_segments, check_segments)
 from settings import Settings, class_mask
@@ -201,8 +201,17 @@ def delay():
         for k in range(40):
             x = 50 * k + 7 * line
             builder.front_run(line, x, x + 3, cls=4, conf=rng.choice([100, 140]))
-    timing = Timing(front_lines=12, rear_lines=12, rear_offset=2000)
-    return builder.scene(timing), [(0, settings)], {}
+    # Line ring at age 63. The rear stream stops after rear line 1, so the
+    # completed rear line stays 0 and, with SKEW_MIN 0, only front entries
+    # of line 0 may retire. The front view runs on to line 65, whose scan
+    # completes front line 64 and overwrites ring entry 0 while the limit of
+    # line 0 is 63 lines old. The 80 entries of lines 3 and 4 and the one of
+    # line 60 (a front-only reject for line 67, beyond the case) must never
+    # retire, so FRONT_ONLY, REJECTS and LATE_REJECT count no decision for
+    # them. The snapshot waits for the completion of line 64.
+    builder.front_run(60, 1000, 1002, cls=3, conf=200)
+    timing = Timing(front_lines=66, rear_lines=2, rear_offset=2000)
+    return builder.scene(timing), [(0, settings)], {"settle_through": 64}
 
 
 def sparse():
@@ -482,6 +491,41 @@ RUNS = {
 RESTARTS = {"bist", "core_reset", "both_resets"}
 
 
+def run_queue():
+    # Not one of the twelve runs: the labeler's run queue at a line end with
+    # two waiting runs (verification plan, Mutation survivors, mutant 0).
+    # Front line 0 holds 256 one-sample blobs from x = 6 on. Line 1 starts
+    # with three new runs before any close: two wait, the third is dropped,
+    # and the two wait for the three blobs that close at the line end. Line 1
+    # ends one clock before line 2 starts (gap in valid before its last
+    # sample), so the two label grants of its end meet the first runs of
+    # line 2: one-sample runs on every odd x up to 71, each touching two runs
+    # of line 1, then a lone run at x = 73 over a hole in line 1. The lone
+    # run is a blob of its own and a front-only reject (valve 4 on line 8);
+    # the blob of the odd runs does not reject.
+    builder = Builder()
+    xs = list(range(6, 71, 2)) + list(range(200, 200 + 2 * (256 - 33), 2))
+    for x in xs:
+        builder.front_run(0, x, x, cls=45, conf=60)
+    for x in (0, 2, 4):
+        builder.front_run(1, x, x, cls=46, conf=60)
+    for x in xs[:253]:
+        builder.front_run(1, x, x, cls=45, conf=60)
+    for x in range(1, 72, 2):
+        builder.front_run(2, x, x, cls=45, conf=60)
+    builder.front_run(2, 73, 73, cls=47, conf=250)
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
+                          pair_min=250, front_only_min=200, rear_only_min=200, margin=2)
+    timing = Timing(front_lines=10, rear_lines=10, rear_offset=1000,
+                    front_gap_at=X_LAST, front_gap_clocks=127, rear_gap_at=X_LAST, rear_gap_clocks=127)
+    return builder.scene(timing), [(0, settings)], {}
+
+
+# Scenes outside the twelve runs, written on request into the folder of the
+# data run named here, for +test=NAME +case_root=DIR
+SCRATCH = {"run_queue": ("sparse", run_queue)}
+
+
 # CHECKS AND OUTPUT
 
 def check_commits(name, scene, phases, commits, result):
@@ -564,6 +608,9 @@ def write_run(name, out_root, quiet_output=False):
 
     # Every counted event has happened this many clocks after the last front line start
     last_event = max(high for low, high, _ in result.events)
+    if "settle_through" in extra:
+        # A run that checks that nothing happens at a front line completion waits for it
+        last_event = max(last_event, model.front_complete(extra["settle_through"])[1] + DECIDE_LATENCY)
     timing.settle_clocks = max(0, math.ceil(last_event - (timing.front_lines - 1) * timing.line_clocks))
 
     folder = os.path.join(out_root, name)
@@ -610,7 +657,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--scratch", choices=sorted(SCRATCH),
+                        help="write this scene instead, into OUT/<its run>, never into tests/cases")
     args = parser.parse_args()
+    if args.scratch:
+        slot, scene = SCRATCH[args.scratch]
+        if os.path.abspath(args.out) == os.path.join(ROOT, "tests", "cases"):
+            raise SystemExit("--scratch needs an --out folder outside tests/cases")
+        RUNS[slot] = scene
+        write_run(slot, args.out)
+        return
     for name in args.runs:
         write_run(name, args.out)
 

@@ -247,6 +247,18 @@ class Matching(unittest.TestCase):
         self.assertEqual((counts["LATE_REJECT"], counts["REJECTS"]), (1, 0))
         self.assertFalse(any(result.valves))
 
+    def test_no_retirement_past_the_stopped_rear_view(self):
+        # The rear view stops after rear line 1, so rear line 0 is the last
+        # completed one: with SKEW_MIN 0 the front entry of line 0 retires,
+        # those of lines 3 and 66 never do, however far the front view runs.
+        settings = PLAIN.with_(skew_min=0, skew_nom=0, skew_max=0, valve_delay=6)
+        front = [Segment(0, 100, 110, 5, 100), Segment(3, 200, 210, 5, 100), Segment(66, 300, 310, 5, 100)]
+        scene = Scene(Timing(70, 2, 100), front, [])
+        result = run_model(scene, [(0, settings)])
+        counts = status(result)
+        self.assertEqual((counts["FRONT_ONLY"], counts["REJECTS"], counts["LATE_REJECT"]), (1, 1, 0))
+        self.assertEqual([line for line, word in enumerate(result.valves) if word], [6])
+
 
 class Formats(unittest.TestCase):
     def test_segment_word(self):
