@@ -647,6 +647,10 @@ module dvm_correlator #(
     end else if (12'(count_3) <= retire_age) begin
       retire_zero = (count_3 != 7'd64);
       retire_hold = (count_3 == 7'd64);
+    end else if (completed_line != completed_3 && completed_line[5:0] == retire_line_3[5:0]) begin
+      // A front line completed at the edge that took the age, and its write index overwrote the
+      // slot at age 63, so the line is now beyond the ring and the limit holds.
+      retire_hold = 1'b1;
     end
   end
 
