@@ -24,3 +24,18 @@ define check_no_x
 	  grep '^unknown ' $(1)/no_x.log; \
 	  echo "simulator exit $$status, $${verdict:-no verdict}"; test $$status -eq 0 && test "$${verdict%% edges*}" = "NO_X PASS"
 endef
+
+# The labeler's run queue filled at a line start: the scene run_queue of
+# the model, driven as the testbench's sparse run on the RTL
+RUN_QUEUE_BUILD := build/run_queue
+
+check-run-queue:
+	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
+	python3 model/make_cases.py --scratch run_queue --out $(RUN_QUEUE_BUILD)/cases > $(RUN_QUEUE_BUILD)/cases.log
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) tb/elbaite_dvm_tb.sv > $(RUN_QUEUE_BUILD)/files.f
+	poppy sim -f $(RUN_QUEUE_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
+	  +test=sparse +seed=1 +period_ns=7.352 +case_root=$(RUN_QUEUE_BUILD)/cases > $(RUN_QUEUE_BUILD)/sparse.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_QUEUE_BUILD)/sparse.log | tail -1); \
+	  grep -iE 'error|mismatch|expected' $(RUN_QUEUE_BUILD)/sparse.log | head -8; \
+	  echo "run queue scene: simulator exit $$status, $${verdict:-no verdict}"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
