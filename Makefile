@@ -178,7 +178,7 @@ signoff: layout
 # OWN CHECKS
 # Outside CI: control outputs known after reset, TopMetal2 left to the chip,
 # decap or fill in every row gap, and the clock tree's targets.
-.PHONY: check-no-x check-topmetal2 check-row-gaps check-clocks
+.PHONY: check-no-x check-topmetal2 check-row-gaps check-clocks check-run-queue
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach width,32 64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x$(width)_c2_bm_bist.lef)
 
