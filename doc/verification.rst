@@ -448,20 +448,17 @@ RTL that is not committed:
    object that reaches an empty queue eligible, with free lanes) would make
    this a check that catches mutant 17.
 
-With the committed cases the mutant check does not score: delay fails on
-the RTL with no mutant on, and sign-off stops there (signoff run of
-2026-12-26 in build/tb_h2/mutants, ``--only mutants``). Scored on a copy of
-the tree whose delay case ends one line earlier, at 65 front lines, so that
-front line 64 is never completed and the line ring is not overwritten
-(build/tb_h2/wt_mutants, RTL of 70dd6be), the main draw catches 26 of 30
-and the control draw 18 of 20, which meets both bars. The caught mutants
-are those of the last whole sign-off (25 of 30, 18 of 20) but one: sign-off
-set mutant 24 aside in this run, without a proof, under its rule for
-changes of a RAM's idle pins, unused reads or scan mode, and drew mutant 30
-instead (bit 6 of
+With the retirement fix of 2caaf40 every run passes, and the mutant check
+(signoff run of 2026-12-26, ``--only lock,design,bench,coverage,mutants``
+on 2caaf40) catches 26 of 30 in the main draw and 18 of 20 in the control
+draw, which meets both bars. The caught mutants are those of the last whole
+sign-off (25 of 30, 18 of 20) but one: sign-off set mutant 24 aside in this
+run, without a proof, under its rule for changes of a RAM's idle pins,
+unused reads or scan mode, and drew mutant 30 instead (bit 6 of
 ``take_lower`` stuck at 0 in the front label table's entry 118), which
-workload catches. The survivors 0, 1, 7 and 17, and 105 and 108 in the
-control draw, are those above; the attempts above caught none of them.
+workload catches. So the bar is met by the draw, not by a new catch. The
+survivors are 0, 1, 7 and 17 in the main draw, and 105 and 108 in the
+control draw (above). The attempts above caught none of them.
 
 Running
 =======
@@ -516,3 +513,88 @@ Limits
 * Gaps in ``*_valid`` are driven only in merge, as one gap before sample
   2,047 of every line. Only the rear run of line 12 (x = 0 to 2,047) spans
   it. Short or repeated gaps, and gaps in the other runs, are not driven.
+
+Reset sweep
+===========
+
+``make check-reset-sweep`` (tools/reset_sweep.mk, outside the twelve runs
+and outside CI) builds tests/resets/reset_sweep_tb.sv, module
+``reset_sweep_tb``, which like the main bench drives and observes the ports
+only. It applies hresetn alone, core_rst_n alone and both together, each at
+its minimum length (8 hclk cycles released at a falling edge, 4 core_clk
+cycles), in every hclk cycle of each transfer between the clocks:
+
+* the commit in traffic, written at clock 2,100 of a line (829 hclk cycles
+  from the end of the CTRL write to COMMIT_BUSY low);
+* the first commit, on a core that waits for one after a quiesce (14);
+* the snapshot with SNAPSHOT_CLEAR (5 to 7);
+* the BIST from BIST_START to BIST_BUSY low: the request, the march and
+  the return of the result (947).
+
+Each length is measured first without a reset, and the cut then moves from
+three cycles before the end of the CTRL write (its address phase, its wait
+state, its last cycle) to three cycles after the busy flag fell, one cut a
+cycle, at a fraction of the cycle that moves with the offset and the seed.
+One simulation sweeps one reset kind over all four transfers (1,823 cuts)
+and the three run side by side. The run prints each transfer's length, the
+offsets it cut and how many cuts ended each way, and ends with
+``SWEEP PASS`` or ``SWEEP FAIL``.
+
+The scene gives 19 one-line objects a view on every line. Settings A and B
+differ in every word of both class masks, in CONF_MIN and in AREA_MIN, and
+each object is rejected under another combination, so every valve word shows
+which set its line used, and a mix of the two, or of two lines, gives a word
+that neither set gives. After every cut the bench checks at the ports:
+
+* every valve word against the sets of its line, vw_valid only six clocks
+  after a line start and every word while the core runs, none from a core
+  reset or quiesce until front line 0, which must be the first line start
+  after the landing, and words 0 to 5 after it zero;
+* hresetn: no transfer taken while it is low (a write in it has no effect,
+  hreadyout high, hresp low, hrdata 0), an access in the first cycle after
+  it served, registers at their reset values, a settings write in that cycle
+  refused while COMMIT_BUSY shows an acknowledge, the core running on, a
+  commit cut inside its CTRL write not landing and one cut two or more
+  cycles after it landing whole (APPLY_LINE, valve words), the snapshot's
+  clear all or nothing, a BIST that the core started ending with its result;
+* core_rst_n: commands refused in and right after it, COMMIT_DONE or
+  SNAPSHOT_DONE at the end of a cut handshake, a request served after the
+  initialization when the cut came before the host could see the
+  acknowledge (offset 0 or less) and not when it came after (5 or more),
+  copies either from before the reset or with cleared counters, QUIESCE
+  kept, BIST_RESULT never a failing macro, and after the restart the
+  counters cleared, line 0's objects counted under the new set and its
+  words from line 6 on;
+* both: registers as after power-up, settings words 0, no BIST.
+
+The start state is random: Poppy's two-state mode (``poppy verilate``,
+``+verilator+rand+reset+2``) with a seed for each process. The four-state
+simulator runs the design no faster here and starts from unknowns instead.
+In two-state RTL an asynchronous reset acts on its falling edge, so a core
+reset synchronizer that powers up at 0 sees none, and the status counters,
+behind closed clock gates, keep random values after a first reset at
+time 0 (in 3 of 16 start states; silicon and the gate models clear on the
+level). The bench therefore lets the clocks run three core clocks from the
+random state, with the design's assertions off, before the power-up resets;
+``+reset_at_start`` shows the other case.
+
+The sweep simulates about 140 ms a kind at 350 to 400 us of simulated time a
+second (the scene keeps the clock gates mostly closed), and took about
+TIME_PLACEHOLDER minutes of wall time on three cores. ``RESET_SWEEP_SEED``,
+``RESET_SWEEP_KINDS`` and ``RESET_SWEEP_ARGS`` (``+transfers=``, ``+kmin=``,
+``+kmax=``) choose another start state and hclk phase, or a part of it.
+``RESET_SWEEP_ARGS='+break=expect'`` turns the landing and clearing rules
+round, which must end in ``SWEEP FAIL``.
+
+In its first runs the sweep failed only at offset -1 with hresetn and at
+offset 0 with core_rst_n: the slave raises a command's request at the end
+of the CTRL write's wait state, one cycle before its data phase ends, so
+hresetn in the write's last cycle does not stop a commit or a BIST, and
+core_rst_n in the cycle after the write can meet an acknowledge already in
+the host's synchronizer, so the request is not served after the
+initialization. It also notes, without failing, that a BIST cut by
+core_rst_n raises BIST_DONE without a result, and that a snapshot before
+front line 0 after core_rst_n gives FRONT_LINE and REAR_LINE 0, not FFFF
+(the main bench's core_reset run expects 0). Settings words 18 to 23 are
+the same in both sets, so a mix in them would not show; the sweep runs the
+RTL only, and at one hclk phase for each process.
