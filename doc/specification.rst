@@ -1084,11 +1084,14 @@ Clocking and modes
 The test clock mux is a wrapper cell that clocks every hclk register from
 core_clk when test_mode is 1, so one clock shifts all eight chains and no
 lock-up latches are needed. In capture the paths between the two domains are
-synchronous and are timed for setup and hold like any other path. There the
-fabric branch of the tree arrives about 0.19 ns after the core's registers at
-the fast corner, and the paths from the snapshot registers into the status
-registers had 0.02 ns of hold slack. An ECO on the routed design pads every
-hold path of capture mode to 0.08 ns or more, timed on extracted parasitics.
+synchronous and are timed for setup and hold like any other path. The
+snapshot and BIST result registers feed the fabric's status registers with
+no logic between, and on a balanced tree the 5% derates on the clock path
+that the two ends do not share took their hold slack to 0.02 ns. The fabric
+branch therefore leads the core's registers by 0.07 ns at the fast corner in
+test mode (within 0.02 ns after the tree, FABRIC_TEST_LEAD in the flow's
+settings). An ECO on the routed design then pads only the hold paths of
+capture mode that are still under 0.08 ns, timed on extracted parasitics.
 In test_mode the core release synchronizer is bypassed, so scan controls the
 reset. Clock gates (sg13g2_slgcp_1 behind a wrapper) sit on every register
 bank, with their test enable from scan_en. The SRAM clock pins sit on an

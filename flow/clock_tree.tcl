@@ -50,6 +50,48 @@ while 1 {
   incr pushed
   estimate_parasitics -placement
 }
+
+# FABRIC TEST BRANCH
+# In shift and capture the fabric registers take core_clk through the test
+# clock mux. The snapshot and BIST result registers feed the fabric with no
+# logic between, so the fabric branch leads the core registers by
+# FABRIC_TEST_LEAD at the fast corner rather than matching their mean. The
+# buffer ahead of the mux moves up the tree a level at a time until the lead
+# is reached, and buffers at the mux then take it back to within 0.02 ns.
+set mux [$block findInst u_ahb.u_clock_mux.u_mux]
+set mux_pin "[$mux getName]/A1"
+set mux_location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
+set test_chain {}
+if {[llength [[[$mux findITerm A1] getNet] getITerms]] > 2} {
+  lappend test_chain [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $mux_pin] \
+    -buffer_name fabric_test_clock -net_name fabric_test_clock -location $mux_location]
+  estimate_parasitics -placement
+}
+set tap_buffer [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+set tap_input [$tap_buffer findITerm A]
+set lead_target $::env(FABRIC_TEST_LEAD)
+set raised 0
+while 1 {
+  lassign [test_branch_arrivals fast] core_mean fabric_mean
+  set driver [[$tap_input getNet] getFirstOutput]
+  if {$core_mean - $fabric_mean >= $lead_target - 0.02 || $driver eq "NULL"} {
+    break
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $tap_input disconnect
+  $tap_input connect $parent
+  incr raised
+  estimate_parasitics -placement
+}
+while {$core_mean - $fabric_mean > $lead_target + 0.02 && [llength $test_chain] < 8} {
+  lappend test_chain [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $mux_pin] \
+    -buffer_name fabric_test_clock -net_name fabric_test_clock -location $mux_location]
+  estimate_parasitics -placement
+  lassign [test_branch_arrivals fast] core_mean fabric_mean
+}
+foreach cell [concat $test_chain [get_cells [$tap_buffer getName]]] {
+  set_dont_touch $cell
+}
 detailed_placement
 source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
@@ -61,6 +103,12 @@ foreach corner $corners {
   set macros [macro_arrivals $corner]
   puts $report [format "%-5s registers mean %.3f ns, macros %.3f to %.3f ns, advance %.3f ns" $corner \
     $flops [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] [expr {$flops - [mean $macros]}]]
+}
+puts $report "test clock mux: tap raised by $raised levels, [llength $test_chain] buffers added at the mux"
+foreach corner $corners {
+  lassign [test_branch_arrivals $corner] core_mean fabric_mean
+  puts $report [format "%-5s test mode core mean %.3f ns, fabric mean %.3f ns, fabric lead %.3f ns" $corner \
+    $core_mean $fabric_mean [expr {$core_mean - $fabric_mean}]]
 }
 puts $report ""
 foreach corner $corners {
@@ -124,6 +172,11 @@ foreach corner $corners {
     puts $report [format "%-8s %-6s %6.3f %6.3f %6.3f %6.3f %s" $clock $corner $low [mean $times] $high \
       [expr {$high - $low}] $macro_text]
   }
+}
+foreach corner $corners {
+  lassign [test_branch_arrivals $corner] core_mean fabric_mean
+  puts $report [format "%-8s %-6s %6s %6.3f %6s %6s fabric in test mode, lead %.3f" test $corner "" $fabric_mean "" "" \
+    [expr {$core_mean - $fabric_mean}]]
 }
 puts $report ""
 foreach corner $corners {

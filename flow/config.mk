@@ -67,6 +67,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/elbaite_dvm.sdc
 export MACRO_CLOCK_ADVANCE = 0.9
 
+# In shift and capture the fabric branch behind the test clock mux leads the
+# core registers by this much at the fast corner. The snapshot and BIST
+# result registers feed the fabric with no logic between, while the paths
+# back pass logic or synchronizers.
+export FABRIC_TEST_LEAD = 0.07
+
 # Routed nets came out up to 16% over the cells' capacitance limit and 22%
 # over the SRAMs' slew limit, and 25% in hand still left a net at 334 fF, so
 # repair keeps 40%. Sign-off's slow corner takes 1.12 times the extracted

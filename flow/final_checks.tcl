@@ -89,6 +89,13 @@ foreach corner {slow fast} {
   puts $report [format "clock core_clk %s macros %d pins, arrival min %.3f mean %.3f max %.3f ns" $corner \
     [llength $macros] [tcl::mathfunc::min {*}$macros] [mean $macros] [tcl::mathfunc::max {*}$macros]]
 }
+
+# TEST MODE BRANCHES
+foreach corner {slow fast} {
+  lassign [test_branch_arrivals $corner] core_mean fabric_mean
+  puts $report [format "test mode %s core registers mean %.3f ns, fabric registers mean %.3f ns, fabric lead %.3f ns" \
+    $corner $core_mean $fabric_mean [expr {$core_mean - $fabric_mean}]]
+}
 close $report
 
 set file [open $::env(REPORTS_DIR)/final.rpt]

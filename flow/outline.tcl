@@ -21,7 +21,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# Long side south. Width snaps up to whole sites and height to whole rows.
+# The outline was derived as below from the netlist of RTL freeze and then
+# frozen, so later netlists keep it and only the utilization follows them.
+# Long side south, width in whole sites and height in whole rows.
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT)
 foreach lib [$db getLibs] {
@@ -33,19 +35,12 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-
-# The north row holds three 256x64 macros, 15 um from each edge and apart.
-# A core too narrow for it is widened at the same aspect, and the lower
-# utilization then fails the floorplan check.
-set least_width [expr {3 * 784.48 + 4 * 15.0}]
-if {$core_width < $least_width} {
-  utl::warn FLW 901 "outline: [format %.1f $core_width] um is too narrow for the north macro row, widened to $least_width um"
-  set core_width [expr {ceil($least_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-}
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_width [expr {ceil(sqrt($derived_area * $aspect) / $site_width) * $site_width}]
+set core_width 2794.08
+set core_height 1746.36
+utl::info FLW 902 [format "outline: frozen core %.2f x %.2f um, this netlist at %.0f%% would give a width of %.2f um" \
+  $core_width $core_height [expr {100 * $utilization}] $derived_width]
 
 # DIE
 # A margin of whole sites and rows keeps the core on the placement grid.

@@ -17,7 +17,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # stacked vias from the rails to TopMetal1.
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -offset 20.79
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 45.0 -offset 12.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacked vias from the rails to TopMetal1 are four cuts wide. Spread over
+# the whole strap, their landings on Metal2 and Metal4 closed every upright
+# track under the straps, 20 um in each 45 um of the core, and the global
+# route overflowed on vertical edges only.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
