@@ -3,9 +3,9 @@ erase_non_stage_variables route
 
 # CAPTURE MODE
 # The layout mode leaves the crossings between core_clk and hclk without hold
-# checks. In capture and shift the fabric registers run on core_clk, about
-# 0.19 ns after the core's registers at the fast corner, so the paths from the
-# snapshot into the status registers are padded here on the routed design.
+# checks. In capture and shift the fabric registers run on core_clk, so what
+# the tree's lead of the fabric branch leaves of their hold is repaired here
+# on the routed design.
 set ::env(SDC_MODE) capture
 set ::clock_tree_built 1
 load_design 5_3_fillcell.odb 1_2_yosys.sdc
@@ -28,7 +28,10 @@ hold_report "before"
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-repair_routed_timing -hold_margin 0.08 -skip_design \
+# Only ends under the margin are padded. By default the repair also keeps slack
+# in hand at ends that meet it, which put over 2,000 hold buffers on scan links
+# and core paths that already had 0.08 ns.
+repair_routed_timing -hold_margin 0.08 -skip_design -hold_args {-hold_missed_only} \
   -extract_args $rcx_args -route_args $route_args
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "ECO cells added: $cells_added"
