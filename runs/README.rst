@@ -24,6 +24,8 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `signoff_second`_      sign-off        (+0.440)  0.00      (+0.018)        148       1      1,778,566     57.7%
 `eco_1`_               GDS             +0.34     0.00      +0.10 (+0.097)  148       0      1,800,857     58.2%
 `signoff_third`_       sign-off        (+0.433)  0.00      (+0.097)        148       1      1,800,857     58.2%
+`layout_5`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
+`layout_6`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -40,4 +42,6 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _signoff_second: signoff_second.rst
 .. _eco_1: eco_1.rst
 .. _signoff_third: signoff_third.rst
+.. _layout_5: layout_5.rst
+.. _layout_6: layout_6.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
