@@ -101,6 +101,15 @@ module dvm_ahb
   logic                              snapshot_start;
   logic                              bist_start;
 
+  // Accepted command, until the end of the data phase
+  logic                              command_done;
+  logic                              commit_go;
+  logic                              snapshot_go;
+  logic                              snapshot_clear_go;
+  logic                              bist_go;
+  logic                              quiesce_go;
+  logic                              quiesce_change_go;
+
   // Handshake state
   logic                              commit_busy;
   logic                              snapshot_busy;
@@ -233,10 +242,33 @@ module dvm_ahb
   assign snapshot_start = ctrl_accept && command_snapshot;
   assign bist_start     = ctrl_accept && command_bist;
 
+  // COMMAND
+  // The check ends with the wait state, but a command takes effect only at the end of the data
+  // phase, so that hresetn in the write's last cycle cancels it as it cancels the write.
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      command_done      <= 1'b0;
+      commit_go         <= 1'b0;
+      snapshot_go       <= 1'b0;
+      snapshot_clear_go <= 1'b0;
+      bist_go           <= 1'b0;
+      quiesce_go        <= 1'b0;
+      quiesce_change_go <= 1'b0;
+    end else begin
+      command_done      <= ctrl_accept;
+      commit_go         <= commit_start;
+      snapshot_go       <= snapshot_start;
+      snapshot_clear_go <= hwdata[CTRL_SNAPSHOT_CLEAR];
+      bist_go           <= bist_start;
+      quiesce_go        <= quiesce_next;
+      quiesce_change_go <= quiesce_change;
+    end
+  end
+
   // HANDSHAKES
-  assign commit_busy   = commit_req || commit_ack_sync;
-  assign snapshot_busy = snap_req || snap_ack_sync;
-  assign bist_running  = bist_req || bist_ack_sync || bist_busy_sync;
+  assign commit_busy   = commit_req || commit_go || commit_ack_sync;
+  assign snapshot_busy = snap_req || snapshot_go || snap_ack_sync;
+  assign bist_running  = bist_req || bist_go || bist_ack_sync || bist_busy_sync;
   assign snapshot_load = snap_req && snap_ack_sync;
   assign bist_load     = bist_running_last && !bist_running;
 
@@ -252,30 +284,30 @@ module dvm_ahb
       snapshot_busy_last   <= 1'b0;
       bist_running_last    <= 1'b0;
     end else begin
-      if (commit_start) begin
+      if (commit_go) begin
         commit_req <= 1'b1;
       end else if (commit_ack_sync) begin
         commit_req <= 1'b0;
       end
 
-      if (snapshot_start) begin
+      if (snapshot_go) begin
         snap_req   <= 1'b1;
-        snap_clear <= hwdata[CTRL_SNAPSHOT_CLEAR];
+        snap_clear <= snapshot_clear_go;
       end else if (snap_ack_sync) begin
         snap_req <= 1'b0;
       end
 
-      if (bist_start) begin
+      if (bist_go) begin
         bist_req <= 1'b1;
       end else if (bist_ack_sync) begin
         bist_req <= 1'b0;
       end
 
       // A cleared QUIESCE counts as pending until the core shows it has left the quiesce
-      if (ctrl_accept) begin
-        quiesce <= quiesce_next;
+      if (command_done) begin
+        quiesce <= quiesce_go;
       end
-      if (ctrl_accept && quiesce_change && !quiesce_next) begin
+      if (command_done && quiesce_change_go && !quiesce_go) begin
         quiesce_exit_pending <= 1'b1;
       end else if (!quiesced_sync) begin
         quiesce_exit_pending <= 1'b0;
@@ -321,7 +353,7 @@ module dvm_ahb
   // Not reset, so a commit that the core has already seen lands whole across hresetn.
   dvm_clock_gate u_holding_gate (
     .clk         (clk),
-    .enable      (commit_start),
+    .enable      (commit_go),
     .test_enable (scan_en),
     .gclk        (holding_clk)
   );
