@@ -931,10 +931,10 @@ Status counters
      - rejects written to the wheel
    * - 22
      - FRONT_LINE
-     - current front line number, 0xFFFF before line 0 (not cleared)
+     - current front line number, 0 from core reset to line 0 (not cleared)
    * - 23
      - REAR_LINE
-     - current rear line number, 0xFFFF before line 0 (not cleared)
+     - current rear line number, 0 from core reset to line 0 (not cleared)
    * - 24
      - APPLY_LINE
      - front line of the last settings apply (not cleared)

@@ -518,83 +518,86 @@ Reset sweep
 ===========
 
 ``make check-reset-sweep`` (tools/reset_sweep.mk, outside the twelve runs
-and outside CI) builds tests/resets/reset_sweep_tb.sv, module
-``reset_sweep_tb``, which like the main bench drives and observes the ports
-only. It applies hresetn alone, core_rst_n alone and both together, each at
-its minimum length (8 hclk cycles released at a falling edge, 4 core_clk
-cycles), in every hclk cycle of each transfer between the clocks:
+and outside CI) runs tests/resets/reset_sweep_tb.sv, which like the main
+bench drives and observes the ports only. One process for each reset kind,
+hresetn alone, core_rst_n alone and both together, each at its minimum
+length (8 hclk cycles released at a falling edge, 4 core_clk cycles), cuts
+four transfers between the clocks in every hclk cycle:
 
-* the commit in traffic, written at clock 2,100 of a line (829 hclk cycles
-  from the end of the CTRL write to COMMIT_BUSY low);
-* the first commit, on a core that waits for one after a quiesce (14);
+* the commit in traffic, written 76 clocks before a line start (829 hclk
+  cycles from the end of the CTRL write to COMMIT_BUSY low);
+* the first commit, on a core that waits for one after a quiesce (15);
 * the snapshot with SNAPSHOT_CLEAR (5 to 7);
-* the BIST from BIST_START to BIST_BUSY low: the request, the march and
-  the return of the result (947).
+* the BIST from BIST_START to BIST_BUSY low: request, march and the return
+  of the result (948).
 
-Each length is measured first without a reset, and the cut then moves from
-three cycles before the end of the CTRL write (its address phase, its wait
-state, its last cycle) to three cycles after the busy flag fell, one cut a
-cycle, at a fraction of the cycle that moves with the offset and the seed.
-One simulation sweeps one reset kind over all four transfers (1,823 cuts)
-and the three run side by side. The run prints each transfer's length, the
-offsets it cut and how many cuts ended each way, and ends with
-``SWEEP PASS`` or ``SWEEP FAIL``.
+Each length is measured first without a reset. The cuts then run from three
+cycles before the end of the CTRL write (its address phase, wait state and
+last cycle) to three cycles after the busy flag fell, at a fraction of the
+cycle that moves with the offset and the seed: 1,826 or 1,827 cuts a kind. Each
+process prints every transfer's length, the offsets it cut and how many cuts
+ended each way, and ``SWEEP PASS`` or ``SWEEP FAIL``; the recipe ends with
+one of them for all three.
 
-The scene gives 19 one-line objects a view on every line. Settings A and B
+Every line of the scene holds 19 one-line objects a view. Settings A and B
 differ in every word of both class masks, in CONF_MIN and in AREA_MIN, and
-each object is rejected under another combination, so every valve word shows
-which set its line used, and a mix of the two, or of two lines, gives a word
-that neither set gives. After every cut the bench checks at the ports:
+each object is rejected under another combination of them, so a valve word
+shows which set its line used, and a mix gives a word that neither set
+gives. After each cut the bench checks:
 
-* every valve word against the sets of its line, vw_valid only six clocks
-  after a line start and every word while the core runs, none from a core
-  reset or quiesce until front line 0, which must be the first line start
-  after the landing, and words 0 to 5 after it zero;
-* hresetn: no transfer taken while it is low (a write in it has no effect,
-  hreadyout high, hresp low, hrdata 0), an access in the first cycle after
-  it served, registers at their reset values, a settings write in that cycle
-  refused while COMMIT_BUSY shows an acknowledge, the core running on, a
-  commit cut inside its CTRL write not landing and one cut two or more
-  cycles after it landing whole (APPLY_LINE, valve words), the snapshot's
-  clear all or nothing, a BIST that the core started ending with its result;
-* core_rst_n: commands refused in and right after it, COMMIT_DONE or
-  SNAPSHOT_DONE at the end of a cut handshake, a request served after the
-  initialization when the cut came before the host could see the
-  acknowledge (offset 0 or less) and not when it came after (5 or more),
-  copies either from before the reset or with cleared counters, QUIESCE
-  kept, BIST_RESULT never a failing macro, and after the restart the
-  counters cleared, line 0's objects counted under the new set and its
-  words from line 6 on;
+* valves: every word against the sets of its line; vw_valid only six clocks
+  after a line start, and every one while the core runs; none from a core
+  reset or quiesce to front line 0, which must be the first line start after
+  the landing; words of lines 0 to 5 after it zero;
+* hresetn: a write while it is low has no effect and the slave shows
+  hreadyout high, hresp low and hrdata 0; an access in the first cycle after
+  it is served and the registers read their reset values; a settings write
+  there is refused while COMMIT_BUSY shows an acknowledge; the core runs on;
+  a commit cut inside its CTRL write does not land and one cut two or more
+  cycles after it lands whole (APPLY_LINE and the valve words); the
+  snapshot's clear is all or nothing, by the same rule; a BIST that the core
+  started ends with its result, then the core re-initializes;
+* core_rst_n: commands refused in it and right after it; the cut handshake
+  ends with its DONE bit; the request is served after the initialization if
+  the cut came before the host could see the acknowledge (offset 0 or less),
+  and not if after it (5 or more); the copies are either the snapshot from
+  before the reset or one with cleared counters; QUIESCE stays; BIST_RESULT
+  never shows a failing macro; after the restart the counters are cleared,
+  line 0's objects are counted under the new set and its words follow;
 * both: registers as after power-up, settings words 0, no BIST.
 
-The start state is random: Poppy's two-state mode (``poppy verilate``,
-``+verilator+rand+reset+2``) with a seed for each process. The four-state
-simulator runs the design no faster here and starts from unknowns instead.
-In two-state RTL an asynchronous reset acts on its falling edge, so a core
-reset synchronizer that powers up at 0 sees none, and the status counters,
-behind closed clock gates, keep random values after a first reset at
-time 0 (in 3 of 16 start states; silicon and the gate models clear on the
-level). The bench therefore lets the clocks run three core clocks from the
-random state, with the design's assertions off, before the power-up resets;
-``+reset_at_start`` shows the other case.
+The start state is random: Poppy's two-state mode (``poppy verilate`` with
+``+verilator+rand+reset+2``), seeded for each process. It simulates this
+bench at 350 to 450 us of simulated time a second, about 20 times faster
+than the four-state simulator, which gave the same results on a part of the
+commit sweep. In two-state RTL an asynchronous reset acts on its falling
+edge, so a core reset synchronizer that powers up at 0 sees none, and the
+status counters, behind closed clock gates, then keep random values (3 of 16
+start states with the resets 1 ns after time 0, ``+reset_at_start``), which
+silicon and the gate models, clearing on the level, would not. The bench
+therefore lets the clocks run three core clocks from the random state, with
+the design's assertions off, before the power-up resets.
 
-The sweep simulates about 140 ms a kind at 350 to 400 us of simulated time a
-second (the scene keeps the clock gates mostly closed), and took about
-TIME_PLACEHOLDER minutes of wall time on three cores. ``RESET_SWEEP_SEED``,
-``RESET_SWEEP_KINDS`` and ``RESET_SWEEP_ARGS`` (``+transfers=``, ``+kmin=``,
-``+kmax=``) choose another start state and hclk phase, or a part of it.
-``RESET_SWEEP_ARGS='+break=expect'`` turns the landing and clearing rules
-round, which must end in ``SWEEP FAIL``.
+The whole sweep simulates 185 to 285 ms a kind and takes about 11 minutes of
+wall time on three cores. ``RESET_SWEEP_SEED`` gives another start state and
+hclk phase; ``RESET_SWEEP_KINDS`` and ``RESET_SWEEP_ARGS`` (``+transfers=``,
+``+kmin=``, ``+kmax=``) run a part. With ``RESET_SWEEP_ARGS='+break=expect'``
+the landing and clearing rules are turned round, and the run must fail.
 
-In its first runs the sweep failed only at offset -1 with hresetn and at
-offset 0 with core_rst_n: the slave raises a command's request at the end
-of the CTRL write's wait state, one cycle before its data phase ends, so
-hresetn in the write's last cycle does not stop a commit or a BIST, and
-core_rst_n in the cycle after the write can meet an acknowledge already in
-the host's synchronizer, so the request is not served after the
-initialization. It also notes, without failing, that a BIST cut by
-core_rst_n raises BIST_DONE without a result, and that a snapshot before
-front line 0 after core_rst_n gives FRONT_LINE and REAR_LINE 0, not FFFF
-(the main bench's core_reset run expects 0). Settings words 18 to 23 are
-the same in both sets, so a mix in them would not show; the sweep runs the
-RTL only, and at one hclk phase for each process.
+In its first runs the sweep failed at offset -1 with hresetn and at offset 0
+with core_rst_n, and nowhere else. The slave raised a command's request at
+the end of the CTRL write's wait state, a cycle before its data phase ends:
+hresetn in the write's last cycle then did not stop a commit or a BIST, and
+core_rst_n in the cycle after the write could meet an acknowledge already in
+the host's synchronizer, so the request was not served after the
+initialization. The slave now holds an accepted command until the end of the
+data phase, and the sweep passes for all three kinds (make
+check-reset-sweep, seed 1, 706 s of wall time). The sweep also counts,
+without failing, CTRL writes answered OKAY though core_rst_n met their last
+cycle (4), BIST cuts by core_rst_n that raise BIST_DONE without a result
+(949), and snapshots after core_rst_n, before front line 0, whose FRONT_LINE
+and REAR_LINE read 0, as the specification now gives them. Settings words 18
+to 23 are the same in both sets, so a mix in them would not show. The sweep
+runs the RTL only, at one hclk phase a process, and resets a cycle shorter
+than the minimum (``+break=short``) pass there too, since the RTL clears at
+once: it does not show that the minimum lengths are needed.
