@@ -566,11 +566,11 @@ gives. After each cut the bench checks:
   line 0's objects are counted under the new set and its words follow;
 * both: registers as after power-up, settings words 0, no BIST.
 
-The start state is random: Poppy's two-state mode (``poppy verilate`` with
-``+verilator+rand+reset+2``), seeded for each process. It simulates this
-bench at 350 to 450 us of simulated time a second, about 20 times faster
-than the four-state simulator, which gave the same results on a part of the
-commit sweep. In two-state RTL an asynchronous reset acts on its falling
+The start state is random: the simulator runs in its two-state mode with
+every register and SRAM word at a random value, seeded for each process
+(tools/reset_sweep.mk). It simulates this bench at 350 to 450 us of
+simulated time a second, about 20 times faster than in four states, which
+gave the same results on a part of the commit sweep. In two-state RTL an asynchronous reset acts on its falling
 edge, so a core reset synchronizer that powers up at 0 sees none, and the
 status counters, behind closed clock gates, then keep random values (3 of 16
 start states with the resets 1 ns after time 0, ``+reset_at_start``), which
