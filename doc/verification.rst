@@ -274,9 +274,8 @@ rear-only objects of rear line 0), LATE_REJECT 0 and STATUS.FAULT 0, and
 the final snapshot waits 2,340 clocks into line 65, past the completion of
 line 64.
 
-That the situation is reached was shown with a scratch copy of the RTL
-(build/tb_h2/probe_rtl, not committed) with a $display in
-dvm_correlator.sv: at 1,060,382.6 ns the ring writes entry 0 with F(64) =
+That the situation is reached was shown with a scratch copy of the RTL, not
+committed, with a $display in dvm_correlator.sv: at 1,060,382.6 ns the ring writes entry 0 with F(64) =
 120 (completion of line 64, completed count 64); in the next clock, at
 1,060,390.0 ns, the retirement limit is loaded with retire_age 63,
 count_3 64 and slot 0, which now reads 120 instead of F(0) = 22, and the
@@ -492,13 +491,12 @@ Limits
   start (the specification's known weakness), so the ahb run re-initializes
   the core through a quiesce before each such commit.
 * The twelve runs simulate 4.57 ms together, 267 lines of 2,176 clocks,
-  and took 57 s in sign-off's bench check (signoff run of 2026-12-26 in
-  build/tb_h2/func, ``--only lock,design,bench,coverage``, in which delay
-  fails on the RTL), against the 40 s that sign-off allows. delay took
-  12.4 s of them. A second check on a busier machine, with delay at 65
-  lines (build/tb_h2/wt_func), took 69 s, delay 17.2 s. Before it was lengthened from 12 to 66 lines for the line
-  ring at age 63, the runs simulated 3.71 ms, 213 lines, and took 54 to
-  60 s. The design simulates at 50 to 90 us of simulated time a second,
+  and took 57 to 76 s in sign-off's bench checks of 2026-12-26 (``--only
+  design,bench`` and ``--only lock,design,bench,coverage,mutants``, on a
+  machine shared with other runs), against the 40 s that sign-off allows.
+  delay takes 12 to 17 s of them. Before it was lengthened from 12 to 66
+  lines for the line ring at age 63, the runs simulated 3.71 ms, 213 lines,
+  and took 54 to 60 s. The design simulates at 50 to 90 us of simulated time a second,
   so a line costs 0.2 to 0.3 s. The design has 829 latch-based clock
   gates, each of which makes its register bank a clock of its own in the
   simulator, and this is the likely cause of the low rate.
