@@ -777,9 +777,10 @@ Settings cross from hclk to core_clk through a four-phase handshake.
 
 1. The host writes the settings words, which are hclk-side registers that
    hresetn clears.
-2. The host writes CTRL.COMMIT. The AHB side copies the words into the
-   holding register, which no reset clears, raises ``commit_req`` and sets
-   COMMIT_BUSY. From now until the end of the handshake a write to a settings
+2. The host writes CTRL.COMMIT. At the end of the write's data phase the
+   AHB side copies the words into the holding register, which no reset
+   clears, raises ``commit_req`` and sets COMMIT_BUSY. hresetn in any cycle
+   of the write cancels the command. From now until the end of the handshake a write to a settings
    word gets an ERROR response and changes nothing.
 3. The core synchronizes the request. In the first core clock in which it
    sees the request high it raises ``commit_ack`` (second review, case 4).
