@@ -26,6 +26,7 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `signoff_third`_       sign-off        (+0.433)  0.00      (+0.097)        148       1      1,800,857     58.2%
 `layout_5`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
 `layout_6`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
+`signoff_closing`_     sign-off        (+0.761)  0.00      (+0.099)        0         1      1,764,978     57.4%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -44,4 +45,5 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _signoff_third: signoff_third.rst
 .. _layout_5: layout_5.rst
 .. _layout_6: layout_6.rst
+.. _signoff_closing: signoff_closing.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
