@@ -9,9 +9,10 @@ specification. No requirement was eased.
 
 Run names are the testbench's runs (see the verification plan). "passes"
 means that the run passes on the RTL in sign-off's bench check and in gate
-simulation of both netlists (run record signoff_third, layout of commit
-5510e66). The twelve runs take 60 s there, over sign-off's 40 s budget,
-which sign-off notes without failing the check. Run records are under runs/.
+simulation of both netlists (run record signoff_closing, layout of commit
+1a84212). The twelve runs take about a minute there, over sign-off's 40 s
+budget, which sign-off notes without failing the check. Run records are
+under runs/.
 
 First review
 ============
@@ -97,7 +98,7 @@ First review
        at both ends of the port band, north rows packed with corridors
        elsewhere, every unit at 65% local density or less.
      - run record: trial placement (density map, global-route congestion);
-       routed with 772 overflowed tracks, all on edges with free tracks, and a clean detailed route (layout_3); the density map is not recorded
+       routed with 772 overflowed tracks, all on edges with free tracks, and a clean detailed route (layout_3); no overflow since the grid's via stacks were narrowed (layout_6, signoff_closing); the density map is not recorded
    * - DR-9
      - SRAM input hold is 1.03 ns on A_DIN and 0.89 ns on A_ADDR at the slow
        corner, about -0.4 ns of slack on hundreds of pins a macro.
@@ -112,7 +113,7 @@ First review
      - medium
      - About 175 groups at about 110 um pitch, channels included, placed by
        query after global placement.
-     - run record: spare-cell check on the final layout; flow check: 320 groups, 2.15% of cell area, farthest cell 110 um (layout_3)
+     - run record: spare-cell check on the final layout; flow check: 309 groups, 2.03% of cell area, farthest cell 139.2 um (signoff_closing)
    * - DR-11
      - Start, end, area, class, score and label need 58 bits, more than the
        256x32 run table.
@@ -159,7 +160,9 @@ Second review
      - The window is [F(r + SKEW_MIN - 1), F(r + SKEW_MAX)) from the line
        ring, never the write index at service time.
      - delay: 256 rear objects on one end line at VALVE_DELAY_MIN with
-       front writes during their service, every reject in its slot; passes
+       front writes during their service, every reject in its slot, and
+       the line ring read at line age 63 in the clock that overwrites that
+       entry; passes since the retirement fix of 2caaf40
    * - 3
      - The views' line numbers depended on when reset ended relative to the
        two markers, shifting the skew by one line.
@@ -177,8 +180,11 @@ Second review
        holds it until the request is low and the copy has finished. The
        acknowledge synchronizers are not reset, and hresetn lasts at least
        8 hclk cycles, which covers the crossing delay.
-     - host_reset: hresetn of minimum length in each cycle of a commit, core
-       holds old or new settings whole; passes
+     - host_reset: hresetn of minimum length in the first and last cycles
+       of a commit, core holds old or new settings whole; passes. Reset
+       sweep (make check-reset-sweep): hresetn, core_rst_n and both in every
+       cycle of the commit, snapshot and BIST transfers; passes since the
+       CTRL fix of 1e83ba8
    * - 5
      - After a core reset alone the core's settings were undefined while the
        host still read back the programmed values.

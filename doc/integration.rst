@@ -9,8 +9,9 @@ it. The ports, registers and their timing are in the interface
 specification.
 
 Unless a line names another source, every figure below is of the layout
-built from commit 5510e66. Sign-off figures are from its run record
-signoff_third, layout figures from the flow's reports of that layout, and
+built from a clean checkout of commit 1a84212 (release 1.0). Sign-off
+figures are from its run record signoff_closing, layout figures from the
+flow's reports of that layout, and
 view figures from ``make views`` on it.
 
 Outline and pins
@@ -69,13 +70,13 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
 * The taps are the feed points of the block's static IR analysis. The
   specification's limit is 2% at 1.25 times the densest scene's power, which
   is 1.6% at that power, since static drop is linear in current. Sign-off
-  measured 0.253% (3.04 mV) on the worst rail at 41.18 mW, the power of the
-  workload's densest line (signoff_third). The chip adds this drop to that of
+  measured 0.301% (3.61 mV) on the worst rail at 40.61 mW, the power of the
+  workload's densest line (signoff_closing). The chip adds this drop to that of
   its own grid up to the taps.
 * TopMetal2 is left free over the whole block for the chip's grid, and the
   abstract blocks every other layer. The kit's rule TM2.c asks for a global
   TopMetal2 density of at least 25%. The block alone fails it, the one rule
-  of the kit's decks that failed in signoff_third, and it is met only when
+  of the kit's decks that failed in signoff_closing, and it is met only when
   the chip fills TopMetal2 over the block.
 
 Clocks
@@ -93,8 +94,9 @@ hclk        50 MHz (20 ns),             clocks nothing
 * In test the fabric clock mux clocks the hclk registers from core_clk, so
   one clock shifts all eight chains and no lock-up latches are needed.
 * Each clock has its own tree. The register arrivals of core_clk spread by
-  0.220 ns at the slow corner, around a mean insertion delay of 2.375 ns,
-  and the SRAM clock pins lead that mean by 1.011 ns (signoff_third). The
+  0.246 ns at the slow corner, around a mean insertion delay of 2.333 ns,
+  and the SRAM clock pins lead that mean by 0.973 ns (check-clocks in
+  signoff_closing). The
   chip balances its tree against the insertion delays that the timing models
   give (Hand-off views).
 
@@ -143,19 +145,18 @@ Chain i runs from scan_in[i] to scan_out[i].
 =======  ==========  =================
 Chain    Flip-flops  Of them on hclk
 =======  ==========  =================
-0        2,126       0
-1 to 3   2,125 each  0
-4        2,125       395
-5        2,125       636
-6        2,125       755
-7        2,125       0
+0 to 3   2,127 each  0
+4        2,127       351
+5        2,127       651
+6        2,126       743
+7        2,126       48
 =======  ==========  =================
 
-The chains hold all 17,001 functional flip-flops, stitched by location
-(floorplan report of the layout). A full load takes 2,126 shifts, or
-85.04 us. The spare flip-flops and the SRAMs are not in the chains, and the
+The chains hold all 17,014 functional flip-flops, stitched by location
+(scan chain report of the layout). A full load takes 2,127 shifts, or
+85.08 us. The spare flip-flops and the SRAMs are not in the chains, and the
 SRAMs are tested by the block's BIST below. ``make check-scan`` shifts a
-pattern through every chain of the routed netlist (signoff_third).
+pattern through every chain of the routed netlist (signoff_closing).
 
 BIST and settings commit
 ========================
@@ -237,16 +238,16 @@ test_mode, scan_en                    held at 0 and 0               held at 1 an
 The scan ports' budgets are 40% of the core_clk period in every mode. The
 two clocks' crossings are bounded to one core_clk period in func and have no
 hold check. Every mode met setup and hold at the slow and fast corners in
-signoff_third, with at least +0.433 ns of setup and +0.097 ns of hold.
+signoff_closing, with at least +0.761 ns of setup and +0.099 ns of hold.
 
 Spare cells
 ===========
 
 309 groups of spare cells stand in the rows: 296 on a grid of 116.1 um over
 the core, and 13 more near cells that the grid leaves out of reach. Every
-standard cell is within 133.9 um of a group, against 150 um asked, and the
-groups take 35,882 um2, 1.99% of the cell area (final report of the
-layout). Group n is a row of abutted cells named ``spare_n_ROLE``:
+standard cell is within 139.2 um of a group, against 150 um asked, and the
+groups take 35,882 um2, 2.03% of the cell area (spare-cell report of the
+final stage). Group n is a row of abutted cells named ``spare_n_ROLE``:
 
 ==============  =================  ==========================================
 Role            Cell               Connection
@@ -308,7 +309,7 @@ How they are made
   column follows the groups of the specification's pin order.
 * The layout netlist holds every cell of the DEF. The simulation netlist
   leaves out the physical-only cells: fill and decap (the kit has no tap
-  cells), the 161 antenna diodes and the 618 spare ties. The spare gates
+  cells), the 169 antenna diodes and the 618 spare ties. The spare gates
   stay in it with undriven inputs and open outputs.
 * The DEF holds six inner nets named after the scan inputs scan_in[2] to
   scan_in[7], whose ports drive other nets. In Verilog such a name would
@@ -387,15 +388,17 @@ and the first table of irq's clock-to-output arc in the slow functional
 model is 0.2 ns later. It passes only when the check fails on exactly those
 two items.
 
-Results on the layout of 5510e66
---------------------------------
+Results on the release layout
+-----------------------------
 
-Every check passed. The whole ``make views`` took 229 s with three
-sessions at a time (VIEWS_JOBS=3, NUM_CORES=1). ``make check-views-fault`` then failed the faulty copy on the
-pin table (fs_class[3] and fs_class[4] against the DEF's layer and x and
-against the specification's order) and on the slow functional model (irq
-171 ps later than flat timing as an instance), and on nothing else, so it
-passed.
+``make views`` ran in the closing sign-off (signoff_closing) with three
+sessions at a time. Every check passed but the slow models of both modes.
+There the hold slack of hsel, hready and htrans[1] is 31 ps worse in the
+model than flat, against the bound of 25 ps. The layout tool's own timer,
+which writes the models, agrees with them within 6 ps, so the gap lies
+between the two timers, and it is on the safe side for the chip. The item is
+listed as open in the project's open items. ``make check-views-fault``
+cannot show its two faults alone while the slow test model fails as well.
 
 The models' own figures and their largest gaps to flat timing, each
 against its bound, are:
@@ -404,20 +407,20 @@ against its bound, are:
 Model  Corner  Clock-to-output  Clock-to-output  core_clk      hclk          Arrival  Slack
                latest (ns)      earliest (ns)    latency (ns)  latency (ns)  gap      gap
 =====  ======  ===============  ===============  ============  ============  =======  ======
-func   slow    10.177           2.278            2.576         1.588         +19 ps   -9 ps
-func   typ     5.900            1.388            1.596         1.004         +9 ps    -9 ps
-func   fast    3.627            0.895            1.030         0.664         +2 ps    -14 ps
-test   slow    11.187           2.937            2.609         none          +15 ps   -9 ps
-test   typ     6.531            1.808            1.651         none          +11 ps   -10 ps
-test   fast    4.044            1.171            1.089         none          +2 ps    -14 ps
+func   slow    9.256            2.316            2.552         1.557         +10 ps   -31 ps
+func   typ     5.332            1.416            1.609         0.977         +6 ps    -18 ps
+func   fast    3.279            0.921            1.071         0.641         +2 ps    -14 ps
+test   slow    10.159           2.969            2.552         none          +14 ps   -31 ps
+test   typ     5.907            1.864            1.609         none          +9 ps    -19 ps
+test   fast    3.667            1.230            1.071         none          +2 ps    -14 ps
 =====  ======  ===============  ===============  ============  ============  =======  ======
 
-The arrival gaps are of hrdata and scan_out outputs timed as an instance.
-The slack gaps are hold slacks of AHB-Lite inputs (haddr[3], hsel,
+The arrival gaps are of hrdata and vw_mask outputs timed as an instance.
+The slack gaps are hold slacks of AHB-Lite inputs (hsel, hready,
 htrans[1]), worse in the model than flat. From an ideal clock edge at the
-block's pin, a functional input needs up to 1.669 ns of hold at the slow
-corner and 0.639 ns at the fast corner (fs_conf), because the clock reaches
-the registers that much later.
+block's pin, a functional input needs up to 1.565 ns of hold at the slow
+corner and 0.706 ns at the fast corner, because the clock reaches the
+registers that much later.
 
 The spare cells' 1,545 unused outputs have no wire and so no parasitics. A
 fast model that we wrote with both corners loaded was 265 ps (8.2%) slower

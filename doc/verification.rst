@@ -475,6 +475,10 @@ tb/elbaite_dvm_tb.sv. A run takes ``+test=NAME``, ``+seed=N`` and
 cases from another folder, which is how the valve and status checks were
 seen to fail on a corrupted case.
 
+``make bench-four-state`` runs the twelve runs in the four-state simulator,
+which sign-off does not. On the RTL of 1a84212 all twelve ended BENCH PASS
+(2026-12-26, three runs at a time, 16 s in all).
+
 Limits
 ======
 
