@@ -12,14 +12,15 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 ![Routed layout](runs/elbaite_dvm_routed.png)
 
 **Status: release 1.0, not signed off.** The whole sign-off of the release
-layout ends SIGNOFF OPEN: 27 checks pass, and drc is open on TM2.c alone. The one sign-off item left open is the kit's global
-TopMetal2 density rule TM2.c, which the chip meets over the block and which
-sign-off's density check cannot leave out (a `tool:` row in
-`signoff/pending`). Of the project's own checks, two fail and are listed in
-`signoff/pending`: the labeler's run queue overflows at a line start in a
-legal stream (`check-run-queue`), and the slow-corner timing models are
-31 ps more pessimistic than flat timing on three hold paths, against the
-views check's bound of 25 ps (`views`).
+layout ends SIGNOFF OPEN: 27 checks pass, and drc is open on the kit's
+global TopMetal2 density rule TM2.c alone. The block draws no TopMetal2,
+which belongs to the chip, and sign-off's density check cannot leave that
+layer out (a `tool:` row in `signoff/pending`), so TM2.c is met only when
+the chip fills TopMetal2 over the block. Of the project's own checks, two
+fail and are listed in `signoff/pending`: the labeler's run queue overflows
+at a line start in a legal stream (`check-run-queue`), and the slow-corner
+timing models are 31 ps more pessimistic than flat timing on three hold
+paths, against the views check's bound of 25 ps (`views`).
 
 **Release 1.0** is the layout of commit 1a84212, whose clean-checkout
 `make signoff` gave every figure below. The commits after it change only
@@ -186,4 +187,9 @@ Open:
   clocks through the rear queue) survives because the specification bounds
   no time from an object's close to its release. The equivalence recipe's
   changed gate moved from hrdata[5] to hrdata[1] after the checker ran out
-  of budget on the first.
+  of budget on the first. Since delay was lengthened for the line ring, its
+  80 unclaimed front entries of lines 3 and 4 never retire, so no run checks
+  front-only retirement while the rear queue drains. The reset sweep's two
+  settings sets are equal in words 18 to 23, so a mix there would not show.
+- Not run on the release layout: the stricter copy of the kit's antenna
+  deck, which passed on the layout of 5510e66.
