@@ -86,3 +86,8 @@ Known weaknesses
   66 lines that host_reset and delay need.
 * Mutant 17 survives, since the specification bounds no time from an
   object's close to its release.
+* No run checks front-only retirement while the rear queue drains, since
+  delay was lengthened for the line ring at age 63.
+* The reset sweep's two settings sets are equal in words 18 to 23.
+* The stricter copy of the kit's antenna deck was not run on the release
+  GDS.
