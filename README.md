@@ -152,7 +152,8 @@ Closed:
   models of the functional and test modes at three corners, parasitics,
   constraints for each mode and the pin table. Every check of them passes
   but the one below.
-- CI (`make ci`): green on 1a84212, about eleven minutes.
+- CI (`make ci`): green on a clean clone of 2c7295e with an empty HOME,
+  6 passed and 0 failed in about ten minutes.
 
 Open:
 
