@@ -139,7 +139,10 @@ the typical and fast models. The largest gaps of the slow models are::
 The gap is between two timers. A copy of the check whose flat reference ran
 in the layout tool, which writes the models, found every slow-model gap
 within 6 ps, and the check's own reference is the open timer that sign-off
-uses. The models were then written by OpenROAD from the DEF instead: they
+uses. On the hold path from hsel to u_ahb.data_word[9] the two timers agree
+on every arc but one: the a22oi_1 u_ahb._0277_ takes 0.1087 ns in the layout
+tool and 0.1393 ns in the open timer, at the same input slew (0.1516 ns) and
+load (2.9 fF), which is the whole 31 ps. The models were then written by OpenROAD from the DEF instead: they
 lacked the earliest clock-to-output arcs and differed from flat timing by up
 to 6 ns at every corner, so that attempt was dropped. The bound was not
 changed, and the item stands in ``signoff/pending``. ``make

@@ -172,7 +172,9 @@ Open:
   htrans[1] 31 ps worse than flat timing of the same layout, against the
   check's bound of 25 ps worse. The layout tool writes the models, and its
   own flat timing agrees with them within 6 ps, while the check's reference
-  is the open timer that sign-off uses. Models written by OpenROAD instead
+  is the open timer that sign-off uses. On the path from hsel the whole gap
+  is one a22oi_1 cell, 0.109 ns in one timer and 0.139 ns in the other at
+  the same slew and load. Models written by OpenROAD instead
   lacked the earliest clock-to-output arcs. The gap is on the safe side for
   the chip, and the item is listed in `signoff/pending`.
 - Known weaknesses: COMMIT_BUSY stays set while a stream stops in mid-run
