@@ -133,11 +133,20 @@ module dvm_labeler #(
   logic        fifo_overflow;
   logic        fifo_empty;
 
-  // Eight entries carry the first runs of a line while the merge engine
-  // still closes the line before. With four, a line whose last sample came a
-  // clock before the next line start overflowed the queue.
+  // The queue carries the first runs of a line while the merge engine still
+  // closes the line before. From the line end entry of line n, the engine
+  // takes the first run of line n + 1 at most 36 clocks later: up to 6 to
+  // finish line n (the last run's touches and two passes), a drain of 6,
+  // one clock each to age and check, 8 for each of the two runs that may
+  // wait for a label (a wait of 7 and a check), one to finish and 5 for the
+  // prefetch of the previous line. Runs of line n + 1 enter at most one
+  // every two clocks, the first three clocks after the line end entry, so
+  // at most 17 are pushed in that time, one of which goes to the head
+  // register. Inside a line the engine keeps up with the densest run
+  // pattern, so the queue does not grow there. Twenty entries hold the 16
+  // with 4 to spare. Eight were full at a line start in a legal stream.
   dvm_labeler_run_fifo #(
-    .DEPTH (8)
+    .DEPTH (20)
   ) u_run_fifo (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -1,6 +1,6 @@
 // Queue of extracted runs and line ends between run extraction and the merge engine.
 module dvm_labeler_run_fifo #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,7 +33,7 @@ module dvm_labeler_run_fifo #(
 
   // ENTRY {wide, eol, run, score, class, end, start}
   logic [WIDTH-1:0]   entry_in;
-  logic [WIDTH-1:0]   storage [DEPTH];
+  logic [WIDTH-1:0]   storage [2**POINTER];
   logic [WIDTH-1:0]   head;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] write_pointer;
@@ -65,7 +65,7 @@ module dvm_labeler_run_fifo #(
   // OVERFLOW
   // With every slot taken, a run is joined to the newest queued run of its line, so the blob keeps its box.
   // The joined entry counts its whole span as area.
-  assign tail_pointer = write_pointer - POINTER'(1);
+  assign tail_pointer = (write_pointer == '0) ? POINTER'(DEPTH - 1) : write_pointer - POINTER'(1);
   assign tail = storage[tail_pointer];
   assign tail_closed = tail[39];
   assign push_better = (push_score > tail[37:30]) || ((push_score == tail[37:30]) && (push_class < tail[29:22]));
@@ -107,6 +107,18 @@ module dvm_labeler_run_fifo #(
     assign storage[slot] = slot_q;
   end
 
+  // Pointer values from DEPTH up are never reached; they read zero.
+  for (genvar slot = DEPTH; slot < 2**POINTER; slot++) begin : g_unused
+    assign storage[slot] = '0;
+  end
+
+  // POINTERS
+  logic [POINTER-1:0] read_next;
+  logic [POINTER-1:0] write_next;
+
+  assign read_next = (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + POINTER'(1);
+  assign write_next = (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + POINTER'(1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -117,8 +129,8 @@ module dvm_labeler_run_fifo #(
       write_pointer <= '0;
       count <= '0;
     end else begin
-      read_pointer <= read_pointer + POINTER'(take);
-      write_pointer <= write_pointer + POINTER'(write_slot);
+      read_pointer <= take ? read_next : read_pointer;
+      write_pointer <= write_slot ? write_next : write_pointer;
       count <= count + (POINTER+1)'(write_slot) - (POINTER+1)'(take);
     end
   end
