@@ -521,9 +521,46 @@ def run_queue():
     return builder.scene(timing), [(0, settings)], {}
 
 
+def run_queue_end():
+    # Not one of the twelve runs: the scene run_queue with a dense end to
+    # front line 1 (verification plan, Attempts on the survivors, attempt 2).
+    # Front line 0 holds 256 one-sample blobs: 33 from x = 6, 145 from
+    # x = 200, three at x = 1,000 to 1,004 that line 1 leaves to close, and
+    # 74 on the even x from 1,900. Line 1 starts with three new runs (two
+    # wait, the third is dropped), continues every blob but the three, and
+    # ends with one-sample runs on the odd x from 1,901 to 2,047, each
+    # touching two runs of line 0. A gap of 128 clocks in valid after
+    # sample 1,898 puts those 149 samples in the last clocks of the line, so
+    # the last sample comes the clock before line 2 starts and the engine
+    # meets the two label grants with the queue as full as the dense end
+    # leaves it. Line 2 starts with one-sample runs on every odd x up to 71
+    # and a lone front-only reject at x = 73, as in run_queue.
+    builder = Builder()
+    head = list(range(6, 71, 2))
+    middle = list(range(200, 200 + 2 * 145, 2))
+    closing = [1000, 1002, 1004]
+    tail = list(range(1900, 2047, 2))
+    for x in head + middle + closing + tail:
+        builder.front_run(0, x, x, cls=45, conf=60)
+    for x in (0, 2, 4):
+        builder.front_run(1, x, x, cls=46, conf=60)
+    for x in head + middle:
+        builder.front_run(1, x, x, cls=45, conf=60)
+    for x in range(1901, 2048, 2):
+        builder.front_run(1, x, x, cls=45, conf=60)
+    for x in range(1, 72, 2):
+        builder.front_run(2, x, x, cls=45, conf=60)
+    builder.front_run(2, 73, 73, cls=47, conf=250)
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
+                          pair_min=250, front_only_min=200, rear_only_min=200, margin=2)
+    timing = Timing(front_lines=10, rear_lines=10, rear_offset=1000,
+                    front_gap_at=1899, front_gap_clocks=128, rear_gap_at=X_LAST, rear_gap_clocks=127)
+    return builder.scene(timing), [(0, settings)], {}
+
+
 # Scenes outside the twelve runs, written on request into the folder of the
 # data run named here, for +test=NAME +case_root=DIR
-SCRATCH = {"run_queue": ("sparse", run_queue)}
+SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end)}
 
 
 # CHECKS AND OUTPUT
