@@ -25,17 +25,23 @@ define check_no_x
 	  echo "simulator exit $$status, $${verdict:-no verdict}"; test $$status -eq 0 && test "$${verdict%% edges*}" = "NO_X PASS"
 endef
 
-# The labeler's run queue filled at a line start: the scene run_queue of
-# the model, driven as the testbench's sparse run on the RTL
+# The labeler's run queue at a line start: the scenes run_queue and
+# run_queue_end of the model, each driven as the testbench's sparse run on
+# the RTL. Both run; the check fails if either fails.
 RUN_QUEUE_BUILD := build/run_queue
+RUN_QUEUE_SCENES := run_queue run_queue_end
 
 check-run-queue:
 	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
-	python3 model/make_cases.py --scratch run_queue --out $(RUN_QUEUE_BUILD)/cases > $(RUN_QUEUE_BUILD)/cases.log
 	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) tb/elbaite_dvm_tb.sv > $(RUN_QUEUE_BUILD)/files.f
-	poppy sim -f $(RUN_QUEUE_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
-	  +test=sparse +seed=1 +period_ns=7.352 +case_root=$(RUN_QUEUE_BUILD)/cases > $(RUN_QUEUE_BUILD)/sparse.log 2>&1; \
-	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_QUEUE_BUILD)/sparse.log | tail -1); \
-	  grep -iE 'error|mismatch|expected' $(RUN_QUEUE_BUILD)/sparse.log | head -8; \
-	  echo "run queue scene: simulator exit $$status, $${verdict:-no verdict}"; \
-	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+	failed=0; \
+	for scene in $(RUN_QUEUE_SCENES); do \
+	  python3 model/make_cases.py --scratch $$scene --out $(RUN_QUEUE_BUILD)/$$scene > $(RUN_QUEUE_BUILD)/$$scene.cases.log || { echo "$$scene: no cases"; failed=1; continue; }; \
+	  poppy sim -f $(RUN_QUEUE_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
+	    +test=sparse +seed=1 +period_ns=7.352 +case_root=$(RUN_QUEUE_BUILD)/$$scene > $(RUN_QUEUE_BUILD)/$$scene.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_QUEUE_BUILD)/$$scene.log | tail -1); \
+	  grep -iE 'error|mismatch|expected' $(RUN_QUEUE_BUILD)/$$scene.log | head -8; \
+	  echo "$$scene: simulator exit $$status, $${verdict:-no verdict}"; \
+	  { test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed=1; \
+	done; \
+	test $$failed -eq 0
