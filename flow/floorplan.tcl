@@ -85,6 +85,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CHANNEL UNDER THE FRONT ACCUMULATOR
+# The accumulator's pins face south into the channel above the front run
+# tables, and the front labeler's merge pipeline reaches them through it.
+# Cells placed in the channel took the tracks that those nets need (global
+# route overflow at its east end), so the channel is kept for wires: a soft
+# blockage over the rows between the halos, which placement keeps clear and
+# later buffers may still use.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "floorplan: no macro $pattern"
+}
+set accumulator_box [macro_box *u_front_labeler*u_accumulator*]
+set table_box [macro_box *u_front_labeler*u_run_table_1*]
+set halo_dbu [expr {round($halo * $dbu)}]
+set channel_blockage [odb::dbBlockage_create $block \
+  [$accumulator_box xMin] [expr {[$table_box yMax] + $halo_dbu}] \
+  [$accumulator_box xMax] [expr {[$accumulator_box yMin] - $halo_dbu}]]
+$channel_blockage setSoft
+
 # PINS
 # All signal pins are on the south edge in the fixed order, spread evenly on
 # Metal2 and Metal4 alternately, on whole tracks.
