@@ -12,6 +12,12 @@ if {$model eq "test"} {
 }
 
 # TIMING MODEL
+# Timer settings of the layout tool's own, where the tool include names a
+# file of them in VIEWS_TIMER_TCL, so that the model times cells as the
+# sign-off timer does in flat timing of the block.
+if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
+  source $::env(VIEWS_TIMER_TCL)
+}
 # The chip applies its own derates to the block's arcs, so the model is
 # written without ours.
 set_timing_derate -early 1.0
