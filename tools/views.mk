@@ -36,7 +36,7 @@ endef
 # Each timing model and each mode's constraints then take a session of their
 # own, VIEWS_JOBS at a time, because with several corners loaded the fast
 # model takes delays of the slow corner.
-views: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(wildcard flow/views*.tcl)
+views: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(wildcard flow/views*.tcl) tools/views_timer.tcl
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs
 	$(call views_run,flow/views.tcl,views)
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-sessions
@@ -48,8 +48,9 @@ VIEWS_SESSIONS := $(foreach model,$(VIEWS_MODELS),$(foreach corner,$(VIEWS_CORNE
 
 views-sessions: $(VIEWS_SESSIONS)
 
+# Models take tools/views_timer.tcl, the layout tool's own timer setting.
 $(VIEWS_DIR)/$(TOP)_%.lib:
-	$(call views_run,flow/views_liberty.tcl,liberty_$*,VIEWS_MODEL=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))
+	$(call views_run,flow/views_liberty.tcl,liberty_$*,VIEWS_TIMER_TCL=tools/views_timer.tcl VIEWS_MODEL=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))
 
 # Constraints are written at the slow corner
 $(VIEWS_DIR)/$(TOP)_%.sdc:
