@@ -332,8 +332,8 @@ How they are made
   In it test_mode is 1 and hclk clocks nothing.
 * Clocks are propagated through the built tree. The constraints are read
   with SDC_DRIVERS=0, which leaves out the port drivers, because a timing
-  model may count the clock port's driver into every arc. Our 5% derates
-  are also left out, since the chip applies its own to the block's arcs.
+  model may count the clock port's driver into every arc. The block's 5%
+  derates are also left out, since the chip applies its own to the block's arcs.
 * The constraint files are written per mode at the slow corner. Each port
   budget is tied to the register clock pin that the constraints chose on
   this layout, so the files need none of the project's own procedures. They
@@ -423,5 +423,5 @@ corner and 0.706 ns at the fast corner, because the clock reaches the
 registers that much later.
 
 The spare cells' 1,545 unused outputs have no wire and so no parasitics. A
-fast model that we wrote with both corners loaded was 265 ps (8.2%) slower
+fast model written with both corners loaded was 265 ps (8.2%) slower
 than flat timing on hrdata[2] and failed the check.

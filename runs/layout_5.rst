@@ -5,9 +5,9 @@ In shift and capture the test clock mux passes core_clk to the fabric's
 registers. The hold ECO of run record ``eco_1`` then added 2,646 hold buffers
 (1.3% of the cell area) on the routed design, and the specification's
 Clocking and modes section puts that down to the fabric branch arriving about
-0.19 ns after the core's registers. We rebuilt the layout of ``eco_1`` in a
-folder of our own (same cells, area and ECO) and measured both branches in
-test mode before changing anything.
+0.19 ns after the core's registers. The layout of ``eco_1`` was rebuilt in a
+separate folder (same cells, area and ECO), and both branches were measured
+in test mode before anything was changed.
 
 Cause
 -----

@@ -11,7 +11,7 @@ test clock change of run record ``layout_5`` alone, the route overflowed by
 Where
 -----
 
-We drew the overflowing gcells of the congestion report over the placement.
+The overflowing gcells of the congestion report were drawn over the placement.
 In the layout of ``eco_1`` the overflow was not across the rear labeler,
 where the earlier derates had put it:
 
@@ -44,7 +44,7 @@ tracks against 21 elsewhere. 51 of the 82 tracks of overflow, and 59 of the
 148 in the layout of ``eco_1``, were on edges with 8 tracks or fewer, and the
 rest on the open edges beside them.
 
-We first tried a deeper channel under the accumulator, raising it by 60 um
+A deeper channel under the accumulator was tried first, raising it by 60 um
 so that the logic at its pins could sit under it. With the first version of
 the test clock change in place, the overflow beside it fell from 23 to about
 13 tracks, but that at bank 3's west end rose from 22 to about 65, and the

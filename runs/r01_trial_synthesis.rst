@@ -1,7 +1,7 @@
 Trial synthesis and the choice of LANES
 =======================================
 
-We synthesized the whole RTL at LANES = 4 with the kit's slow Liberty, the
+The whole RTL was synthesized at LANES = 4 with the kit's slow Liberty, the
 technology LEF for wire estimates and every register kept by name
 (``make synth``, cell counts by unit from ``cells_by_unit.rpt``). The figures
 below come from commit 1dbbd8d.

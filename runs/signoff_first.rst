@@ -1,7 +1,7 @@
 First whole sign-off
 ====================
 
-We ran the whole sign-off (``signoff run signoff/elbaite_dvm.toml -j 8``)
+The whole sign-off ran (``signoff run signoff/elbaite_dvm.toml -j 8``)
 once, on the layout built from commit 432465a: the routed design of run
 ``fill_density`` with the spare tie nets renamed. It started at 19:56 and
 it ended after 72 minutes with SIGNOFF FAIL: 25 checks passed, and
