@@ -316,13 +316,12 @@ run fails.
      - Verdict
    * - 0
      - front run queue ``room`` stuck at 1
-     - Reached only with an RTL fault. It acts only when an entry is pushed
-       into a full run queue. The one push into a full queue that the
-       unmutated RTL gets right is a line end onto a queued run, and that
-       needs eight entries queued at x = 2,047, which no legal stream gives
-       (attempt 1 below). A legal stream does fill the queue at a line
-       start (attempt 2), but then runs are pushed into the full queue, and
-       the unmutated RTL joins them and fails the run itself.
+     - Not reachable in a legal stream. It acts only when an entry is
+       pushed into a full run queue. With eight entries a legal stream did
+       fill the queue at a line start (attempt 2 below), but then the
+       unmutated RTL joined runs and failed the run itself. The queue now
+       has 20 entries, and the line-end bound leaves at most 16 waiting
+       besides the head, so no legal stream fills it (attempts 1 and 2).
    * - 1
      - ``copy_index[2]`` inverted
      - No port effect. The copy still takes all 24 words exactly once, in
@@ -420,8 +419,24 @@ RTL that is not committed:
    F_RUN_OVERFLOW counts only intervals after the 256th run of a line, and
    label exhaustion is stated not to depend on clock timing. The same scene
    passes without the gap (at most one entry queued) and without the
-   waiting runs (at most two). This is an RTL fault, not a catch of mutant
-   0, so the scene stays outside the twelve runs until the RTL is changed.
+   waiting runs (at most two). This was an RTL fault, not a catch of
+   mutant 0. It was fixed at its cause (377ff69): the run queue now holds
+   20 entries, sized from the line-end bound that ``rtl/dvm_labeler.sv``
+   gives (the engine takes the first run of the next line at most 36
+   clocks after the line end entry, so at most 16 runs wait besides the
+   head). A second scene, ``run_queue_end``, adds a dense end to line 1:
+   74 one-sample runs on the odd x from 1,901 to 2,047, each touching two
+   runs of line 0, all in the last 149 clocks of the line after a gap of
+   128 clocks in valid. On the eight-entry queue it failed like run_queue
+   (13 runs joined, FAULT set, F_OBJECTS 150 against 151); on the 20-entry
+   queue both scenes pass. A scratch copy of the RTL with a 256-entry queue
+   and an occupancy $display, not committed, read at most 15 entries in
+   use in run_queue, run_queue_end, run_queue_end with the runs of line 2
+   on the even x, and a scene of eight lines of 256 one-sample runs each
+   touching two of the line before (at most 6). ``make check-run-queue``
+   runs both committed scenes on the RTL and is part of ``make signoff``.
+   They stay outside the twelve runs, whose bench time is over budget
+   already.
 3. Mutant 17, a late reject. The mutant delays by three clocks only an
    object that reaches an empty rear queue. The slack of every written
    reject to the readout of its slot, over all twelve runs, all at
