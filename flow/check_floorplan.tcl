@@ -286,7 +286,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
   lappend lengths $length
   incr chained $length
-  set first_stage [expr {$last ne "" && [regexp {(^|[./])stage_1($|[\[$])} [$last getName]]}]
+  set first_stage [expr {$last ne "" && [regexp {(^|[./])stage_1($|\\?\[|\$)} [$last getName]]}]
   verdict [expr {$end eq "scan_out\[$chain\]" && !$first_stage}] \
     "chain $chain: $length flops from scan_in\[$chain\] to $end[expr {$first_stage ? ", ending on a synchronizer's first stage" : ""}]"
 }

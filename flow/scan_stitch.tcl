@@ -21,9 +21,10 @@ if {$total < $chains} {
 }
 
 # A chain never ends on a synchronizer's first stage, whose output is not a
-# settled value at the scan output.
+# settled value at the scan output. The database keeps a bus bit's brackets
+# escaped (stage_1\[0\]), so the name may go on with a backslash.
 proc first_stage {inst} {
-  regexp {(^|[./])stage_1($|[\[$])} [$inst getName]
+  regexp {(^|[./])stage_1($|\\?\[|\$)} [$inst getName]
 }
 
 # Flops clocked through the fabric clock mux. In shift their tree arrives
