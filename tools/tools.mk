@@ -5,11 +5,14 @@ LAYOUT_TOOL := /usr/local/bin/laypnr
 
 # Options of laypnr's own, given to the flow's stages. Its tree builder spends
 # skew on timing unless -max_skew bounds it: 0.2 ns keeps the port registers
-# near the mean arrival, and 0.1 ns keeps the SRAM branch together. CTS_ARGS
-# replaces the cluster size of the configuration, so it is repeated.
+# near the mean arrival, and 0.05 ns keeps the SRAM branch together. The
+# bound counts the builder's own reserve for routing; with 0.1 ns the routed
+# branch spread 0.107 ns slow and 0.123 ns fast, over the 0.1 ns target,
+# with 0.05 ns 0.024 and 0.018 ns. CTS_ARGS replaces the cluster size of the
+# configuration, so it is repeated.
 LAYOUT_TOOL_SETTINGS := \
   CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2" \
-  MACRO_CTS_OPTIONS="-max_skew 0.1"
+  MACRO_CTS_OPTIONS="-max_skew 0.05"
 
 # $(call synthesize,sources,top,sdc,folder): a run into folder/run. The netlist
 # is copied out only when its content changed, so that layout stages stay.
