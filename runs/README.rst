@@ -27,10 +27,16 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `layout_5`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
 `layout_6`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
 `signoff_closing`_     sign-off        (+0.761)  0.00      (+0.099)        0         1      1,764,978     57.4%
+`layout_7`_ first      GDS             +0.57     0.00      +0.08           6         0      1,871,690     59.6%
+`layout_7`_ blockage   GDS             +0.41     0.00      +0.08           1         0      1,850,120     59.2%
+`layout_7`_ scan end   GDS             +0.50     0.00      +0.08           1         0      1,862,050     59.4%
+`layout_7`_ branch     GDS             +0.53     0.00      +0.08           1         0      1,865,539     59.5%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
 was run on its slack and electrical checks only, from the second layout on.
+For the runs of ``layout_7`` the overflow is what the global-route stage
+left after its repairs; the record gives the first pass too.
 
 .. _tree_trials: tree_trials.rst
 .. _route_decap: route_decap.rst
@@ -46,4 +52,5 @@ was run on its slack and electrical checks only, from the second layout on.
 .. _layout_5: layout_5.rst
 .. _layout_6: layout_6.rst
 .. _signoff_closing: signoff_closing.rst
+.. _layout_7: layout_7.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
