@@ -29,8 +29,10 @@ Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overf
 `signoff_closing`_     sign-off        (+0.761)  0.00      (+0.099)        0         1      1,764,978     57.4%
 `layout_7`_ first      GDS             +0.57     0.00      +0.08           6         0      1,871,690     59.6%
 `layout_7`_ blockage   GDS             +0.41     0.00      +0.08           1         0      1,850,120     59.2%
+`signoff_scan_end`_    sign-off        (+0.487)  0.00      (+0.059)        1         1      1,850,100     59.2%
 `layout_7`_ scan end   GDS             +0.50     0.00      +0.08           1         0      1,862,050     59.4%
 `layout_7`_ branch     GDS             +0.53     0.00      +0.08           1         0      1,865,539     59.5%
+`signoff_release`_     sign-off        (+0.954)  0.00      (+0.089)        1         1      1,865,540     59.5%
 =====================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -53,4 +55,6 @@ left after its repairs; the record gives the first pass too.
 .. _layout_6: layout_6.rst
 .. _signoff_closing: signoff_closing.rst
 .. _layout_7: layout_7.rst
+.. _signoff_scan_end: signoff_scan_end.rst
+.. _signoff_release: signoff_release.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
