@@ -1,12 +1,26 @@
 ===========
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``elbaite_dvm`` is the layout that ``make signoff`` builds
-from a clean checkout of commit 1a84212, and its figures are those of run
-record signoff_closing. The commits after 1a84212 change only documents,
+Release 1.1 of ``elbaite_dvm`` is the layout that ``make signoff`` builds
+from a clean checkout of commit c6325a7, and its figures are those of run
+record signoff_release. The commits after c6325a7 change only documents,
 run records and the list of open items, so a checkout of any of them
 rebuilds the same layout. The block is not signed off.
+
+Release 1.0, the layout of commit 1a84212, is withdrawn. Its labelers' run
+queues held eight entries, and a legal stream filled them at a line start,
+so that runs were joined and an object and a valve word came out wrong
+(verification plan, Attempts on the survivors, attempt 2). Release 1.1
+differs from it in:
+
+* the run queues of both labelers, 20 entries, sized from the line-end
+  bound (377ff69);
+* a soft placement blockage in the channel under the front accumulator,
+  the scan chains kept off every synchronizer first stage, and the SRAM
+  clock branch built to a skew of 0.05 ns (run record layout_7);
+* timing models written with the layout tool's joint inputs off, as the
+  sign-off timer times (ea8cea1).
 
 Hand-off views
 ==============
@@ -29,17 +43,22 @@ constrain the block.
   ``elbaite_dvm_capture.sdc``;
 * ``pin_order.csv``, the pin order with interface, direction, layer and x.
 
+Every check of the views passed on the release layout.
+
 Sign-off
 ========
 
-The whole sign-off ends SIGNOFF OPEN: 27 checks pass, and drc is open on
-the rule TM2.c alone. Setup is met by +0.761 ns (func, slow) and hold by
-+0.099 ns in every mode, static IR drop is 0.301% at 40.61 mW against a
-limit of 1.6%, LVS and antenna are clean, and every other rule of the kit's
-decks passes on the GDS with fill.
+The whole sign-off ends SIGNOFF OPEN: 28 checks pass, the lock of the
+specification's limits among them, and drc is open on the rule TM2.c alone.
+Setup is met by +0.954 ns (func, slow) and hold by +0.089 ns in every mode,
+static IR drop is 0.306% at 41.65 mW against a limit of 1.6%, LVS and
+antenna are clean, and every other rule of the kit's decks passes on the
+GDS with fill. The stricter copy of the kit's antenna deck found no marker
+on the same layout.
 
-Of the project's own checks, every one passes but ``check-run-queue`` and
-``views``.
+Every one of the project's own checks passes. The views step of the whole
+run stopped on a full disk and passed when the same command ran again on
+the same checkout and layout (run record signoff_release).
 
 Listed misses
 =============
@@ -56,19 +75,6 @@ Listed misses
        rule of the kit or none. It stays on for every other layer, and
        ``make check-topmetal2`` stands in. The rule is met once the chip
        fills TopMetal2 over the block.
-   * - check-run-queue
-     - In a legal stream the labeler's run queue fills at a line start and
-       13 runs are joined to the run before them (F_RUN_OVERFLOW 13 against
-       0, F_OBJECTS and FRONT_ONLY 225 against 226, one valve word wrong).
-       An RTL fault, described in the verification plan, Attempts on the
-       survivors.
-   * - views
-     - The slow-corner timing models give the hold of hsel, hready and
-       htrans[1] 31 ps worse than flat timing, against the check's bound of
-       25 ps. The layout tool writes the models and agrees with them within
-       6 ps, and the check's reference is the open timer that sign-off uses. The
-       gap is on the safe side for the chip. Every other view and
-       comparison passes.
 
 Known weaknesses
 ================
@@ -77,11 +83,15 @@ Known weaknesses
   pending, and only core_rst_n clears it.
 * The 36-clock bound from release to the wheel write is asserted in RTL
   simulation only.
-* Gaps in valid are driven only in the merge run, one gap a line.
+* Gaps in valid are driven only in the merge run, one gap a line, and in
+  the two run-queue scenes of ``make check-run-queue``.
+* The run queue's depth rests on a bound counted from the RTL's line-end
+  states (``rtl/dvm_labeler.sv``) and on two scenes that reach 15 of its 20
+  entries; no proof covers every stream.
 * The power window is tied to front lines 3 and 4 of the workload case.
 * The reset sweep runs on the RTL, which clears at once, so it cannot show
   that the minimum reset lengths are needed.
-* The twelve runs take about a minute of sign-off's bench time against its
+* The twelve runs take 62 to 74 s of sign-off's bench time against its
   budget of 40 s, because of the clock gate on every register bank and the
   66 lines that host_reset and delay need.
 * Mutant 17 survives, since the specification bounds no time from an
@@ -89,5 +99,8 @@ Known weaknesses
 * No run checks front-only retirement while the rear queue drains, since
   delay was lengthened for the line ring at age 63.
 * The reset sweep's two settings sets are equal in words 18 to 23.
-* The stricter copy of the kit's antenna deck was not run on the release
-  GDS.
+* The global route leaves 18 tracks over the derated capacity at its first
+  pass, 17 of them on Metal4 beside the front accumulator's west end, and 1
+  after its repairs; the detailed route is clean.
+* Sign-off's RTL check rests one of its 57,348 compare points,
+  u_fusion.decision_reject, on random simulation rather than a proof.

@@ -11,65 +11,68 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
 ![Routed layout](runs/elbaite_dvm_routed.png)
 
-**Status: release 1.0, not signed off.** The whole sign-off of the release
-layout ends SIGNOFF OPEN: 27 checks pass, and drc is open on the kit's
-global TopMetal2 density rule TM2.c alone. The block draws no TopMetal2,
-which belongs to the chip, and sign-off's density check cannot leave that
-layer out (a `tool:` row in `signoff/pending`), so TM2.c is met only when
-the chip fills TopMetal2 over the block. Of the project's own checks, two
-fail and are listed in `signoff/pending`: the labeler's run queue overflows
-at a line start in a legal stream (`check-run-queue`), and the slow-corner
-timing models are 31 ps more pessimistic than flat timing on three hold
-paths, against the views check's bound of 25 ps (`views`).
+**Status: release 1.1, not signed off.** The whole sign-off of the release
+layout ends SIGNOFF OPEN: 28 checks pass, the specification's lock among
+them, and drc is open on the kit's global TopMetal2 density rule TM2.c
+alone. The block draws no TopMetal2, which belongs to the chip, and
+sign-off's density check cannot leave that layer out (a `tool:` row in
+`signoff/pending`), so TM2.c is met only when the chip fills TopMetal2 over
+the block. Every one of the project's own checks passes on the release
+layout.
 
-**Release 1.0** is the layout of commit 1a84212, whose clean-checkout
+**Release 1.1** is the layout of commit c6325a7, whose clean-checkout
 `make signoff` gave every figure below. The commits after it change only
 documents, run records and the open items, so `make signoff` on this
-checkout rebuilds the same layout. The release note is
-[doc/release.rst](doc/release.rst).
+checkout rebuilds the same layout. Release 1.0 (the layout of 1a84212) is
+withdrawn: its labeler run queue overflowed in a legal stream. The release
+note is [doc/release.rst](doc/release.rst).
 
-**RTL freeze** was declared at commit 830c142. Since then four RTL changes
+**RTL freeze** was declared at commit 830c142. Since then five RTL changes
 went in, each with its reason in its commit: the core's active settings
 reset to zero (ee5d59d, the BIST run on the routed netlist read an undefined
 setting), bounded array reads (70dd6be, the equivalence proof needed x as a
 don't-care), the retirement limit held when its line ring slot was just
-overwritten (2caaf40, the delay run's case at line age 63) and CTRL commands
+overwritten (2caaf40, the delay run's case at line age 63), CTRL commands
 taking effect at the end of the write's data phase (1e83ba8, the reset
-sweep). The outline of freeze is kept: core 2,794.08 x 1,746.36 um, die
-2,814.24 x 1,769.04 um, 53.0% utilization.
+sweep) and labeler run queues of 20 entries, sized from the line-end bound
+(377ff69, `check-run-queue`). The outline of freeze is kept: core 2,794.08
+x 1,746.36 um, die 2,814.24 x 1,769.04 um.
 
 ## Targets and measured results
 
 Every figure below is from the whole sign-off run of 2026-12-26 on the layout
-built from a clean checkout of commit 1a84212 (run record
-`signoff_closing` in `runs/`), unless the row names another source.
+built from a clean checkout of commit c6325a7 (run record
+`signoff_release` in `runs/`), unless the row names another source.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.761 ns (func, slow); shift and capture +15.8 ns | met |
-| Hold, every mode and corner | >= 0 | +0.099 ns (every mode, fast) | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.301% (3.61 mV) at 40.61 mW, the workload's densest line | met |
-| Antenna and LVS | clean, no waiver | antenna clean; LVS clean (SRAMs as black boxes) | met |
+| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.954 ns (func, slow); shift and capture +18.6 ns | met |
+| Hold, every mode and corner | >= 0 | +0.089 ns (every mode, fast) | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.306% (3.67 mV, VSS) at 41.65 mW, the workload's densest line | met |
+| Antenna and LVS | clean, no waiver | antenna clean; LVS clean (SRAMs as black boxes); the stricter copy of the kit's antenna deck finds no marker (same layout, another folder) | met |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c, tool row) |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean, no global-route overflow; `make check-topmetal2`: no TopMetal2 shape | met |
-| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | skew 0.246 ns, insertion 2.333 ns, advance 0.973 ns (`make check-clocks`) | met |
-| Scan | eight chains within one flop, shift through each on the routed netlist | 2,126 and 2,127 flops, every chain shifts its pattern (`make check-scan`) | met |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean; global route 1 track over the derated capacity on one edge after its repairs (18 at the first pass); `make check-topmetal2`: no TopMetal2 shape | met |
+| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns, macro spread <= 0.1 ns | skew 0.212 ns, insertion 2.253 ns, advance 0.920 ns, macro spread 0.024 ns (`make check-clocks`) | met |
+| Scan | eight chains within one flop, shift through each on the routed netlist | 2,251 and 2,252 flops, every chain shifts its pattern (`make check-scan`) | met |
 | BIST on every macro, final netlist | pass | sign-off's gate simulation of all twelve runs passes; the bist run passes from unknown, zero and random registers with all 13 macros good (`make check-bist-netlist`) | met |
-| Decap in every row gap that fits one | after the last change | 634 rows, 40,586 gaps, none empty (`make check-row-gaps`) | met |
-| Spare-cell groups | about 2% of cell area, every cell within 150 um | 309 groups, 2.03%, farthest cell 139.2 um (flow's final stage) | met |
-| Coverage | 90% lines and branches | 99.65% lines, 96.64% branches | met |
+| Decap in every row gap that fits one | after the last change | 634 rows, 44,397 gaps, none empty (`make check-row-gaps`) | met |
+| Spare-cell groups | about 2% of cell area, every cell within 150 um | 317 groups, 1.97%, farthest cell 142.4 um (flow's final stage) | met |
+| Coverage | 90% lines and branches | 99.65% lines, 96.69% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (sign-off set mutant 24 aside by its rule and drew another) | met |
 | Resets in every cycle of each crossing transfer | specified outcome | 1,826 to 1,827 cuts a reset kind, every one as specified (`make check-reset-sweep`) | met |
+| Run queue at a line start | no run lost in a legal stream | both scenes pass on the RTL (`make check-run-queue`) | met |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
-| Cells | about 31,000 planned, sign-off ceiling 1.5 times the locked 62,000 | 62,956 after synthesis | met (ceiling), twice the plan |
-| Hand-off views and their check | every view, models within the check's bounds of flat timing | every view written and checked; the slow models' hold of hsel, hready and htrans[1] is 31 ps worse than flat, against 25 ps | open (listed) |
-| Testbench run time | sign-off's budget of 40 s for the twelve runs | 60 s in sign-off's bench check | accepted over budget (below) |
+| Cells | about 31,000 planned, sign-off ceiling 1.5 times the locked 62,000 | 66,319 after synthesis, 60,756 without buffers and ties | met (ceiling), twice the plan |
+| Hand-off views and their check | every view, models within the check's bounds of flat timing | every view written and checked (`make views`, run a second time after the disk filled) | met |
+| Testbench run time | sign-off's budget of 40 s for the twelve runs | 74 s in sign-off's bench check (62 s in CI) | accepted over budget (below) |
 
 The twelve runs take longer than the 40 s that sign-off asks, and this is
 accepted. The design has a clock gate on every register bank, about 830 in
 all, which the simulator runs as clocks of their own, and the runs need
 about 4.6 ms of simulated time because the line ring is reached only past
-line 64 (host_reset and delay, 66 lines each).
+line 64 (host_reset and delay, 66 lines each). The time also follows the
+machine's load: 62 s in CI, 74 s in the release sign-off, whose first
+minutes shared the machine with two layouts.
 
 ## Building
 
@@ -87,7 +90,7 @@ make check-row-gaps     # decap or fill in every row gap of the final DEF
 make check-clocks       # clock tree targets on the final report
 make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
-make check-run-queue    # the labeler's run queue filled at a line start, RTL
+make check-run-queue    # the labeler's run queue at a line start, two scenes, RTL
 make check-reset-sweep  # both resets in every cycle of each crossing transfer, RTL
 make bench-four-state   # the twelve runs in the four-state simulator
 make views              # hand-off views of the routed block, and their checks
@@ -129,31 +132,37 @@ Closed:
 
 - Specification with the clock tree targets, interface, design review table,
   verification plan, integration notes and release note, in `doc/`.
-- RTL of every unit at full size (LANES = 4), with the four changes since
+- RTL of every unit at full size (LANES = 4), with the five changes since
   freeze listed above.
 - Testbench: twelve runs that pass on the RTL, in gate simulation of the
   synthesized and routed netlists, and in the four-state simulator (all
-  twelve, `make bench-four-state`, 2026-12-26). delay now reaches the line
-  ring at line age 63 in the clock that overwrites that entry.
+  twelve, `make bench-four-state`, on the RTL of 377ff69, 2026-12-26).
+- Run queue: the labelers' queues hold 20 entries, sized from the line-end
+  bound; both scenes that filled the old eight-entry queue pass
+  (`make check-run-queue`).
 - Reset sweep: hresetn, core_rst_n and both at their minimum lengths, from a
   random start state, in every hclk cycle of the settings commit, the first
   commit, the status snapshot and the BIST request and result.
-- Layout: no global-route overflow, the fabric's test clock branch leads
-  the core registers so that the ECO adds 4 hold cells, decap in
-  every row gap, spare-cell groups, fill, and a GDS without TopMetal2.
-- Sign-off: every check but drc passes on the release layout (run record
-  `signoff_closing`); runs/signoff.csv holds its figures.
+- Layout: a clean detailed route, the fabric's test clock branch leading
+  the core registers, an ECO of 21 hold cells, decap in every row gap,
+  spare-cell groups, fill, and a GDS without TopMetal2.
+- Sign-off: every check but drc passes on the release layout, the lock of
+  the specification's limits included (run record `signoff_release`);
+  runs/signoff.csv holds its figures.
 - Own checks run by `make signoff`: floorplan and scan targets, clock tree
   targets, row gaps, TopMetal2, unknown outputs after reset, scan shift,
-  BIST on the routed netlist and the reset sweep pass.
+  BIST on the routed netlist, the run-queue scenes, the reset sweep and the
+  views all pass.
 - Equivalence of the placed netlist with the RTL in CI, with the x of case
   defaults as don't-care (tools/README.rst).
 - Hand-off views (`make views`): GDS, abstract, both netlists, timing
   models of the functional and test modes at three corners, parasitics,
-  constraints for each mode and the pin table. Every check of them passes
-  but the one below.
-- CI (`make ci`): green on a clean clone of 2c7295e with an empty HOME,
-  6 passed and 0 failed in about ten minutes.
+  constraints for each mode and the pin table, every check of them passed,
+  and the check fails on its faulty copy as it should
+  (`make check-views-fault`).
+- The stricter copy of the kit's antenna deck: no marker on the release
+  layout (run record `signoff_release`).
+- CI (`make ci`): CI_STATUS
 
 Open:
 
@@ -162,37 +171,28 @@ Open:
   applies all of the kit's density rules or none. The row in
   `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
-- `check-run-queue`: in a legal stream (the model's scene run_queue) two
-  label grants at the end of a line that ends one clock before the next hold
-  the merge engine while dense runs arrive, the labeler's eight-entry run
-  queue fills, and 13 runs are joined to the run before them: F_RUN_OVERFLOW
-  reads 13 against 0 and one valve word is wrong. The specification has no
-  run queue, so this is an RTL fault, listed in `signoff/pending`.
-- `views`: the slow-corner timing models give the hold of hsel, hready and
-  htrans[1] 31 ps worse than flat timing of the same layout, against the
-  check's bound of 25 ps worse. The layout tool writes the models, and its
-  own flat timing agrees with them within 6 ps, while the check's reference
-  is the open timer that sign-off uses. On the path from hsel the whole gap
-  is one a22oi_1 cell, 0.109 ns in one timer and 0.139 ns in the other at
-  the same slew and load. Models written by OpenROAD instead
-  lacked the earliest clock-to-output arcs. The gap is on the safe side for
-  the chip, and the item is listed in `signoff/pending`.
+- The block is therefore not signed off.
 - Known weaknesses: COMMIT_BUSY stays set while a stream stops in mid-run
   with a commit pending, and only core_rst_n clears it. The testbench cannot
   observe the 36-clock release-to-wheel bound, which an assertion in the top
   level holds in RTL simulation only. Gaps in valid are driven only in the
-  merge run, as one gap a line. The power window is fixed to front lines 3
-  and 4 of the workload case, so a change of that case must move it. The
-  reset sweep runs on the RTL only and cannot show that the minimum reset
-  lengths are needed, since the RTL clears at once; it notes CTRL writes
-  answered OKAY though core_rst_n met their last cycle, and BIST runs cut by
-  core_rst_n that raise BIST_DONE without a result. Mutant 17 (three more
-  clocks through the rear queue) survives because the specification bounds
-  no time from an object's close to its release. The equivalence recipe's
-  changed gate moved from hrdata[5] to hrdata[1] after the checker ran out
-  of budget on the first. Since delay was lengthened for the line ring, its
-  80 unclaimed front entries of lines 3 and 4 never retire, so no run checks
-  front-only retirement while the rear queue drains. The reset sweep's two
-  settings sets are equal in words 18 to 23, so a mix there would not show.
-- Not run on the release layout: the stricter copy of the kit's antenna
-  deck, which passed on the layout of 5510e66.
+  merge run, as one gap a line, and in the two run-queue scenes. The run
+  queue's depth rests on a bound counted from the RTL's line-end states and
+  on two scenes that reach 15 of its 20 entries, not on a proof over every
+  stream. The power window is fixed to front lines 3 and 4 of the workload
+  case, so a change of that case must move it. The reset sweep runs on the
+  RTL only and cannot show that the minimum reset lengths are needed, since
+  the RTL clears at once; it notes CTRL writes answered OKAY though
+  core_rst_n met their last cycle, and BIST runs cut by core_rst_n that
+  raise BIST_DONE without a result. Mutant 17 (three more clocks through
+  the rear queue) survives because the specification bounds no time from an
+  object's close to its release. The equivalence recipe's changed gate
+  moved from hrdata[5] to hrdata[1] after the checker ran out of budget on
+  the first. Since delay was lengthened for the line ring, its 80 unclaimed
+  front entries of lines 3 and 4 never retire, so no run checks front-only
+  retirement while the rear queue drains. The reset sweep's two settings
+  sets are equal in words 18 to 23, so a mix there would not show. The
+  global route leaves 18 tracks over the derated capacity at its first pass
+  (17 on Metal4 beside the front accumulator's west end) and 1 after its
+  repairs. Sign-off's RTL check rests one of its 57,348 compare points on
+  random simulation.
