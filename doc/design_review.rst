@@ -9,8 +9,8 @@ specification. No requirement was eased.
 
 Run names are the testbench's runs (see the verification plan). "passes"
 means that the run passes on the RTL in sign-off's bench check and in gate
-simulation of both netlists (run record signoff_closing, layout of commit
-1a84212). The twelve runs take about a minute there, over sign-off's 40 s
+simulation of both netlists (run record signoff_release, layout of commit
+c6325a7). The twelve runs take about a minute there, over sign-off's 40 s
 budget, which sign-off notes without failing the check. Run records are
 under runs/.
 
@@ -98,7 +98,7 @@ First review
        at both ends of the port band, north rows packed with corridors
        elsewhere, every unit at 65% local density or less.
      - run record: trial placement (density map, global-route congestion);
-       routed with 772 overflowed tracks, all on edges with free tracks, and a clean detailed route (layout_3); no overflow since the grid's via stacks were narrowed (layout_6, signoff_closing); the density map is not recorded
+       routed with 772 overflowed tracks, all on edges with free tracks, and a clean detailed route (layout_3); no overflow since the grid's via stacks were narrowed (layout_6, signoff_closing) until the 20-entry run queues, then 1 track after the global route's repairs (18 at its first pass, 17 beside the front accumulator's west end) in the release layout (layout_7, signoff_release); the density map is not recorded
    * - DR-9
      - SRAM input hold is 1.03 ns on A_DIN and 0.89 ns on A_ADDR at the slow
        corner, about -0.4 ns of slack on hundreds of pins a macro.
@@ -113,7 +113,7 @@ First review
      - medium
      - About 175 groups at about 110 um pitch, channels included, placed by
        query after global placement.
-     - run record: spare-cell check on the final layout; flow check: 309 groups, 2.03% of cell area, farthest cell 139.2 um (signoff_closing)
+     - run record: spare-cell check on the final layout; flow check: 317 groups, 1.97% of cell area, farthest cell 142.4 um (signoff_release)
    * - DR-11
      - Start, end, area, class, score and label need 58 bits, more than the
        256x32 run table.

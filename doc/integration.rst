@@ -9,10 +9,10 @@ it. The ports, registers and their timing are in the interface
 specification.
 
 Unless a line names another source, every figure below is of the layout
-built from a clean checkout of commit 1a84212 (release 1.0). Sign-off
-figures are from its run record signoff_closing, layout figures from the
-flow's reports of that layout, and
-view figures from ``make views`` on it.
+built from a clean checkout of commit c6325a7 (release 1.1). Sign-off
+figures are from its run record signoff_release, layout figures from the
+flow's reports of that layout, and view figures from ``make views`` on
+it.
 
 Outline and pins
 ================
@@ -70,13 +70,13 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
 * The taps are the feed points of the block's static IR analysis. The
   specification's limit is 2% at 1.25 times the densest scene's power, which
   is 1.6% at that power, since static drop is linear in current. Sign-off
-  measured 0.301% (3.61 mV) on the worst rail at 40.61 mW, the power of the
-  workload's densest line (signoff_closing). The chip adds this drop to that of
+  measured 0.306% (3.67 mV) on the worst rail at 41.65 mW, the power of the
+  workload's densest line (signoff_release). The chip adds this drop to that of
   its own grid up to the taps.
 * TopMetal2 is left free over the whole block for the chip's grid, and the
   abstract blocks every other layer. The kit's rule TM2.c asks for a global
   TopMetal2 density of at least 25%. The block alone fails it, the one rule
-  of the kit's decks that failed in signoff_closing, and it is met only when
+  of the kit's decks that failed in signoff_release, and it is met only when
   the chip fills TopMetal2 over the block.
 
 Clocks
@@ -94,9 +94,10 @@ hclk        50 MHz (20 ns),             clocks nothing
 * In test the fabric clock mux clocks the hclk registers from core_clk, so
   one clock shifts all eight chains and no lock-up latches are needed.
 * Each clock has its own tree. The register arrivals of core_clk spread by
-  0.246 ns at the slow corner, around a mean insertion delay of 2.333 ns,
-  and the SRAM clock pins lead that mean by 0.973 ns (check-clocks in
-  signoff_closing). The
+  0.212 ns at the slow corner, around a mean insertion delay of 2.253 ns,
+  and the SRAM clock pins lead that mean by 0.920 ns, within 0.024 ns of
+  each other at the slow corner and 0.018 ns at the fast one (check-clocks
+  in signoff_release). The
   chip balances its tree against the insertion delays that the timing models
   give (Hand-off views).
 
@@ -145,18 +146,19 @@ Chain i runs from scan_in[i] to scan_out[i].
 =======  ==========  =================
 Chain    Flip-flops  Of them on hclk
 =======  ==========  =================
-0 to 3   2,127 each  0
-4        2,127       351
-5        2,127       651
-6        2,126       743
-7        2,126       48
+0, 1     2,252 each  0
+2, 3     2,251 each  0
+4        2,251       334
+5        2,251       850
+6        2,251       609
+7        2,251       0
 =======  ==========  =================
 
-The chains hold all 17,014 functional flip-flops, stitched by location
-(scan chain report of the layout). A full load takes 2,127 shifts, or
-85.08 us. The spare flip-flops and the SRAMs are not in the chains, and the
+The chains hold all 18,010 functional flip-flops, stitched by location
+(scan chain report of the layout). A full load takes 2,252 shifts, or
+90.08 us. The spare flip-flops and the SRAMs are not in the chains, and the
 SRAMs are tested by the block's BIST below. ``make check-scan`` shifts a
-pattern through every chain of the routed netlist (signoff_closing).
+pattern through every chain of the routed netlist (signoff_release).
 
 BIST and settings commit
 ========================
@@ -238,15 +240,15 @@ test_mode, scan_en                    held at 0 and 0               held at 1 an
 The scan ports' budgets are 40% of the core_clk period in every mode. The
 two clocks' crossings are bounded to one core_clk period in func and have no
 hold check. Every mode met setup and hold at the slow and fast corners in
-signoff_closing, with at least +0.761 ns of setup and +0.099 ns of hold.
+signoff_release, with at least +0.954 ns of setup and +0.089 ns of hold.
 
 Spare cells
 ===========
 
-309 groups of spare cells stand in the rows: 296 on a grid of 116.1 um over
-the core, and 13 more near cells that the grid leaves out of reach. Every
-standard cell is within 139.2 um of a group, against 150 um asked, and the
-groups take 35,882 um2, 2.03% of the cell area (spare-cell report of the
+317 groups of spare cells stand in the rows: 303 on a grid of 110.5 um over
+the core, and 14 more near cells that the grid leaves out of reach. Every
+standard cell is within 142.4 um of a group, against 150 um asked, and the
+groups take 36,811 um2, 1.97% of the cell area (spare-cell report of the
 final stage). Group n is a row of abutted cells named ``spare_n_ROLE``:
 
 ==============  =================  ==========================================
@@ -309,7 +311,7 @@ How they are made
   column follows the groups of the specification's pin order.
 * The layout netlist holds every cell of the DEF. The simulation netlist
   leaves out the physical-only cells: fill and decap (the kit has no tap
-  cells), the 169 antenna diodes and the 618 spare ties. The spare gates
+  cells), the 174 antenna diodes and the 634 spare ties. The spare gates
   stay in it with undriven inputs and open outputs.
 * The DEF holds six inner nets named after the scan inputs scan_in[2] to
   scan_in[7], whose ports drive other nets. In Verilog such a name would
@@ -330,6 +332,12 @@ How they are made
   the shift and the capture paths at the test rate and the arcs of scan_en
   itself.
   In it test_mode is 1 and hclk clocks nothing.
+* The layout tool writes the models with its joint inputs off
+  (``tools/views_timer.tcl``), so that inputs of a gate that carry one
+  signal are timed one by one, as the sign-off timer does. Its default
+  times them as switching together, which made the slow models' hold of
+  hsel, hready and htrans[1] 31 ps worse than flat timing on the layout of
+  1a84212.
 * Clocks are propagated through the built tree. The constraints are read
   with SDC_DRIVERS=0, which leaves out the port drivers, because a timing
   model may count the clock port's driver into every arc. The block's 5%
@@ -391,37 +399,40 @@ two items.
 Results on the release layout
 -----------------------------
 
-``make views`` ran in the closing sign-off (signoff_closing) with three
-sessions at a time. Every check passed but the slow models of both modes.
-There the hold slack of hsel, hready and htrans[1] is 31 ps worse in the
-model than flat, against the bound of 25 ps. The layout tool's own timer,
-which writes the models, agrees with them within 6 ps, so the gap lies
-between the two timers, and it is on the safe side for the chip. The item is
-listed as open in the project's open items. ``make check-views-fault``
-cannot show its two faults alone while the slow test model fails as well.
+``make views`` ran in the release sign-off (signoff_release) with three
+sessions at a time. It stopped there on a full disk while it wrote the
+slow parasitics, and the same command then ran again on the same checkout
+and layout. Every check passed. ``make check-views-fault`` on those views
+passed too: the check failed on exactly the pin table and the slow
+functional model of the faulty copy.
 
 The models' own figures and their largest gaps to flat timing, each
-against its bound, are:
+within its bound, are:
 
 =====  ======  ===============  ===============  ============  ============  =======  ======
 Model  Corner  Clock-to-output  Clock-to-output  core_clk      hclk          Arrival  Slack
                latest (ns)      earliest (ns)    latency (ns)  latency (ns)  gap      gap
 =====  ======  ===============  ===============  ============  ============  =======  ======
-func   slow    9.256            2.316            2.552         1.557         +10 ps   -31 ps
-func   typ     5.332            1.416            1.609         0.977         +6 ps    -18 ps
-func   fast    3.279            0.921            1.071         0.641         +2 ps    -14 ps
-test   slow    10.159           2.969            2.552         none          +14 ps   -31 ps
-test   typ     5.907            1.864            1.609         none          +9 ps    -19 ps
-test   fast    3.667            1.230            1.071         none          +2 ps    -14 ps
+func   slow    9.609            2.483            2.427         1.519         +12 ps   +2 ps
+func   typ     5.681            1.503            1.554         0.956         +2 ps    -5 ps
+func   fast    3.488            0.962            1.038         0.633         +2 ps    -4 ps
+test   slow    10.383           2.809            2.427         none          +3 ps    +2 ps
+test   typ     6.174            1.758            1.554         none          +9 ps    +2 ps
+test   fast    3.825            1.168            1.038         none          +2 ps    -3 ps
 =====  ======  ===============  ===============  ============  ============  =======  ======
 
-The arrival gaps are of hrdata and vw_mask outputs timed as an instance.
-The slack gaps are hold slacks of AHB-Lite inputs (hsel, hready,
-htrans[1]), worse in the model than flat. From an ideal clock edge at the
-block's pin, a functional input needs up to 1.565 ns of hold at the slow
-corner and 0.706 ns at the fast corner, because the clock reaches the
-registers that much later.
+The arrival gaps are of hrdata and vw_mask outputs, most of them timed as
+an instance. The slack gaps are setup slacks of AHB-Lite inputs (hwdata,
+hsel, hready), a plus sign better in the model than flat. From an ideal
+clock edge at the block's pin, a functional input needs up to 1.908 ns of
+hold at the slow corner and 0.782 ns at the fast corner, because the clock
+reaches the registers that much later. Timed the same way with no input
+delay, the lowest setup-type slack of an input is that of core_rst_n,
+-0.449 ns at the slow corner (a recovery check; +0.571 ns on the layout of
+1a84212). Sign-off times core_rst_n against its maximum delay of one
+core_clk period, without clock latency, and gives its worst path, to the
+fabric's core-ready synchronizer, +2.849 ns.
 
-The spare cells' 1,545 unused outputs have no wire and so no parasitics. A
+The spare cells' 1,585 unused outputs have no wire and so no parasitics. A
 fast model written with both corners loaded was 265 ps (8.2%) slower
 than flat timing on hrdata[2] and failed the check.

@@ -1191,7 +1191,10 @@ at the bottom, the object table across the top, the wheel in the middle above
 the valve pins. Every macro is R0, so its pins face south and its Metal4
 supply pins run vertically under the horizontal Metal5 straps. The halo is
 20 um, channels between macro rows are at least 60 um, and a port band 190 um
-deep along the south edge holds no macro. The floorplan script finds the
+deep along the south edge holds no macro. The channel between the front run
+tables and the front accumulator, into which the accumulator's pins face, is
+kept for wires: a soft placement blockage covers its rows between the
+halos. The floorplan script finds the
 macros by query and places them at these lower-left corners (core
 coordinates at the planned outline):
 

@@ -491,8 +491,9 @@ cases from another folder, which is how the valve and status checks were
 seen to fail on a corrupted case.
 
 ``make bench-four-state`` runs the twelve runs in the four-state simulator,
-which sign-off does not. On the RTL of 1a84212 all twelve ended BENCH PASS
-(2026-12-26, three runs at a time, 16 s in all).
+which sign-off does not. On the RTL of 377ff69, the RTL of release 1.1,
+all twelve ended BENCH PASS (2026-12-26, 38 s in all while a sign-off ran
+beside them; 16 s alone on the RTL of 1a84212).
 
 Limits
 ======
