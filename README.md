@@ -162,7 +162,8 @@ Closed:
   (`make check-views-fault`).
 - The stricter copy of the kit's antenna deck: no marker on the release
   layout (run record `signoff_release`).
-- CI (`make ci`): CI_STATUS
+- CI (`make ci`): green on a clean clone of db1d270 with an empty HOME,
+  6 passed and 0 failed in 12 minutes.
 
 Open:
 
