@@ -485,8 +485,11 @@ ERROR and nothing changes. Refused are:
 * SNAPSHOT while SNAPSHOT_BUSY is set;
 * BIST_START unless QUIESCED is set and COMMIT_BUSY, SNAPSHOT_BUSY and
   BIST_BUSY are clear;
-* setting QUIESCE while COMMIT_BUSY is set, and clearing it while BIST_BUSY
-  is set.
+* in release 1.1, setting QUIESCE while COMMIT_BUSY is set, and clearing it
+  while BIST_BUSY is set;
+* in release 1.2, clearing QUIESCE while BIST_BUSY or COMMIT_BUSY is set.
+  Setting QUIESCE is accepted during a commit in flight, which then lands
+  whole during the quiesce (specification, Settings commit).
 
 Writing QUIESCE with its current value is no change. SNAPSHOT_CLEAR without
 SNAPSHOT does nothing.
@@ -618,7 +621,9 @@ bank_{LANES-1}. Unused bits read 0. Loaded when a BIST ends.
 PARAMS (0x214)
 --------------
 
-Read-only constant: bits [3:0] LANES, bits [15:8] interface version (1).
+Read-only constant: bits [3:0] LANES, bits [15:8] interface version. The
+version is 1 in release 1.1 and 2 in release 1.2, so that host software can
+tell whether QUIESCE ends a commit in flight.
 
 Where requests meet
 ===================
@@ -654,6 +659,28 @@ Where requests meet
        until the acknowledge is seen low, also across hresetn.
    * - COMMIT write during a commit in flight
      - ERROR.
+   * - QUIESCE set during a commit in flight
+     - Release 1.1: ERROR. Release 1.2: accepted. The core stops both
+       streams, the commit lands whole within 40 core clocks of the core
+       seeing QUIESCE, and COMMIT_BUSY clears with INT_STATUS.COMMIT_DONE.
+   * - QUIESCE cleared during a commit in flight
+     - Release 1.2: ERROR, QUIESCE stays set and the commit goes on.
+   * - SNAPSHOT during a quiesce that ends a commit
+     - Independent handshakes, as against any commit. A snapshot taken after
+       COMMIT_BUSY has cleared reads APPLY_LINE 0.
+   * - BIST_START during a quiesce that ends a commit
+     - ERROR while COMMIT_BUSY is set. Accepted once it has cleared and
+       QUIESCED is set.
+   * - hresetn during a quiesce that ends a commit
+     - hresetn clears QUIESCE, so the core leaves the quiesce. A commit that
+       the core has seen lands whole, as after any hresetn. If it lands
+       while the core re-initializes, CFG_NEEDED stays set and the streams
+       stay ignored until the next COMMIT lands (release 1.2).
+   * - core_rst_n during a quiesce that ends a commit
+     - The core side is cleared and the commit does not land. CORE_READY
+       reads 0 and CFG_NEEDED 1. QUIESCE stays set on the AHB side, so the
+       core, once initialized, quiesces again and the host clears QUIESCE
+       and commits.
    * - hresetn during a commit
      - If the core has seen the request, the commit lands whole. If not, it
        does not land at all. For the first commit after a core reset,

@@ -798,9 +798,51 @@ Settings cross from hclk to core_clk through a four-phase handshake.
    sees the acknowledge low.
 
 While a stream is stopped in mid-run, a unit of that view cannot reach its
-apply point, so COMMIT_BUSY stays set. QUIESCE is refused while COMMIT_BUSY
-is set, so only core_rst_n clears this state. This is a known weakness of the
-current design.
+apply point, so COMMIT_BUSY stays set. Releases 1.1 and 1.2 differ in how the
+host ends such a commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Behaviour
+     - Release 1.1
+     - Release 1.2
+   * - Setting QUIESCE while COMMIT_BUSY is set
+     - ERROR, so only core_rst_n ends the commit, and it does not land
+     - accepted, and the commit lands whole during the quiesce
+   * - Clearing QUIESCE while COMMIT_BUSY is set
+     - cannot arise (QUIESCE and a commit in flight exclude each other)
+     - ERROR, as while BIST_BUSY is set
+   * - Commit state machine when the core is quiescing or quiesced
+     - waits with the copy until the quiesce has ended
+     - copies, applies and lands as on a stopped core
+   * - Commit that lands while the core re-initializes
+     - cannot arise
+     - lands whole but leaves CFG_NEEDED set (only hresetn can cause it)
+   * - PARAMS interface version
+     - 1
+     - 2
+
+In release 1.2 a commit in flight is ended as follows.
+
+1. The host sets CTRL.QUIESCE. The core stops accepting both streams in the
+   clock in which it sees the request.
+2. With no stream accepted, every unit applies at once. The commit state
+   machine finishes the copy if it has not, applies, waits its four settle
+   clocks and drops the acknowledge once the request is low. This takes at
+   most 40 core clocks after the core sees QUIESCE.
+3. COMMIT_BUSY clears and INT_STATUS.COMMIT_DONE is set after the
+   acknowledge crosses. The commit has landed whole: every unit holds the new
+   settings, and APPLY_LINE in a later snapshot reads 0, the apply line of a
+   stopped core.
+4. The host clears QUIESCE once COMMIT_BUSY is clear. The core
+   re-initializes and sets CFG_NEEDED, and a new COMMIT (of the same or new
+   settings) restarts the streams at front line 0 and rear line 0.
+
+A commit cut by core_rst_n does not land at all, in both releases. The
+registers then read CORE_READY 0 and CFG_NEEDED 1, and the settings words and
+holding register keep the host's values for the next COMMIT.
 
 A landed commit clears CFG_NEEDED. The units then load their active settings
 from the shadow in one clock, at the first line start of their view after the
