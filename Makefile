@@ -150,6 +150,9 @@ include tools/equiv.mk
 equiv: $(RESULTS)/3_place.odb
 	$(call prove_equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.odb,$(BUILD)/synth/run/stages,$(RTL_SOURCES))
 
+# RELEASE 1.2
+include eco/eco.mk
+
 # HAND-OFF VIEWS
 include tools/views.mk
 
