@@ -22,7 +22,7 @@ check-scan:
 	  > $(NETLIST_SIM_BUILD)/scan_chains.log 2>&1; \
 	  chains=$$?; cat $(NETLIST_SIM_BUILD)/scan_chains.log; \
 	  test -s $(NETLIST_SIM_BUILD)/scan_lengths.f || : > $(NETLIST_SIM_BUILD)/scan_lengths.f; \
-	  printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) tests/scan/scan_shift_tb.sv > $(NETLIST_SIM_BUILD)/scan_files.f; \
+	  printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) $(SOURCE_ROOT)tests/scan/scan_shift_tb.sv > $(NETLIST_SIM_BUILD)/scan_files.f; \
 	  poppy sim -f $(NETLIST_SIM_BUILD)/scan_files.f -f $(NETLIST_SIM_BUILD)/scan_lengths.f --top scan_shift_tb \
 	    $(NETLIST_SIM_OPTIONS) +shift_period_ns=40 > $(NETLIST_SIM_BUILD)/scan_shift.log 2>&1; \
 	  status=$$?; grep -E '^(shift|chain [0-9]+:|SHIFT )' $(NETLIST_SIM_BUILD)/scan_shift.log; \
@@ -34,8 +34,8 @@ check-scan:
 # every BIST_RESULT read, from each register start side by side
 check-bist-netlist:
 	mkdir -p $(NETLIST_SIM_BUILD)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) tb/elbaite_dvm_tb.sv \
-	  tests/scan/bist_result_monitor.sv > $(NETLIST_SIM_BUILD)/bist_files.f
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(GATE_NETLIST) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv \
+	  $(SOURCE_ROOT)tests/scan/bist_result_monitor.sv > $(NETLIST_SIM_BUILD)/bist_files.f
 	@for start in $(BIST_STARTS); do \
 	  case $$start in unknown) options="$(bist_start_unknown)";; zero) options="$(bist_start_zero)";; random) options="$(bist_start_random)";; esac; \
 	  ( poppy sim -f $(NETLIST_SIM_BUILD)/bist_files.f --top elbaite_dvm_tb --top bist_result_monitor \

@@ -20,7 +20,7 @@ RESET_SWEEP_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-ini
 
 check-reset-sweep:
 	mkdir -p $(RESET_SWEEP_BUILD)
-	printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) tests/resets/reset_sweep_tb.sv > $(RESET_SWEEP_BUILD)/files.f
+	printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tests/resets/reset_sweep_tb.sv > $(RESET_SWEEP_BUILD)/files.f
 	poppy verilate $(RESET_SWEEP_OPTIONS) --top-module reset_sweep_tb -Mdir $(RESET_SWEEP_BUILD)/obj -o sweep \
 	  -f $(RESET_SWEEP_BUILD)/files.f > $(RESET_SWEEP_BUILD)/build.log 2>&1 || { tail -20 $(RESET_SWEEP_BUILD)/build.log; exit 1; }
 	@start=$$(date +%s); index=0; \
