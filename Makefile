@@ -173,11 +173,17 @@ bench-four-state-%:
 	$(call simulate_four_state,build/four_state,$*,$(SEED))
 
 # SIGN-OFF
-# The layout from the committed files, the whole sign-off and the own checks.
+# Release 1.1's layout and the ECO on it from the committed files, the whole
+# sign-off of release 1.2 and the own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
-signoff: layout
+signoff: layout eco-layout
 	bash scripts/signoff_steps.sh
+
+# Release 1.1's whole sign-off, whose inputs are frozen
+.PHONY: signoff-base
+signoff-base: layout
+	signoff run signoff/$(TOP).toml -j $(or $(SIGNOFF_CORES),8) --out build/signoff_base
 
 # OWN CHECKS
 # Outside CI: control outputs known after reset, TopMetal2 left to the chip,

@@ -51,7 +51,7 @@ eco-patch: eco-synth layout
 # GDS merge run on it as their own variant.
 eco-layout: eco-patch
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/results
-	sha256sum $(ECO_BUILD)/patch/edits.tcl eco/eco_layout.tcl $(RESULTS)/6_final.odb > $(ECO_BUILD)/layout.inputs.new
+	sha256sum $(ECO_BUILD)/patch/edits.tcl eco/eco_layout.tcl eco/spare_pool.tcl $(RESULTS)/6_final.odb > $(ECO_BUILD)/layout.inputs.new
 	@if ! cmp -s $(ECO_BUILD)/layout.inputs.new $(ECO_BUILD)/layout.inputs || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  rm -f $(ECO_RESULTS)/*; \
 	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb; \

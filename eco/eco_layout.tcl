@@ -51,6 +51,8 @@ if {[llength [$block getInsts]] != $cells_before} {
   error "eco: the cell count changed"
 }
 
+source [file join [file dirname [info script]] spare_pool.tcl]
+
 set rcx_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -for_timing {*}$rcx_args
 timing_report "after routing"
