@@ -69,3 +69,7 @@ eco-layout: eco-patch
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) LAYOUT_IMAGE=$(ECO_BUILD)/$(TOP)_eco.png \
 	  openroad -no_init -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) LAYOUT_IMAGE=$(ECO_BUILD)/$(TOP)_eco_detail.png \
+	  ECO_NETS="$$(sed -n 's/^lappend eco_nets {\(.*\)}$$/\1/p' $(ECO_BUILD)/patch/edits.tcl)" \
+	  ECO_CELLS="$$(awk '/^used:/ {print $$2}' $(ECO_REPORTS)/eco_spares.rpt)" \
+	  openroad -gui -no_init -exit eco/eco_image.tcl
