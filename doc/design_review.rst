@@ -194,3 +194,78 @@ Second review
        host.
      - core_reset: core reset alone in traffic, no valve until a commit,
        CFG_NEEDED seen; bist: the same after BIST; passes
+
+Release 1.2
+===========
+
+Release 1.1 listed one weakness of the design itself: a commit held by a
+stream stopped in mid-run keeps COMMIT_BUSY set, QUIESCE is refused, and only
+core_rst_n leaves that state. Release 1.2 changes only metal, so the fix had
+to be built from the spare groups near the changed logic (one nand2, nor2,
+inverter, mux2 and scan flop with two tie cells per group). We counted the
+gates of each candidate on the routed netlist of release 1.1 before writing
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Candidate
+     - Outcome
+     - Spare gates
+     - Decision
+   * - Accept QUIESCE while COMMIT_BUSY, nothing else
+     - A commit that the core first sees during the quiesce waits in its
+       wait state until the quiesce ends. Clearing QUIESCE in mid-commit
+       lands it while the core re-initializes, which clears CFG_NEEDED with
+       both streams still ignored.
+     - 0 (one tie)
+     - rejected
+   * - Accept QUIESCE, commit goes on through a quiesce, clearing QUIESCE
+       refused while COMMIT_BUSY, CFG_NEEDED cleared only on a ready core
+     - The commit always lands whole during the quiesce. hresetn, which
+       clears QUIESCE, can still end the quiesce in mid-commit, and the
+       landing then leaves CFG_NEEDED set.
+     - 1 mux2 (two rewires, one tie)
+     - chosen
+   * - The same, but leaving the quiesce only once the commit is idle,
+       in place of refusing the clear
+     - Covers hresetn without the CFG_NEEDED change, but a cleared QUIESCE
+       is then silently delayed, which the host sees only through
+       QUIESCED.
+     - 1 to 2
+     - rejected, an ERROR is clearer to the host and matches BIST
+   * - Cancel the commit at QUIESCE
+     - The landing becomes "not at all", which needs the state machine to
+       leave the copy, apply and settle states and a flag for the host.
+     - about 6, and a spare flop in a scan chain
+     - rejected
+   * - A new CTRL command that applies at once
+     - A new request needs its own synchronizer and handshake.
+     - two spare flops and about 8 gates
+     - rejected
+
+The interface version rises from 1 to 2, so that host software can tell the
+releases apart. PARAMS is read at data word 0x085, and two nets of the read
+decoder already give "register block" and "word 5" (low active). A spare
+nor2 joins them into the PARAMS select, and two spare mux2 cells force
+hrdata[8] low and hrdata[9] to read_phase while it is high. The whole patch
+uses four spare gates, one tie and two rewires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R12-1
+     - A stream stopped in mid-run with a commit in flight keeps
+       COMMIT_BUSY set, and QUIESCE is refused (release 1.1).
+     - medium
+     - Release 1.2 accepts QUIESCE then, and the commit lands whole during
+       the quiesce (specification, Settings commit).
+     - directed case in the testbench and QUIESCE in every hclk cycle of
+       the commit transfer in the reset sweep, on the patched copy

@@ -207,8 +207,22 @@ Settings commit:
 5. The commit has landed, and CFG_NEEDED is clear. Each unit applies the new
    settings at the next line start of its view.
 
-While a stream stops in mid-run with a commit pending, COMMIT_BUSY stays set
-until core_rst_n. This is a known weakness of the design.
+While a stream stops in mid-run with a commit pending, COMMIT_BUSY stays
+set, because a unit of that view cannot reach its apply point. In release
+1.1 only core_rst_n ends that state. Release 1.2 (PARAMS bits [15:8] read 2)
+lets the host end it:
+
+1. Write CTRL = 0x100 (QUIESCE). Release 1.2 accepts it with COMMIT_BUSY
+   set. The core stops both streams and the commit lands whole within 40
+   core clocks of the core seeing QUIESCE.
+2. Wait for STATUS.QUIESCED and for COMMIT_BUSY to fall (or
+   INT_STATUS.COMMIT_DONE). Clearing QUIESCE before then gets ERROR.
+3. Write CTRL = 0x000. The core re-initializes and sets CFG_NEEDED.
+4. Write CTRL = 0x001 to commit again (the settings words are kept, or
+   write new ones first). The streams restart at front line 0 and rear
+   line 0 once it lands.
+
+Host software reads PARAMS first, and on release 1.1 keeps to core_rst_n.
 
 Port budgets
 ============

@@ -10,8 +10,9 @@ see of the same product, decides which products to reject, and schedules a
 bank of 128 valves that blow them out of the stream.
 
 The block is one flat level, ``elbaite_dvm``, in IHP SG13G2 at 136.0 MHz,
-with about 31,000 standard cells and 9 + LANES single-port SRAM macros
-(13 at the planned four lanes). Settings, status and BIST are reached over a
+with about 63,000 standard cells (planned at 31,000, corrected at trial
+synthesis) and 9 + LANES single-port SRAM macros (13 at the planned four
+lanes). Settings, status and BIST are reached over a
 32-bit AHB-Lite slave on the fabric clock. Ports, registers and pin timing are
 in the interface specification. This document is the plan that the RTL, the
 reference model and the testbench are written from.
@@ -1202,28 +1203,43 @@ Outline
 -------
 
 Utilization is the standard-cell area of the scan-inserted netlist before
-the clock tree, plus the macro area, over the core area. From the plan's
-figures:
+the clock tree, plus the macro area, over the core area. The requirements
+set 53% at 1.6:1 with the long side south. The plan sized the core from an
+estimate of 30,000 cells. Trial synthesis gave 62,170 cells (run record
+r01_trial_synthesis), so the floorplan script derived the outline from the
+synthesized netlist instead, and the outline was frozen at RTL freeze
+(commit 830c142).
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 31 23 23 23
 
    * - Item
-     - Area
-   * - Standard cells, about 30,000 with scan flip-flops
-     - 0.89 mm2
-   * - Nine 256x64 macros, 784.48 x 118.78 um
-     - 0.839 mm2
-   * - Four 256x32 macros, 416.64 x 118.78 um
-     - 0.198 mm2
-   * - Total at 53%
-     - 1.927 / 0.53 = 3.636 mm2
+     - Plan
+     - RTL freeze
+     - Release 1.1 netlist
+   * - Standard cells at scan size
+     - 0.89 mm2 (about 30,000 cells)
+     - 1.550 mm2
+     - 1.635 mm2 (66,319 cells)
+   * - Macros (nine 256x64, four 256x32)
+     - 1.037 mm2
+     - 1.037 mm2
+     - 1.037 mm2
+   * - Core
+     - 2.412 x 1.508 mm (3.636 mm2)
+     - 2.794 x 1.746 mm (4.879 mm2), frozen
+     - the frozen core
+   * - Utilization
+     - 53%
+     - 53.0%
+     - 54.76%
 
-At 1.6:1 with the long side south, the core is sqrt(3.636 / 1.6) = 1.508 mm
-high and 2.412 mm wide. The floorplan script derives the outline the same way
-from the trial synthesis, and the outline is frozen at RTL freeze. Every
-figure below scales with it.
+The RTL freeze column follows from the frozen core at 53%. The release
+column is the floorplan script's outline report in the release sign-off
+(run record signoff_release), and placement of that netlist reads 57.0% in
+``make check-floorplan``. The die adds 21 sites and 3 rows on each side
+(2,814.24 x 1,769.04 um). Every figure below scales with the frozen core.
 
 Macro placement
 ---------------
