@@ -233,6 +233,35 @@ def apply_patch(path, cells, places, report):
     edits = []
     touched = set()
 
+    # Every other cell must stay within reach of a group left unused, so a
+    # group is taken only if each cell in its reach has another one
+    anchors_of_group = {g: places[m["mux"]][1:] for g, m in groups.items() if m.get("mux") in places}
+    bins = defaultdict(list)
+    for group, (x, y) in anchors_of_group.items():
+        bins[(int(x // REACH_UM), int(y // REACH_UM))].append(group)
+    in_reach = defaultdict(set)
+    for name in cells:
+        if name.startswith("spare_") or name not in places:
+            continue
+        _, x, y = places[name]
+        i, j = int(x // REACH_UM), int(y // REACH_UM)
+        for di in (-1, 0, 1):
+            for dj in (-1, 0, 1):
+                for group in bins.get((i + di, j + dj), []):
+                    gx, gy = anchors_of_group[group]
+                    if math.hypot(x - gx, y - gy) <= REACH_UM:
+                        in_reach[name].add(group)
+    cells_of_group = defaultdict(list)
+    for name, reach in in_reach.items():
+        for group in reach:
+            cells_of_group[group].append(name)
+    used_groups = set()
+
+    def keeps_coverage(group):
+        if group in used_groups:
+            return True
+        return all(len(in_reach[name] - used_groups - {group}) > 0 for name in cells_of_group[group])
+
     def connect(cell, pin, net):
         old_net = cells[cell][1].get(pin)
         if old_net:
@@ -245,17 +274,25 @@ def apply_patch(path, cells, places, report):
         cx = sum(x for x, _ in anchors) / len(anchors)
         cy = sum(y for _, y in anchors) / len(anchors)
         best = None
+        skipped = []
         for group, members in groups.items():
             cell = members.get(role)
             if not cell or cell in used or cell not in places:
                 continue
             _, x, y = places[cell]
             span = max(math.hypot(x - ax, y - ay) for ax, ay in anchors)
+            if span > REACH_UM:
+                continue
+            if not keeps_coverage(group):
+                skipped.append(cell)
+                continue
             if best is None or span < best[0]:
                 best = (span, cell, group)
-        if best is None or best[0] > REACH_UM:
+        if best is None:
             sys.exit(f"patch: no free spare {role} within {REACH_UM} um of {label}")
-        report.append(f"spare {label}: {best[1]} ({cells[best[1]][0]}), {best[0]:.1f} um from {label_of_anchor}")
+        used_groups.add(best[2])
+        note = f" (passed over {', '.join(sorted(skipped))}, the only unused group in reach of some cells)" if skipped else ""
+        report.append(f"spare {label}: {best[1]} ({cells[best[1]][0]}), {best[0]:.1f} um from {label_of_anchor}{note}")
         return best[1], best[2]
 
     def resolve(token):

@@ -26,3 +26,12 @@ spare version_8 mux near=_8223_ S=@params_word A0=_6235_ A1=@params_word
 rewire _8223_ B @version_8
 spare version_9 mux near=_8318_ S=@params_word A0=_5325_ A1=_4787_
 rewire _8318_ B @version_9
+
+# APPLY LINE OF A COMMIT ENDED BY QUIESCE
+# The a21o enables the apply line on "cfg_apply with the streams stopped";
+# its A2 becomes "cfg_apply or waiting for the apply line". The wait flag
+# is held only while the streams are accepted.
+spare apply_or_wait mux near=u_core_control._3727_ S=_3743_ A0=u_core_control.apply_line_wait A1=_3743_
+rewire u_core_control._3727_ A2 @apply_or_wait
+spare wait_accepted mux near=u_core_control.apply_line_wait$_DFFE_PN0P_ S=_3745_ A1=u_core_control._0356_
+rewire u_core_control.apply_line_wait$_DFFE_PN0P_ D @wait_accepted

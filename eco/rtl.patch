@@ -32,6 +32,17 @@
              copy_index   <= 5'd0;
              commit_state <= COMMIT_COPY;
            end
+@@ -342,6 +344,10 @@
+       end else if (apply_line_wait && front_line_event) begin
+         apply_line_wait <= 1'b0;
+         apply_line      <= front_line_number;
++      end else if (apply_line_wait && !accept) begin
++        // A quiesce that ends a commit applies it as on a stopped core
++        apply_line_wait <= 1'b0;
++        apply_line      <= '0;
+       end
+     end
+   end
 --- a/rtl/dvm_pkg.sv
 +++ b/rtl/dvm_pkg.sv
 @@ -2,7 +2,7 @@
