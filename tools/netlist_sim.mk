@@ -39,7 +39,7 @@ check-bist-netlist:
 	@for start in $(BIST_STARTS); do \
 	  case $$start in unknown) options="$(bist_start_unknown)";; zero) options="$(bist_start_zero)";; random) options="$(bist_start_random)";; esac; \
 	  ( poppy sim -f $(NETLIST_SIM_BUILD)/bist_files.f --top elbaite_dvm_tb --top bist_result_monitor \
-	    $(NETLIST_SIM_OPTIONS) $$options +test=bist +seed=1 +period_ns=7.352 \
+	    $(NETLIST_SIM_OPTIONS) $$options +test=bist +seed=1 +period_ns=7.352 +case_root=$(SOURCE_ROOT)tests/cases \
 	    > $(NETLIST_SIM_BUILD)/bist_$$start.log 2>&1; echo $$? > $(NETLIST_SIM_BUILD)/bist_$$start.status ) & \
 	done; wait; \
 	failed=""; \

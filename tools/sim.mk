@@ -14,7 +14,7 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 define simulate_four_state
 	mkdir -p $(1)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv > $(1)/files.f
-	poppy sim -f $(1)/files.f --top elbaite_dvm_tb --seed $(3) +test=$(2) +seed=$(3) +period_ns=7.352 > $(1)/$(2)_$(3).log 2>&1; \
+	poppy sim -f $(1)/files.f --top elbaite_dvm_tb --seed $(3) +test=$(2) +seed=$(3) +period_ns=7.352 +case_root=$(SOURCE_ROOT)tests/cases > $(1)/$(2)_$(3).log 2>&1; \
 	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(2)_$(3).log | tail -1); \
 	  echo "$(2): $$verdict"; test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 endef
