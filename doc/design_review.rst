@@ -222,11 +222,12 @@ RTL.
      - 0 (one tie)
      - rejected
    * - Accept QUIESCE, commit goes on through a quiesce, clearing QUIESCE
-       refused while COMMIT_BUSY, CFG_NEEDED cleared only on a ready core
+       refused while COMMIT_BUSY, CFG_NEEDED cleared only on a ready core,
+       APPLY_LINE 0 when a quiesce ends the wait for the apply line
      - The commit always lands whole during the quiesce. hresetn, which
        clears QUIESCE, can still end the quiesce in mid-commit, and the
        landing then leaves CFG_NEEDED set.
-     - 1 mux2 (two rewires, one tie)
+     - 3 mux2 (two rewires, one tie)
      - chosen
    * - The same, but leaving the quiesce only once the commit is idle,
        in place of refusing the clear
@@ -250,7 +251,13 @@ releases apart. PARAMS is read at data word 0x085, and two nets of the read
 decoder already give "register block" and "word 5" (low active). A spare
 nor2 joins them into the PARAMS select, and two spare mux2 cells force
 hrdata[8] low and hrdata[9] to read_phase while it is high. The whole patch
-uses four spare gates, one tie and two rewires.
+uses six spare gates (five mux2 and one nor2) in five groups, one tie and
+two rewires.
+
+The first version of the patch left APPLY_LINE at the previous apply line
+when QUIESCE came after a commit's apply had been issued at a front line
+start in traffic and before the next one. The reset sweep on the patched
+copy showed it, and two more mux2 cells end that wait with APPLY_LINE 0.
 
 .. list-table::
    :header-rows: 1
