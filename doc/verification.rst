@@ -619,3 +619,108 @@ to 23 are the same in both sets, so a mix in them would not show. The sweep
 runs the RTL only, at one hclk phase a process, and resets a cycle shorter
 than the minimum (``+break=short``) pass there too, since the RTL clears at
 once: it does not show that the minimum lengths are needed.
+
+Release 1.2
+===========
+
+Release 1.2's bench, model, cases and reset sweep are the patch
+``eco/bench.patch``, which ``make eco-src`` applies with the RTL patch to a
+copy in ``build/eco/src``. The release 1.1 files above stay as they are.
+Sign-off of release 1.2 (``signoff/elbaite_dvm_eco.toml``) runs the copy's
+bench, and ``make signoff`` runs the own checks on the copy.
+
+Changes to the twelve runs
+--------------------------
+
+* Every run reads PARAMS and expects interface version 2.
+* ahb expects QUIESCE to be taken during a commit and its clear to be
+  refused, then leaves the quiesce and commits again. Its commit is made on
+  a core that waits for its first commit, so it checks the responses only.
+* bist gains the directed case, after its BIST part. It commits set A in
+  traffic and takes a snapshot (APPLY_LINE 2), stops both streams at clock
+  1,000 of a front line, writes set B and COMMIT, and checks a line and 400
+  clocks later that COMMIT_BUSY is still set. It then writes QUIESCE (OKAY),
+  a clear of QUIESCE (ERROR, with STATUS still showing COMMIT_BUSY after
+  it) and BIST_START (ERROR), and waits for COMMIT_BUSY to fall within 24
+  hclk cycles of the QUIESCE write (40 core clocks, the synchronizers, the
+  write and one poll). COMMIT_DONE, QUIESCED, APPLY_LINE 0 in a snapshot,
+  PARAMS version 2 and a BIST from this quiesce follow. It then clears
+  QUIESCE, checks CFG_NEEDED and settings word 23, commits again without
+  rewriting the words and restarts both streams. Every valve word and the
+  final status words after the restart are compared with the model's case
+  for set B (settings_2.hex, written by the generator).
+
+The bist run grew from 169 to 287 us of simulated time, and the other runs
+are unchanged in length. On the patched copy all twelve pass in the four-state
+simulator (42 s in a row) and in sign-off's bench check (``--only
+lock,design,bench`` took 56 s of wall time on the copy of 96b53d7, and CI's
+step ``eco_function`` passed on a clean clone of the same commit).
+
+Changes to the reset sweep
+--------------------------
+
+A fifth transfer writes QUIESCE with its address phase in every hclk cycle
+from one cycle before the end of the COMMIT write to three cycles after the
+commit's own length, in two passes: QUIESCE alone, and QUIESCE followed two
+cycles after its write by the process's reset. Alone, a clear of QUIESCE
+follows at once and must be refused while the commit is in flight and taken
+after it, COMMIT_BUSY must fall within 21 hclk cycles of the QUIESCE write,
+COMMIT_DONE and QUIESCED must be set, and a snapshot in the quiesce must
+read APPLY_LINE 0, or the apply line in traffic if QUIESCE came after the
+units' line start. With hresetn, QUIESCE reads 0, the core re-initializes
+and CFG_NEEDED is still set a line later with no valve word. With
+core_rst_n, COMMIT_DONE, CTRL.QUIESCE and a new quiesce after the
+initialization follow, and the request is not served again from offset 1 on.
+With both, the registers read as after power-up. Each cut ends with QUIESCE
+cleared, the new set committed and the restart checked.
+
+Settings sets A and B now differ in every word from 18 to 23 (SKEW_MAX,
+MATCH_DIST, the weights, PAIR_MIN, the single-view minima and MARGIN). Only
+MARGIN shows at the valves: under set B each reject also opens the valves
+either side of its own. The bench's table of stream lines grew to 65,536,
+since the sweep now simulates 525 to 590 ms a kind.
+
+On the patched copy the sweep passed for all three kinds (seed 1, 1,845 s
+of wall time on three cores, 2026-12-26 in the working checkout of
+96b53d7). Per kind it cut 1,668 to 1,670 QUIESCE cases on top of the 1,826
+or 1,827 cuts of the older transfers, the commit ended by QUIESCE alone
+cleared COMMIT_BUSY at most 13 hclk cycles after the write, and no
+APPLY_LINE was wrong.
+
+With the first RTL patch (b2885b2) the sweep failed on APPLY_LINE alone:
+QUIESCE after a commit's apply had been issued at a front line start in
+traffic, and before the next line start, left APPLY_LINE at the previous
+apply line (1,599 cases with hresetn, about 800 with each other kind). The
+RTL patch now ends that wait with APPLY_LINE 0 (134cfae).
+
+Seen to fail
+------------
+
+* The new bench on release 1.1's RTL: bist fails 24 checks and ahb 96
+  (QUIESCE refused, clear taken, COMMIT_BUSY stuck, APPLY_LINE 2).
+* bist with set A's file in place of settings_2.hex: the valve words of
+  lines 13 and 14 and status word 21 fail.
+* The new sweep transfer on release 1.1's RTL fails for all three kinds.
+* The patched RTL with release 1.1's CFG_NEEDED rule: the hresetn pass fails
+  at offsets -1 to 3, so the sweep reaches a commit that lands while the
+  core re-initializes.
+* The expected valve words without set B's margin: the sweep fails.
+
+Limits of the release 1.2 checks
+--------------------------------
+
+* A commit that lands whole in the quiesce is not seen directly at the
+  ports. The restart needs a new COMMIT, which copies the words again, so a
+  partial landing in the quiesce would pass the bench and the sweep. Sign-off's
+  equiv proof of the ECO netlist and its rtl check stand for the landing
+  itself.
+* The directed case covers one stop point, one seed and one hclk phase. A
+  commit made before the streams stop and held by the stop is not run.
+* The BIST_START refusal in the directed case does not isolate the
+  COMMIT_BUSY rule, since BIST_START is also refused while QUIESCED is
+  clear.
+* No snapshot is taken while COMMIT_BUSY is still set in the quiesce.
+* In the sweep the reset always falls two cycles after the QUIESCE write.
+  QUIESCE during the first commit, during a snapshot or with other commands
+  is not swept, and the sweep runs one seed in the two-state mode only.
+* Of the differences in words 18 to 23, only MARGIN changes a valve word.
