@@ -10,7 +10,8 @@ specification. No requirement was eased.
 Run names are the testbench's runs (see the verification plan). "passes"
 means that the run passes on the RTL in sign-off's bench check and in gate
 simulation of both netlists (run record signoff_release, layout of commit
-c6325a7). The twelve runs take about a minute there, over sign-off's 40 s
+c6325a7, and for release 1.2 run record signoff_release_1_2, commit
+96b53d7). The twelve runs take about a minute there, over sign-off's 40 s
 budget, which sign-off notes without failing the check. Run records are
 under runs/.
 
@@ -274,5 +275,9 @@ copy showed it, and two more mux2 cells end that wait with APPLY_LINE 0.
      - medium
      - Release 1.2 accepts QUIESCE then, and the commit lands whole during
        the quiesce (specification, Settings commit).
-     - directed case in the testbench and QUIESCE in every hclk cycle of
-       the commit transfer in the reset sweep, on the patched copy
+     - bist: a commit held by streams stopped in mid-line ended by
+       QUIESCE, COMMIT_BUSY clear 16 hclk cycles after the write (bound
+       24), APPLY_LINE 0, restart against the model; reset sweep: QUIESCE
+       in every hclk cycle of the commit, alone and with each reset, 1,668
+       to 1,670 cases a kind; both pass on the patched copy (run record
+       signoff_release_1_2)

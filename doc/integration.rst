@@ -9,10 +9,12 @@ it. The ports, registers and their timing are in the interface
 specification.
 
 Unless a line names another source, every figure below is of the layout
-built from a clean checkout of commit c6325a7 (release 1.1). Sign-off
-figures are from its run record signoff_release, layout figures from the
-flow's reports of that layout, and view figures from ``make views`` on
-it.
+of release 1.2, built from a clean checkout of commit 96b53d7. Sign-off
+figures are from its run record signoff_release_1_2, layout figures from
+the flow's reports of that layout, and view figures from ``make views`` on
+it. Release 1.2 changes only metal, so the outline, pins, supply taps,
+clock tree and scan chains are those of release 1.1 (commit c6325a7, run
+record signoff_release).
 
 Outline and pins
 ================
@@ -71,12 +73,12 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
   specification's limit is 2% at 1.25 times the densest scene's power, which
   is 1.6% at that power, since static drop is linear in current. Sign-off
   measured 0.306% (3.67 mV) on the worst rail at 41.65 mW, the power of the
-  workload's densest line (signoff_release). The chip adds this drop to that of
+  workload's densest line (signoff_release_1_2, as in signoff_release). The chip adds this drop to that of
   its own grid up to the taps.
 * TopMetal2 is left free over the whole block for the chip's grid, and the
   abstract blocks every other layer. The kit's rule TM2.c asks for a global
   TopMetal2 density of at least 25%. The block alone fails it, the one rule
-  of the kit's decks that failed in signoff_release, and it is met only when
+  of the kit's decks that failed in signoff_release_1_2, and it is met only when
   the chip fills TopMetal2 over the block.
 
 Clocks
@@ -97,7 +99,7 @@ hclk        50 MHz (20 ns),             clocks nothing
   0.212 ns at the slow corner, around a mean insertion delay of 2.253 ns,
   and the SRAM clock pins lead that mean by 0.920 ns, within 0.024 ns of
   each other at the slow corner and 0.018 ns at the fast one (check-clocks
-  in signoff_release). The
+  in signoff_release_1_2, as in signoff_release). The
   chip balances its tree against the insertion delays that the timing models
   give (Hand-off views).
 
@@ -158,7 +160,7 @@ The chains hold all 18,010 functional flip-flops, stitched by location
 (scan chain report of the layout). A full load takes 2,252 shifts, or
 90.08 us. The spare flip-flops and the SRAMs are not in the chains, and the
 SRAMs are tested by the block's BIST below. ``make check-scan`` shifts a
-pattern through every chain of the routed netlist (signoff_release).
+pattern through every chain of the routed netlist (signoff_release_1_2).
 
 BIST and settings commit
 ========================
@@ -254,7 +256,7 @@ test_mode, scan_en                    held at 0 and 0               held at 1 an
 The scan ports' budgets are 40% of the core_clk period in every mode. The
 two clocks' crossings are bounded to one core_clk period in func and have no
 hold check. Every mode met setup and hold at the slow and fast corners in
-signoff_release, with at least +0.954 ns of setup and +0.089 ns of hold.
+signoff_release_1_2, with at least +0.955 ns of setup and +0.089 ns of hold.
 
 Spare cells
 ===========
@@ -285,6 +287,11 @@ touched nets, with every cell in place, so that only metal and via masks
 change. A spare flop used so needs its RESET_B on a reset net and stays out
 of the scan chains. The views are then written again from the changed
 layout.
+
+Release 1.2 is such a change. It uses the mux2 of groups 141, 142, 163, 185
+and 186, the nor2 of group 186 and the low_flop tie of group 163 (release
+note, How it is built). After it 312 groups are untouched, 1.94% of the cell
+area, and every cell is within 142.4 um of one of them.
 
 Hand-off views
 ==============
@@ -413,12 +420,11 @@ two items.
 Results on the release layout
 -----------------------------
 
-``make views`` ran in the release sign-off (signoff_release) with three
-sessions at a time. It stopped there on a full disk while it wrote the
-slow parasitics, and the same command then ran again on the same checkout
-and layout. Every check passed. ``make check-views-fault`` on those views
-passed too: the check failed on exactly the pin table and the slow
-functional model of the faulty copy.
+``make views`` ran in release 1.2's sign-off (signoff_release_1_2) on the
+ECO layout, with three sessions at a time, and every check passed, the
+pins and taps of release 1.1 among them. ``make check-views-fault`` on
+those views passed too: the check failed on exactly the pin table and the
+slow functional model of the faulty copy.
 
 The models' own figures and their largest gaps to flat timing, each
 within its bound, are:
@@ -427,12 +433,12 @@ within its bound, are:
 Model  Corner  Clock-to-output  Clock-to-output  core_clk      hclk          Arrival  Slack
                latest (ns)      earliest (ns)    latency (ns)  latency (ns)  gap      gap
 =====  ======  ===============  ===============  ============  ============  =======  ======
-func   slow    9.609            2.483            2.427         1.519         +12 ps   +2 ps
-func   typ     5.681            1.503            1.554         0.956         +2 ps    -5 ps
-func   fast    3.488            0.962            1.038         0.633         +2 ps    -4 ps
-test   slow    10.383           2.809            2.427         none          +3 ps    +2 ps
-test   typ     6.174            1.758            1.554         none          +9 ps    +2 ps
-test   fast    3.825            1.168            1.038         none          +2 ps    -3 ps
+func   slow    9.612            2.483            2.427         1.519         +13 ps   +2 ps
+func   typ     5.683            1.503            1.554         0.956         +2 ps    -5 ps
+func   fast    3.490            0.962            1.038         0.633         +2 ps    -4 ps
+test   slow    10.386           2.809            2.427         none          +3 ps    +2 ps
+test   typ     6.176            1.759            1.554         none          +9 ps    +2 ps
+test   fast    3.826            1.168            1.038         none          +2 ps    -3 ps
 =====  ======  ===============  ===============  ============  ============  =======  ======
 
 The arrival gaps are of hrdata and vw_mask outputs, most of them timed as
@@ -442,11 +448,12 @@ clock edge at the block's pin, a functional input needs up to 1.908 ns of
 hold at the slow corner and 0.782 ns at the fast corner, because the clock
 reaches the registers that much later. Timed the same way with no input
 delay, the lowest setup-type slack of an input is that of core_rst_n,
--0.449 ns at the slow corner (a recovery check; +0.571 ns on the layout of
+-0.446 ns at the slow corner (a recovery check; -0.449 ns in release 1.1
+and +0.571 ns on the layout of
 1a84212). Sign-off times core_rst_n against its maximum delay of one
 core_clk period, without clock latency, and gives its worst path, to the
-fabric's core-ready synchronizer, +2.849 ns.
+fabric's core-ready synchronizer, +2.849 ns in signoff_release.
 
-The spare cells' 1,585 unused outputs have no wire and so no parasitics. A
+The spare cells' 1,579 unused outputs have no wire and so no parasitics. A
 fast model written with both corners loaded was 265 ps (8.2%) slower
 than flat timing on hrdata[2] and failed the check.

@@ -9,36 +9,40 @@ router's count of tracks over the derated capacity of its gcell edges. Area is
 the standard-cell area, fill and decap left out, and utilization counts cells
 and macros over the core.
 
-=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
-Run                    Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overflow  DRC    Area (um2)    Util
-=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
-`trial_synthesis`_     synthesis       +0.005    n/a       n/a             n/a       n/a    1,281,035     n/a
-`tree_trials`_         clock tree      n/a       n/a       n/a             n/a       n/a    n/a           n/a
-`route_decap`_         global route    +0.45     0.00      +0.10           1040      n/a    n/a           57%
-`layout_1`_            GDS             +0.51     0.00      -0.04           1040      0      1,739,033     57.4%
-`layout_2`_            GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
-`layout_3`_            GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
-`fill_density`_        GDS             +0.36     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
-`signoff_first`_       sign-off        (+0.648)  0.00      (+0.026)        772       3      1,729,740     57.2%
-`layout_4`_            GDS             +0.41     0.00      +0.08           939       0      1,753,503     57.2%
-`signoff_second`_      sign-off        (+0.440)  0.00      (+0.018)        148       1      1,778,566     57.7%
-`eco_1`_               GDS             +0.34     0.00      +0.10 (+0.097)  148       0      1,800,857     58.2%
-`signoff_third`_       sign-off        (+0.433)  0.00      (+0.097)        148       1      1,800,857     58.2%
-`layout_5`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
-`layout_6`_            GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
-`signoff_closing`_     sign-off        (+0.761)  0.00      (+0.099)        0         1      1,764,978     57.4%
-`layout_7`_ first      GDS             +0.57     0.00      +0.08           6         0      1,871,690     59.6%
-`layout_7`_ blockage   GDS             +0.41     0.00      +0.08           1         0      1,850,120     59.2%
-`signoff_scan_end`_    sign-off        (+0.487)  0.00      (+0.059)        1         1      1,850,100     59.2%
-`layout_7`_ scan end   GDS             +0.50     0.00      +0.08           1         0      1,862,050     59.4%
-`layout_7`_ branch     GDS             +0.53     0.00      +0.08           1         0      1,865,539     59.5%
-`signoff_release`_     sign-off        (+0.954)  0.00      (+0.089)        1         1      1,865,540     59.5%
-=====================  ==============  ========  ========  ==============  ========  =====  ============  =====
+=======================  ==============  ========  ========  ==============  ========  =====  ============  =====
+Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Overflow  DRC    Area (um2)    Util
+=======================  ==============  ========  ========  ==============  ========  =====  ============  =====
+`trial_synthesis`_       synthesis       +0.005    n/a       n/a             n/a       n/a    1,281,035     n/a
+`tree_trials`_           clock tree      n/a       n/a       n/a             n/a       n/a    n/a           n/a
+`route_decap`_           global route    +0.45     0.00      +0.10           1040      n/a    n/a           57%
+`layout_1`_              GDS             +0.51     0.00      -0.04           1040      0      1,739,033     57.4%
+`layout_2`_              GDS             +0.56     0.00      +0.09 (-0.05)   957       0      1,736,862     57.4%
+`layout_3`_              GDS             +0.43     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+`fill_density`_          GDS             +0.36     0.00      +0.05 (+0.026)  772       0      1,729,740     57.2%
+`signoff_first`_         sign-off        (+0.648)  0.00      (+0.026)        772       3      1,729,740     57.2%
+`layout_4`_              GDS             +0.41     0.00      +0.08           939       0      1,753,503     57.2%
+`signoff_second`_        sign-off        (+0.440)  0.00      (+0.018)        148       1      1,778,566     57.7%
+`eco_1`_                 GDS             +0.34     0.00      +0.10 (+0.097)  148       0      1,800,857     58.2%
+`signoff_third`_         sign-off        (+0.433)  0.00      (+0.097)        148       1      1,800,857     58.2%
+`layout_5`_              GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
+`layout_6`_              GDS             +0.48     0.00      +0.08 (+0.063)  0         0      1,778,488     57.7%
+`signoff_closing`_       sign-off        (+0.761)  0.00      (+0.099)        0         1      1,764,978     57.4%
+`layout_7`_ first        GDS             +0.57     0.00      +0.08           6         0      1,871,690     59.6%
+`layout_7`_ blockage     GDS             +0.41     0.00      +0.08           1         0      1,850,120     59.2%
+`signoff_scan_end`_      sign-off        (+0.487)  0.00      (+0.059)        1         1      1,850,100     59.2%
+`layout_7`_ scan end     GDS             +0.50     0.00      +0.08           1         0      1,862,050     59.4%
+`layout_7`_ branch       GDS             +0.53     0.00      +0.08           1         0      1,865,539     59.5%
+`signoff_release`_       sign-off        (+0.954)  0.00      (+0.089)        1         1      1,865,540     59.5%
+`eco_release_1_2`_       GDS             +0.53     0.00      +0.08           n/a       0      1,865,539     59.5%
+`signoff_release_1_2`_   sign-off        (+0.955)  0.00      (+0.089)        n/a       1      1,865,540     59.5%
+=======================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
 was run on its slack and electrical checks only, from the second layout on.
 For the runs of ``layout_7`` the overflow is what the global-route stage
-left after its repairs; the record gives the first pass too.
+left after its repairs; the record gives the first pass too. The ECO of
+release 1.2 routes only its 27 touched nets incrementally on release 1.1's
+routed database, so it has no overflow figure of its own.
 
 .. _tree_trials: tree_trials.rst
 .. _route_decap: route_decap.rst
@@ -57,4 +61,6 @@ left after its repairs; the record gives the first pass too.
 .. _layout_7: layout_7.rst
 .. _signoff_scan_end: signoff_scan_end.rst
 .. _signoff_release: signoff_release.rst
+.. _eco_release_1_2: eco_release_1_2.rst
+.. _signoff_release_1_2: signoff_release_1_2.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
