@@ -150,8 +150,9 @@ include tools/equiv.mk
 equiv: $(RESULTS)/3_place.odb
 	$(call prove_equivalence,$(BUILD)/equiv,$(RESULTS)/3_place.odb,$(BUILD)/synth/run/stages,$(RTL_SOURCES))
 
-# RELEASE 1.2
+# ECO STAGE AND EARLIER RELEASES
 include eco/eco.mk
+include releases/releases.mk
 
 # HAND-OFF VIEWS
 include tools/views.mk
@@ -173,17 +174,11 @@ bench-four-state-%:
 	$(call simulate_four_state,build/four_state,$*,$(SEED))
 
 # SIGN-OFF
-# Release 1.1's layout and the ECO on it from the committed files, the whole
-# sign-off of release 1.2 and the own checks.
+# The layout from the committed files, the whole sign-off and the own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
-signoff: layout eco-layout
+signoff: layout
 	bash scripts/signoff_steps.sh
-
-# Release 1.1's whole sign-off, whose inputs are frozen
-.PHONY: signoff-base
-signoff-base: layout
-	signoff run signoff/$(TOP).toml -j $(or $(SIGNOFF_CORES),8) --out build/signoff_base
 
 # OWN CHECKS
 # Outside CI: control outputs known after reset, TopMetal2 left to the chip,

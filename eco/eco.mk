@@ -1,8 +1,10 @@
-# RELEASE 1.2
-# The frozen design keeps release 1.1's RTL, bench, cases and model. Release
-# 1.2's changes are patches in eco/, applied here to a copy in build/eco/src.
-# A file of the copy is rewritten only when its content changes, so that
-# synthesis of the copy reruns only then.
+# ECO STAGE
+# A metal-only change on the head's routed layout. The change's RTL and bench
+# edits stand as patches eco/*.patch, applied here to a copy in build/eco/src,
+# and its spare-cell edits in eco/patch.txt; with none, the copy equals the
+# tree and eco-patch stops. A file of the copy is rewritten only when its
+# content changes, so that synthesis of the copy reruns only then. Release
+# 1.2 was made so (doc/release.rst, Release 1.2; make release-1.2 rebuilds it).
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -27,8 +29,8 @@ $(ECO_BUILD)/synth/synth.stamp: $(wildcard $(ECO_SRC)/rtl/*.sv) $(SDC) tools/syn
 	touch $@
 
 # FUNCTIONAL PATCH
-# Compare points of the routed netlist of release 1.1 against the patched
-# RTL's netlist, and the edits of eco/patch.txt on spare cells.
+# Compare points of the head's routed netlist against the patched RTL's
+# netlist, and the edits of eco/patch.txt on spare cells.
 ECO_RESULTS := $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(TOP)/eco
 ECO_REPORTS := $(CURDIR)/$(BUILD)/reports/ihp-sg13g2/$(TOP)/eco
 TYP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -38,6 +40,7 @@ ECO_GDS := $(ECO_BUILD)/results/6_final.gds
 .PHONY: eco-patch eco-layout
 
 eco-patch: eco-synth layout
+	@test -f eco/patch.txt || { echo "eco: no change pending (eco/patch.txt is absent)"; exit 1; }
 	mkdir -p $(ECO_BUILD)/patch
 	python3 eco/derive_patch.py --base $(RESULTS)/6_final.v --def $(FINAL_DEF) --new $(ECO_NETLIST) \
 	  --patch eco/patch.txt --liberty $(TYP_LIBERTY) --tcl $(ECO_BUILD)/patch/edits.tcl \
@@ -46,7 +49,7 @@ eco-patch: eco-synth layout
 	grep -E "^(compare points|before the patch|after the patch|spares used)" $(ECO_BUILD)/patch/patch.rpt
 
 # ECO LAYOUT
-# Release 1.1's final database is the start. The stage reruns when the
+# The head's final database is the start. The stage reruns when the
 # edits, its script or the start change, then the flow's final report and
 # GDS merge run on it as their own variant.
 eco-layout: eco-patch

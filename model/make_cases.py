@@ -461,8 +461,12 @@ def traffic_group(builder, rng, line, settings):
     builder.rear_at_front(line, x, x + rng.randrange(0, 30), cls=rng.randrange(1, 64), conf=rng.randrange(150, 256))
 
 
-def event_run(seed, event=(1, 3), resume=3, traffic=(0, 3), lines=10):
-    """Traffic on line 0 before the event window and again on the resume line."""
+def event_run(seed, event=(1, 3), resume=3, traffic=(0, 3), lines=10, restart_changes=None):
+    """Traffic on line 0 before the event window and again on the resume line.
+
+    restart_changes gives a second set, committed in the event window while
+    the streams are stopped and used from the restart at the resume line.
+    """
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=12, valve_delay=6,
                           pair_min=200, front_only_min=160, rear_only_min=160, margin=3)
     rng = random.Random(seed)
@@ -471,7 +475,10 @@ def event_run(seed, event=(1, 3), resume=3, traffic=(0, 3), lines=10):
         traffic_group(builder, rng, line, settings)
     timing = Timing(front_lines=lines, rear_lines=lines, rear_offset=400,
                     event_first=event[0], event_last=event[1], resume_line=resume)
-    return builder.scene(timing), [(0, settings)], {"resume": resume}
+    extra = {"resume": resume}
+    if restart_changes:
+        extra["restart"] = settings.with_(**restart_changes)
+    return builder.scene(timing), [(0, settings)], extra
 
 
 RUNS = {
@@ -483,7 +490,8 @@ RUNS = {
     "sparse": sparse,
     "merge": merge,
     "ahb": lambda: event_run(21, event=(0, 3), resume=3, traffic=(0, 2), lines=9),
-    "bist": lambda: event_run(22, event=(1, 3), resume=3, lines=10),
+    "bist": lambda: event_run(22, event=(1, 7), resume=7, traffic=(0, 7), lines=15,
+                              restart_changes={"valve_delay": 7, "margin": 12, "pair_min": 60000}),
     "core_reset": lambda: event_run(23),
     "host_reset": probe,
     "both_resets": lambda: event_run(25),
@@ -577,12 +585,12 @@ def check_commits(name, scene, phases, commits, result):
                 result.doubts.append(f"{decision.kind} decision in flight at the commit on line {commit}")
 
 
-def check_resume(scene, phases, result, model, window, resume, restart):
+def check_resume(scene, phases, result, model, window, resume, restart, restart_settings=None):
     """Counts from the snapshot with clear at the resume line, and the valve words a restart leaves.
 
     A restart clears the wheel and drops every object in flight, so from the
     resume line on the words and counts are those of the objects after the
-    window alone.
+    window alone, under the restart's own settings where the run gives them.
     """
     if not restart:
         return model.status(result.events, clear_time=resume * LINE_CLOCKS, margin=CLEAR_MARGIN)
@@ -591,7 +599,7 @@ def check_resume(scene, phases, result, model, window, resume, restart):
             result.doubts.append(f"segment on line {seg.line} inside the event window")
     after = Scene(scene.timing, [seg for seg in scene.front if seg.line >= resume],
                   [seg for seg in scene.rear if seg.line >= resume])
-    after_model = Model(after, phases)
+    after_model = Model(after, [(0, restart_settings)] if restart_settings else phases)
     after_result = after_model.run()
     result.doubts.extend(after_result.doubts)
     for line in range(resume, len(result.valves)):
@@ -619,7 +627,7 @@ def write_run(name, out_root, quiet_output=False):
     check_commits(name, scene, phases, commits, result)
     if "resume" in extra:
         status = check_resume(scene, phases, result, model, (timing.event_first, timing.event_last),
-                              extra["resume"], name in RESTARTS)
+                              extra["resume"], name in RESTARTS, extra.get("restart"))
         for field in ("APPLY_LINE", "RQ_PEAK"):
             status[STATUS_NAMES.index(field)] = UNKNOWN
         if name in RESTARTS:
@@ -638,7 +646,8 @@ def write_run(name, out_root, quiet_output=False):
         result.doubts.append("samples and gap do not fit in a line")
     if any(word == (1 << 128) - 1 for word in result.valves):
         result.doubts.append("a valve word of all ones reads as an end record")
-    for problem in [p for _, settings in phases for p in settings.check_legal() if settings.valve_delay > 1]:
+    checked = [settings for _, settings in phases] + ([extra["restart"]] if "restart" in extra else [])
+    for problem in [p for settings in checked for p in settings.check_legal() if settings.valve_delay > 1]:
         result.doubts.append(f"settings: {problem}")
     if result.doubts:
         raise SystemExit(f"{name}: model outcome is not exact:\n  " + "\n  ".join(sorted(set(result.doubts))[:20]))
@@ -655,11 +664,14 @@ def write_run(name, out_root, quiet_output=False):
     for stale in os.listdir(folder):
         os.remove(os.path.join(folder, stale))
     write_words(os.path.join(folder, "settings.hex"), phases[0][1].to_words())
-    if len(phases) > 1 or "alternate" in extra:
+    if len(phases) > 1 or "alternate" in extra or "restart" in extra:
         settings_list = [settings for _, settings in phases]
         if "alternate" in extra:
             settings_list.append(extra["alternate"])
             commits = [timing.event_first]
+        if "restart" in extra:
+            settings_list.append(extra["restart"])
+            commits = [extra["resume"]]
         for number, settings in enumerate(settings_list, start=1):
             write_words(os.path.join(folder, f"settings_{number}.hex"), settings.to_words())
         write_words(os.path.join(folder, "phases.hex"), commits, end=True)

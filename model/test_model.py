@@ -5,6 +5,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import make_cases
 from dvm import run_model, STATUS_NAMES
 from labeler import Labeler
 from scene import Segment, Scene, Timing
@@ -258,6 +259,22 @@ class Matching(unittest.TestCase):
         counts = status(result)
         self.assertEqual((counts["FRONT_ONLY"], counts["REJECTS"], counts["LATE_REJECT"]), (1, 1, 0))
         self.assertEqual([line for line, word in enumerate(result.valves) if word], [6])
+
+
+class Restart(unittest.TestCase):
+    def test_words_after_a_restart_follow_its_own_settings(self):
+        scene, phases, extra = make_cases.RUNS["bist"]()
+        resume = extra["resume"]
+        result = run_model(scene, phases)
+        counts = make_cases.check_resume(scene, phases, result, None, (scene.timing.event_first,
+                                         scene.timing.event_last), resume, True, extra["restart"])
+        after = Scene(scene.timing, [seg for seg in scene.front if seg.line >= resume],
+                      [seg for seg in scene.rear if seg.line >= resume])
+        own = run_model(after, [(0, extra["restart"])])
+        first = run_model(after, phases)
+        self.assertEqual(result.valves[resume:], own.valves[resume:])
+        self.assertNotEqual(own.valves[resume:], first.valves[resume:])
+        self.assertEqual(counts[STATUS_NAMES.index("REJECTS")], own.status[STATUS_NAMES.index("REJECTS")])
 
 
 class Formats(unittest.TestCase):

@@ -234,8 +234,7 @@ module dvm_ahb
                      || (command_snapshot && snapshot_busy)
                      || (command_bist && !(quiesced_now && quiesce && quiesce_next))
                      || (command_bist && (commit_busy || snapshot_busy || bist_running))
-                     || (quiesce_change && quiesce_next && commit_busy)
-                     || (quiesce_change && !quiesce_next && bist_running);
+                     || (quiesce_change && !quiesce_next && (bist_running || commit_busy));
 
   assign ctrl_accept    = ctrl_phase && !ctrl_refused;
   assign commit_start   = ctrl_accept && command_commit;

@@ -201,7 +201,8 @@ module dvm_core_control
         end
       endcase
 
-      if (landed) begin
+      // A commit that lands while the core re-initializes leaves CFG_NEEDED set
+      if (landed && core_ready) begin
         cfg_needed <= 1'b0;
       end
     end
@@ -266,7 +267,8 @@ module dvm_core_control
           end
         end
         COMMIT_WAIT: begin
-          if (core_ready && !quiesce && (pending_q == '0) && !bist_running) begin
+          // A commit in flight goes on through a quiesce, so that QUIESCE ends it
+          if (core_ready && (pending_q == '0) && !bist_running) begin
             copy_index   <= 5'd0;
             commit_state <= COMMIT_COPY;
           end
@@ -342,6 +344,10 @@ module dvm_core_control
       end else if (apply_line_wait && front_line_event) begin
         apply_line_wait <= 1'b0;
         apply_line      <= front_line_number;
+      end else if (apply_line_wait && !accept) begin
+        // A quiesce that ends a commit applies it as on a stopped core
+        apply_line_wait <= 1'b0;
+        apply_line      <= '0;
       end
     end
   end

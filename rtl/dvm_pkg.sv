@@ -2,7 +2,7 @@
 package dvm_pkg;
 
   // INTERFACE
-  localparam int INTERFACE_VERSION = 1;
+  localparam int INTERFACE_VERSION = 2;
 
   // SETTINGS WORDS
   localparam int SETTINGS_WORDS = 24;          // words 24 to 63 are reserved and not stored

@@ -73,12 +73,6 @@ else
   failed=$((failed + 2))
 fi
 
-# RELEASE 1.2 ON THE PATCHED COPY
-run eco_source make --no-print-directory eco-src
-run eco_model_selftest python3 -m unittest discover -s build/eco/src/model
-run eco_cases_current bash -c 'rm -rf build/ci/eco_cases && python3 build/eco/src/model/make_cases.py --out build/ci/eco_cases > /dev/null && diff -r -x README.rst build/ci/eco_cases build/eco/src/tests/cases'
-run eco_function signoff run signoff/elbaite_dvm_eco.toml --only lock,design,bench -j 10 --out build/ci/eco_function
-
 echo "ci: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -16,6 +16,8 @@ module elbaite_dvm_tb;
   localparam int MAX_LINES = 4096;
   localparam int MAX_TRANSFERS = 160;
   localparam int PROBE_COMMIT_PHASE = 2100;   // clock of a line at which commits in traffic are made
+  localparam int INTERFACE_VERSION = 2;
+  localparam int QUIESCE_LAND_CLOCKS = 40;    // core clocks from the core seeing QUIESCE to a commit in flight landing
 
   localparam logic [11:0] ADDR_STATUS_WORD = 12'h100;
   localparam logic [11:0] ADDR_CTRL = 12'h200;
@@ -1029,9 +1031,9 @@ module elbaite_dvm_tb;
     ahb_expect(ADDR_STATUS, 32'h0, 32'h1 << CFG_NEEDED, {what, ": CFG_NEEDED after the commit"});
   endtask
 
-  task automatic take_snapshot(bit clear, string what);
+  task automatic take_snapshot(bit clear, string what, logic [31:0] keep = 32'h0);   // keep: CTRL bits written with it
     logic [31:0] data;
-    ahb_write(ADDR_CTRL, clear ? (CTRL_SNAPSHOT | CTRL_SNAPSHOT_CLEAR) : CTRL_SNAPSHOT);
+    ahb_write(ADDR_CTRL, (clear ? (CTRL_SNAPSHOT | CTRL_SNAPSHOT_CLEAR) : CTRL_SNAPSHOT) | keep);
     snapshot_cycle = core_cycle;
     wait_status(SNAPSHOT_BUSY, 1'b0, 200, what);
     ahb_read(ADDR_INT_STATUS, data);
@@ -1152,8 +1154,9 @@ module elbaite_dvm_tb;
   task automatic read_params(string what);
     logic [31:0] data;
     ahb_read(ADDR_PARAMS, data);
-    if (data[3:0] < 4'd4 || data[3:0] > 4'd6 || data[7:4] !== 4'h0 || data[15:8] !== 8'd1 || data[31:16] !== 16'h0)
-      fail($sformatf("%s: PARAMS reads %h, expected LANES 4 to 6 and version 1", what, data));
+    if (data[3:0] < 4'd4 || data[3:0] > 4'd6 || data[7:4] !== 4'h0 || data[15:8] !== 8'(INTERFACE_VERSION)
+        || data[31:16] !== 16'h0)
+      fail($sformatf("%s: PARAMS reads %h, expected LANES 4 to 6 and version %0d", what, data, INTERFACE_VERSION));
     else
       lanes = int'(data[3:0]);
   endtask
@@ -1514,28 +1517,40 @@ module elbaite_dvm_tb;
     ahb_write(ADDR_INT_ENABLE, 32'h0);
 
     // COMMANDS AND THEIR REFUSALS
+    // QUIESCE is taken during the commit, which then lands in the quiesce.
+    // Clearing QUIESCE is refused while COMMIT_BUSY is set.
     write_settings(case_settings);
     clear_interrupts(INT_EVENTS);
     xfer_clear();
     xfer_add(1'b1, ADDR_CTRL, CTRL_COMMIT);
-    xfer_add(1'b1, 12'h05C, ~case_settings[23]);
-    xfer_add(1'b1, ADDR_CTRL, CTRL_COMMIT);
     xfer_add(1'b1, ADDR_CTRL, CTRL_QUIESCE);
-    xfer_add(1'b1, ADDR_CTRL, CTRL_BIST_START);
-    xfer_add(1'b0, 12'h05C, 32'h0);
+    xfer_add(1'b1, ADDR_CTRL, 32'h0);
     xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b1, 12'h05C, ~case_settings[23]);
+    xfer_add(1'b1, ADDR_CTRL, CTRL_COMMIT | CTRL_QUIESCE);
+    xfer_add(1'b1, ADDR_CTRL, CTRL_BIST_START | CTRL_QUIESCE);
+    xfer_add(1'b0, 12'h05C, 32'h0);
+    xfer_add(1'b0, ADDR_CTRL, 32'h0);
     ahb_execute();
-    if (xfer_error[0] !== 1'b0 || xfer_error[1] !== 1'b1 || xfer_error[2] !== 1'b1 || xfer_error[3] !== 1'b1
-        || xfer_error[4] !== 1'b1 || xfer_error[5] !== 1'b0)
-      fail($sformatf("ahb: commit with writes behind it answered %b%b%b%b%b%b, expected OKAY, then ERROR for the settings write, COMMIT, QUIESCE and BIST_START",
-                     xfer_error[0], xfer_error[1], xfer_error[2], xfer_error[3], xfer_error[4], xfer_error[5]));
-    if (xfer_rdata[5] !== (case_settings[23] & settings_mask(23)))
-      fail($sformatf("ahb: settings word 23 reads %h after a write during the commit", xfer_rdata[5]));
-    if (xfer_rdata[6][COMMIT_BUSY] !== 1'b1 || xfer_rdata[6][QUIESCED] !== 1'b0)
-      fail($sformatf("ahb: STATUS %h during the commit", xfer_rdata[6]));
-    wait_status(COMMIT_BUSY, 1'b0, 2 * LINE_CLOCKS, "ahb: commit");
+    if (xfer_error[0] !== 1'b0 || xfer_error[1] !== 1'b0 || xfer_error[2] !== 1'b1 || xfer_error[3] !== 1'b0
+        || xfer_error[4] !== 1'b1 || xfer_error[5] !== 1'b1 || xfer_error[6] !== 1'b1 || xfer_error[7] !== 1'b0)
+      fail($sformatf("ahb: commit with writes behind it answered %b%b%b%b%b%b%b%b, expected OKAY for COMMIT and QUIESCE, then ERROR for clearing QUIESCE, the settings write, COMMIT and BIST_START",
+                     xfer_error[0], xfer_error[1], xfer_error[2], xfer_error[3], xfer_error[4], xfer_error[5],
+                     xfer_error[6], xfer_error[7]));
+    if (xfer_rdata[7] !== (case_settings[23] & settings_mask(23)))
+      fail($sformatf("ahb: settings word 23 reads %h after a write during the commit", xfer_rdata[7]));
+    if (xfer_rdata[3][COMMIT_BUSY] !== 1'b1 || xfer_rdata[3][BIST_BUSY] !== 1'b0 || xfer_rdata[8] !== CTRL_QUIESCE)
+      fail($sformatf("ahb: STATUS %h and CTRL %h during the commit", xfer_rdata[3], xfer_rdata[8]));
+    wait_status(COMMIT_BUSY, 1'b0, 2 * LINE_CLOCKS, "ahb: commit in the quiesce");
     ahb_expect(ADDR_INT_STATUS, 32'h1 << INT_COMMIT_DONE, INT_EVENTS & ~(32'h1 << INT_CFG_NEEDED), "ahb: after the commit");
-    expect_status(32'h0, 32'h1 << CFG_NEEDED, "ahb: CFG_NEEDED after the commit");
+    wait_status(QUIESCED, 1'b1, 60, "ahb: quiesce during the commit");
+    ahb_write(ADDR_CTRL, 32'h0);
+    streams_reinit();
+    wait_status(QUIESCED, 1'b0, 60, "ahb: end of the quiesce after the commit");
+    wait_core_ready("ahb: end of the quiesce after the commit");
+    expect_status(STATUS_FRESH, 32'hFFFF_FFFF, "ahb: STATUS after the quiesce that ended the commit");
+    clear_interrupts(INT_EVENTS);
+    commit("ahb: commit after the quiesce");
     clear_interrupts(INT_EVENTS);
 
     xfer_clear();
@@ -1768,8 +1783,113 @@ module elbaite_dvm_tb;
     write_settings(case_settings);
     disarm_valves(1'b1);
     commit("bist: commit after BIST");
-    event_end("bist");
+    quiesce_stopped_commit("bist");
     finish_case("bist");
+  endtask
+
+  // COMMIT ENDED BY QUIESCE
+  // A commit made while both streams are stopped in mid-line waits for line
+  // starts that never come, so COMMIT_BUSY stays set. QUIESCE is taken, every
+  // unit applies at once and the commit lands with APPLY_LINE 0. After the
+  // quiesce, and a BIST in it, the same words are committed again, and both
+  // streams restart at the resume line with the case's second set, against
+  // the model's words.
+  task automatic quiesce_stopped_commit(string what);
+    logic [31:0] status;
+    logic [31:0] apply_before;
+    longint start;
+    int cycles;
+    int bound;
+    if (phase_count != 1 || phase_lines[0] != resume_line || resume_line < 0)
+      fail($sformatf("%s: the case must give settings_2.hex for the restart at the resume line", what));
+
+    // APPLY LINE OF A COMMIT IN TRAFFIC
+    wait_front_position(stream_line[0] + 1, 300);
+    require_streaming({what, ": commit in traffic"});
+    commit({what, ": commit in traffic"});
+    wait_front_position(stream_line[0] + 1, 300);
+    take_snapshot(1'b0, {what, ": apply line in traffic"});
+    apply_before = status_words[W_APPLY_LINE];
+    if (apply_before == 32'h0 || apply_before > status_words[W_FRONT_LINE])
+      fail($sformatf("%s: APPLY_LINE %0d at FRONT_LINE %0d after a commit in traffic", what, apply_before,
+                     status_words[W_FRONT_LINE]));
+
+    // STREAMS STOPPED IN MID-LINE
+    wait_front_position(stream_line[0], 1000);
+    stop_streams();
+    if (stream_line[0] >= resume_line)
+      fail($sformatf("%s: streams stopped in line %0d, not before the resume line %0d", what, stream_line[0], resume_line));
+    write_settings(phase_settings[0]);
+    clear_interrupts(INT_EVENTS);
+    ahb_write(ADDR_CTRL, CTRL_COMMIT);
+    repeat (LINE_CLOCKS + 400) @(posedge core_clk);
+    read_status(status);
+    if (status[COMMIT_BUSY] !== 1'b1 || status[QUIESCED] !== 1'b0 || status[CFG_NEEDED] !== 1'b0)
+      fail($sformatf("%s: STATUS %h a line after a commit with the streams stopped, expected COMMIT_BUSY alone", what, status));
+    ahb_expect(ADDR_INT_STATUS, 32'h0, 32'h1 << INT_COMMIT_DONE, {what, ": COMMIT_DONE with the streams stopped"});
+
+    // QUIESCE ENDS THE COMMIT
+    // The bound counts from the start of the QUIESCE write: its three cycles,
+    // two synchronizer stages and a register into the core, the landing, the
+    // acknowledge back through two hclk stages and the busy flag, and one
+    // STATUS poll.
+    bound = $rtoi($ceil(real'(QUIESCE_LAND_CLOCKS + 3) * core_period / HCLK_PERIOD)) + 8;
+    start = hclk_cycle;
+    xfer_clear();
+    xfer_add(1'b1, ADDR_CTRL, CTRL_QUIESCE, 3'b010, 2'b10, 0, 0);
+    xfer_add(1'b1, ADDR_CTRL, 32'h0, 3'b010, 2'b10, 0, 1);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b1, ADDR_CTRL, CTRL_BIST_START | CTRL_QUIESCE, 3'b010, 2'b10, 0, 1);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b0, ADDR_CTRL, 32'h0);
+    ahb_execute();
+    note($sformatf("%s: QUIESCE, then its clear answered %s with STATUS %h after it, BIST_START %s with STATUS %h after it",
+                   what, xfer_error[1] ? "ERROR" : "OKAY", xfer_rdata[2], xfer_error[3] ? "ERROR" : "OKAY", xfer_rdata[4]));
+    if (xfer_rdata[2][COMMIT_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %h right after the refused clear of QUIESCE, expected COMMIT_BUSY", what, xfer_rdata[2]));
+    if (xfer_rdata[5] !== CTRL_QUIESCE)
+      fail($sformatf("%s: CTRL %h after refused writes during the commit, expected QUIESCE kept", what, xfer_rdata[5]));
+    wait_status(COMMIT_BUSY, 1'b0, bound, {what, ": commit ended by QUIESCE"});
+    cycles = int'(hclk_cycle - start);
+    note($sformatf("%s: COMMIT_BUSY clear %0d hclk cycles after the QUIESCE write (bound %0d), APPLY_LINE %0d before",
+                   what, cycles, bound, apply_before));
+    if (cycles > bound)
+      fail($sformatf("%s: COMMIT_BUSY cleared %0d hclk cycles after the QUIESCE write, bound %0d", what, cycles, bound));
+    ahb_expect(ADDR_INT_STATUS, 32'h1 << INT_COMMIT_DONE, INT_EVENTS & ~(32'h1 << INT_CFG_NEEDED),
+               {what, ": COMMIT_DONE of the commit ended by QUIESCE"});
+    wait_status(QUIESCED, 1'b1, 60, {what, ": quiesce with the commit in flight"});
+    expect_status((32'h1 << CORE_READY) | (32'h1 << QUIESCED), (32'h1 << CORE_READY) | (32'h1 << QUIESCED)
+                  | (32'h1 << COMMIT_BUSY) | (32'h1 << BIST_BUSY), {what, ": STATUS after the commit ended"});
+    take_snapshot(1'b0, {what, ": apply line in the quiesce"}, CTRL_QUIESCE);
+    ahb_expect(ADDR_CTRL, CTRL_QUIESCE, 32'hFFFF_FFFF, {what, ": CTRL after the snapshot in the quiesce"});
+    if (status_words[W_APPLY_LINE] !== 32'h0)
+      fail($sformatf("%s: APPLY_LINE %0d after the commit ended by QUIESCE, expected 0 (was %0d)", what,
+                     status_words[W_APPLY_LINE], apply_before));
+    read_params({what, ": quiesced"});
+    clear_interrupts(INT_EVENTS);
+
+    // BIST once the commit has ended
+    ahb_write(ADDR_CTRL, CTRL_BIST_START | CTRL_QUIESCE);
+    wait_status(BIST_BUSY, 1'b0, 4000, {what, ": BIST after the commit ended by QUIESCE"});
+    ahb_expect(ADDR_INT_STATUS, 32'h1 << INT_BIST_DONE, INT_EVENTS & ~(32'h1 << INT_CFG_NEEDED), {what, ": BIST_DONE"});
+    ahb_expect(ADDR_BIST_RESULT, 32'h0003_0000, 32'hFFFF_FFFF, {what, ": BIST_RESULT"});
+    clear_interrupts(INT_EVENTS);
+
+    // RESTART WITH THE SECOND SET
+    ahb_write(ADDR_CTRL, 32'h0);
+    streams_reinit();
+    wait_status(QUIESCED, 1'b0, 60, {what, ": end of the quiesce"});
+    wait_core_ready({what, ": end of the quiesce"});
+    expect_status((32'h1 << CORE_READY) | (32'h1 << CFG_NEEDED), (32'h1 << CORE_READY) | (32'h1 << CFG_NEEDED)
+                  | (32'h1 << COMMIT_BUSY) | (32'h1 << QUIESCED) | (32'h1 << STREAMING), {what, ": STATUS after the quiesce"});
+    ahb_expect(12'h05C, phase_settings[0][23] & settings_mask(23), 32'hFFFF_FFFF, {what, ": settings words kept"});
+    clear_interrupts(INT_EVENTS);
+    commit({what, ": commit of the second set"});
+    event_end(what);
+    read_status(status);
+    if (status[STREAMING] !== 1'b0)
+      fail($sformatf("%s: STREAMING set before the restart", what));
+    launch_streams(resume_line, case_front_lines - resume_line, case_rear_lines - resume_line, case_rear_offset);
   endtask
 
   // Measures a handshake from the end of its command write to the busy

@@ -5,8 +5,10 @@
 // minimum length of the specification, in every hclk cycle of a transfer
 // between the two clocks: the settings commit in traffic, the first commit
 // on a core that waits for one, the status snapshot (with clear) and the
-// BIST (request, march and return of the result). Each transfer's length is
-// measured first, without a reset, and the sweep then cuts it at every
+// BIST (request, march and return of the result), and QUIESCE written in
+// every hclk cycle of the commit in traffic, alone and then with the reset.
+// Each transfer's length is measured first, without a reset, and the sweep
+// then cuts it at every
 // offset from three cycles before the end of its CTRL write to three cycles
 // after its busy flag fell. After each cut the bench checks, at the ports
 // only, the outcome that the specifications give, and streams a scene whose
@@ -14,8 +16,8 @@
 // start state is whatever the simulator gives (random in two-state with
 // +verilator+rand+reset+2). One simulation sweeps one reset kind
 // (+kind=host|core|both) over the transfers in +transfers=commit,first,
-// snapshot,bist (all unless given), prints each transfer's length and the
-// offsets cut, and ends with SWEEP PASS or SWEEP FAIL.
+// snapshot,bist,quiesce (all unless given), prints each transfer's length
+// and the offsets cut, and ends with SWEEP PASS or SWEEP FAIL.
 //
 // Plusargs: +kind=K, +transfers=LIST, +seed=N (hclk phase and cut
 // fractions), +kmin=N, +kmax=N (limit the offsets), +word_every=N (after a
@@ -32,7 +34,7 @@ module reset_sweep_tb;
   localparam int VALVE_DELAY = 6;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_SAMPLE = 8.0;
-  localparam int MAX_LINES = 32768;
+  localparam int MAX_LINES = 65536;
   localparam int MAXQ = 48;
   localparam int STATUS_WORDS = 26;
   localparam int SETTINGS_USED = 24;
@@ -190,9 +192,14 @@ module reset_sweep_tb;
   // view: 0-7 class 32j+1 (A only), 8-15 class 32(j-8)+2 (B only), 16 class 3
   // with conf 120 (CONF_MIN, A only), 17 class 3, 6 samples (AREA_MIN, A only,
   // from the set of the next line, in whose scan it closes), 18 class 3
-  // (always). MATCH_DIST 0 and distinct boxes: nothing pairs, every object is
-  // a front-only or rear-only reject, VALVE_DELAY 6, MARGIN 0.
+  // (always). Distinct boxes far beyond MATCH_DIST: nothing pairs, every
+  // object is a front-only or rear-only reject, VALVE_DELAY 6.
+  // The sets also differ in every word from 18 to 23. Only MARGIN shows at
+  // the valves: under B each reject also opens the valves either side of
+  // its own. The other differences (SKEW_MAX, MATCH_DIST, weights, PAIR_MIN
+  // and the single-view minima) leave every decision as it is.
   logic [31:0] set_words [2][SETTINGS_USED];
+  int set_margin [2] = '{0, 4};
   logic [15:0] front_pix [2][ACTIVE_SAMPLES];
   logic [15:0] rear_pix [2][ACTIVE_SAMPLES];
 
@@ -228,13 +235,22 @@ module reset_sweep_tb;
     return 1'b1;
   endfunction
 
-  function automatic logic [127:0] expected_word(int line, int set_m, int set_a);
+  // set_v is the set of the valve scheduler, whose MARGIN widens each mask
+  function automatic logic [127:0] expected_word(int line, int set_m, int set_a, int set_v);
     logic [127:0] word;
     word = '0;
     for (int view = 0; view < 2; view++)
       for (int slot = 0; slot < OBJECT_SLOTS; slot++)
-        if (slot_rejected(slot, set_m, set_a))
-          word[slot_valve(view, slot, line % 2)] = 1'b1;
+        if (slot_rejected(slot, set_m, set_a)) begin
+          int low;
+          int high;
+          low = 16 * slot_valve(view, slot, line % 2) + 3 - set_margin[set_v];
+          high = 16 * slot_valve(view, slot, line % 2) + 2 + slot_width(slot) + set_margin[set_v];
+          low = low < 0 ? 0 : low;
+          high = high > ACTIVE_SAMPLES - 1 ? ACTIVE_SAMPLES - 1 : high;
+          for (int valve = low / 16; valve <= high / 16; valve++)
+            word[valve] = 1'b1;
+        end
     return word;
   endfunction
 
@@ -256,12 +272,12 @@ module reset_sweep_tb;
       set_words[set_index][8] |= 32'h8;
       set_words[set_index][16] = set_index == 0 ? 32'h0000_6464 : 32'h0000_9696;
       set_words[set_index][17] = set_index == 0 ? 32'h0004_0004 : 32'h0008_0008;
-      set_words[set_index][18] = 32'h0;             // SKEW_MIN = SKEW_NOM = SKEW_MAX = 0
-      set_words[set_index][19] = 32'h0;             // MATCH_DIST 0
-      set_words[set_index][20] = 32'h0;             // weights
-      set_words[set_index][21] = 32'h0001_FFFF;     // PAIR_MIN
-      set_words[set_index][22] = 32'h0003_0000;     // both single-view rules on, minimum 0
-      set_words[set_index][23] = 32'(VALVE_DELAY);  // MARGIN 0
+      set_words[set_index][18] = set_index == 0 ? 32'h0 : 32'h0001_0000;            // SKEW_MAX 0 or 1
+      set_words[set_index][19] = set_index == 0 ? 32'h0 : 32'h0000_0064;            // MATCH_DIST 0 or 100
+      set_words[set_index][20] = set_index == 0 ? 32'h0 : 32'h0000_0303;            // weights
+      set_words[set_index][21] = set_index == 0 ? 32'h0001_FFFF : 32'h0001_2345;    // PAIR_MIN
+      set_words[set_index][22] = set_index == 0 ? 32'h0003_0000 : 32'h0003_5040;   // both single-view rules, minima under 120
+      set_words[set_index][23] = 32'(VALVE_DELAY) | (32'(set_margin[set_index]) << 8);
     end
     for (int parity = 0; parity < 2; parity++) begin
       for (int x = 0; x < ACTIVE_SAMPLES; x++) begin
@@ -342,6 +358,7 @@ module reset_sweep_tb;
   bit restart_pending = 1'b1;
   real restart_floor = 0.0;  // stop, then the earliest time at which a commit could land
   bit landing_armed = 1'b0;  // a commit may have landed since the stop
+  real grace_until = 0.0;    // a line start driven before this may still give its word after a QUIESCE
   int s0 = 0;                // stream line of front line 0
   int mon_line = -1;
   int since = 1 << 20;
@@ -364,6 +381,8 @@ module reset_sweep_tb;
 
   function automatic void check_valves();
     logic [127:0] expected;
+    logic [127:0] wide;         // valves that may or may not be open
+    bit graced;
     if (since < (1 << 20))
       since++;
     if (start_driven) begin
@@ -389,29 +408,39 @@ module reset_sweep_tb;
       fail($sformatf("valve: vw_valid %0d clocks after a line start, expected only at %0d%s", since, VALVE_OFFSET, where));
       return;
     end
-    if (restart_pending) begin
+    // a line start that the core took just before it saw QUIESCE gives its word as while running
+    graced = restart_pending && line_time[mon_line] < grace_until && line_time[mon_line] > restart_floor - 60.0;
+    if (restart_pending && !graced) begin
       if (!landing_armed || line_time[mon_line] <= restart_floor)
         fail($sformatf("valve: word for a line start at %0.1f ns, before a commit could land after the stop (%s %0.1f ns)%s",
                        line_time[mon_line], landing_armed ? "landing possible from" : "stopped at", restart_floor, where));
       s0 = mon_line;
       restart_pending = 1'b0;
       running = 1'b1;
-    end else if (!running) begin
+    end else if (!running && !graced) begin
       fail($sformatf("valve: vw_valid while the core is stopped%s", where));
       return;
     end
+    wide = '0;
     if (mon_line - s0 < VALVE_DELAY) begin
       expected = '0;
       words_zero++;
     end else begin
       int line;
       line = mon_line - VALVE_DELAY;
-      expected = expected_word(line, line_set[line], line_set[line + 1]);
+      // An object of a line is decided in one of the next three, and takes
+      // the margin of the set there. Where those differ, each mask may be
+      // either: the centre valves must be open, their neighbours may be.
+      expected = expected_word(line, line_set[line], line_set[line + 1], line_set[line + 1]);
+      if (line_set[line + 1] != line_set[line + 2] || line_set[line + 2] != line_set[line + 3]) begin
+        expected = expected_word(line, line_set[line], line_set[line + 1], 0);
+        wide = expected_word(line, line_set[line], line_set[line + 1], 1) & ~expected;
+      end
       words_content++;
     end
     if (show_words)
       note($sformatf("valve: stream line %0d front line %0d mask %h", mon_line, mon_line - s0, vw_mask));
-    if (vw_mask !== expected)
+    if ((vw_mask & ~wide) !== expected)
       fail($sformatf("valve: front line %0d (stream line %0d) mask %h, expected %h (sets %0d/%0d)%s", mon_line - s0, mon_line,
                      vw_mask, expected, mon_line >= VALVE_DELAY ? line_set[mon_line - VALVE_DELAY] : -1,
                      mon_line >= VALVE_DELAY - 1 ? line_set[mon_line - VALVE_DELAY + 1] : -1, where));
@@ -708,8 +737,8 @@ module reset_sweep_tb;
       words[index] = q_rdata[index];
   endtask
 
-  task automatic snapshot(string what);
-    ahb_write(ADDR_CTRL, CTRL_SNAPSHOT);
+  task automatic snapshot(string what, logic [31:0] keep = 32'h0);   // keep: CTRL bits written with it
+    ahb_write(ADDR_CTRL, CTRL_SNAPSHOT | keep);
     poll_bit(SNAPSHOT_BUSY, 1'b0, 100, {what, ": snapshot"});
     read_words(what);
   endtask
@@ -968,15 +997,18 @@ module reset_sweep_tb;
   endtask
 
   // SWEEP COUNTS
-  int cuts [4] = '{0, 0, 0, 0};
-  int lengths [4] = '{-1, -1, -1, -1};
-  int first_offset [4] = '{0, 0, 0, 0};
-  int last_offset [4] = '{-1, -1, -1, -1};
+  int cuts [6] = '{0, 0, 0, 0, 0, 0};
+  int lengths [6] = '{-1, -1, -1, -1, -1, -1};
+  int first_offset [6] = '{0, 0, 0, 0, 0, 0};
+  int last_offset [6] = '{-1, -1, -1, -1, -1, -1};
   // commit: landed / not; snapshot: hresetn cleared, core_rst_n copies from
-  // before / not; bist: BIST_RESULT PASS / 0; first commit: landed / not
-  int outcome_a [4] = '{0, 0, 0, 0};
-  int outcome_b [4] = '{0, 0, 0, 0};
-  string transfer_names [4] = '{"commit in traffic", "snapshot", "bist", "first commit"};
+  // before / not; bist: BIST_RESULT PASS / 0; first commit: landed / not;
+  // quiesce alone: clear of QUIESCE refused / taken; quiesce with the reset:
+  // COMMIT_DONE after hresetn, request served after core_rst_n / not
+  int outcome_a [6] = '{0, 0, 0, 0, 0, 0};
+  int outcome_b [6] = '{0, 0, 0, 0, 0, 0};
+  string transfer_names [6] = '{"commit in traffic", "snapshot", "bist", "first commit", "quiesce in a commit, alone",
+                                "quiesce in a commit, with the reset"};
   localparam int PRE = 3;           // offsets before the end of the CTRL write
 
   function automatic bit offset_wanted(int k);
@@ -1710,6 +1742,254 @@ module reset_sweep_tb;
     end
   endtask
 
+  // QUIESCE IN A COMMIT
+  // A commit in traffic as above, and QUIESCE written with its address phase
+  // in the hclk cycle that starts k cycles after the end of the CTRL write
+  // of COMMIT (k = -1: right behind it), up to three cycles after the
+  // commit's own length. Alone, a clear of QUIESCE follows at once and must
+  // be refused while the commit is in flight, the commit lands within the
+  // bound with COMMIT_DONE, and a snapshot in the quiesce shows APPLY_LINE 0
+  // unless the commit had applied in traffic first. With the reset, it falls
+  // two cycles after the QUIESCE write, when the core has seen QUIESCE:
+  // hresetn clears QUIESCE, the core re-initializes and the streams stay
+  // ignored until the next COMMIT, also when the commit lands in the
+  // re-initialization; core_rst_n leaves QUIESCE set, ends the handshake with
+  // COMMIT_DONE and the core quiesces again; both resets leave the registers
+  // as after power-up. Every cut ends with the host clearing QUIESCE,
+  // committing the new set and checking the restart.
+  localparam int QUIESCE_LAND_CLOCKS = 40;
+  int quiesce_land_max = 0;       // hclk cycles from the QUIESCE write to COMMIT_BUSY low, alone
+  int quiesce_land_bound = 0;
+  int quiesce_length = -1;
+  int apply_misses = 0;           // snapshots with an APPLY_LINE that the rules do not give
+
+  // The first wrong APPLY_LINE fails, later ones are counted and fail once
+  // more at the end, so that the sweep runs to its end.
+  function automatic void apply_miss(string text);
+    apply_misses++;
+    if (apply_misses == 1)
+      fail(text);
+  endfunction
+
+  // A commit of the set in use, in traffic, so that APPLY_LINE holds a line
+  // other than 0 before the next cut: a commit ended by QUIESCE must then
+  // change it to 0.
+  task automatic commit_same();
+    int line;
+    real met;
+    poll_bit(COMMIT_BUSY, 1'b0, 3 * LINE_CLOCKS / 2, {where, " busy before the commit in traffic"});
+    wait_phase(300, line);
+    ahb_write(ADDR_CTRL, CTRL_COMMIT);
+    poll_bit(COMMIT_BUSY, 1'b0, 3 * LINE_CLOCKS / 2, {where, " commit in traffic"});
+    wait_position(line + 2, 300);
+  endtask
+
+  function automatic real core_clocks(int count);
+    return 7.352 * real'(count);
+  endfunction
+
+  // Writes QUIESCE at offset k of the commit in flight and returns the end
+  // of that write. Alone, a clear of QUIESCE and a STATUS read follow.
+  task automatic quiesce_write(int k, bit alone, real end_time, output real quiesce_end, output int first);
+    real predicted;
+    q_clear();
+    first = 0;
+    if (k < 0) begin
+      q_add(1'b1, ADDR_CTRL, CTRL_COMMIT, 0);
+      first = 1;
+      predicted = end_time + 2.0 * HCLK_PERIOD;
+    end else begin
+      commit_write(0);
+      q_clear();
+      if (end_time + HCLK_PERIOD * real'(k) + HCLK_PERIOD / 2.0 > $realtime)
+        #(end_time + HCLK_PERIOD * real'(k) + HCLK_PERIOD / 2.0 - $realtime);
+      predicted = $realtime + 10.0 + 2.0 * HCLK_PERIOD;
+    end
+    q_add(1'b1, ADDR_CTRL, CTRL_QUIESCE, 0);
+    if (alone) begin
+      q_add(1'b1, ADDR_CTRL, 32'h0, 2);
+      q_add(1'b0, ADDR_STATUS, 32'h0);
+    end
+    // a line start before the core sees QUIESCE may still give its word
+    grace_until = predicted + core_clocks(6);
+    stop_core_view($realtime);
+    q_start_now = 1'b1;
+    bus_execute();
+    quiesce_end = q_time[first];
+    if (quiesce_end < predicted - 0.01 || quiesce_end > predicted + 0.01)
+      fail($sformatf("bench: the QUIESCE write ended at %0.1f ns, predicted %0.1f ns%s", quiesce_end, predicted, where));
+  endtask
+
+  task automatic quiesce_alone(int k, real quiesce_end, int first);
+    bit refused;
+    real met;
+    logic [31:0] status;
+    int cycles;
+    int apply;
+    refused = q_err[first + 1] === 1'b1;
+    if (k <= quiesce_length - 8 && refused == break_expect)
+      fail($sformatf("quiesce: clearing QUIESCE right after it was %s during the commit (STATUS %h after it)%s%s",
+                     pick(refused, "refused", "taken"), q_rdata[first + 2], pick(break_expect, " (+break=expect)", ""), where));
+    if (k >= quiesce_length + 1 && refused)
+      fail($sformatf("quiesce: clearing QUIESCE refused after the commit had ended%s", where));
+    if (refused) begin
+      outcome_a[4]++;
+      poll_bit(COMMIT_BUSY, 1'b0, 200, {where, " commit ended by QUIESCE"});
+      cycles = $rtoi($ceil((p_met_time - quiesce_end) / HCLK_PERIOD - 0.01));
+      if (cycles > quiesce_land_max)
+        quiesce_land_max = cycles;
+      if (cycles > quiesce_land_bound)
+        fail($sformatf("quiesce: COMMIT_BUSY low %0d hclk cycles after the QUIESCE write, bound %0d%s", cycles,
+                       quiesce_land_bound, where));
+      poll_bit(QUIESCED, 1'b1, 60, {where, " quiesce"});
+      q_clear();
+      q_add(1'b0, ADDR_STATUS, 32'h0);
+      q_add(1'b0, ADDR_INT_STATUS, 32'h0);
+      q_add(1'b0, ADDR_CTRL, 32'h0);
+      bus_execute();
+      expect_bits(q_rdata[0], (32'h1 << CORE_READY) | (32'h1 << QUIESCED),
+                  (32'h1 << CORE_READY) | (32'h1 << QUIESCED) | (32'h1 << COMMIT_BUSY) | (32'h1 << BIST_BUSY),
+                  "quiesce: STATUS after the commit ended");
+      expect_bits(q_rdata[1], 32'h1 << INT_COMMIT_DONE, 32'h1 << INT_COMMIT_DONE, "quiesce: INT_STATUS after the commit ended");
+      expect_bits(q_rdata[2], CTRL_QUIESCE, 32'hFFFF_FFFF, "quiesce: CTRL after the refused clear");
+      snapshot(where, CTRL_QUIESCE);
+      read_status(status);
+      expect_bits(status, 32'h1 << QUIESCED, 32'h1 << QUIESCED, "quiesce: STATUS after the snapshot in the quiesce");
+      apply = int'(words[W_APPLY_LINE]);
+      if ((s_line <= commit_line || quiesce_end < line_time[commit_line + 1]) && apply != 0)
+        apply_miss($sformatf("quiesce: APPLY_LINE %0d after a commit ended by QUIESCE before it could apply, expected 0%s", apply, where));
+      else if (apply != 0 && apply != ((commit_line + 1 - s0) & 12'hFFF) && apply != ((commit_line + 2 - s0) & 12'hFFF))
+        apply_miss($sformatf("quiesce: APPLY_LINE %0d, expected 0 or the apply line in traffic (front line %0d or %0d, QUIESCE %0.1f ns after the start of the first)%s",
+                       apply, commit_line + 1 - s0, commit_line + 2 - s0, quiesce_end - line_time[commit_line + 1], where));
+      ahb_write(ADDR_CTRL, 32'h0, 0);
+    end else begin
+      outcome_b[4]++;
+      read_status(status);
+      expect_bits(status, 32'h0, 32'h1 << COMMIT_BUSY, "quiesce: STATUS after the clear was taken");
+    end
+    wait_reinit("quiesce");
+  endtask
+
+  task automatic quiesce_reset(int k, real quiesce_end);
+    logic [31:0] status;
+    real met;
+    int apply;
+    cut_wait(quiesce_end, 2);
+    apply_reset(kind);
+    case (kind)
+      0: begin
+        poll_bit(COMMIT_BUSY, 1'b0, 3 * LINE_CLOCKS / 2, {where, " after the cut"});
+        wait_reinit("hresetn");
+        repeat (LINE_CLOCKS) @(posedge core_clk);
+        q_clear();
+        q_add(1'b0, ADDR_STATUS, 32'h0);
+        q_add(1'b0, ADDR_CTRL, 32'h0);
+        q_add(1'b0, ADDR_INT_STATUS, 32'h0);
+        bus_execute();
+        expect_bits(q_rdata[0], (32'h1 << CORE_READY) | (32'h1 << CFG_NEEDED),
+                    (32'h1 << CORE_READY) | (32'h1 << CFG_NEEDED) | (32'h1 << COMMIT_BUSY) | (32'h1 << QUIESCED) | (32'h1 << STREAMING),
+                    "hresetn: STATUS a line after the quiesce that ended the commit (streams ignored)");
+        expect_bits(q_rdata[1], 32'h0, 32'hFFFF_FFFF, "hresetn: CTRL after the cut");
+        if (q_rdata[2][INT_COMMIT_DONE])
+          outcome_a[5]++;
+        else
+          outcome_b[5]++;
+        snapshot(where);
+        apply = int'(words[W_APPLY_LINE]);
+        if ((s_line <= commit_line || quiesce_end < line_time[commit_line + 1]) && apply != 0)
+          apply_miss($sformatf("hresetn: APPLY_LINE %0d after the quiesce that ended the commit, expected 0%s", apply, where));
+        else if (apply != 0 && apply != ((commit_line + 1 - s0) & 12'hFFF) && apply != ((commit_line + 2 - s0) & 12'hFFF))
+          apply_miss($sformatf("hresetn: APPLY_LINE %0d, expected 0 or the apply line in traffic (front line %0d or %0d, QUIESCE %0.1f ns after the start of the first)%s",
+                         apply, commit_line + 1 - s0, commit_line + 2 - s0, quiesce_end - line_time[commit_line + 1], where));
+      end
+      1: begin
+        poll((32'h1 << CORE_READY) | (32'h1 << COMMIT_BUSY), 32'h1 << CORE_READY, 700, {where, " after the cut"}, met);
+        poll_bit(QUIESCED, 1'b1, 100, {where, " quiesce again after the initialization"});
+        q_clear();
+        q_add(1'b0, ADDR_STATUS, 32'h0);
+        q_add(1'b0, ADDR_INT_STATUS, 32'h0);
+        q_add(1'b0, ADDR_CTRL, 32'h0);
+        bus_execute();
+        status = q_rdata[0];
+        expect_bits(q_rdata[1], 32'h1 << INT_COMMIT_DONE, 32'h1 << INT_COMMIT_DONE, "core reset: INT_STATUS after the cut");
+        expect_bits(q_rdata[2], CTRL_QUIESCE, 32'hFFFF_FFFF, "core reset: CTRL after the cut, QUIESCE must stay");
+        expect_bits(status, 32'h1 << CORE_READY, (32'h1 << CORE_READY) | (32'h1 << COMMIT_BUSY) | (32'h1 << STREAMING),
+                    "core reset: STATUS in the quiesce after the cut");
+        // the host has seen the acknowledge from offset 1 on, so the request
+        // is not served again
+        if (k >= 1 && status[CFG_NEEDED] !== 1'b1)
+          fail($sformatf("core reset: STATUS %h, the commit landed after the reset though the host had seen its acknowledge%s",
+                         status, where));
+        if (status[CFG_NEEDED] === 1'b0)
+          outcome_a[5]++;
+        else
+          outcome_b[5]++;
+        ahb_write(ADDR_CTRL, 32'h0, 0);
+        wait_reinit("core reset");
+      end
+      default: begin
+        check_fresh({where, " after the resets"});
+        outcome_b[5]++;
+      end
+    endcase
+  endtask
+
+  task automatic sweep_quiesce();
+    real end_time;
+    real quiesce_end;
+    int apply_before;
+    int saved_a;
+    int saved_b;
+    int first;
+    int k;
+    // measure
+    where = " (quiesce, measured commit)";
+    saved_a = outcome_a[0];
+    saved_b = outcome_b[0];
+    snapshot(where);
+    apply_before = int'(words[W_APPLY_LINE]);
+    commit_start(end_time);
+    commit_write(0);
+    poll_bit(COMMIT_BUSY, 1'b0, 3 * LINE_CLOCKS / 2, where);
+    quiesce_length = $rtoi((p_met_time - q_time[0]) / HCLK_PERIOD + 0.5);
+    commit_outcome_host(100000, apply_before);
+    outcome_a[0] = saved_a;
+    outcome_b[0] = saved_b;
+    quiesce_land_bound = $rtoi($ceil(core_clocks(QUIESCE_LAND_CLOCKS + 3) / HCLK_PERIOD)) + 5;
+    note($sformatf("quiesce in a commit: commit handshake %0d hclk cycles, landing bound %0d hclk cycles after the QUIESCE write",
+                   quiesce_length, quiesce_land_bound));
+    first_int_allowed = 32'hF;
+    for (int pass = 0; pass < 2 && !finished; pass++) begin
+      lengths[4 + pass] = quiesce_length;
+      first_offset[4 + pass] = kmin > -1 ? kmin : -1;
+      for (k = first_offset[4 + pass]; k <= quiesce_length + 3 && k <= kmax; k++) begin
+        where = $sformatf(" (QUIESCE %s at offset %0d)", pick(pass == 0, "alone", "with the reset"), k);
+        if (pass == 0 || kind == 0)
+          commit_same();
+        commit_start(end_time);
+        quiesce_write(k, pass == 0, end_time, quiesce_end, first);
+        cuts[4 + pass]++;
+        last_offset[4 + pass] = k;
+        if (k % 100 == 0)
+          note($sformatf("%s: offset %0d of %0d", transfer_names[4 + pass], k, quiesce_length + 3));
+        if (pass == 0)
+          quiesce_alone(k, quiesce_end, first);
+        else
+          quiesce_reset(k, quiesce_end);
+        cur_set = 1 - commit_old;
+        commit_fresh(cur_set, where);
+        check_restart(where, pass == 1 && kind != 0);
+        if (word_every > 0 && k % word_every == 0)
+          wait_position(s0 + VALVE_DELAY + 2, 20);
+        if (finished)
+          break;
+      end
+    end
+    first_int_allowed = kind == 2 ? 32'hF : 32'h7;
+    if (apply_misses > 1)
+      fail($sformatf("quiesce: %0d snapshots in all with an APPLY_LINE that is neither 0 nor the apply line in traffic", apply_misses));
+  endtask
+
   // A last stretch of lines, so that every run compares valve words.
   task automatic final_lines();
     int line;
@@ -1725,6 +2005,7 @@ module reset_sweep_tb;
     bit do_first;
     bit do_snapshot;
     bit do_bist;
+    bit do_quiesce;
     int number;
     real started;
     if ($value$plusargs("kind=%s", kind_name)) begin
@@ -1739,11 +2020,12 @@ module reset_sweep_tb;
       endcase
     end
     if (!$value$plusargs("transfers=%s", transfers))
-      transfers = "commit,first,snapshot,bist";
+      transfers = "commit,first,snapshot,bist,quiesce";
     do_commit = 1'b0;
     do_first = 1'b0;
     do_snapshot = 1'b0;
     do_bist = 1'b0;
+    do_quiesce = 1'b0;
     begin
       string item;
       item = "";
@@ -1754,8 +2036,9 @@ module reset_sweep_tb;
             "first": do_first = 1'b1;
             "snapshot": do_snapshot = 1'b1;
             "bist": do_bist = 1'b1;
+            "quiesce": do_quiesce = 1'b1;
             default: begin
-              $display("SWEEP FAIL unknown transfer '%s' in +transfers (commit, first, snapshot, bist)", item);
+              $display("SWEEP FAIL unknown transfer '%s' in +transfers (commit, first, snapshot, bist, quiesce)", item);
               $finish;
             end
           endcase
@@ -1801,13 +2084,18 @@ module reset_sweep_tb;
       sweep_snapshot();
     if (do_bist && !finished)
       sweep_bist();
+    if (do_quiesce && !finished)
+      sweep_quiesce();
     if (!finished)
       final_lines();
-    for (int index = 0; index < 4; index++)
+    for (int index = 0; index < 6; index++)
       if (lengths[index] >= 0)
         $display("SWEEP transfer %s: length %0d hclk cycles, cut at offsets %0d to %0d (%0d cuts, every cycle), outcomes %0d/%0d",
                  transfer_names[index], lengths[index], first_offset[index], last_offset[index], cuts[index], outcome_a[index],
                  outcome_b[index]);
+    if (quiesce_length >= 0)
+      $display("SWEEP notes: QUIESCE in a commit, %0d cases alone and %0d with the reset, %0d in all; the commit ended by QUIESCE alone cleared COMMIT_BUSY at most %0d hclk cycles after the QUIESCE write (bound %0d); %0d wrong APPLY_LINE",
+               cuts[4], cuts[5], cuts[4] + cuts[5], quiesce_land_max, quiesce_land_bound, apply_misses);
     $display("SWEEP valve words: %0d compared with scene words, %0d zero after a restart; %0d stream lines, %0.3f ms simulated",
              words_content, words_zero, s_line + 1, $realtime / 1.0e6);
     if (kind == 1)

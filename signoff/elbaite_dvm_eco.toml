@@ -1,116 +1,0 @@
-include = "signoff/elbaite_dvm.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-# Release 1.2: the patched RTL's netlist and the ECO layout on the spare
-# cells of release 1.1's routed database
-[vars]
-layout = "build/eco"
-
-[files]
-synth = "$layout/synth/elbaite_dvm.v"
-def = "$layout/results/6_final.def"
-gds = "$layout/results/6_final.gds"
-
-# FROZEN BASE
-[frozen]
-start = "build/flow/results/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO: only connections change, on spare cells that release 1.1 placed"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/elbaite_dvm.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/elbaite_dvm.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/elbaite_dvm.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# POWER
-# The workload's front line 3 is the one whole line on which both views carry
-# 256 runs and every lane is busy, so power is taken over that line.
-[power]
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "AHB-Lite: the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.bist_req", "u_ahb.commit_req", "u_ahb.quiesce", "u_ahb.snap_req", "u_core_control.bist_ack", "u_core_control.bist_busy", "u_core_control.cfg_needed", "u_core_control.commit_ack", "u_core_control.core_ready", "u_core_control.fault", "u_core_control.idle", "u_core_control.quiesced", "u_core_control.snap_ack", "u_core_control.streaming"]
-reason = "four-phase request and acknowledge levels and status levels, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["core_rst_n"]
-to = ["u_ahb.u_core_ready_sync.stage_1", "u_ahb.u_core_ready_sync.stage_2", "u_core_reset.stage_1", "u_core_reset.stage_2"]
-reason = "the core reset asserts asynchronously into the core release synchronizer and clears the fabric's core-ready synchronizer at once"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.snap_clear"]
-reason = "the clear request is held with the snapshot request, and the core uses it only once its synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_control.g_snapshot[*].stored"]
-reason = "the core's snapshot copy is held while the acknowledge is high, and the fabric loads it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.g_holding[*].g_bit[*].g_used.stored"]
-to = ["u_core_control.cfg_data"]
-reason = "the holding register is held from the commit request to the fall of the acknowledge, and the core loads it only after its synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist.result", "u_bist.complete"]
-reason = "BIST results are held once the controller ends, and the fabric loads them on the synchronized fall of the busy flag"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ahb.*"]
-to = ["scan_out"]
-reason = "fabric flops go last in their chains, so such a chain ends on a fabric register bit, which one depends on placement; scan_out is read by the tester only in shift, where one clock runs every register"
