@@ -281,3 +281,53 @@ copy showed it, and two more mux2 cells end that wait with APPLY_LINE 0.
        in every hclk cycle of the commit, alone and with each reset, 1,668
        to 1,670 cases a kind; both pass on the patched copy (run record
        signoff_release_1_2)
+
+Release 2.0
+===========
+
+Release 1.1's netlist came to 54.76% of the frozen core at scan size,
+against the outline's 53.0%, because the run queues grew from 8 to 20
+entries after RTL freeze (377ff69, 85,878 um2 of the 86,700 um2 added
+since). Release 2.0 recovers the area inside the same outline with release
+1.2's function. At 53.0% the core holds 1.5496 mm2 of standard cells at
+scan size beside 1.0365 mm2 of macros. Release 1.2's RTL synthesizes to
+1.6396 mm2, so about 90,000 um2 had to go, some 1,420 scan flops at
+63.5 um2. The diagnosis and the figures of each step are in run record
+r02_area_recovery. The plan, measured at synthesis before each change was
+made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Recovery
+     - Unit
+     - At synthesis (um2, scan size)
+     - How function is kept
+   * - Synthesis at high effort in place of medium
+     - all
+     - 16,090
+     - Same RTL. Counted only as far as the placed figure falls with it.
+   * - Units load their active settings straight from the holding
+       register at their apply points, and their shadow copies and the
+       settings bus go (698 flops and 24 clock gates)
+     - both labelers, correlator, fusion, valve, core control
+     - 56,199
+     - The holding register changes only when a COMMIT is accepted,
+       which is refused while COMMIT_BUSY is set, and the acknowledge
+       falls only after every unit has applied. A shadow therefore always
+       held what the holding register holds at the apply. The copy state
+       keeps its 24 clocks, so the handshake keeps its length.
+   * - Run queue of 16 entries in place of 20
+     - both labelers
+     - 28,457
+     - The line-end bound gives at most 16 runs waiting besides the head,
+       so 16 entries hold them with none to spare. Both run-queue scenes
+       are checked as before.
+   * - Candidates measured and left: effort max (368 more), goal area
+       (3,550 at medium), registers merged by synthesis (7,433, but the
+       rtl check cannot follow merged registers), run queue of 17 or 18
+       entries (10,635 or 15,061 more than 16)
+     -
+     -
+     -
