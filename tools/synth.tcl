@@ -39,7 +39,7 @@ set ::env(SDC_MODE) $::env(SYNTH_MODE)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/elbaite_dvm.v
 write_register_record $out/registers.txt
 
