@@ -785,12 +785,10 @@ Settings cross from hclk to core_clk through a four-phase handshake.
    word gets an ERROR response and changes nothing.
 3. The core synchronizes the request. In the first core clock in which it
    sees the request high it raises ``commit_ack`` (second review, case 4).
-   It then copies the holding register into its shadow register over the
-   internal settings bus, within 128 core clocks. It starts the copy at
-   once, unless the previous commit has been applied by some units but not
-   yet by all. It then waits until they have, which takes at most one line
-   while both streams run. A landed commit that no unit has applied yet is
-   simply replaced.
+   It then runs its copy step of 24 core clocks, one a settings word. It
+   starts the copy at once, unless the previous commit has been applied by
+   some units but not yet by all. It then waits until they have, which
+   takes at most one line while both streams run.
 4. The AHB side drops the request when it sees the acknowledge high.
 5. The core drops the acknowledge when the request is low, the copy has
    finished and every unit has applied the new settings. The commit has
@@ -845,9 +843,9 @@ A commit cut by core_rst_n does not land at all, in both releases. The
 registers then read CORE_READY 0 and CFG_NEEDED 1, and the settings words and
 holding register keep the host's values for the next COMMIT.
 
-A landed commit clears CFG_NEEDED. The units then load their active settings
-from the shadow in one clock, at the first line start of their view after the
-commit has landed. A line start during a copy applies nothing. The points
+A landed commit clears CFG_NEEDED. Each unit loads its active settings from
+the holding register in one clock, at the first line start of its view after
+the copy step. A line start during the copy applies nothing. The points
 are:
 
 .. list-table::
@@ -872,8 +870,17 @@ quiesce the first commit applies to every unit at front line 0 and rear
 line 0.
 
 core_rst_n sets every active setting to zero, so that nothing in the core
-reads an undefined setting before the first commit. The shadow copies are
-not reset, and a commit writes every one of them before any unit applies.
+reads an undefined setting before the first commit.
+
+The holding register changes only when a COMMIT is accepted, which is
+refused while COMMIT_BUSY is set, and COMMIT_BUSY stays set until the
+acknowledge falls after every unit has applied. The units therefore read the
+holding register across the clock boundary only while it is stable, and their
+active settings are loaded directly from it. Releases 1.1 and 1.2 copied the
+words over a settings bus into a shadow register in each unit first, which
+held the same values at every apply. Release 2.0 removed the shadows and the
+bus (about 56,000 um2 at scan size) and kept the copy step's length, so that
+a commit's handshake takes as long as before.
 
 Status snapshot
 ===============
@@ -1033,8 +1040,7 @@ directly in the hclk domain (DR-6).
      - Leaves
      - Minimum length
    * - core_rst_n alone
-     - every core flip-flop except the settings shadow copies and the core
-       snapshot register, all counters, the core side of every handshake,
+     - every core flip-flop except the core snapshot register, all counters, the core side of every handshake,
        the hclk-side core-ready flag (asynchronously), the active settings
        (to zero)
      - the hclk side, settings holding register, SRAM contents

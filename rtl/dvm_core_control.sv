@@ -10,7 +10,6 @@ module dvm_core_control
 
   // Requests from the fabric side, synchronized here
   input  logic                            commit_req,
-  input  logic [SETTINGS_WORDS-1:0][31:0] holding,        // stable while commit_req or commit_ack
   input  logic                            snap_req,
   input  logic                            snap_clear,     // stable while snap_req
   input  logic                            bist_req,
@@ -38,10 +37,7 @@ module dvm_core_control
   output logic                            accept_rear,
   output logic                            quiesce,
 
-  // Settings bus
-  output logic                            cfg_valid,
-  output logic [5:0]                      cfg_index,
-  output logic [31:0]                     cfg_data,
+  // Settings apply to the units, which load from the holding register
   output logic                            cfg_apply,
   input  logic [PENDING-1:0]              cfg_pending,
 
@@ -99,9 +95,7 @@ module dvm_core_control
   logic                          quiesce_exit;
   commit_t                       commit_state;
   logic [4:0]                    copy_index;
-  logic [31:0]                   copy_word;
   logic [1:0]                    settle_count;
-  logic                          copy_active;
   logic                          copy_last;
   logic                          apply_now;
   logic                          apply_line_wait;
@@ -116,7 +110,6 @@ module dvm_core_control
   logic [RQ_PEAK_BITS-1:0]       rq_peak;
   logic [STATUS_WORDS-1:0][15:0] snapshot_next;
 
-  logic                          cfg_data_clk;
   logic                          snapshot_clk;
   logic                          peak_clk;
 
@@ -239,8 +232,9 @@ module dvm_core_control
 
   // COMMIT
   // The acknowledge stays high until the request is low and every unit has applied the
-  // settings, so the holding register is read only while the fabric side keeps it stable.
-  assign copy_active = (commit_state == COMMIT_COPY);
+  // settings, so the units read the holding register only while the fabric side keeps it
+  // stable. The copy state keeps its 24 clocks, one a settings word, so that the handshake
+  // takes as long as it did while the words went over a settings bus.
   assign copy_last   = (copy_index == 5'(SETTINGS_WORDS - 1));
   assign apply_now   = (commit_state == COMMIT_APPLY) && (!accept || front_line_event);
   assign landed      = (commit_state == COMMIT_SETTLE) && (settle_count == 2'(SETTLE_CLOCKS - 1)) && (pending_q == '0);
@@ -251,12 +245,8 @@ module dvm_core_control
       commit_ack   <= 1'b0;
       copy_index   <= 5'd0;
       settle_count <= 2'd0;
-      cfg_valid    <= 1'b0;
-      cfg_index    <= 6'd0;
       cfg_apply    <= 1'b0;
     end else begin
-      cfg_valid <= copy_active;
-      cfg_index <= 6'(copy_index);
       cfg_apply <= apply_now;
 
       case (commit_state)
@@ -299,33 +289,6 @@ module dvm_core_control
           end
         end
       endcase
-    end
-  end
-
-  // Holding register words are taken only while copying, which follows the synchronized request
-  dvm_clock_gate u_cfg_data_gate (
-    .clk         (clk),
-    .enable      (copy_active),
-    .test_enable (scan_en),
-    .gclk        (cfg_data_clk)
-  );
-
-  // copy_index never passes the last word, but its five bits could, so the word is chosen by a mux
-  // over the existing words alone.
-  always_comb begin
-    copy_word = holding[0];
-    for (int word = 1; word < SETTINGS_WORDS; word++) begin
-      if (copy_index == 5'(word)) begin
-        copy_word = holding[word];
-      end
-    end
-  end
-
-  always_ff @(posedge cfg_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_data <= 32'd0;
-    end else begin
-      cfg_data <= copy_word;
     end
   end
 

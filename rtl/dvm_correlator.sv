@@ -9,10 +9,10 @@ module dvm_correlator #(
   input  logic                accept,
   input  logic                line_start,          // accepted front line start
 
-  // SETTINGS BUS
-  input  logic                cfg_valid,
-  input  logic [5:0]          cfg_index,
-  input  logic [31:0]         cfg_data,
+  // SETTINGS IN THE HOLDING REGISTER
+  input  logic [7:0]          held_skew_min,
+  input  logic [7:0]          held_skew_max,
+  input  logic [11:0]         held_match_distance,
   input  logic                cfg_apply,
   output logic                cfg_pending,
 
@@ -73,31 +73,11 @@ module dvm_correlator #(
   endfunction
 
   // SETTINGS
-  logic [7:0]  shadow_skew_min;
-  logic [7:0]  shadow_skew_max;
-  logic [11:0] shadow_match_distance;
   logic [7:0]  skew_min;
   logic [7:0]  skew_max;
   logic [11:0] match_distance;
-  logic        shadow_clk;
   logic        active_clk;
   logic        apply;
-
-  dvm_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (cfg_valid && (cfg_index == 6'd18 || cfg_index == 6'd19)),
-    .test_enable (scan_en),
-    .gclk        (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    if (cfg_index == 6'd18) begin
-      shadow_skew_min <= cfg_data[7:0];
-      shadow_skew_max <= cfg_data[23:16];
-    end else begin
-      shadow_match_distance <= cfg_data[11:0];
-    end
-  end
 
   assign apply = cfg_pending && (line_start || !accept);
 
@@ -125,9 +105,9 @@ module dvm_correlator #(
       skew_max <= '0;
       match_distance <= '0;
     end else begin
-      skew_min <= shadow_skew_min;
-      skew_max <= shadow_skew_max;
-      match_distance <= shadow_match_distance;
+      skew_min <= held_skew_min;
+      skew_max <= held_skew_max;
+      match_distance <= held_match_distance;
     end
   end
 

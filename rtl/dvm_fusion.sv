@@ -7,10 +7,14 @@ module dvm_fusion (
   input  logic        accept,
   input  logic        line_start,
 
-  // SETTINGS BUS
-  input  logic        cfg_valid,
-  input  logic [5:0]  cfg_index,
-  input  logic [31:0] cfg_data,
+  // SETTINGS IN THE HOLDING REGISTER
+  input  logic [7:0]  held_front_weight,
+  input  logic [7:0]  held_rear_weight,
+  input  logic [16:0] held_pair_min,
+  input  logic [7:0]  held_front_min,
+  input  logic [7:0]  held_rear_min,
+  input  logic        held_front_enable,
+  input  logic        held_rear_enable,
   input  logic        cfg_apply,
   output logic        cfg_pending,
 
@@ -55,13 +59,6 @@ module dvm_fusion (
   localparam logic [1:0] KIND_BYPASS = 2'd3;
 
   // SETTINGS
-  logic [7:0]  shadow_front_weight;
-  logic [7:0]  shadow_rear_weight;
-  logic [16:0] shadow_pair_min;
-  logic [7:0]  shadow_front_min;
-  logic [7:0]  shadow_rear_min;
-  logic        shadow_front_enable;
-  logic        shadow_rear_enable;
   logic [7:0]  front_weight;
   logic [7:0]  rear_weight;
   logic [16:0] pair_min;
@@ -69,32 +66,8 @@ module dvm_fusion (
   logic [7:0]  rear_min;
   logic        front_enable;
   logic        rear_enable;
-  logic        shadow_clk;
   logic        active_clk;
   logic        apply;
-
-  dvm_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (cfg_valid && (cfg_index == 6'd20 || cfg_index == 6'd21 || cfg_index == 6'd22)),
-    .test_enable (scan_en),
-    .gclk        (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    if (cfg_index == 6'd20) begin
-      shadow_front_weight <= cfg_data[7:0];
-      shadow_rear_weight <= cfg_data[15:8];
-    end
-    if (cfg_index == 6'd21) begin
-      shadow_pair_min <= cfg_data[16:0];
-    end
-    if (cfg_index == 6'd22) begin
-      shadow_front_min <= cfg_data[7:0];
-      shadow_rear_min <= cfg_data[15:8];
-      shadow_front_enable <= cfg_data[16];
-      shadow_rear_enable <= cfg_data[17];
-    end
-  end
 
   assign apply = cfg_pending && (line_start || !accept);
 
@@ -115,7 +88,7 @@ module dvm_fusion (
     .gclk        (active_clk)
   );
 
-  // Zero until the first commit lands, because nothing defines the shadows before it.
+  // Zero until the first commit lands, because the holding register is not reset.
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_weight <= '0;
@@ -126,13 +99,13 @@ module dvm_fusion (
       front_enable <= '0;
       rear_enable <= '0;
     end else begin
-      front_weight <= shadow_front_weight;
-      rear_weight <= shadow_rear_weight;
-      pair_min <= shadow_pair_min;
-      front_min <= shadow_front_min;
-      rear_min <= shadow_rear_min;
-      front_enable <= shadow_front_enable;
-      rear_enable <= shadow_rear_enable;
+      front_weight <= held_front_weight;
+      rear_weight <= held_rear_weight;
+      pair_min <= held_pair_min;
+      front_min <= held_front_min;
+      rear_min <= held_rear_min;
+      front_enable <= held_front_enable;
+      rear_enable <= held_rear_enable;
     end
   end
 

@@ -1,6 +1,6 @@
 // Run labeler of one view: reject runs, 8-connected blobs and their closed object records.
 module dvm_labeler #(
-  parameter int VIEW = 0                   // 0 front, 1 rear (rear settings, mirrored x)
+  parameter int VIEW = 0                   // 0 front, 1 rear (mirrored x)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,9 +10,9 @@ module dvm_labeler #(
   input  logic [7:0]  in_class,
   input  logic [7:0]  in_conf,
   input  logic        accept,
-  input  logic        cfg_valid,
-  input  logic [5:0]  cfg_index,
-  input  logic [31:0] cfg_data,
+  input  logic [255:0] held_mask,        // this view's settings in the holding register
+  input  logic [7:0]   held_threshold,
+  input  logic [13:0]  held_area,
   input  logic        cfg_apply,
   output logic        cfg_pending,
   output logic        obj_valid,
@@ -47,23 +47,21 @@ module dvm_labeler #(
   logic         line_begin;
   logic         line_parity;
 
-  dvm_labeler_settings #(
-    .VIEW (VIEW)
-  ) u_settings (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .cfg_valid   (cfg_valid),
-    .cfg_index   (cfg_index),
-    .cfg_data    (cfg_data),
-    .cfg_apply   (cfg_apply),
-    .accept      (accept),
-    .line_begin  (line_begin),
-    .engine_odd  (line_parity),
-    .cfg_pending (cfg_pending),
-    .mask        (mask),
-    .threshold   (threshold),
-    .area_min    (area_min)
+  dvm_labeler_settings u_settings (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .held_mask      (held_mask),
+    .held_threshold (held_threshold),
+    .held_area      (held_area),
+    .cfg_apply      (cfg_apply),
+    .accept         (accept),
+    .line_begin     (line_begin),
+    .engine_odd     (line_parity),
+    .cfg_pending    (cfg_pending),
+    .mask           (mask),
+    .threshold      (threshold),
+    .area_min       (area_min)
   );
 
   // RUN EXTRACTION

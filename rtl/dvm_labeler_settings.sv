@@ -1,13 +1,11 @@
-// Reject-class mask, confidence threshold and minimum blob area of one view, shadow and active copies.
-module dvm_labeler_settings #(
-  parameter int VIEW = 0
-) (
+// Reject-class mask, confidence threshold and minimum blob area of one view, as applied.
+module dvm_labeler_settings (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         cfg_valid,
-  input  logic [5:0]   cfg_index,
-  input  logic [31:0]  cfg_data,
+  input  logic [255:0] held_mask,          // holding register, stable from the commit to its landing
+  input  logic [7:0]   held_threshold,
+  input  logic [13:0]  held_area,
   input  logic         cfg_apply,
   input  logic         accept,
   input  logic         line_begin,          // accepted line start of this view
@@ -18,70 +16,9 @@ module dvm_labeler_settings #(
   output logic [13:0]  area_min             // for the closes of the engine's line
 );
 
-  localparam logic [5:0] MASK_WORD = (VIEW == 0) ? 6'd0 : 6'd8;
-  localparam logic [5:0] THRESHOLD_WORD = 6'd16;
-  localparam int THRESHOLD_BIT = (VIEW == 0) ? 0 : 8;
-  localparam logic [5:0] AREA_WORD = 6'd17;
-  localparam int AREA_BIT = (VIEW == 0) ? 0 : 16;
-
-  logic [255:0] shadow_mask;
-  logic [7:0]   shadow_threshold;
   logic         copy;
-  logic         threshold_load;
-  logic         threshold_clk;
   logic         active_clk;
-  logic [13:0]  shadow_area;
   logic [13:0]  active_area;
-  logic         area_load;
-  logic         area_clk;
-
-  // SHADOW
-  for (genvar word = 0; word < 8; word++) begin : g_shadow_word
-    logic        load;
-    logic        word_clk;
-    logic [31:0] word_q;
-
-    assign load = cfg_valid && (cfg_index == MASK_WORD + 6'(word));
-
-    dvm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gclk        (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_q <= cfg_data;
-    end
-
-    assign shadow_mask[32*word +: 32] = word_q;
-  end
-
-  assign threshold_load = cfg_valid && (cfg_index == THRESHOLD_WORD);
-
-  dvm_clock_gate u_threshold_gate (
-    .clk         (clk),
-    .enable      (threshold_load),
-    .test_enable (scan_en),
-    .gclk        (threshold_clk)
-  );
-
-  always_ff @(posedge threshold_clk) begin
-    shadow_threshold <= cfg_data[THRESHOLD_BIT +: 8];
-  end
-
-  assign area_load = cfg_valid && (cfg_index == AREA_WORD);
-
-  dvm_clock_gate u_area_gate (
-    .clk         (clk),
-    .enable      (area_load),
-    .test_enable (scan_en),
-    .gclk        (area_clk)
-  );
-
-  always_ff @(posedge area_clk) begin
-    shadow_area <= cfg_data[AREA_BIT +: 14];
-  end
 
   // APPLY
   // The copy lands at the edge that also registers the line start sample, so the whole line is classified with it.
@@ -102,16 +39,16 @@ module dvm_labeler_settings #(
     .gclk        (active_clk)
   );
 
-  // Zero until the first commit lands, because nothing defines the shadows before it.
+  // Zero until the first commit lands, because the holding register is not reset.
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= '0;
       threshold <= '0;
       active_area <= '0;
     end else begin
-      mask <= shadow_mask;
-      threshold <= shadow_threshold;
-      active_area <= shadow_area;
+      mask <= held_mask;
+      threshold <= held_threshold;
+      active_area <= held_area;
     end
   end
 
@@ -125,7 +62,7 @@ module dvm_labeler_settings #(
   logic        even_clk;
   logic        odd_clk;
 
-  assign line_area = copy ? shadow_area : active_area;
+  assign line_area = copy ? held_area : active_area;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

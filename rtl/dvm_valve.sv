@@ -8,10 +8,10 @@ module dvm_valve (
   input  logic         line_start,                // accepted front line start
   input  logic [11:0]  line_number,               // its front line number
 
-  // SETTINGS BUS
-  input  logic         cfg_valid,
-  input  logic [5:0]   cfg_index,
-  input  logic [31:0]  cfg_data,
+  // SETTINGS IN THE HOLDING REGISTER
+  input  logic [7:0]   held_skew_nominal,
+  input  logic [7:0]   held_delay,
+  input  logic [7:0]   held_margin,
   input  logic         cfg_apply,
   output logic         cfg_pending,
 
@@ -52,31 +52,11 @@ module dvm_valve (
 );
 
   // SETTINGS
-  logic [7:0] shadow_skew_nominal;
-  logic [7:0] shadow_delay;
-  logic [7:0] shadow_margin;
   logic [7:0] skew_nominal;
   logic [7:0] delay;
   logic [7:0] margin;
-  logic       shadow_clk;
   logic       active_clk;
   logic       apply;
-
-  dvm_clock_gate u_shadow_gate (
-    .clk         (clk),
-    .enable      (cfg_valid && (cfg_index == 6'd18 || cfg_index == 6'd23)),
-    .test_enable (scan_en),
-    .gclk        (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    if (cfg_index == 6'd18) begin
-      shadow_skew_nominal <= cfg_data[15:8];
-    end else begin
-      shadow_delay <= cfg_data[7:0];
-      shadow_margin <= cfg_data[15:8];
-    end
-  end
 
   assign apply = cfg_pending && (line_start || !accept);
 
@@ -97,16 +77,16 @@ module dvm_valve (
     .gclk        (active_clk)
   );
 
-  // Zero until the first commit lands, because nothing defines the shadows before it.
+  // Zero until the first commit lands, because the holding register is not reset.
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       skew_nominal <= '0;
       delay <= '0;
       margin <= '0;
     end else begin
-      skew_nominal <= shadow_skew_nominal;
-      delay <= shadow_delay;
-      margin <= shadow_margin;
+      skew_nominal <= held_skew_nominal;
+      delay <= held_delay;
+      margin <= held_margin;
     end
   end
 

@@ -76,8 +76,8 @@ reason = "the core's snapshot copy is held while the acknowledge is high, and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.g_holding[*].g_bit[*].g_used.stored"]
-to = ["u_core_control.cfg_data"]
-reason = "the holding register is held from the commit request to the fall of the acknowledge, and the core loads it only after its synchronized request is seen"
+to = ["u_front_labeler.u_settings.*", "u_rear_labeler.u_settings.*", "u_correlator.skew_min", "u_correlator.skew_max", "u_correlator.match_distance", "u_fusion.front_weight", "u_fusion.rear_weight", "u_fusion.pair_min", "u_fusion.front_min", "u_fusion.rear_min", "u_fusion.front_enable", "u_fusion.rear_enable", "u_valve.skew_nominal", "u_valve.delay", "u_valve.margin"]
+reason = "the holding register is held from the commit request to the fall of the acknowledge, which follows every unit's apply, and each unit loads its active settings from it only at its apply point, after the core's synchronized request"
 
 [[crossing]]
 scheme = "qualified"
