@@ -18,7 +18,12 @@ proc hold_report {title} {
 }
 
 # PARASITICS
-set rcx_args [list -ext_model_file $::env(RCX_RULES)]
+# Resistance comes from the technology LEF, whose cuts are 20 ohm (Via1 to
+# Via4). The extraction rules' own via resistance is lower, and with it the
+# clock trunks were up to 0.06 ns faster than in the sign-off timing, which
+# hid hold misses of 0.08 ns from the holding register into the units'
+# settings at the fast corner.
+set rcx_args [list -ext_model_file $::env(RCX_RULES) -lef_res]
 extract_parasitics -for_timing {*}$rcx_args
 hold_report "before"
 
