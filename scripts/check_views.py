@@ -11,6 +11,8 @@ from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from abstract_reference import abstract_lines
+
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODELS = ["func", "test"]
 MODES = ["func", "shift", "capture"]
@@ -225,6 +227,41 @@ def check_lef(report, views, top, die, def_pins):
     text = (f"{len(lef_signals)} signal pins of {len(signals)} (sides: {sides}), "
             f"supplies { {n: len(s) for n, s in supplies.items()} } on {layers}, obstructions on {', '.join(blocked)}")
     report.result("lef", not problems, text + listed(problems))
+
+
+# ABSTRACT AGAINST A RELEASE
+def check_abstract(report, views, top, reference):
+    """Pins, port rectangles and size of the abstract equal to those listed
+    from an earlier release's abstract"""
+    path = views / f"{top}.lef"
+    try:
+        wanted = [line for line in reference.read_text().splitlines() if line.strip() and not line.startswith("#")]
+        found = abstract_lines(path)
+    except (OSError, ValueError) as error:
+        report.result("abstract", False, str(error))
+        return
+    if not wanted:
+        report.result("abstract", False, f"{reference} lists nothing")
+        return
+    missing = Counter(wanted) - Counter(found)
+    added = Counter(found) - Counter(wanted)
+    if missing or added:
+        differences = sorted([(line, "-") for line in missing.elements()] + [(line, "+") for line in added.elements()])
+        report.result("abstract", False, f"{path} differs from {reference}: {sum(missing.values())} of its lines "
+                      f"missing (-), {sum(added.values())} added (+)"
+                      + listed([f"{sign} {line}" for line, sign in differences]))
+        return
+    uses = {}
+    shapes = Counter()
+    for words in (line.split() for line in found if line.startswith("PIN ")):
+        if words[2] == "LAYER":
+            shapes[words[1]] += 1
+        else:
+            uses[words[1]] = words[words.index("USE") + 1] if "USE" in words else None
+    taps = {name: shapes[name] for name, use in sorted(uses.items()) if use in SUPPLIES}
+    size = next(line for line in found if line.startswith("SIZE "))
+    report.result("abstract", True, f"equal to {reference}: {len(uses)} pins, {sum(shapes.values())} port "
+                  f"rectangles, supply taps {taps}, {size}")
 
 
 # PIN TABLE
@@ -912,6 +949,7 @@ def main():
         parser.add_argument(f"--no-arcs-{model}", default="", help="ports that have no arcs in this model")
         parser.add_argument(f"--no-hold-{model}", default="", help="inputs without a hold check in this model")
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions at a time")
+    parser.add_argument("--reference", type=Path, help="pins and size of an earlier release's abstract")
     parser.add_argument("--fault", type=Path, help="check a faulty copy of the views in this folder instead")
     args = parser.parse_args()
 
@@ -928,6 +966,8 @@ def main():
     masters = read_lefs(args.kit)
     check_gds(report, views, args.top, args.gds)
     check_lef(report, views, args.top, die, def_pins)
+    if args.reference:
+        check_abstract(report, views, args.top, args.reference)
     check_pin_table(report, views, die, def_pins, args.ports)
     check_netlists(report, views, args.top, masters, def_pins, components)
     used = {m for _, m in components}
