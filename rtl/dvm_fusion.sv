@@ -221,10 +221,16 @@ module dvm_fusion (
   end
 
   // DECISION
-  logic [18:0] pair_margin;
+  // The score and its halves are kept as nets, so that the equivalence proof finds their bits in
+  // the netlist. Built as one tree with the threshold, decision_reject was left unproved.
+  (* keep *) logic [12:0] score_low;
+  (* keep *) logic [12:0] score_high;
+  (* keep *) logic [17:0] pair_score;
   logic        output_clk;
 
-  assign pair_margin = 19'(front_low) + {3'd0, front_high, 4'd0} + 19'(rear_low) + {3'd0, rear_high, 4'd0} - 19'(pair_min);
+  assign score_low = 13'(front_low) + 13'(rear_low);
+  assign score_high = 13'(front_high) + 13'(rear_high);
+  assign pair_score = {1'b0, score_high, 4'd0} + 18'(score_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,7 +251,7 @@ module dvm_fusion (
 
   always_ff @(posedge output_clk) begin
     decision_kind <= stage_kind;
-    decision_reject <= stage_pair ? !pair_margin[18] : stage_single_reject;
+    decision_reject <= stage_pair ? (pair_score >= 18'(pair_min)) : stage_single_reject;
     decision_rear <= stage_rear;
     decision_x_min <= stage_x_min;
     decision_x_max <= stage_x_max;
