@@ -1255,10 +1255,13 @@ at the bottom, the object table across the top, the wheel in the middle above
 the valve pins. Every macro is R0, so its pins face south and its Metal4
 supply pins run vertically under the horizontal Metal5 straps. The halo is
 20 um, channels between macro rows are at least 60 um, and a port band 190 um
-deep along the south edge holds no macro. The channel between the front run
-tables and the front accumulator, into which the accumulator's pins face, is
-kept for wires: a soft placement blockage covers its rows between the
-halos. The floorplan script finds the
+deep along the south edge holds no macro. The channel between each
+labeler's run tables and its accumulator, into which the accumulator's pins
+face, is kept for wires: a soft placement blockage covers its rows between
+the halos. The two accumulators stand 35 um from the core edge, where the
+other macros stand 15 um from it, because the labeler's nets to their pins
+pass round their outer ends (release 2.0, run record layout_8). The
+floorplan script finds the
 macros by query and places them at these lower-left corners (core
 coordinates at the planned outline):
 
@@ -1291,7 +1294,7 @@ coordinates at the planned outline):
      - 1,180
      - second row, beside the rear labeler
    * - u_rear_labeler accumulator
-     - 1,610
+     - 1,590
      - 760
      - east (DR-8)
    * - u_rear_labeler run_table_1
@@ -1311,7 +1314,7 @@ coordinates at the planned outline):
      - 220
      - above the valve pins
    * - u_front_labeler accumulator
-     - 15
+     - 35
      - 400
      - west
    * - u_front_labeler run_table_0, run_table_1
@@ -1328,8 +1331,10 @@ and the wheel, and the gap between the wheel and the rear group. Signals stop
 at Metal5, which is horizontal, so no signal crosses a macro row north to
 south. Every unit's logic is budgeted at 65% local density or less, hold
 cells, tree and repair included. The rear stream is registered at both ends
-of the port band on its way east. Long buses (front objects to the banks,
-settings to their users) get a register stage at each end of a corridor.
+of the port band on its way east. Long buses (front objects to the banks)
+get a register stage at each end of a corridor. The settings reach their
+users straight from the holding register, which is held for the whole
+commit handshake, so they cross the die without one.
 
 Pins
 ----

@@ -36,6 +36,13 @@ set west $edge
 set west_second [expr {$edge + $narrow + $channel}]
 set east_narrow [expr {$core_width - $edge - $narrow}]
 set east_wide [expr {$core_width - $edge - $wide}]
+
+# The accumulators' pins face south, so the labeler nets to them pass round
+# their outer ends, where 15 um to the core edge left the global route a
+# track short on 16 to 17 gcells at each end.
+set accumulator_edge 35.0
+set west_accumulator $accumulator_edge
+set east_accumulator [expr {$core_width - $accumulator_edge - $wide}]
 set middle_wide [expr {($core_width - $wide) / 2}]
 
 # The wheel sits between the labeler columns, with a corridor on each side.
@@ -44,12 +51,12 @@ set wheel [expr {(($west_second + $narrow) + $east_narrow) / 2 - $wide / 2}]
 set macro_plan [list \
   *u_front_labeler*u_run_table_0* RM_IHPSG13_1P_256x32_c2_bm_bist $west $row_0 \
   *u_front_labeler*u_run_table_1* RM_IHPSG13_1P_256x32_c2_bm_bist $west_second $row_0 \
-  *u_front_labeler*u_accumulator* RM_IHPSG13_1P_256x64_c2_bm_bist $west $row_1 \
+  *u_front_labeler*u_accumulator* RM_IHPSG13_1P_256x64_c2_bm_bist $west_accumulator $row_1 \
   *u_valve*u_wheel_lo* RM_IHPSG13_1P_256x64_c2_bm_bist $wheel $row_0 \
   *u_valve*u_wheel_hi* RM_IHPSG13_1P_256x64_c2_bm_bist $wheel $row_1 \
   *u_rear_labeler*u_run_table_0* RM_IHPSG13_1P_256x32_c2_bm_bist $east_narrow $row_1 \
   *u_rear_labeler*u_run_table_1* RM_IHPSG13_1P_256x32_c2_bm_bist $east_narrow $row_2 \
-  *u_rear_labeler*u_accumulator* RM_IHPSG13_1P_256x64_c2_bm_bist $east_wide $row_3 \
+  *u_rear_labeler*u_accumulator* RM_IHPSG13_1P_256x64_c2_bm_bist $east_accumulator $row_3 \
   *u_front_table*u_bank_0* RM_IHPSG13_1P_256x64_c2_bm_bist $west $north \
   *u_front_table*u_bank_1* RM_IHPSG13_1P_256x64_c2_bm_bist $middle_wide $north \
   *u_front_table*u_bank_2* RM_IHPSG13_1P_256x64_c2_bm_bist $east_wide $north \
@@ -85,11 +92,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHANNEL UNDER THE FRONT ACCUMULATOR
-# The accumulator's pins face south into the channel above the front run
-# tables, and the front labeler's merge pipeline reaches them through it.
+# CHANNELS UNDER THE ACCUMULATORS
+# Each accumulator's pins face south into the channel above its labeler's
+# run tables, and the labeler's merge pipeline reaches them through it.
 # Cells placed in the channel took the tracks that those nets need (global
-# route overflow at its east end), so the channel is kept for wires: a soft
+# route overflow at its ends), so the channel is kept for wires: a soft
 # blockage over the rows between the halos, which placement keeps clear and
 # later buffers may still use.
 proc macro_box {pattern} {
@@ -100,13 +107,15 @@ proc macro_box {pattern} {
   }
   error "floorplan: no macro $pattern"
 }
-set accumulator_box [macro_box *u_front_labeler*u_accumulator*]
-set table_box [macro_box *u_front_labeler*u_run_table_1*]
 set halo_dbu [expr {round($halo * $dbu)}]
-set channel_blockage [odb::dbBlockage_create $block \
-  [$accumulator_box xMin] [expr {[$table_box yMax] + $halo_dbu}] \
-  [$accumulator_box xMax] [expr {[$accumulator_box yMin] - $halo_dbu}]]
-$channel_blockage setSoft
+foreach labeler {u_front_labeler u_rear_labeler} {
+  set accumulator_box [macro_box *${labeler}*u_accumulator*]
+  set table_box [macro_box *${labeler}*u_run_table_1*]
+  set channel_blockage [odb::dbBlockage_create $block \
+    [$accumulator_box xMin] [expr {[$table_box yMax] + $halo_dbu}] \
+    [$accumulator_box xMax] [expr {[$accumulator_box yMin] - $halo_dbu}]]
+  $channel_blockage setSoft
+}
 
 # PINS
 # All signal pins are on the south edge in the fixed order, spread evenly on
