@@ -141,11 +141,10 @@ module dvm_labeler #(
   // every two clocks, the first three clocks after the line end entry, so
   // at most 17 are pushed in that time, one of which goes to the head
   // register. Inside a line the engine keeps up with the densest run
-  // pattern, so the queue does not grow there. Sixteen entries hold the
-  // 16 with none to spare. Eight were full at a line start in a legal
-  // stream.
+  // pattern, so the queue does not grow there. Twenty entries hold the 16
+  // with 4 to spare. Eight were full at a line start in a legal stream.
   dvm_labeler_run_fifo #(
-    .DEPTH (16)
+    .DEPTH (20)
   ) u_run_fifo (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -1,6 +1,6 @@
 // Queue of extracted runs and line ends between run extraction and the merge engine.
 module dvm_labeler_run_fifo #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
