@@ -66,7 +66,25 @@ module dvm_labeler_run_fifo #(
   // With every slot taken, a run is joined to the newest queued run of its line, so the blob keeps its box.
   // The joined entry counts its whole span as area.
   assign tail_pointer = (write_pointer == '0) ? POINTER'(DEPTH - 1) : write_pointer - POINTER'(1);
-  assign tail = storage[tail_pointer];
+
+  // The tail is the slot written last, so its word is kept in a register of its own rather than
+  // read back through a mux of every slot. It is read only with every slot taken.
+  logic tail_load;
+  logic tail_clk;
+
+  assign tail_load = write_slot || (widen && !tail_closed);
+
+  dvm_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= write_slot ? entry_in : widened;
+  end
+
   assign tail_closed = tail[39];
   assign push_better = (push_score > tail[37:30]) || ((push_score == tail[37:30]) && (push_class < tail[29:22]));
   assign widened[10:0] = tail[10:0];
