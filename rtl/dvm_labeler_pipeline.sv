@@ -178,7 +178,6 @@ module dvm_labeler_pipeline #(
   logic       run_valid;
   logic [7:0] run_label;
   logic       cache_valid;
-  logic [7:0] cache_label;
   logic       s2_touch;
   logic       s2_pass;
   logic       cache_hit;
@@ -205,7 +204,8 @@ module dvm_labeler_pipeline #(
 
   assign s2_touch = s2_valid && (s2_kind == KIND_TOUCH);
   assign s2_pass = s2_valid && (s2_kind == KIND_PASS);
-  assign cache_hit = cache_valid && (root == cache_label);
+  // The cache holds the label of the last touch, as run_label does, and differs from it in its valid flag alone.
+  assign cache_hit = cache_valid && (root == run_label);
   assign same_run = run_valid && (root == run_label);
   assign s2_read = (s2_touch && (s2_first ? !cache_hit : !same_run)) || (s2_pass && !cache_hit);
   assign merge = s2_touch && !s2_first && !same_run;
@@ -243,7 +243,6 @@ module dvm_labeler_pipeline #(
 
   always_ff @(posedge label_clk) begin
     run_label <= run_label_next;
-    cache_label <= run_label_next;
   end
 
   dvm_clock_gate u_op_gate (
