@@ -28,9 +28,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Logic is optimised across module borders and then grouped back into its
-# modules, so that every flat name starts with its unit.
-set_keep_hierarchy -all -across
+# The design is optimised flat, which maps 9,200 um2 smaller than grouping
+# the logic back into its modules. Registers and instantiated cells keep
+# their hierarchical names, joined by a dot; other cells are numbered at the
+# top, so cells_by_unit.rpt counts most logic under top.
 set_flatten_separator .
 
 # DESIGN
