@@ -165,6 +165,7 @@ ci:
 include tools/sim.mk
 include tools/netlist_sim.mk
 include tools/reset_sweep.mk
+include tools/compare.mk
 BENCH_RUNS := workload throughput match overflow delay sparse merge ahb bist core_reset host_reset both_resets
 SEED ?= 1
 
