@@ -166,6 +166,7 @@ include tools/sim.mk
 include tools/netlist_sim.mk
 include tools/reset_sweep.mk
 include tools/compare.mk
+include tools/formal.mk
 BENCH_RUNS := workload throughput match overflow delay sparse merge ahb bist core_reset host_reset both_resets
 SEED ?= 1
 

@@ -73,6 +73,11 @@ else
   failed=$((failed + 2))
 fi
 
+# RELEASE 1.2'S FUNCTION
+# The run queue's proof and the lockstep comparison with release 1.2's RTL
+run run_fifo_tail make --no-print-directory check-run-fifo-tail
+run release_compare make --no-print-directory check-release-compare
+
 echo "ci: $open open (listed in signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

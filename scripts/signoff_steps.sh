@@ -39,7 +39,8 @@ run signoff signoff run signoff/elbaite_dvm.toml -j "${SIGNOFF_CORES:-8}" ${SIGN
 
 # OWN CHECKS
 for check in check-floorplan check-clocks check-row-gaps check-topmetal2 check-no-x \
-  check-scan check-bist-netlist check-run-queue check-reset-sweep; do
+  check-scan check-bist-netlist check-run-queue check-reset-sweep check-release-compare \
+  check-run-fifo-tail; do
   run "$check" make --no-print-directory "$check"
 done
 

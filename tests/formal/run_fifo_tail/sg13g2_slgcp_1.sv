@@ -1,0 +1,17 @@
+// Function of the kit's scan clock gate without its timing checks.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable = GATE || SCE;
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
