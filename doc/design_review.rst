@@ -287,18 +287,18 @@ Release 2.0
 
 Release 1.1's netlist came to 54.76% of the frozen core at scan size,
 against the outline's 53.0%, because the run queues grew from 8 to 20
-entries after RTL freeze (377ff69, 85,878 um2 of the 86,700 um2 added
+entries after RTL freeze (377ff69, 85,878 um2 of the 91,079 um2 added
 since). Release 2.0 recovers the area inside the same outline with release
-1.2's function. At 53.0% the core holds 1.5496 mm2 of standard cells at
-scan size beside 1.0365 mm2 of macros. Release 1.2's RTL synthesizes to
-1.6396 mm2, so about 90,000 um2 had to go, some 1,420 scan flops at
+1.2's function. At 53.0% the core holds 1,549,540 um2 of standard cells at
+scan size beside 1,036,579 um2 of macros. Release 1.2's RTL synthesizes to
+1,639,585 um2, so about 90,000 um2 had to go, some 1,420 scan flops at
 63.5 um2. The diagnosis and the figures of each step are in run record
-r02_area_recovery. The plan, measured at synthesis before each change was
+r02_area_recovery. Each recovery was measured at synthesis before it was
 made:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 12 52
+   :widths: 24 14 12 50
 
    * - Recovery
      - Unit
@@ -307,7 +307,8 @@ made:
    * - Synthesis at high effort in place of medium
      - all
      - 16,090
-     - Same RTL. Counted only as far as the placed figure falls with it.
+     - Same RTL. The placed cell area fell with it (run record
+       r02_area_recovery).
    * - Units load their active settings straight from the holding
        register at their apply points, and their shadow copies and the
        settings bus go (698 flops and 24 clock gates)
@@ -318,16 +319,78 @@ made:
        falls only after every unit has applied. A shadow therefore always
        held what the holding register holds at the apply. The copy state
        keeps its 24 clocks, so the handshake keeps its length.
-   * - Run queue of 16 entries in place of 20
+   * - Run queues of 16 entries in place of 20
      - both labelers
      - 28,457
-     - The line-end bound gives at most 16 runs waiting besides the head,
-       so 16 entries hold them with none to spare. Both run-queue scenes
-       are checked as before.
-   * - Candidates measured and left: effort max (368 more), goal area
-       (3,550 at medium), registers merged by synthesis (7,433, but the
-       rtl check cannot follow merged registers), run queue of 17 or 18
-       entries (10,635 or 15,061 more than 16)
+     - Made and withdrawn. The line-end bound counted at most 16 runs
+       waiting besides the head, but the lockstep comparison with release
+       1.2 found a legal stream that held 19 in release 1.2's queue, and
+       three runs were widened with 16 entries. The queues stay at 20.
+   * - Tail word of the run queue in a register of its own, in place of a
+       20-way read mux
+     - both labelers
+     - 9,462
+     - The tail is the slot written last and is read only when every slot
+       is taken; the register loads with every slot write and tail update.
+       Proved equal to release 1.2's queue (``make check-run-fifo-tail``).
+   * - Synthesis flat, without grouping the logic back into its modules
+     - all
+     - 9,261
+     - Same RTL. Registers keep their names. The placed cell area fell by
+       4,861 um2 with it.
+   * - The merge pipeline's label cache read from run_label, which is
+       loaded by the same gate with the same word
+     - both labelers
+     - 3,023
+     - The two registers always held the same label.
+   * - The pair score's sums kept as nets, for the rtl proof (not for area)
+     - fusion
+     - 239
+     - Proved equal to the old arithmetic (run record rtl_check_reject).
+   * - Candidates measured and left: effort max (368 um2 more), goal area
+       (3,550 at medium), registers merged by synthesis without the keep
+       policy (6,469, but the rtl check cannot follow merged registers;
+       the one pair that was plainly equal, the label cache, is merged by
+       hand above), run queues of 17 or 18 entries (not exact either)
      -
      -
      -
+
+Release 2.0's netlist is 1,545,311 um2 at scan size, 52.91% of the core.
+The lockstep comparison bench (tests/compare) runs release 2.0's RTL beside
+release 1.2's, extracted from 4a89e57, on the same random streams, AHB
+traffic and resets, and compares every output in every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R20-1
+     - The run queue's line-end bound (at most 16 runs waiting besides the
+       head, rtl/dvm_labeler.sv) does not hold. In the lockstep comparison
+       a commit's apply on the second line of a dense burst held 17 to 20
+       entries in release 1.2's queue, and in two of five seeds both
+       releases filled their 20 entries and widened runs at a line start
+       (seed 2: 16 front and 13 rear runs, seed 5: 30 rear runs), which
+       the specification does not allow (F_RUN_OVERFLOW counts only runs
+       after the 256th of a line).
+     - high
+     - None in release 2.0, which keeps release 1.2's function and so its
+       queue of 20. A deeper queue with a proven bound is for the next
+       functional release.
+     - lockstep comparison (make check-release-compare), seeds 2 and 5;
+       listed as a known weakness of releases 1.2 and 2.0
+   * - R20-2
+     - Under RQ_FULL with dense rear bursts, the rear queue's two-entry
+       bypass FIFO overflowed (its overflow assertion) in earlier runs of
+       the comparison bench, alike in both releases, so an object may be
+       lost without a count.
+     - medium
+     - None in release 2.0 (the unit is unchanged).
+     - seen in development runs of the comparison bench, not in its
+       committed seeds; listed as a known weakness

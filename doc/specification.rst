@@ -1218,17 +1218,20 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - Item
      - Plan
      - RTL freeze
      - Release 1.1 netlist
+     - Release 2.0 netlist
    * - Standard cells at scan size
      - 0.89 mm2 (about 30,000 cells)
      - 1.550 mm2
      - 1.635 mm2 (66,319 cells)
+     - 1.545 mm2 (59,651 cells)
    * - Macros (nine 256x64, four 256x32)
+     - 1.037 mm2
      - 1.037 mm2
      - 1.037 mm2
      - 1.037 mm2
@@ -1236,16 +1239,21 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
      - 2.412 x 1.508 mm (3.636 mm2)
      - 2.794 x 1.746 mm (4.879 mm2), frozen
      - the frozen core
+     - the frozen core
    * - Utilization
      - 53%
      - 53.0%
      - 54.76%
+     - 52.92%
 
 The RTL freeze column follows from the frozen core at 53%. The release
-column is the floorplan script's outline report in the release sign-off
-(run record signoff_release), and placement of that netlist reads 57.0% in
-``make check-floorplan``. The die adds 21 sites and 3 rows on each side
-(2,814.24 x 1,769.04 um). Every figure below scales with the frozen core.
+columns are the floorplan script's outline report in the release sign-offs
+(run records signoff_release and signoff_release_2_0). Placement of those
+netlists reads 57.0% and 55.1% in ``make check-floorplan``. Release 1.2
+kept release 1.1's layout. Release 2.0 recovers the area that the run
+queues added after RTL freeze (run record r02_area_recovery). The die adds
+21 sites and 3 rows on each side (2,814.24 x 1,769.04 um). Every figure
+below scales with the frozen core.
 
 Macro placement
 ---------------

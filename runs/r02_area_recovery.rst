@@ -209,8 +209,11 @@ The run queues account for 85,878 of the 91,079 um2 added since RTL freeze,
 Recoveries
 ----------
 
-Each recovery was measured at synthesis before it was made. Synthesis at
-high effort was tried first, since it changes no RTL.
+Each recovery was measured at synthesis before it was made, and the
+placement figures come from ``make check-floorplan`` on a layout of that
+netlist (the placed cell area, with the spare groups, tap cells and the
+placer's repairs). Utilization counts cells and macros over the core of
+4,879,469 um2.
 
 .. list-table::
    :header-rows: 1
@@ -220,144 +223,152 @@ high effort was tried first, since it changes no RTL.
      - Step (um2)
      - Flops
      - Utilization at scan size
+     - Placed cells (um2), utilization
    * - release 1.2 RTL, medium effort
      - 1,639,585
      -
      - 18,010
      - 54.85%
+     - 1,743,880, 56.98% (release 1.1's placement of its RTL, 377ff69)
    * - the same RTL, high effort
      - 1,623,495
      - -16,090
      - 18,010
      - 54.52%
+     - 1,719,975, 56.49%
    * - units load from the holding register, shadows and settings bus
        removed
      - 1,567,296
      - -56,199
      - 17,312
      - 53.36%
-   * - run queues of 16 entries
+     - 1,665,026, 55.37%
+   * - run queues of 16 entries (made, then withdrawn, see below)
      - 1,538,839
      - -28,457
      - 16,978
      - 52.78%
+     - 1,633,472, 54.72%
+   * - queues back at 20, and the pair score's sums kept as nets
+       (12824d7, for the rtl proof)
+     - 1,567,057
+     - -239 against the shadow step
+     - 17,312
+     - 53.36%
+     -
+   * - run queue tail word in its own register
+     - 1,557,595
+     - -9,462
+     - 17,392
+     - 53.16%
+     -
+   * - label cache read from run_label
+     - 1,554,572
+     - -3,023
+     - 17,376
+     - 53.10%
+     - 1,654,508, 55.15%
+   * - synthesis flat (release 2.0)
+     - 1,545,311
+     - -9,261
+     - 17,376
+     - 52.91%
+     - 1,649,647, 55.05%
+
+The label cache step saves 3,023 um2 both with flat synthesis (1,548,334 to
+1,545,311 um2) and with the hierarchical setting, which was placed.
+
+
+The run queue of 16 entries rested on the line-end bound in
+``rtl/dvm_labeler.sv``, which counted at most 16 runs waiting besides the
+head register. The lockstep comparison bench (tests/compare), which runs
+this RTL beside release 1.2's on the same inputs, found a legal stream of
+dense bursts (seed 3) in which release 1.2's rear queue held 19 entries at
+a line start. With 16 entries three runs were widened there and
+R_RUN_OVERFLOW read 0x3e where release 1.2 read 0x3b. The bound is wrong,
+the step changed the function, and it was withdrawn (0d64bf6).
 
 Candidates measured and left:
 
 * effort max: 368 um2 below high on the same RTL, in twice the time;
 * goal area at medium effort: 3,550 um2;
 * registers merged by synthesis where they are constant or equal from reset
-  (no keep policy): 7,433 um2 on top of the three steps, but sign-off's rtl
-  check cannot follow merged registers;
-* run queues of 17 or 18 entries: 10,635 or 15,061 um2 more than 16.
+  (no keep policy): 6,469 um2 on the 20-entry RTL, but sign-off's rtl check
+  cannot follow merged registers. Of its 42 registers the label cache was
+  a plain copy and is merged in the RTL; the others (lane flags, prefetch
+  bits, valve and BIST flags) were not examined one by one;
+* run queues of 17 or 18 entries: they change the function as 16 does.
+
+The figures by step come from runs of the flow's synthesis script on each
+commit's RTL in a scratch folder, and the placements from ``make place``
+in scratch build folders or worktrees; the release figures are those of
+``make synth`` and ``make check-floorplan`` on the release commit.
 
 Release 2.0 by unit and kind
 ----------------------------
+
+The release netlist is synthesized flat, so registers and clock gates are
+counted by unit and the combinational cells, which are numbered at the top,
+only by kind.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Flops
-     - Scan flops (um2)
-     - Clock gates
-     - Synchronizers
-     - Buffers and inverters
-     - Other logic
-     - Total (um2)
+     - Scan flops and synchronizers (um2)
+     - Clock gates (um2)
    * - u_front_labeler
-     - 4,891
-     - 310,605
-     - 9,377
-     - 0
-     - 22,072
-     - 124,776
-     - 466,830
+     - 5,090
+     - 323,241
+     - 9,531
    * - u_rear_labeler
-     - 4,890
-     - 310,536
-     - 9,377
-     - 0
-     - 22,464
-     - 124,570
-     - 466,948
+     - 5,089
+     - 323,177
+     - 9,531
    * - u_correlator
      - 2,077
      - 131,898
      - 2,437
-     - 0
-     - 6,300
-     - 40,951
-     - 181,585
+   * - u_ahb
+     - 1,793
+     - 113,863
+     - 864
    * - u_front_table
      - 1,543
      - 97,987
      - 2,221
-     - 0
-     - 5,897
-     - 29,456
-     - 135,561
-   * - u_ahb
-     - 1,793
-     - 112,593
-     - 864
-     - 1,270
-     - 757
-     - 972
-     - 116,455
    * - u_core_control
      - 849
-     - 53,407
+     - 53,915
      - 740
-     - 508
-     - 1,295
-     - 11,123
-     - 67,074
    * - u_valve
      - 289
      - 18,353
      - 154
-     - 0
-     - 1,613
-     - 9,331
-     - 29,451
-   * - top (port band, data gates)
-     - 183
-     - 11,621
-     - 124
-     - 0
-     - 3,750
-     - 13,454
-     - 28,949
-   * - u_fusion
-     - 175
-     - 11,113
-     - 93
-     - 0
-     - 760
-     - 11,043
-     - 23,009
    * - u_rear_queue
      - 234
      - 14,860
      - 123
-     - 0
-     - 700
-     - 2,944
-     - 18,628
+   * - top (port band), data gates
+     - 183
+     - 11,621
+     - 124
+   * - u_fusion
+     - 175
+     - 11,113
+     - 93
    * - u_bist, u_core_reset
      - 54
-     - 3,302
+     - 3,429
      - 62
-     - 127
-     - 65
-     - 758
-     - 4,314
    * - Total
-     - 16,978
-     - 1,076,275
-     - 25,570
-     - 1,905
-     - 65,674
-     - 369,378
-     - 1,538,802
+     - 17,376
+     - 1,103,456
+     - 25,879
+
+Beside them: 7,229 buffers and inverters (54,338 um2) and 34,207 other
+logic cells (361,595 um2). Against release 1.2: 634 flops fewer (40,262 um2
+at scan size), buffers and inverters 27,794 um2 fewer, other logic
+25,538 um2 fewer, in all 94,274 um2 (from 1,639,585 to 1,545,311 um2 in
+``cells_by_unit.rpt``).
