@@ -41,20 +41,11 @@ run() {
 run model_selftest python3 -m unittest discover -s model
 run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py --out build/ci/cases > /dev/null && diff -r -x README.rst build/ci/cases tests/cases'
 
-# FUNCTION AND LAYOUT, SIDE BY SIDE
-# The function checks take ten threads and the layout four.
-run_function() {
-  signoff run signoff/elbaite_dvm.toml --only lock,design,bench,coverage,mutants -j 10 --out build/ci/function
-}
-run_layout() {
-  make --no-print-directory place check-floorplan
-}
-( run_function > build/ci/function.log 2>&1; echo $? > build/ci/function.status ) &
-function_job=$!
-( run_layout > build/ci/layout.log 2>&1; echo $? > build/ci/layout.status ) &
-layout_job=$!
-wait $function_job $layout_job
-record function "$(cat build/ci/function.status)"
+# FUNCTION, THEN LAYOUT
+# The function checks run alone on twelve threads. Beside the layout, sign-off's
+# analysis of one mutant (24, a BIST collar flag never reset) did not finish in
+# its time, so the mutant stayed a survivor and the main draw fell to 25 of 30.
+run function signoff run signoff/elbaite_dvm.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/function
 # Sign-off passes a run whose only failures are listed in signoff/pending, so
 # its open checks are counted here.
 function_open=$(grep '^SIGNOFF' build/ci/function.log | grep -o 'open: [a-z, ]*' | sed 's/^open: //')
@@ -62,10 +53,13 @@ if [ -n "$function_open" ]; then
   echo "ci: function checks open (listed in signoff/pending): $function_open"
   open=$((open + $(echo "$function_open" | tr ',' '\n' | grep -c .)))
 fi
-record layout "$(cat build/ci/layout.status)"
+echo "ci: layout started $(date +%T)"
+make --no-print-directory place check-floorplan > build/ci/layout.log 2>&1
+layout_status=$?
+record layout "$layout_status"
 
 # EQUIVALENCE AND EARLY SIGN-OFF OF THE PLACED DESIGN
-if [ "$(cat build/ci/layout.status)" -eq 0 ]; then
+if [ "$layout_status" -eq 0 ]; then
   run equiv make --no-print-directory equiv
   run early signoff run signoff/elbaite_dvm.toml --early build/flow/elbaite_dvm_placed.def -j 6 --out build/ci/early
 else
