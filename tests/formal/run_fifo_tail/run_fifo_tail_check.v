@@ -34,4 +34,9 @@ module run_fifo_tail_check (
     end
   end
 
+  // Trace search only
+`ifdef SCAN_OFF
+  always @* assume (!scan_en);
+`endif
+
 endmodule

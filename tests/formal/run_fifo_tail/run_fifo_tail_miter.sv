@@ -83,7 +83,9 @@ module run_fifo_tail_miter (
   // The output equality alone is not inductive. Both designs must also hold
   // the same pointers, count and head, the same word in every queued slot
   // (slots outside the queue may differ), and the present tail word must
-  // equal the newest queued slot whenever the queue holds an entry.
+  // equal the newest queued slot whenever the queue holds an entry. The tail
+  // matters below a full queue too, because a clock with scan_en high loads
+  // every slot from it.
   always_comb begin
     assert (u_present.read_pointer == u_release.read_pointer);
     assert (u_present.write_pointer == u_release.write_pointer);

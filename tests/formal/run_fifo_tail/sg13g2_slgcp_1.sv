@@ -8,10 +8,12 @@ module sg13g2_slgcp_1 (
 
   logic enable;
 
+  // Bitwise operators keep the latch and gate in the form that Yosys turns
+  // into a flip-flop enable for the single-clock trace search.
   always_latch begin
-    if (!CLK) enable = GATE || SCE;
+    if (~CLK) enable = GATE | SCE;
   end
 
-  assign GCLK = CLK && enable;
+  assign GCLK = CLK & enable;
 
 endmodule
