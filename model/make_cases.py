@@ -566,9 +566,27 @@ def run_queue_end():
     return builder.scene(timing), [(0, settings)], {}
 
 
+def rq_peak():
+    # Not one of the twelve runs: RQ_PEAK of two rear objects that reach an
+    # empty rear queue three clocks apart, both eligible, with free lanes.
+    # Rear line 0 holds one-sample blobs at rear x = 100 and 103, which close
+    # in the scan of rear line 1, and rear line 1 starts 2,100 clocks after
+    # front line 1, when front line 0 is complete. Each object goes straight
+    # to the head and leaves it before the next arrives, so release 1.2 reads
+    # RQ_PEAK 1, which release 2.0 must keep (verification plan, Mutation
+    # survivors of release 2.0).
+    builder = Builder()
+    builder.rear_run(0, 100, 100, cls=5, conf=200)
+    builder.rear_run(0, 103, 103, cls=5, conf=200)
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, valve_delay=6)
+    timing = Timing(front_lines=6, rear_lines=6, rear_offset=2100)
+    return builder.scene(timing), [(0, settings)], {"rq_peak": 1}
+
+
 # Scenes outside the twelve runs, written on request into the folder of the
 # data run named here, for +test=NAME +case_root=DIR
-SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end)}
+SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end),
+           "rq_peak": ("sparse", rq_peak)}
 
 
 # CHECKS AND OUTPUT
@@ -633,6 +651,8 @@ def write_run(name, out_root, quiet_output=False):
         if name in RESTARTS:
             for field in ("FRONT_LINE", "REAR_LINE"):
                 status[STATUS_NAMES.index(field)] = UNKNOWN
+    if "rq_peak" in extra:
+        status[STATUS_NAMES.index("RQ_PEAK")] = extra["rq_peak"]
     if "alternate" in extra:
         # A word that the alternate set would change depends on which commits land
         other = Model(scene, [(0, extra["alternate"])]).run()
