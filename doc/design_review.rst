@@ -10,8 +10,9 @@ specification. No requirement was eased.
 Run names are the testbench's runs (see the verification plan). "passes"
 means that the run passes on the RTL in sign-off's bench check and in gate
 simulation of both netlists (run record signoff_release, layout of commit
-c6325a7, and for release 1.2 run record signoff_release_1_2, commit
-96b53d7). The twelve runs take about a minute there, over sign-off's 40 s
+c6325a7, for release 1.2 run record signoff_release_1_2, commit
+96b53d7, and for release 2.0 run record signoff_release_2_0, commit
+a9efffd). The twelve runs take about a minute there, over sign-off's 40 s
 budget, which sign-off notes without failing the check. Run records are
 under runs/.
 
@@ -356,7 +357,9 @@ made:
      -
      -
 
-Release 2.0's netlist is 1,545,311 um2 at scan size, 52.91% of the core.
+Release 2.0's netlist is 1,545,311 um2 at scan size in the cell count
+(52.92% in the outline report, which counts 1,545,588 um2), and its
+placement reads 55.1% against release 1.1's 57.0%.
 The lockstep comparison bench (tests/compare) runs release 2.0's RTL beside
 release 1.2's, extracted from 4a89e57, on the same random streams, AHB
 traffic and resets, and compares every output in every clock.

@@ -9,12 +9,16 @@ it. The ports, registers and their timing are in the interface
 specification.
 
 Unless a line names another source, every figure below is of the layout
-of release 1.2, built from a clean checkout of commit 96b53d7. Sign-off
-figures are from its run record signoff_release_1_2, layout figures from
+of release 2.0, built from a clean checkout of commit a9efffd. Sign-off
+figures are from its run record signoff_release_2_0, layout figures from
 the flow's reports of that layout, and view figures from ``make views`` on
-it. Release 1.2 changes only metal, so the outline, pins, supply taps,
-clock tree and scan chains are those of release 1.1 (commit c6325a7, run
-record signoff_release).
+it. Release 2.0 is a new layout of a smaller netlist with release 1.2's
+function, in the same die and core, with the same pins and supply taps,
+which the views check compares with release 1.2's abstract. A chip that
+holds release 1.2 refreshes the timing models, the parasitics, the
+netlists, the constraints and its power figures from release 2.0's views,
+and keeps the placement, the pin connections and the supply drops of the
+block.
 
 Outline and pins
 ================
@@ -72,9 +76,10 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
 * The taps are the feed points of the block's static IR analysis. The
   specification's limit is 2% at 1.25 times the densest scene's power, which
   is 1.6% at that power, since static drop is linear in current. Sign-off
-  measured 0.306% (3.67 mV) on the worst rail at 41.65 mW, the power of the
-  workload's densest line (signoff_release_1_2, as in signoff_release). The chip adds this drop to that of
-  its own grid up to the taps.
+  measured 0.303% (3.63 mV, VSS) on the worst rail at 42.41 mW, the power of
+  the workload's densest line (signoff_release_2_0; release 1.2 0.306% at
+  41.65 mW). The chip adds this drop to that of its own grid up to the
+  taps, and refreshes its power figures for the block.
 * TopMetal2 is left free over the whole block for the chip's grid, and the
   abstract blocks every other layer. The kit's rule TM2.c asks for a global
   TopMetal2 density of at least 25%. The block alone fails it, the one rule
@@ -148,17 +153,18 @@ Chain i runs from scan_in[i] to scan_out[i].
 =======  ==========  =================
 Chain    Flip-flops  Of them on hclk
 =======  ==========  =================
-0, 1     2,252 each  0
-2, 3     2,251 each  0
-4        2,251       334
-5        2,251       850
-6        2,251       609
-7        2,251       0
+0, 1     2,172 each  0
+2        2,172       86
+3        2,172       314
+4        2,172       601
+5        2,172       551
+6        2,172       241
+7        2,172       0
 =======  ==========  =================
 
-The chains hold all 18,010 functional flip-flops, stitched by location
-(scan chain report of the layout). A full load takes 2,252 shifts, or
-90.08 us. The spare flip-flops and the SRAMs are not in the chains, and the
+The chains hold all 17,376 functional flip-flops, stitched by location
+(scan chain report of the layout). A full load takes 2,172 shifts, or
+86.88 us. The spare flip-flops and the SRAMs are not in the chains, and the
 SRAMs are tested by the block's BIST below. ``make check-scan`` shifts a
 pattern through every chain of the routed netlist (signoff_release_1_2).
 
@@ -204,8 +210,8 @@ Settings commit:
 3. Write CTRL = 0x001 (COMMIT, QUIESCE clear). It gets ERROR while
    COMMIT_BUSY, QUIESCE or BIST_BUSY is set.
 4. Wait for INT_STATUS.COMMIT_DONE, or for COMMIT_BUSY to fall. The core
-   copies the words within 128 core clocks, and waits up to one line first
-   if units are still applying the previous commit.
+   runs a copy step of 24 core clocks, and waits up to one line first if
+   units are still applying the previous commit.
 5. The commit has landed, and CFG_NEEDED is clear. Each unit applies the new
    settings at the next line start of its view.
 
@@ -256,15 +262,15 @@ test_mode, scan_en                    held at 0 and 0               held at 1 an
 The scan ports' budgets are 40% of the core_clk period in every mode. The
 two clocks' crossings are bounded to one core_clk period in func and have no
 hold check. Every mode met setup and hold at the slow and fast corners in
-signoff_release_1_2, with at least +0.955 ns of setup and +0.089 ns of hold.
+signoff_release_2_0, with at least +1.030 ns of setup and +0.089 ns of hold.
 
 Spare cells
 ===========
 
-317 groups of spare cells stand in the rows: 303 on a grid of 110.5 um over
+308 groups of spare cells stand in the rows: 294 on a grid of 115.9 um over
 the core, and 14 more near cells that the grid leaves out of reach. Every
-standard cell is within 142.4 um of a group, against 150 um asked, and the
-groups take 36,811 um2, 1.97% of the cell area (spare-cell report of the
+standard cell is within 134.0 um of a group, against 150 um asked, and the
+groups take 35,765 um2, 1.99% of the cell area (spare-cell report of the
 final stage). Group n is a row of abutted cells named ``spare_n_ROLE``:
 
 ==============  =================  ==========================================
@@ -288,10 +294,8 @@ change. A spare flop used so needs its RESET_B on a reset net and stays out
 of the scan chains. The views are then written again from the changed
 layout.
 
-Release 1.2 is such a change. It uses the mux2 of groups 141, 142, 163, 185
-and 186, the nor2 of group 186 and the low_flop tie of group 163 (release
-note, How it is built). After it 312 groups are untouched, 1.94% of the cell
-area, and every cell is within 142.4 um of one of them.
+Release 1.2 was such a change on release 1.1's layout (release note,
+Release 1.2). Release 2.0 is a new layout, and none of its groups is used.
 
 Hand-off views
 ==============
@@ -332,7 +336,7 @@ How they are made
   column follows the groups of the specification's pin order.
 * The layout netlist holds every cell of the DEF. The simulation netlist
   leaves out the physical-only cells: fill and decap (the kit has no tap
-  cells), the 174 antenna diodes and the 634 spare ties. The spare gates
+  cells), the 181 antenna diodes and the 616 spare ties. The spare gates
   stay in it with undriven inputs and open outputs.
 * The DEF holds six inner nets named after the scan inputs scan_in[2] to
   scan_in[7], whose ports drive other nets. In Verilog such a name would
@@ -420,11 +424,12 @@ two items.
 Results on the release layout
 -----------------------------
 
-``make views`` ran in release 1.2's sign-off (signoff_release_1_2) on the
-ECO layout, with three sessions at a time, and every check passed, the
-pins and taps of release 1.1 among them. ``make check-views-fault`` on
-those views passed too: the check failed on exactly the pin table and the
-slow functional model of the faulty copy.
+``make views`` ran in release 2.0's sign-off (signoff_release_2_0) on the
+release layout, with three sessions at a time, and every check passed. The
+abstract equals release 1.2's in its 276 pins, 284 port rectangles, taps
+and size (``releases/release_1_2_abstract.txt``). ``make check-views-fault``
+was not run on these views; on release 1.2's it failed exactly on its two
+planted faults.
 
 The models' own figures and their largest gaps to flat timing, each
 within its bound, are:
@@ -433,27 +438,20 @@ within its bound, are:
 Model  Corner  Clock-to-output  Clock-to-output  core_clk      hclk          Arrival  Slack
                latest (ns)      earliest (ns)    latency (ns)  latency (ns)  gap      gap
 =====  ======  ===============  ===============  ============  ============  =======  ======
-func   slow    9.612            2.483            2.427         1.519         +13 ps   +2 ps
-func   typ     5.683            1.503            1.554         0.956         +2 ps    -5 ps
-func   fast    3.490            0.962            1.038         0.633         +2 ps    -4 ps
-test   slow    10.386           2.809            2.427         none          +3 ps    +2 ps
-test   typ     6.176            1.759            1.554         none          +9 ps    +2 ps
-test   fast    3.826            1.168            1.038         none          +2 ps    -3 ps
+func   slow    10.512           2.591            2.455         1.923         +25 ps   +1 ps
+func   typ     6.171            1.604            1.539         1.214         +13 ps   +2 ps
+func   fast    3.819            1.048            1.029         0.795         +2 ps    +1 ps
+test   slow    11.081           2.782            2.466         none          +23 ps   +1 ps
+test   typ     6.530            1.750            1.560         none          +14 ps   +2 ps
+test   fast    4.062            1.157            1.033         none          +2 ps    +1 ps
 =====  ======  ===============  ===============  ============  ============  =======  ======
 
-The arrival gaps are of hrdata and vw_mask outputs, most of them timed as
-an instance. The slack gaps are setup slacks of AHB-Lite inputs (hwdata,
-hsel, hready), a plus sign better in the model than flat. From an ideal
-clock edge at the block's pin, a functional input needs up to 1.908 ns of
-hold at the slow corner and 0.782 ns at the fast corner, because the clock
-reaches the registers that much later. Timed the same way with no input
-delay, the lowest setup-type slack of an input is that of core_rst_n,
--0.446 ns at the slow corner (a recovery check; -0.449 ns in release 1.1
-and +0.571 ns on the layout of
-1a84212). Sign-off times core_rst_n against its maximum delay of one
-core_clk period, without clock latency, and gives its worst path, to the
-fabric's core-ready synchronizer, +2.849 ns in signoff_release.
+The arrival gaps are of hrdata and vw_mask outputs timed as an instance.
+The slack gaps are of AHB-Lite inputs (hwdata), a plus sign better in the
+model than flat. From an ideal clock edge at the block's pin, a functional
+input needs up to 1.841 ns of hold at the slow corner and 0.779 ns at the
+fast corner, because the clock reaches the registers that much later.
 
-The spare cells' 1,579 unused outputs have no wire and so no parasitics. A
+The spare cells' 1,540 unused outputs have no wire and so no parasitics. A
 fast model written with both corners loaded was 265 ps (8.2%) slower
 than flat timing on hrdata[2] and failed the check.

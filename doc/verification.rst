@@ -623,11 +623,10 @@ once: it does not show that the minimum lengths are needed.
 Release 1.2
 ===========
 
-Release 1.2's bench, model, cases and reset sweep are the patch
-``eco/bench.patch``, which ``make eco-src`` applies with the RTL patch to a
-copy in ``build/eco/src``. The release 1.1 files above stay as they are.
-Sign-off of release 1.2 (``signoff/elbaite_dvm_eco.toml``) runs the copy's
-bench, and ``make signoff`` runs the own checks on the copy.
+Release 1.2's bench, model, cases and reset sweep were a patch applied to
+a copy of the tree, beside release 1.1's files. They were merged into the
+tree at 4a89e57, and the specification's lock now holds that bench, its
+cases and the sweep. The sections above describe the merged files.
 
 Changes to the twelve runs
 --------------------------
@@ -724,3 +723,130 @@ Limits of the release 1.2 checks
   QUIESCE during the first commit, during a snapshot or with other commands
   is not swept, and the sweep runs one seed in the two-state mode only.
 * Of the differences in words 18 to 23, only MARGIN changes a valve word.
+
+Release 2.0
+===========
+
+Release 2.0 keeps the bench, cases and reset sweep of release 1.2 as they
+are locked. Its RTL changes must keep release 1.2's function at the ports
+and registers, which three checks of the project show beside sign-off's.
+
+Lockstep comparison with release 1.2
+------------------------------------
+
+``make check-release-compare`` (tests/compare/release_compare_tb.sv,
+tools/compare.mk) extracts release 1.2's RTL from 4a89e57 with git archive,
+gives every module and the package the prefix ``r12_``, and runs it beside
+the tree's RTL in one bench on the same inputs. The bench was written from
+the interface specification, not from the RTL changes:
+
+* both streams with gaps in valid, early line starts, objects over a few
+  lines with a mirrored twin, and dense bursts after the model's run-queue
+  scenes (256 one-sample blobs, a line that ends in the clock before the
+  next starts, then one-sample runs on every odd x);
+* an AHB-Lite master with settings writes, COMMIT, SNAPSHOT with and
+  without clear, QUIESCE set and clear, BIST_START, INT_ENABLE and
+  INT_STATUS writes and reads of every register and status word, the status
+  words read after every snapshot, and words 18 to 23 changed only while
+  STATUS.IDLE is set, as the specification asks;
+* hresetn and core_rst_n at random times, at their minimum lengths and
+  longer, alone and together, some of them with a commit in flight.
+
+Every output port is compared 0.1 ns before every rising edge of both
+clocks, and the run stops at the first difference. Four seeds start from
+zeros and one from random register values, 1,000 front line starts each,
+in about 3.5 minutes on four threads. On the release RTL all five pass:
+about 100,000 AHB transfers, 330 to 340 landed commits, 930 to 1,050
+snapshots, 34 to 44 quiesces, 18 to 28 BISTs and 46 to 52 resets a seed,
+and 81 to 149 valve words with a reject. The random start gives 17 port
+differences before the power-up resets and none after them.
+
+Seen to fail: with the reference's run queues cut to 4 entries, or with
+the reference taking COMMIT while COMMIT_BUSY is set, every seed fails.
+The RTL with run queues of 16 entries, the third recovery first made,
+failed three of five seeds on R_RUN_OVERFLOW, where release 1.2's queue
+held 17 to 20 entries. The same bench on the release RTL with the run
+queue's ``room`` stuck at 1 in both labelers (sign-off's surviving mutant
+0) fails seeds 2 and 5.
+
+The comparison also showed a fault of release 1.2 that release 2.0 keeps.
+In seeds 2 and 5 both designs fill their 20-entry run queues at a line
+start and widen runs (seed 2: 16 front and 13 rear runs, seed 5: 30 rear
+runs), which the specification does not allow (design review R20-1).
+
+Reset sweep on release 2.0
+--------------------------
+
+The locked sweep passed on release 2.0's RTL in the release run (seed 1,
+1,409 s of wall time), and its summary lines (each transfer's length, the
+offsets cut, the outcomes, the QUIESCE notes and the counts of valve words
+and lines) equal, for all three kinds, those of the same sweep on release
+1.2's RTL (4a89e57), run beside it with the same seed.
+
+Run queue proof
+---------------
+
+``make check-run-fifo-tail`` (tests/formal/run_fifo_tail, tools/formal.mk)
+proves release 2.0's run queue, whose tail word is held in a register of
+its own, equal at every output in every clock to release 1.2's, taken from
+4a89e57, for every input sequence and every start value of the slot and
+tail words. Output equality alone is not inductive, so the miter also
+asserts that both queues hold the same pointers, count and head and the
+same word in every queued slot, and that the tail word equals the newest
+queued slot whenever the queue holds an entry. SBY's k-induction at depth 4
+(smtbmc with z3) proves all of it in 13 s, with the slot and tail words
+starting free and independent in each design and the kit's scan clock gate
+modelled by its function (tests/formal/run_fifo_tail/sg13g2_slgcp_1.sv).
+The tail matters below a full queue too, because a clock with scan_en high
+loads every slot from it. With ``FORMAL_BREAK=tail`` the tree's tail word
+loads on slot writes only: the induction step fails on the tail assertion,
+and the check's bounded search from reset (depth 50, ABC's bmc3, every word
+starting at zero, scan_en held low) finds event_overflow differing at step
+24, after one push into the head, 20 pushes that fill the queue, a widen
+with a run and a line end, and a widen without a run. Unbounded proofs by
+PDR, on the output equality alone and with the invariant, ran 7 to 28
+minutes each without an answer and are not part of the check.
+
+Mutation survivors of release 2.0
+---------------------------------
+
+The draw comes from each expression's own text, so release 2.0's draw is
+release 1.2's but where the RTL changed. In a check run on the release RTL
+before the extra bench below (``--only mutants``, 2026-12-27) sign-off
+caught 26 of 30 in the main draw, with mutant 24 set aside by its rule and
+redrawn, and 19 of 20 in the control draw. In the whole release run of
+a9efffd, and in CI on d998e7a where the mutant check ran beside the layout,
+sign-off's analysis of mutant 24 (a BIST collar's fail flag never reset)
+did not end in its time, the mutant stayed a survivor, and the main draw
+read 25 of 30 against the bar of 26.
+
+Mutant 17 now has a better test. The model's scratch scene rq_peak
+(``python3 model/make_cases.py --scratch rq_peak``, committed as
+tests/rq_peak) puts two one-sample rear objects on rear line 0 at rear
+x = 100 and 103. Rear line 1 starts 2,100 clocks after front line 1, so both
+are eligible when they close three clocks apart, and the lanes are free.
+Each goes straight to the head of the empty queue and leaves before the
+next arrives, and release 1.2 reads RQ_PEAK 1, which release 2.0 must keep.
+The testbench runs the scene as ``+test=sparse +case_root=tests/rq_peak``,
+and sign-off runs it as an extra bench (signoff/elbaite_dvm.toml), which
+counts for coverage and mutants but not at a release. It passes on release
+1.2's RTL and on release 2.0's, and with mutant 17 in the RTL it fails:
+``status word 25 is 2, expected 1``. With it the function checks on
+a7ad091 (``--only lock,design,bench,coverage,mutants``, clean checkout)
+caught 26 of 30 and 19 of 20 with mutant 24 a survivor. CI runs the
+function checks alone before the layout, and checks that the scene's files
+are current.
+
+The survivors are then 0, 1, 7 and 24 in the main draw and 107 in the
+control draw:
+
+* 0 (run queue ``room`` stuck at 1): reachable now. Legal streams of the
+  lockstep comparison fill the queue, and that bench catches the mutant in
+  seeds 2 and 5. Sign-off's mutant check runs the locked bench and the
+  extra bench, whose runs do not fill the queue, and the comparison's runs
+  are too long for it.
+* 1 (``copy_index[2]`` inverted): no port effect. In release 2.0 the index
+  only counts the copy step, and with the bit inverted it still passes
+  through 24 values before the last, so the step keeps its length.
+* 7 and 24: as in release 1.2 (table above).
+* 107 (the rear run extraction's quiet flag never reset): not examined.

@@ -35,6 +35,11 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `signoff_release`_       sign-off        (+0.954)  0.00      (+0.089)        1         1      1,865,540     59.5%
 `eco_release_1_2`_       GDS             +0.53     0.00      +0.08           n/a       0      1,865,539     59.5%
 `signoff_release_1_2`_   sign-off        (+0.955)  0.00      (+0.089)        n/a       1      1,865,540     59.5%
+`area_recovery`_         synthesis       n/a       n/a       n/a             n/a       n/a    1,545,311     52.9%
+`layout_8`_ first        GDS             +0.48     0.00      +0.08 (-0.077)  17        0      1,749,767     57.1%
+`layout_8`_ LEF R        GDS             +0.48     0.00      +0.08 (+0.079)  17        0      1,759,952     57.3%
+`layout_8`_ release      GDS             +0.37     0.00      +0.07 (+0.089)  1         0      1,795,717     58.0%
+`signoff_release_2_0`_   sign-off        (+1.030)  0.00      (+0.089)        1         1      1,795,717     58.0%
 =======================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -42,7 +47,12 @@ was run on its slack and electrical checks only, from the second layout on.
 For the runs of ``layout_7`` the overflow is what the global-route stage
 left after its repairs; the record gives the first pass too. The ECO of
 release 1.2 routes only its 27 touched nets incrementally on release 1.1's
-routed database, so it has no overflow figure of its own.
+routed database, so it has no overflow figure of its own. The area of
+``area_recovery`` is the netlist's at scan size, and its utilization that of
+the outline report. ``layout_8`` first is the netlist with run queues of 16
+entries, LEF R the same with the hold ECO on the LEF's resistance, and
+release the release netlist on the floorplan with both accumulators 35 um
+from the core edge.
 
 .. _tree_trials: tree_trials.rst
 .. _route_decap: route_decap.rst
@@ -64,3 +74,6 @@ routed database, so it has no overflow figure of its own.
 .. _eco_release_1_2: eco_release_1_2.rst
 .. _signoff_release_1_2: signoff_release_1_2.rst
 .. _trial_synthesis: r01_trial_synthesis.rst
+.. _area_recovery: r02_area_recovery.rst
+.. _layout_8: layout_8.rst
+.. _signoff_release_2_0: signoff_release_2_0.rst

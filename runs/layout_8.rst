@@ -87,8 +87,12 @@ Nothing else moved, and the pins, taps and outline are unchanged.
 Release layout
 --------------
 
-With the fusion unit's kept score nets (commit 12824d7, run record
-rtl_check_reject) and the floorplan above, the full layout gave:
+The run queues of 16 entries were withdrawn (0d64bf6, run record
+r02_area_recovery), and the tail register, the label cache and flat
+synthesis came in. The release netlist is 1,545,311 um2 at scan size,
+17,376 flops and 59,651 cells. Its full layout, with the fusion unit's kept
+score nets (commit 12824d7, run record rtl_check_reject) and the floorplan
+above, gave:
 
 .. list-table::
    :header-rows: 1
@@ -96,33 +100,33 @@ rtl_check_reject) and the floorplan above, the full layout gave:
    * - Figure
      - Value
    * - placement (``make check-floorplan``)
-     - 54.8% (1,637,745 um2 of cells)
+     - 55.1% (1,649,647 um2 of cells)
    * - outline report, scan size
-     - 52.74% (1,536,978 um2)
+     - 52.92% (1,545,588 um2)
    * - global route
-     - 0 at the first pass, 1 gcell after the repairs
+     - 1 track at the first pass, 1 gcell after the repairs
    * - hold ECO (capture mode)
-     - -0.033 ns before, 652 cells, +0.081 ns after (flow's figures)
+     - +0.007 ns before, 836 cells, +0.081 ns after (flow's figures)
    * - detailed route, antennas
      - 0 violations, 0 antenna violations
    * - flow's final report
-     - setup +0.32 ns slow, hold +0.08 ns fast; 83,498 cells,
-       1,760,447 um2, 57.3% after the tree and repairs
+     - setup +0.37 ns slow, hold +0.07 ns fast; 83,528 cells,
+       1,795,717 um2, 58.0% after the tree and repairs
    * - spare groups
-     - 309 groups, 2.04% of cell area, farthest cell 119.3 um away
+     - 308 groups, 1.99% of cell area, farthest cell 134.0 um away
+   * - scan chains
+     - eight of 2,172 flops
    * - sign-off slack
-     - setup +0.571 ns (func, slow), hold +0.094 ns (every mode, fast)
+     - setup +1.030 ns (func, slow), hold +0.089 ns (shift and capture,
+       fast), +0.110 ns (func, fast)
 
-The worst setup path is now the valve's wheel write data, from
-``u_valve.done_low[2]`` through two inverters and an and2 to
-``u_valve.u_wheel_hi.u_macro/A_DIN[46]``. One of its inverters, an inv_1
-placed by the repair, drives 203 fF with a 1.27 ns slew, and the path
-starts 1.45 ns after the macro clock (the macro branch's planned advance).
-It spends 0.36 ns of the margin that release 1.2 had (+0.955 ns), which the
-recoveries did not need: the valve lost only its settings shadows. A
-resize on the routed database could take it back. It was not made, since
-the path meets with 0.57 ns, and the hold ECO runs in capture mode, whose
-setup has 16 ns.
+The worst setup paths are the valve's wheel write data
+(``u_valve.done_low[1]`` to ``u_valve.u_wheel_hi.u_macro``, +1.030 ns), a
+correlator lane's best position into an output slot's clock gate (+1.036
+ns) and the front table's buffer bank into bank 2 (+1.038 ns). An earlier
+layout of this floorplan with the 16-entry queues read +0.571 ns on the
+valve path, where a repair inverter drove 203 fF with a 1.27 ns slew; the
+release layout does not repeat it.
 
-Not run on these layouts: the rest of sign-off, which the release run
-covers (run record signoff_release_2_0).
+The release run of ``make signoff`` rebuilt this layout from a clean
+checkout (run record signoff_release_2_0).

@@ -66,5 +66,8 @@ them is part of the flow, and sign-off's own result is the one of record.
 
 The score path is longer now: on the synthesized netlist, gate delays only
 at the slow corner, the slack into decision_reject falls from 4.54 to
-2.17 ns. Whether sign-off's rtl check now decides the point is shown by the
-release run (run record signoff_release_2_0).
+2.17 ns. It is not among the worst paths after layout.
+
+In the release run (run record signoff_release_2_0, commit a9efffd) the rtl
+check passed with no point left to random runs: its points.txt is empty,
+and the note of releases 1.1 and 1.2 is gone.

@@ -9,97 +9,113 @@ decision and schedules the 128-valve bank through a timing wheel. It is one
 flat block, `elbaite_dvm`, in IHP SG13G2 at 136 MHz, with 13 single-port
 SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of release 1.2](runs/elbaite_dvm_eco.png)
+![Routed layout of release 2.0](runs/elbaite_dvm_routed.png)
 
-The ECO's region, every other net hidden: [runs/elbaite_dvm_eco_detail.png](runs/elbaite_dvm_eco_detail.png).
-
-**Status: release 1.2, not signed off.** The whole sign-off of the release
-1.2 layout ends SIGNOFF OPEN: 29 checks pass, the specification's lock and
-sign-off's frozen check against release 1.1 among them, and drc is open on
-the kit's global TopMetal2 density rule TM2.c alone. The block draws no
-TopMetal2, which belongs to the chip, and sign-off's density check cannot
-leave that layer out (a `tool:` row in `signoff/pending`), so TM2.c is met
-only when the chip fills TopMetal2 over the block. Every one of the
-project's own checks passes on the release 1.2 layout.
+**Status: release 2.0, not signed off.** Release 2.0 is a new layout of a
+smaller netlist with release 1.2's function, in release 1.2's die, core,
+pins and taps: 52.92% utilization at scan size against the outline's 53.0%
+(54.76% before), 55.1% at placement (57.0%). Its whole sign-off (commit
+a9efffd) passed 27 checks and ended SIGNOFF FAIL: drc is open on the kit's
+global TopMetal2 density rule TM2.c alone, a `tool:` row in
+`signoff/pending`, and the main mutant draw read 25 of 30 against 26,
+because sign-off did not set mutant 24 aside in that run. A better test
+for mutant 17 came in after it (commit a7ad091, which changes no RTL or
+layout), and the function checks then met the bar with 26 of 30; no whole
+sign-off of a7ad091 was run. The block draws no TopMetal2, which belongs to
+the chip, so TM2.c is met only when the chip fills TopMetal2 over the
+block. Every one of the project's own checks passes on the release
+layout.
 
 ## Releases
 
 | Release | Layout | Rebuilt by | Sign-off |
 |---|---|---|---|
-| 1.2 | release 1.1 with a metal-only ECO on six spare gates, the ECO layout of commit 96b53d7 | `make eco-layout` (its DEF and GDS in `build/eco/results/`) | `make signoff`, run record `signoff_release_1_2` |
-| 1.1 | the layout of commit c6325a7 | `make layout`, byte for byte in the DEF (`check-base` compares its SHA-256) | `make signoff-base`; run record `signoff_release`, made by `make signoff` on c6325a7 |
+| 2.0 | a new full layout of commit a9efffd in release 1.2's die, core, pins and taps, with a smaller netlist and release 1.2's function | `make layout` | `make signoff`, run record `signoff_release_2_0` |
+| 1.2 | release 1.1 with a metal-only ECO on six spare gates, the ECO layout of commit 96b53d7 | `make release-1.2`: extracts b5b1ea3 under `build/releases/1.2`, runs its `make eco-layout` and compares the DEF's SHA-256 (run record `release_rebuilds`) | run record `signoff_release_1_2` |
+| 1.1 | the layout of commit c6325a7 | `make release-1.1`: extracts c6325a7 under `build/releases/1.1`, runs its `make layout` and compares the DEF's SHA-256 | run record `signoff_release` |
 | 1.0 | the layout of commit 1a84212 | withdrawn: its labeler run queue overflowed in a legal stream | |
 
-Release 1.2 removes the one functional weakness that release 1.1 listed: a
-commit held by a stream stopped in mid-run kept COMMIT_BUSY set, QUIESCE
-was refused, and only core_rst_n left that state. In release 1.2 QUIESCE is
-accepted then, the commit lands whole during the quiesce, clearing QUIESCE
-is refused while COMMIT_BUSY is set, and PARAMS reads interface version 2.
-The frozen design (rtl/, tb/, tests/cases/, model/, flow/) keeps release
-1.1's content. Release 1.2's RTL, bench, model and cases are the patches in
-`eco/`, applied to a copy in `build/eco/src`, and the ECO stage builds the
-change from spare cells on release 1.1's routed database (run record
-`eco_release_1_2`). Figures below are from the release run of commit
-96b53d7; later commits change only documents, run records and the open
-items. The release note is [doc/release.rst](doc/release.rst).
+Release 2.0 recovers the area that the labelers' run queues added after RTL
+freeze, inside the frozen outline and with exactly release 1.2's function at
+the ports and registers. Release 1.2's RTL, bench, model, cases and reset
+sweep were merged into the tree first (4a89e57), so rtl/, tb/, model/ and
+tests/ hold release 1.2's function, and its patches and ECO configuration
+left the head. The ECO stage (`eco/`) stays for the next metal-only change.
+Release 2.0 then took, each measured at synthesis before it was made (run
+record `r02_area_recovery`):
 
-**RTL freeze** was declared at commit 830c142. Since then five RTL changes
-went in, each with its reason in its commit: the core's active settings
-reset to zero (ee5d59d, the BIST run on the routed netlist read an undefined
-setting), bounded array reads (70dd6be, the equivalence proof needed x as a
-don't-care), the retirement limit held when its line ring slot was just
-overwritten (2caaf40, the delay run's case at line age 63), CTRL commands
-taking effect at the end of the write's data phase (1e83ba8, the reset
-sweep) and labeler run queues of 20 entries, sized from the line-end bound
-(377ff69, `check-run-queue`). Release 1.2's RTL change is the patch
-`eco/rtl.patch`, outside `rtl/`. The outline of freeze is kept: core
-2,794.08 x 1,746.36 um, die 2,814.24 x 1,769.04 um.
+- synthesis at high effort (16,090 um2 at scan size) and flat (9,261 um2);
+- the units' settings shadows and the settings bus removed: each unit loads
+  its active settings from the holding register at its apply point, which is
+  stable for the whole commit handshake (56,199 um2);
+- the run queue's tail word in a register of its own in place of a 20-way
+  read mux (9,462 um2), proved equal to release 1.2's queue;
+- the merge pipeline's label cache read from run_label, a register that
+  always held the same label (3,023 um2);
+- the fusion unit's score sums kept as nets, so that sign-off's rtl proof
+  decides its reject (run record `rtl_check_reject`).
+
+A run queue of 16 entries was made and withdrawn: the lockstep comparison
+with release 1.2 showed that its line-end bound does not hold. The layout
+keeps the floorplan, power grid and clock designs of release 1.2. The two
+labeler accumulators stand 35 um from the core edge instead of 15 um, with
+a soft blockage in both accumulator channels, because the global route
+overflowed round their outer ends (run record `layout_8`). The release
+note is [doc/release.rst](doc/release.rst).
+
+**RTL freeze** was declared at commit 830c142. Since then these RTL changes
+went in, each with its reason and area in its commit: the core's active
+settings reset to zero (ee5d59d), bounded array reads (70dd6be), the
+retirement limit held when its line ring slot was just overwritten
+(2caaf40), CTRL commands at the end of the write's data phase (1e83ba8),
+run queues of 20 entries (377ff69), release 1.2's commit through a quiesce
+(4a89e57), and release 2.0's cd1a7d9, 12824d7, 266b8ae and f5db4ff. The
+outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
+1,769.04 um.
 
 ## Targets and measured results
 
-Every figure below is from the whole sign-off run of release 1.2 of
-2026-12-26, on the layout built from a clean checkout of commit 96b53d7
-(run record `signoff_release_1_2` in `runs/`), unless the row names another
+Every figure below is from the whole sign-off run of release 2.0 of
+2026-12-27, on the layout built from a clean checkout of commit a9efffd
+(run record `signoff_release_2_0` in `runs/`), unless the row names another
 source.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +0.955 ns (func, slow); shift and capture +15.4 ns | met |
-| Hold, every mode and corner | >= 0 | +0.089 ns (every mode, fast) | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.306% (3.67 mV, VSS) at 41.65 mW, the workload's densest line | met |
-| Antenna and LVS | clean, no waiver | antenna clean; LVS clean (SRAMs as black boxes); the stricter copy of the kit's antenna deck finds no marker on the release 1.2 GDS (run beside the release run, 36 minutes) | met |
+| Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +1.030 ns (func, slow; release 1.2 +0.955 ns); shift and capture +14.901 ns (slow) | met |
+| Hold, every mode and corner | >= 0 | +0.089 ns (shift and capture, fast; release 1.2 +0.089 ns), +0.110 ns (func, fast) | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.303% (3.63 mV, VSS) at 42.41 mW, the workload's densest line (release 1.2: 0.306% at 41.65 mW) | met |
+| Antenna and LVS | clean, no waiver | antenna clean; LVS clean (SRAMs as black boxes); the stricter copy of the kit's antenna deck finds no marker on the release GDS (run beside the release run, 49 minutes) | met |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c, tool row) |
-| Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean; `make check-topmetal2`: no TopMetal2 shape. Release 1.1's global route left 1 track over the derated capacity after its repairs (18 at the first pass); the ECO routes its 27 nets incrementally | met |
-| Outline | 1.6:1 at 53% utilization (standard cells at scan size and macros over the core) | core 2,794.08 x 1,746.36 um (1.60:1): 53.0% at RTL freeze (830c142, where the outline was derived and frozen); 54.76% for the release netlist at scan size (outline report of `signoff_release`, c6325a7); 57.0% at placement (`make check-floorplan`, same run); 59.5% after the tree and repairs | met at freeze, frozen since |
-| Metal-only ECO (release 1.2) | only connections change, on spares within 150 um | sign-off's frozen check against release 1.1's DEF: 0 changes of ports, clock tree, placement, base layers, pins, pin order and outline; 0 cells added, removed, resized or moved; 29 nets rerouted; six spare gates and one tie, 33 to 85 um from the cells they change | met |
-| Equivalence of the ECO | proved against the patched RTL's netlist | sign-off's equiv: 6 of 6 items pass, scan_en at 0 | met |
-| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns, macro spread <= 0.1 ns | skew 0.212 ns, insertion 2.253 ns, advance 0.920 ns, macro spread 0.024 ns (`make check-clocks` on the ECO layout) | met |
-| Scan | eight chains within one flop, shift through each on the routed netlist | 2,251 and 2,252 flops, every chain shifts its pattern on the ECO netlist (`make check-scan`); no spare flop used | met |
-| BIST on every macro, final netlist | pass | sign-off's gate simulation of all twelve runs passes; the bist run, with the directed QUIESCE case, passes on the ECO netlist from unknown, zero and random registers with all 13 macros good (`make check-bist-netlist`) | met |
-| Decap in every row gap that fits one | after the last change | 634 rows, 44,397 gaps, none empty on the ECO layout (`make check-row-gaps`) | met |
-| Spare-cell groups | about 2% of cell area, every cell within 150 um | release 1.1: 317 groups, 1.97%, farthest cell 142.4 um; after the ECO: 5 groups used, 1.94% left in unused groups, farthest cell 142.4 um from an unused one (ECO stage's spare-pool report) | met |
-| Coverage | 90% lines and branches | 99.48% lines, 96.55% branches (patched RTL, release 1.2 bench) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (sign-off set mutant 24 aside by its rule and drew another) | met |
-| Resets in every cycle of each crossing transfer | specified outcome | hresetn, core_rst_n and both in every hclk cycle of the commit, first commit, snapshot and BIST (1,826 or 1,827 cuts a kind) and of QUIESCE during a commit, alone and with the reset (1,668 to 1,670 a kind), every one as specified, on the patched copy (`make check-reset-sweep`, 1,387 s) | met |
-| QUIESCE ends a commit in flight (release 1.2) | lands whole, COMMIT_BUSY clears, clearing QUIESCE refused while busy | bist run's directed case: COMMIT_BUSY clear 16 hclk cycles after the QUIESCE write (bound 24), APPLY_LINE 0, restart checked against the model; the reset sweep's QUIESCE transfer in every cycle | met |
-| Run queue at a line start | no run lost in a legal stream | both scenes pass on the patched RTL (`make check-run-queue`) | met |
+| Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean; `make check-topmetal2`: no TopMetal2 shape; global route 1 track over the derated capacity at its first pass and 1 gcell after its repairs (release 1.1: 18 and 1) | met |
+| Outline | 1.6:1 at 53% utilization (standard cells at scan size and macros over the core) | core 2,794.08 x 1,746.36 um (1.60:1), frozen at RTL freeze (830c142, 53.0%); release 2.0's netlist 52.92% at scan size (outline report; release 1.1 and 1.2: 54.76%); 55.1% at placement (`make check-floorplan`; release 1.1 and 1.2: 57.0%); 58.0% after the tree and repairs (59.5%) | met |
+| Release 1.2's function | unchanged at the ports and registers | the locked bench, cases and reset sweep pass; `make check-release-compare`: five seeds of 1,000 lines against release 1.2's RTL, no port differs; `make check-run-fifo-tail`: the run queue proved equal to release 1.2's | met |
+| Pins and taps | as release 1.2, so that the abstract drops in | the views check compares the abstract with release 1.2's LEF: 276 pins, 284 port rectangles, five TopMetal1 taps a rail, same size | met |
+| Clock tree (specification, Clock tree targets) | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns, macro spread <= 0.1 ns | register skew 0.202 ns slow, insertion 2.257 ns, macro advance 0.947 ns, macro spread 0.061 ns slow and 0.039 ns fast (`make check-clocks`) | met |
+| Scan | eight chains within one flop, shift through each on the routed netlist | eight chains of 2,172 flops, every chain shifts its pattern on the routed netlist (`make check-scan`) | met |
+| BIST on every macro, final netlist | pass | sign-off's gate simulation of all twelve runs passes; the bist run passes on the routed netlist from unknown, zero and random registers with all 13 macros good (`make check-bist-netlist`) | met |
+| Decap in every row gap that fits one | after the last change | 640 rows, 40,192 gaps, none empty (`make check-row-gaps`) | met |
+| Spare-cell groups | about 2% of cell area, every cell within 150 um | 308 groups, 1.99% of cell area, farthest cell 134.0 um (flow's spare report) | met |
+| Coverage | 90% lines and branches | 99.47% lines, 96.34% branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | whole run: 25 of 30 (mutant 24 not set aside), 19 of 20; with the rq_peak extra bench (a7ad091): 26 of 30, 19 of 20 | met on a7ad091 |
+| Resets in every cycle of each crossing transfer | specified outcome | hresetn, core_rst_n and both in every hclk cycle of the commit, first commit, snapshot, BIST and QUIESCE during a commit, every one as specified; the sweep's summary lines of all three kinds equal those of release 1.2's RTL (`make check-reset-sweep`, 1,409 s) | met |
+| Run queue at a line start | no run lost in a legal stream | both scenes pass (`make check-run-queue`); the lockstep comparison filled the 20-entry queue in legal streams in both releases (design review R20-1) | not met (release 1.2's fault, kept) |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
-| Cells | about 31,000 in the requirements' estimate, corrected at trial synthesis to about 63,000 (62,170 synthesized at 1dbbd8d, run record `r01_trial_synthesis`); sign-off ceiling 1.5 times the locked 62,000 | release 1.1 netlist 66,319 after synthesis (60,756 without buffers and ties); the patched RTL's netlist, the equiv reference, 66,805 (61,075); the layout keeps release 1.1's 88,611 placed cells | met (ceiling) |
-| Hand-off views and their check | every view, models within the check's bounds of flat timing | every view written from the ECO layout and checked (`make views`): pins and taps as in release 1.1, widest gaps +13 ps on an arrival (hrdata[8], slow functional model) and -5 ps on a slack; the check fails on its faulty copy (`make check-views-fault`) | met |
-| Testbench run time | sign-off's budget of 40 s for the twelve runs | 80 s in sign-off's bench check | accepted over budget (below) |
+| Cells | about 31,000 in the requirements' estimate, corrected at trial synthesis to about 63,000; sign-off ceiling 1.5 times the locked 62,000 | 59,651 after synthesis (release 1.2: 66,805); 83,528 placed cells | met |
+| Hand-off views and their check | every view, models within the check's bounds of flat timing | every view written from the release layout and checked (`make views`): the abstract equal to release 1.2's in pins, taps and size, widest gaps +25 ps on an arrival (hrdata[8], slow functional model) and +2 ps on a slack | met |
+| Testbench run time | sign-off's budget of 40 s for the twelve runs | 71 s in sign-off's bench check | accepted over budget (below) |
 
 The twelve runs take longer than the 40 s that sign-off asks, and this is
 accepted. The design has a clock gate on every register bank, about 830 in
 all, which the simulator runs as clocks of their own, and the runs need
 about 4.6 ms of simulated time because the line ring is reached only past
-line 64 (host_reset and delay, 66 lines each). Release 1.2's directed case
-adds 118 us to the bist run. The time also follows the machine's load: 74 s
-in release 1.1's sign-off and 80 s in release 1.2's.
+line 64 (host_reset and delay, 66 lines each). The time also follows the
+machine's load: 71 s in release 2.0's sign-off and 80 s in release 1.2's.
 
 ## Building
 
 ```
-make synth              # synthesis, cell counts by unit in build/flow/synth/cells_by_unit.rpt
+make synth              # synthesis, cell counts in build/flow/synth/cells_by_unit.rpt
 make place              # floorplan, power grid, scan, placement; DEF and picture
 make layout             # clock trees, routing, hold ECO, fill, GDS
 make check-floorplan    # placed design against the floorplan and scan targets
@@ -114,14 +130,13 @@ make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
 make check-run-queue    # the labeler's run queue at a line start, two scenes, RTL
 make check-reset-sweep  # both resets in every cycle of each crossing transfer, RTL
+make check-release-compare # this RTL beside release 1.2's on random traffic, port by port
+make check-run-fifo-tail   # proof that the run queue equals release 1.2's
 make bench-four-state   # the twelve runs in the four-state simulator
 make views              # hand-off views of the routed block, and their checks
-make eco-src            # release 1.2's copy: rtl, tb, tests and model with eco/*.patch applied
-make eco-synth          # synthesis of the patched copy
-make eco-patch          # compare with release 1.1's routed netlist, and the spare-cell patch
-make eco-layout         # the ECO on release 1.1's final database, fill, GDS and pictures
-make signoff            # both layouts, release 1.2's whole sign-off, then every own check above
-make signoff-base       # release 1.1's whole sign-off
+make release-1.1        # rebuild release 1.1 from c6325a7 and compare its DEF
+make release-1.2        # rebuild release 1.2 from b5b1ea3 and compare its ECO DEF
+make signoff            # the layout, the whole sign-off, then every own check above
 ```
 
 `make ci` is the test command. It runs the model's self-test, checks that
@@ -129,16 +144,13 @@ the committed cases are current, runs sign-off's lock, design, bench,
 coverage and mutant checks, the flow through placement with the floorplan
 check, the equivalence proof of the placed netlist and sign-off's early
 checks, and prints `N passed, M failed` with the open items.
-`make signoff SIGNOFF_ARGS=--record` rewrites release 1.2's rows of
-runs/signoff.csv. CI also applies the patches, checks the copy's model and
-cases, and runs sign-off's lock, design and bench on the copy (release
-1.2's configuration, `signoff/elbaite_dvm_eco.toml`).
+`make signoff SIGNOFF_ARGS=--record` rewrites the rows of runs/signoff.csv.
 
 `build/` holds every result. The project needs the machine's `signoff`
 command (the sign-off of record; only `SIGNOFF PASS` is signed off), the IHP
 SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
-KLayout, Verilator and Python 3. The synthesis, layout, simulation and
-equivalence tools and the steps each runs are listed in
+KLayout, Yosys with SBY, Verilator and Python 3. The synthesis, layout,
+simulation and equivalence tools and the steps each runs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Repository
@@ -147,12 +159,13 @@ equivalence tools and the steps each runs are listed in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench, twelve runs |
-| `tests/` | generated cases, the reset sweep, and the benches of the own checks |
+| `tests/` | generated cases, the reset sweep, the release comparison, the run queue proof and the benches of the own checks |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `doc/` | specification, interface, design review, verification plan, integration notes, release note |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | flow settings and Tcl hooks |
-| `eco/` | release 1.2: RTL and bench patches, the spare-cell patch, the ECO stage and its make include |
+| `eco/` | the ECO stage for a metal-only change |
+| `releases/` | rebuilds of releases 1.1 and 1.2, and release 1.2's abstract for the views check |
 | `tools/` | tool-specific make includes, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records, layout pictures |
@@ -161,82 +174,66 @@ equivalence tools and the steps each runs are listed in
 
 Closed:
 
-- Specification with the clock tree targets and release 1.2's commit
-  behaviour beside release 1.1's, interface, design review table,
-  verification plan, integration notes and release note, in `doc/`.
-- RTL of every unit at full size (LANES = 4), with the five changes since
-  freeze listed above; release 1.2's change as the patch `eco/rtl.patch`.
-- Testbench: twelve runs that pass on the RTL, in gate simulation of the
-  synthesized and routed netlists, and in the four-state simulator (all
-  twelve, `make bench-four-state`, on the RTL of 377ff69, 2026-12-26).
-  Release 1.2's bench (`eco/bench.patch`) passes the same way on the
-  patched copy in sign-off, with the directed case of a commit ended by
-  QUIESCE in the bist run.
-- Run queue: the labelers' queues hold 20 entries, sized from the line-end
-  bound; both scenes that filled the old eight-entry queue pass
-  (`make check-run-queue`).
-- Reset sweep: hresetn, core_rst_n and both at their minimum lengths, from a
-  random start state, in every hclk cycle of the settings commit, the first
-  commit, the status snapshot, the BIST request and result, and (release
-  1.2) QUIESCE written in every cycle of a commit, alone and with each reset.
-  Its two settings sets now differ in words 18 to 23.
-- Layout of release 1.1: a clean detailed route, the fabric's test clock
-  branch leading the core registers, an ECO of 21 hold cells, decap in every
-  row gap, spare-cell groups, fill, and a GDS without TopMetal2; `make
-  layout` rebuilds its DEF byte for byte.
-- Release 1.2: the function change built from six spare gates and one tie
-  within 150 um of the logic it changes, by connections alone, routed
-  incrementally on release 1.1's routed database with the fill drawn again
-  (`make eco-layout`, run record `eco_release_1_2`).
-- Sign-off of release 1.2: every check but drc passes on the ECO layout, the
-  lock of the specification's limits, the frozen check against release 1.1
-  and the equiv proof against the patched RTL's netlist included (run record
-  `signoff_release_1_2`); runs/signoff.csv holds its figures beside release
-  1.1's.
-- Own checks run by `make signoff` on the ECO layout and the patched copy:
-  the rebuilt base, floorplan and scan targets, clock tree targets, row
-  gaps, TopMetal2, unknown outputs after reset, scan shift, BIST on the
-  routed netlist, the run-queue scenes, the reset sweep and the views all
-  pass.
-- Equivalence of the placed netlist with the RTL in CI, with the x of case
-  defaults as don't-care (tools/README.rst).
-- Hand-off views (`make views`) of the ECO layout: GDS, abstract, both
-  netlists, timing models of the functional and test modes at three
-  corners, parasitics, constraints for each mode and the pin table, every
-  check of them passed, with the pins and taps of release 1.1.
-- CI (`make ci`): green on a clean clone of 96b53d7 with an empty HOME,
-  10 passed and 0 failed in 13 minutes, release 1.2's lock, design and
-  bench on the patched copy among them.
+- Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
+  and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
+  regenerate unchanged, and the tree matches the specification's lock.
+  `make release-1.1` and `make release-1.2` rebuild both earlier releases
+  from their commits, byte for byte in the DEF (run record
+  `release_rebuilds`).
+- Area: release 2.0's netlist is 52.92% of the frozen core at scan size and
+  55.1% at placement, from 54.76% and 57.0%, with the diagnosis, the plan
+  and every step recorded (design review, Release 2.0; run record
+  `r02_area_recovery`).
+- Function: the locked bench, cases and reset sweep pass on release 2.0's
+  RTL; the lockstep comparison with release 1.2's RTL and the run queue's
+  proof pass; both run-queue scenes pass.
+- Sign-off's rtl check proves every compare point, u_fusion.decision_reject
+  included (run record `rtl_check_reject`).
+- Layout: the same die, core, pins, pin order and taps as release 1.2, the
+  floorplan, power grid and clock designs kept, both accumulators 35 um from
+  the core edge (run record `layout_8`), a clean detailed route, the hold
+  ECO on the LEF's resistance, decap in every row gap, 308 spare groups,
+  fill, and a GDS without TopMetal2.
+- The whole sign-off of release 2.0 passed every check but drc (TM2.c) and
+  mutants (25 of 30, mutant 24 not set aside in that run); the rq_peak extra
+  bench then meets the mutant bar (26 of 30 on a7ad091).
+- Own checks run by `make signoff` on release 2.0: floorplan and scan
+  targets, clock tree targets, row gaps, TopMetal2, unknown outputs after
+  reset, scan shift, BIST on the routed netlist, the run-queue scenes, the
+  reset sweep, the comparison with release 1.2, the run queue proof and the
+  views all pass (12 passed; the 13th step, the sign-off, failed on
+  mutants as above).
+- Hand-off views of release 2.0, checked against release 1.2's abstract.
+- CI (`make ci`): green on a clean clone of a7ad091 with an empty HOME,
+  9 passed and 0 failed in 19 minutes, the run queue proof and the
+  comparison with release 1.2 among them.
 
 Open:
 
 - DRC rule TM2.c (global TopMetal2 density at least 25%): the block draws
   no TopMetal2, which belongs to the chip, and sign-off's density check
-  applies all of the kit's density rules or none. The rows in
-  `signoff/pending` (for both configurations) start with `tool:`, and `make
-  check-topmetal2` stands in. TM2.c is met only when the chip fills
-  TopMetal2 over the block.
+  applies all of the kit's density rules or none. The row in
+  `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
+  in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off.
-- Known weaknesses of release 1.2, each listed in the release note: the
-  patch on the spare cells was written by hand from the cones of the points
-  that the netlist compare found, and that compare is random simulation, so
-  the proof rests on sign-off's equiv check. A commit that lands whole in a
-  quiesce is not seen at the ports, since the restart needs a new COMMIT.
-  The directed case covers one stop point and one seed, and the sweep's
-  reset always falls two cycles after the QUIESCE write. The testbench
-  cannot observe the 36-clock release-to-wheel bound, which an assertion in
-  the top level holds in RTL simulation only. Gaps in valid are driven only
-  in the merge run and in the two run-queue scenes. The run queue's depth
-  rests on a counted bound and two scenes, not on a proof over every stream.
-  The power window is fixed to front lines 3 and 4 of the workload case. The
-  reset sweep runs on the RTL only and cannot show that the minimum reset
-  lengths are needed. Mutant 17 survives because the specification bounds
-  no time from an object's close to its release. No run checks front-only
-  retirement while the rear queue drains. Sign-off's RTL check rests one of
-  its 57,348 compare points on random simulation. Release 1.1 keeps the
-  weakness that release 1.2 removes: a commit held by a stopped stream ends
-  only with core_rst_n.
+- The whole release run ended SIGNOFF FAIL on mutants, not OPEN: the
+  mutant bar was met only by the function checks' run on a7ad091, after
+  the rq_peak extra bench came in. No whole sign-off of a7ad091 was run.
+- The run queue's line-end bound is wrong, and both release 1.2 and release
+  2.0 fill their 20-entry queues and widen runs in legal streams (design
+  review R20-1); the rear queue's bypass FIFO overflowed in development
+  runs of the comparison (R20-2). Release 2.0 keeps release 1.2's function,
+  so both stay for the next functional release.
+- Other known weaknesses, each listed in the release note: the comparison
+  with release 1.2 is random simulation of five seeds; mutant 24's verdict
+  depends on sign-off's analysis time; the rq_peak scene checks one case;
+  the flow's own timing differs from sign-off's; the 36-clock bound is
+  asserted in RTL simulation only; gaps in valid are driven in few runs;
+  the power window is fixed to the workload's lines 3 and 4; the reset
+  sweep runs on the RTL only; the bench takes over sign-off's 40 s; no run
+  checks front-only retirement while the rear queue drains.
 
-The figures above are from the release run of commit 96b53d7 (run records
-`signoff_release_1_2` and `eco_release_1_2`); release 1.1's are in run
-record `signoff_release` (commit c6325a7).
+The figures above are from the release run of commit a9efffd and the
+function checks of a7ad091 (run record `signoff_release_2_0`); release
+1.2's are in run record `signoff_release_1_2` (commit 96b53d7) and
+release 1.1's in `signoff_release` (commit c6325a7).
