@@ -12,7 +12,7 @@ means that the run passes on the RTL in sign-off's bench check and in gate
 simulation of both netlists (run record signoff_release, layout of commit
 c6325a7, for release 1.2 run record signoff_release_1_2, commit
 96b53d7, and for release 2.0 run record signoff_release_2_0, commit
-a9efffd). The twelve runs take about a minute there, over sign-off's 40 s
+6ed40c2 with the layout of a9efffd). The twelve runs take about a minute there, over sign-off's 40 s
 budget, which sign-off notes without failing the check. Run records are
 under runs/.
 

@@ -9,8 +9,9 @@ it. The ports, registers and their timing are in the interface
 specification.
 
 Unless a line names another source, every figure below is of the layout
-of release 2.0, built from a clean checkout of commit a9efffd. Sign-off
-figures are from its run record signoff_release_2_0, layout figures from
+of release 2.0, built from a clean checkout of commit a9efffd; commit
+6ed40c2 builds the same DEF byte for byte. Sign-off figures are from the
+whole sign-off of 6ed40c2, run record signoff_release_2_0, layout figures from
 the flow's reports of that layout, and view figures from ``make views`` on
 it. Release 2.0 is a new layout of a smaller netlist with release 1.2's
 function, in the same die and core, with the same pins and supply taps,

@@ -5,9 +5,10 @@ Releases
 Release 2.0
 ===========
 
-Release 2.0 of ``elbaite_dvm`` is the layout that ``make signoff`` builds
-from a clean checkout of commit a9efffd, and its figures are those of run
-record signoff_release_2_0. It is a new full layout of a smaller netlist
+Release 2.0 of ``elbaite_dvm`` is the layout that ``make layout`` builds
+from a clean checkout of commit a9efffd; the head at commit 6ed40c2 builds
+the same DEF byte for byte, and its whole sign-off is run record
+signoff_release_2_0. It is a new full layout of a smaller netlist
 with exactly release 1.2's function, in release 1.2's die and core, with the
 same pins in the same order and the same five TopMetal1 taps a rail. The
 block is not signed off.
@@ -84,9 +85,10 @@ Sign-off
 --------
 
 The whole sign-off (``signoff/elbaite_dvm.toml``, which includes the
-locked limits) ended SIGNOFF FAIL with 27 checks passed: drc open on the
-rule TM2.c alone, and mutants at 25 of 30 in the main draw against 26,
-because sign-off did not set mutant 24 aside in that run. Setup is met by
+locked limits) of a clean checkout of 6ed40c2 ended SIGNOFF OPEN with 28
+checks passed and drc open on the rule TM2.c alone, the ``tool:`` row that
+signoff/pending lists (tried again with sign-off 1.6d, unchanged). Mutants
+caught 26 of 30 in the main draw and 19 of 20 in control. Setup is met by
 +1.030 ns (func, slow; release 1.2 +0.955 ns) and hold by +0.089 ns in
 shift and capture and +0.110 ns in func (release 1.2 +0.089 ns), static IR
 drop is 0.303% at 42.41 mW against a limit of 1.6%, LVS and antenna are
@@ -94,10 +96,9 @@ clean, and every other rule of the kit's decks passes on the GDS with fill.
 The rtl check proves every compare point. The stricter copy of the kit's
 antenna deck found no marker on the same GDS.
 
-The rq_peak scene, a better test for mutant 17, came in after that run as
-sign-off's extra bench (a7ad091, no change of RTL, constraints or layout
-scripts), and the function checks on a clean checkout of a7ad091 passed
-with 26 of 30 and 19 of 20. No whole sign-off of a7ad091 was run.
+An earlier whole run of a9efffd ended SIGNOFF FAIL on mutants (25 of 30),
+before the rq_peak scene, a better test for mutant 17, came in as sign-off's
+extra bench (a7ad091, no change of RTL, constraints or layout scripts).
 
 Every one of the project's own checks passed on the release layout (run
 record signoff_release_2_0).
@@ -276,11 +277,13 @@ Of release 2.0:
   a proof; the run queue's tail register is proved, and the removal of the
   shadows rests on the argument in the specification (Settings commit),
   the comparison and the locked bench and sweep.
-* The whole release run read 25 of 30 in the main mutant draw: mutant 24
-  is set aside only when sign-off's analysis of it ends in time, and there
-  it did not. The rq_peak scene, added after that run as sign-off's extra
-  bench, catches mutant 17, and the function checks' run on a7ad091 met the
-  bar with it (run record signoff_release_2_0).
+* The mutant bar is met with the rq_peak extra bench, which catches
+  mutant 17. The design's own bench alone catches 25 of 30 (83.3%, bar
+  85%), and that is what a ``--release`` run of sign-off judges; none was
+  made. Mutant 24 survives; sign-off set it aside in one function run
+  only. Mutant 0 is caught only by the comparison with release 1.2, whose
+  runs are too long for the mutant check (run record
+  signoff_release_2_0).
 * The rq_peak scene checks one case of RQ_PEAK. No other test pins the
   time from an object's close to its release.
 * The flow's own extraction reads the clock trunks faster than sign-off's.

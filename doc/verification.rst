@@ -837,6 +837,12 @@ caught 26 of 30 and 19 of 20 with mutant 24 a survivor. CI runs the
 function checks alone before the layout, and checks that the scene's files
 are current.
 
+The whole sign-off of 6ed40c2 (run record signoff_release_2_0) then
+caught 26 of 30 in the main draw and 19 of 20 in control, with mutant 24 a
+survivor. Sign-off notes that the design's own bench alone catches 25 of
+30 (83.3%), which is what binds at a ``--release`` run, since the extra
+bench does not count there; no such run was made.
+
 The survivors are then 0, 1, 7 and 24 in the main draw and 107 in the
 control draw:
 
@@ -849,4 +855,14 @@ control draw:
   only counts the copy step, and with the bit inverted it still passes
   through 24 values before the last, so the step keeps its length.
 * 7 and 24: as in release 1.2 (table above).
-* 107 (the rear run extraction's quiet flag never reset): not examined.
+* 107 (the rear run extraction's quiet flag never reset): no port effect,
+  read from rtl/dvm_labeler_runs.sv and rtl/dvm_core_control.sv. The flag
+  loads ``accept && (line_begin || hold > 1)`` in every clock, and the
+  labeler's accept is a register that the reset clears and that rises only
+  at a clock edge. At that edge the mutant's flag loads the old accept, 0,
+  as the unmutated flag does, so both agree from the first clock in which
+  accept is high. Before it the flag reaches only ``line_begin`` and
+  ``early``, which both need accept, and the enable of the window counter's
+  clock gate, whose counter clears whenever accept is low. This is the
+  reasoning of release 1.2's mutant 108 (table above), the same change; no
+  bench was run on it.

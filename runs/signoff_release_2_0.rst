@@ -2,15 +2,19 @@ Release 2.0 sign-off
 ====================
 
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` ran on a clean
-checkout of commit a9efffd, with an empty ``build/``, in a folder beside
-the specification's lock, so that sign-off compared it. It built the layout
-at the default four threads (the DEF equals byte for byte the one of run
-record layout_8, release layout), then ran the whole sign-off from 02:23 to
-03:57 and the project's own checks and the views from 03:57 to 04:30, 131 minutes in all.
-The sign-off ended SIGNOFF FAIL: 27 checks passed, drc was open on TM2.c
-alone, and mutants failed with 25 of 30 in the main draw. record wrote the
-configuration's 17 figures to runs/signoff.csv. The own checks and the views all passed, and the target ended ``12 passed, 1
-failed``, the failure being the sign-off step.
+checkout of commit 6ed40c2, with an empty ``build/`` and an empty HOME, in
+a folder beside the specification's lock, so that sign-off compared it.
+Commit 6ed40c2 holds the layout scripts, constraints and RTL of a9efffd and
+the rq_peak extra bench of a7ad091. The target built the layout at the
+default four threads; its DEF equals byte for byte the one of run record
+layout_8 (SHA-256 abc338d2...77738c1). It ran the whole sign-off from
+05:12 to 06:39 on 2026-12-27 and the project's own checks and the views
+from 06:39 to 07:14, 127 minutes in all. The sign-off ended SIGNOFF OPEN:
+28 checks passed and drc was open on TM2.c alone, its ``tool:`` row in
+signoff/pending, which this run tried again with sign-off 1.6d and found
+unchanged. record wrote the configuration's 17 figures to
+runs/signoff.csv, unchanged from the run of a9efffd below. The own checks
+and the views all passed, and the target ended ``13 passed, 0 failed``.
 
 Sign-off
 --------
@@ -18,37 +22,50 @@ Sign-off
 ::
 
     PASS  lock         3 of 3 items passed, 1 s
-    PASS  design, size, placement, bench, structure, antenna, crossings
-    PASS  equiv, parasitics, electrical, slack (63 of 63), corners, grid
-    PASS  coverage, macros, rtl, exceptions, constrained, clocks, sdc
+    PASS  design, size, placement, structure, bench, antenna, crossings
+    PASS  equiv, grid, parasitics, electrical, slack (63 of 63), corners
+    PASS  macros, coverage, exceptions, clocks, constrained, sdc, rtl
     PASS  gatesim (24 of 24), power, ir, lvs, routing, goals (2 of 2)
-    FAIL  mutants      1 of 2 items passed, 1836 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-    OPEN  drc          3 of 4 items passed, 5615 s
+    PASS  mutants      2 of 2 items passed, 1838 s
+            all pass 86.667 % (at least 85), 26 of 30 caught
+            control pass 95 % (at least 70), 19 of 20 caught
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    OPEN  drc          3 of 4 items passed, 5172 s
             fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+            [open: tool: the density check applies every density rule of the kit or none, ...]
     N/A   frozen, rebuilt, levels, faults
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    note: the runs took 71 s in all; over 40 s makes gatesim and mutants slow
-    figures: synth_cells=59651 power_mw=42.41 setup_slack_ns=1.030418
-             hold_slack_ns=0.089263 cell_area_um2=1795717
-    SIGNOFF FAIL elbaite_dvm (not signed off): 27 passed; failed: mutants; open: drc
+    note: the runs took 76 s in all; over 40 s makes gatesim and mutants slow
+    figures: synth_cells=59651 power_mw=42.41 setup_slack_ns=1.0304
+             hold_slack_ns=0.089263 cell_area_um2=1.7957e+06
+    SIGNOFF OPEN elbaite_dvm (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-The rtl check passed with no compare point left to random runs (its
-points.txt is empty), where releases 1.1 and 1.2 left u_fusion.decision_reject
-to them (run record rtl_check_reject). equiv proved the routed netlist
-equal to the synthesized one with scan_en at 0.
+The rtl check passed with no compare point left to random runs, where
+releases 1.1 and 1.2 left u_fusion.decision_reject to them (run record
+rtl_check_reject). equiv proved the routed netlist equal to the synthesized
+one with scan_en at 0.
 
-The main mutant draw caught 25 of 30: sign-off's analysis of mutant 24 (a
-BIST collar's fail flag never reset) did not end in its time, so the
-mutant was not set aside as in the check run before it. The survivors were
-0, 1, 7, 17 and 24, and 107 in the control draw (19 of 20). The rq_peak
-scene came in after this run as sign-off's extra bench (a7ad091, which
-changes no RTL, constraint or layout script). On a clean checkout of
-a7ad091, ``signoff run --only lock,design,bench,coverage,mutants`` passed
-all five: 26 of 30 in the main draw with mutant 17 caught and 24 a
-survivor, 19 of 20 in control, coverage 99.5% of lines and 96.3% of
-branches by the design's own bench alone. No whole sign-off of a7ad091
-was run; its layout is that of a9efffd.
+The main mutant draw caught 26 of 30: the rq_peak extra bench catches
+mutant 17, and mutant 24 (a BIST collar's fail flag never reset) stayed a
+survivor, as in the run of a9efffd. The survivors were 0, 1, 7 and 24, and
+107 in the control draw (19 of 20); their verdicts are in the verification
+plan, Mutation survivors of release 2.0. Sign-off's note says what binds at
+a release: the design's own bench alone, without the extra bench, catches
+25 of 30 (83.3%), under the bar of 85%. This run is not a ``--release``
+run, and none was made.
+
+Earlier run of a9efffd
+----------------------
+
+The same target ran first on a clean checkout of a9efffd, before the
+rq_peak extra bench, from 02:19 to 04:30 on 2026-12-27 (sign-off 94
+minutes, drc 5,615 s). It ended SIGNOFF FAIL with 27 checks passed: drc
+open on TM2.c alone, and mutants at 25 of 30 in the main draw (mutant 17
+and 24 survivors) and 19 of 20 in control. Every figure of the layout,
+timing, power and IR drop was the same as below, and its own checks and
+views all passed. On a clean checkout of a7ad091, ``signoff run --only
+lock,design,bench,coverage,mutants`` then passed all five, 26 of 30 and
+19 of 20.
 
 Outline and placement
 ---------------------
@@ -106,8 +123,8 @@ Against release 1.2
 Figure                             signoff_release_1_2   signoff_release_2_0
 =================================  ====================  ====================
 Configuration                      elbaite_dvm_eco       elbaite_dvm
-Verdict                            OPEN, 29 passed       FAIL, 27 passed
-Open or failed checks              drc (TM2.c)           drc (TM2.c), mutants
+Verdict                            OPEN, 29 passed       OPEN, 28 passed
+Open or failed checks              drc (TM2.c)           drc (TM2.c)
 Utilization at scan size           54.76%                52.92%
 Utilization at placement           57.0%                 55.1%
 Utilization after the tree         59.5%                 58.0%
@@ -122,17 +139,16 @@ Setup, func, fast                  +2.467 ns             +2.487 ns
 Setup, shift and capture, slow     +15.439 ns            +14.901 ns
 Hold, func, fast                   +0.089 ns             +0.110 ns
 Hold, shift and capture, fast      +0.089 ns             +0.089 ns
-Mutants, main and control          26/30, 19/20          25/30, 19/20 (26/30
-                                                         on a7ad091)
+Mutants, main and control          26/30, 19/20          26/30, 19/20
 Coverage, lines and branches       99.48%, 96.55%        99.47%, 96.34%
-Bench time in sign-off             80 s                  71 s
-Whole sign-off                     84 min                94 min
+Bench time in sign-off             80 s                  76 s
+Whole sign-off                     84 min                87 min
 =================================  ====================  ====================
 
 Release 1.2's utilization and placement figures are release 1.1's layout,
 which its ECO kept. The power at the densest line rose by 0.76 mW, of which
 the clock tree takes 17.2 mW and the macros 8.1 mW; it was not broken down
-further. The drc check took 5,615 s against 5,008 s.
+further. The drc check took 5,172 s against 5,008 s.
 
 Own checks
 ----------
@@ -154,14 +170,14 @@ check-scan             pass    every chain of 2,172 shifts its pattern (routed
 check-bist-netlist     pass    from unknown, zero and random registers, all 13
                                macros good (routed netlist)
 check-run-queue        pass    run_queue and run_queue_end, BENCH PASS
-check-reset-sweep      pass    every cut as specified, 1,409 s of wall time;
+check-reset-sweep      pass    every cut as specified, 1,686 s of wall time;
                                the summary lines of all three kinds equal those
                                of release 1.2's RTL (4a89e57), run with the same
                                seed
 check-release-compare  pass    five seeds of 1,000 lines, no port differs from
-                               release 1.2's RTL
-check-run-fifo-tail    pass    proof by k-induction, 12 s
-views                  pass    every view, 5 minutes
+                               release 1.2's RTL after the first reset, 179 s
+check-run-fifo-tail    pass    proof by k-induction, 9 s
+views                  pass    every view, 3 minutes
 =====================  ======  ==================================================
 
 Every check of the views passed: the GDS equal to the final one, the
@@ -177,6 +193,8 @@ the bound of 1%) and +2 ps on a slack.
 Not run in this target: ``make check-views-fault``, and the sign-off of
 releases 1.1 and 1.2, whose runs of record stay signoff_release and
 signoff_release_1_2. The stricter copy of the kit's antenna deck (the kit's
-antenna.drc with the diode and driver terms removed) ran on a copy of this
-layout's GDS, byte for byte the release DEF's build, in 49 minutes and
-found no marker.
+antenna.drc with the diode and driver terms removed) ran beside the run of
+a9efffd on a GDS built from the same DEF, in 49 minutes, and found no
+marker. That GDS was streamed by the same flow from the same DEF, but its
+bytes differ from this run's GDS (SHA-256 53c4bb2a... against 2b20c4d7...),
+and the deck was not run on this run's file.

@@ -15,22 +15,18 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 smaller netlist with release 1.2's function, in release 1.2's die, core,
 pins and taps: 52.92% utilization at scan size against the outline's 53.0%
 (54.76% before), 55.1% at placement (57.0%). Its whole sign-off (commit
-a9efffd) passed 27 checks and ended SIGNOFF FAIL: drc is open on the kit's
-global TopMetal2 density rule TM2.c alone, a `tool:` row in
-`signoff/pending`, and the main mutant draw read 25 of 30 against 26,
-because sign-off did not set mutant 24 aside in that run. A better test
-for mutant 17 came in after it (commit a7ad091, which changes no RTL or
-layout), and the function checks then met the bar with 26 of 30; no whole
-sign-off of a7ad091 was run. The block draws no TopMetal2, which belongs to
-the chip, so TM2.c is met only when the chip fills TopMetal2 over the
-block. Every one of the project's own checks passes on the release
-layout.
+6ed40c2, the layout of a9efffd) passed 28 checks and ended SIGNOFF OPEN:
+drc is open on the kit's global TopMetal2 density rule TM2.c alone, a
+`tool:` row in `signoff/pending`. The block draws no TopMetal2, which
+belongs to the chip, so TM2.c is met only when the chip fills TopMetal2
+over the block. Every one of the project's own checks passes on the
+release layout.
 
 ## Releases
 
 | Release | Layout | Rebuilt by | Sign-off |
 |---|---|---|---|
-| 2.0 | a new full layout of commit a9efffd in release 1.2's die, core, pins and taps, with a smaller netlist and release 1.2's function | `make layout` | `make signoff`, run record `signoff_release_2_0` |
+| 2.0 | a new full layout of commit a9efffd in release 1.2's die, core, pins and taps, with a smaller netlist and release 1.2's function; the head builds the same DEF | `make layout` | `make signoff` on commit 6ed40c2, run record `signoff_release_2_0` |
 | 1.2 | release 1.1 with a metal-only ECO on six spare gates, the ECO layout of commit 96b53d7 | `make release-1.2`: extracts b5b1ea3 under `build/releases/1.2`, runs its `make eco-layout` and compares the DEF's SHA-256 (run record `release_rebuilds`) | run record `signoff_release_1_2` |
 | 1.1 | the layout of commit c6325a7 | `make release-1.1`: extracts c6325a7 under `build/releases/1.1`, runs its `make layout` and compares the DEF's SHA-256 | run record `signoff_release` |
 | 1.0 | the layout of commit 1a84212 | withdrawn: its labeler run queue overflowed in a legal stream | |
@@ -76,9 +72,9 @@ outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
 ## Targets and measured results
 
 Every figure below is from the whole sign-off run of release 2.0 of
-2026-12-27, on the layout built from a clean checkout of commit a9efffd
+2026-12-27, on the layout built from a clean checkout of commit 6ed40c2
 (run record `signoff_release_2_0` in `runs/`), unless the row names another
-source.
+source. Its DEF is byte for byte that of a9efffd, the release's layout.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -97,7 +93,7 @@ source.
 | Decap in every row gap that fits one | after the last change | 640 rows, 40,192 gaps, none empty (`make check-row-gaps`) | met |
 | Spare-cell groups | about 2% of cell area, every cell within 150 um | 308 groups, 1.99% of cell area, farthest cell 134.0 um (flow's spare report) | met |
 | Coverage | 90% lines and branches | 99.47% lines, 96.34% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | whole run: 25 of 30 (mutant 24 not set aside), 19 of 20; with the rq_peak extra bench (a7ad091): 26 of 30, 19 of 20 | met on a7ad091 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20, with the rq_peak extra bench; the design's own bench alone catches 25 of 30, which would bind at a `--release` run (none was made) | met |
 | Resets in every cycle of each crossing transfer | specified outcome | hresetn, core_rst_n and both in every hclk cycle of the commit, first commit, snapshot, BIST and QUIESCE during a commit, every one as specified; the sweep's summary lines of all three kinds equal those of release 1.2's RTL (`make check-reset-sweep`, 1,409 s) | met |
 | Run queue at a line start | no run lost in a legal stream | both scenes pass (`make check-run-queue`); the lockstep comparison filled the 20-entry queue in legal streams in both releases (design review R20-1) | not met (release 1.2's fault, kept) |
 | Throughput (FIGURE objects_per_line) | >= 136 | 136 | met |
@@ -194,18 +190,18 @@ Closed:
   the core edge (run record `layout_8`), a clean detailed route, the hold
   ECO on the LEF's resistance, decap in every row gap, 308 spare groups,
   fill, and a GDS without TopMetal2.
-- The whole sign-off of release 2.0 passed every check but drc (TM2.c) and
-  mutants (25 of 30, mutant 24 not set aside in that run); the rq_peak extra
-  bench then meets the mutant bar (26 of 30 on a7ad091).
+- The whole sign-off of release 2.0 (commit 6ed40c2) ended SIGNOFF OPEN:
+  28 checks passed, mutants 26 of 30 and 19 of 20, and drc open on TM2.c
+  alone. An earlier whole run of a9efffd, before the rq_peak extra bench,
+  ended SIGNOFF FAIL on mutants (25 of 30).
 - Own checks run by `make signoff` on release 2.0: floorplan and scan
   targets, clock tree targets, row gaps, TopMetal2, unknown outputs after
   reset, scan shift, BIST on the routed netlist, the run-queue scenes, the
   reset sweep, the comparison with release 1.2, the run queue proof and the
-  views all pass (12 passed; the 13th step, the sign-off, failed on
-  mutants as above).
+  views all pass (`13 passed, 0 failed`, 127 minutes with the sign-off).
 - Hand-off views of release 2.0, checked against release 1.2's abstract.
-- CI (`make ci`): green on a clean clone of a7ad091 with an empty HOME,
-  9 passed and 0 failed in 19 minutes, the run queue proof and the
+- CI (`make ci`): green on a clean clone of 6ed40c2 with an empty HOME,
+  9 passed and 0 failed in 17 minutes, the run queue proof and the
   comparison with release 1.2 among them.
 
 Open:
@@ -216,24 +212,25 @@ Open:
   `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off.
-- The whole release run ended SIGNOFF FAIL on mutants, not OPEN: the
-  mutant bar was met only by the function checks' run on a7ad091, after
-  the rq_peak extra bench came in. No whole sign-off of a7ad091 was run.
+- The mutant bar is met with the rq_peak extra bench; the design's own
+  bench alone catches 25 of 30 (83.3%, bar 85%), which is what a
+  `--release` run of sign-off judges. No `--release` run was made.
 - The run queue's line-end bound is wrong, and both release 1.2 and release
   2.0 fill their 20-entry queues and widen runs in legal streams (design
   review R20-1); the rear queue's bypass FIFO overflowed in development
   runs of the comparison (R20-2). Release 2.0 keeps release 1.2's function,
   so both stay for the next functional release.
 - Other known weaknesses, each listed in the release note: the comparison
-  with release 1.2 is random simulation of five seeds; mutant 24's verdict
-  depends on sign-off's analysis time; the rq_peak scene checks one case;
+  with release 1.2 is random simulation of five seeds; mutant 24 survives
+  and was set aside by sign-off in one function run only; mutant 0 is
+  caught by the comparison alone; the rq_peak scene checks one case;
   the flow's own timing differs from sign-off's; the 36-clock bound is
   asserted in RTL simulation only; gaps in valid are driven in few runs;
   the power window is fixed to the workload's lines 3 and 4; the reset
   sweep runs on the RTL only; the bench takes over sign-off's 40 s; no run
   checks front-only retirement while the rear queue drains.
 
-The figures above are from the release run of commit a9efffd and the
-function checks of a7ad091 (run record `signoff_release_2_0`); release
+The figures above are from the whole sign-off of commit 6ed40c2 (run
+record `signoff_release_2_0`); release
 1.2's are in run record `signoff_release_1_2` (commit 96b53d7) and
 release 1.1's in `signoff_release` (commit c6325a7).
