@@ -3,12 +3,14 @@
 # build/releases, its own Makefile rebuilds the layout there at the thread
 # count it was made with, and the DEF's SHA-256 is compared with the figure
 # committed here. Release 1.1 is the full layout of its commit; release 1.2 is
-# the ECO layout on it (make eco-layout of its commit).
+# the ECO layout on it (make eco-layout of its commit); release 2.0 is the
+# full layout of its commit.
 RELEASES_BUILD := build/releases
 RELEASE_1_1_COMMIT := c6325a7d552f3ded6ca69a2ec44631d9736d6390
 RELEASE_1_2_COMMIT := b5b1ea358551747205c1bb4a352d780e8c36a462
+RELEASE_2_0_COMMIT := 6ed40c2c83e51afddceca8d2cbe7cf2fcdfb0d6b
 
-.PHONY: release-1.1 release-1.2 abstract-reference
+.PHONY: release-1.1 release-1.2 release-2.0 abstract-reference
 
 # $(call rebuild_release,name,commit,make target)
 define rebuild_release
@@ -24,6 +26,9 @@ release-1.1:
 
 release-1.2:
 	$(call rebuild_release,1.2,$(RELEASE_1_2_COMMIT),eco-layout)
+
+release-2.0:
+	$(call rebuild_release,2.0,$(RELEASE_2_0_COMMIT),layout)
 
 # RELEASE 1.2 ABSTRACT
 # The views check compares the abstract with this list of release 1.2's

@@ -1,5 +1,5 @@
-Rebuilds of releases 1.1 and 1.2
-================================
+Rebuilds of releases 1.1, 1.2 and 2.0
+=====================================
 
 With release 1.2's function merged into the tree (4a89e57), the earlier
 releases are rebuilt from their own commits. ``make release-1.1`` and
@@ -35,3 +35,27 @@ views check now compares every new abstract.
 
 Not run here: the sign-off of either rebuilt release. Their runs of record
 stay signoff_release (release 1.1) and signoff_release_1_2 (release 1.2).
+
+Release 2.0
+-----------
+
+``make release-2.0`` extracts 6ed40c2 the same way and runs its ``make
+layout`` at four threads. It was run once on 2026-12-27, from the working
+tree of 78d1570 with the target added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Layout rebuilt
+     - Wall time
+     - DEF
+   * - release-2.0
+     - full layout of 6ed40c2
+     - 5 min 26 s
+     - ``build/flow/results/6_final.def: OK``
+
+The DEF's SHA-256 is abc338d27982ebc44f3069136088c1dbc0383cb815304164615b148fe77738c1,
+the figure of the release's layout (run record layout_8) and of its sign-off
+(run record signoff_release_2_0). Not run here: the sign-off of the rebuilt
+release.

@@ -26,7 +26,7 @@ release layout.
 
 | Release | Layout | Rebuilt by | Sign-off |
 |---|---|---|---|
-| 2.0 | a new full layout of commit a9efffd in release 1.2's die, core, pins and taps, with a smaller netlist and release 1.2's function; the head builds the same DEF | `make layout` | `make signoff` on commit 6ed40c2, run record `signoff_release_2_0` |
+| 2.0 | a new full layout of commit a9efffd in release 1.2's die, core, pins and taps, with a smaller netlist and release 1.2's function | `make release-2.0`: extracts 6ed40c2 under `build/releases/2.0`, runs its `make layout` and compares the DEF's SHA-256 (run record `release_rebuilds`) | `make signoff` on commit 6ed40c2, run record `signoff_release_2_0` |
 | 1.2 | release 1.1 with a metal-only ECO on six spare gates, the ECO layout of commit 96b53d7 | `make release-1.2`: extracts b5b1ea3 under `build/releases/1.2`, runs its `make eco-layout` and compares the DEF's SHA-256 (run record `release_rebuilds`) | run record `signoff_release_1_2` |
 | 1.1 | the layout of commit c6325a7 | `make release-1.1`: extracts c6325a7 under `build/releases/1.1`, runs its `make layout` and compares the DEF's SHA-256 | run record `signoff_release` |
 | 1.0 | the layout of commit 1a84212 | withdrawn: its labeler run queue overflowed in a legal stream | |
@@ -132,6 +132,7 @@ make bench-four-state   # the twelve runs in the four-state simulator
 make views              # hand-off views of the routed block, and their checks
 make release-1.1        # rebuild release 1.1 from c6325a7 and compare its DEF
 make release-1.2        # rebuild release 1.2 from b5b1ea3 and compare its ECO DEF
+make release-2.0        # rebuild release 2.0 from 6ed40c2 and compare its DEF
 make signoff            # the layout, the whole sign-off, then every own check above
 ```
 
@@ -173,8 +174,8 @@ Closed:
 - Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
   and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
   regenerate unchanged, and the tree matches the specification's lock.
-  `make release-1.1` and `make release-1.2` rebuild both earlier releases
-  from their commits, byte for byte in the DEF (run record
+  `make release-1.1`, `make release-1.2` and `make release-2.0` rebuild the
+  earlier releases from their commits, byte for byte in the DEF (run record
   `release_rebuilds`).
 - Area: release 2.0's netlist is 52.92% of the frozen core at scan size and
   55.1% at placement, from 54.76% and 57.0%, with the diagnosis, the plan
