@@ -167,6 +167,7 @@ include tools/netlist_sim.mk
 include tools/reset_sweep.mk
 include tools/compare.mk
 include tools/formal.mk
+include tools/run_queue.mk
 BENCH_RUNS := workload throughput match overflow delay sparse merge ahb bist core_reset host_reset both_resets
 SEED ?= 1
 
