@@ -2,6 +2,11 @@
 # build/eco/src/ for the patched copy of release 1.2.
 SOURCE_ROOT ?=
 
+# Checks that read names inside the RTL: the labelers' run queues and the
+# bypass buffers of the rear queue and the front table. They are compiled
+# into RTL runs only, never with a gate netlist.
+RTL_CHECKS := tests/run_queue/run_queue_checks.sv
+
 # The testbench in the four-state simulator, which sign-off does not run.
 # $(call simulate_four_state,folder,run,seed): one run, log in folder/run_seed.log
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -13,10 +18,11 @@ SIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 define simulate_four_state
 	mkdir -p $(1)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv > $(1)/files.f
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv $(RTL_CHECKS) > $(1)/files.f
 	poppy sim -f $(1)/files.f --top elbaite_dvm_tb --seed $(3) +test=$(2) +seed=$(3) +period_ns=7.352 +case_root=$(SOURCE_ROOT)tests/cases > $(1)/$(2)_$(3).log 2>&1; \
 	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$(2)_$(3).log | tail -1); \
-	  echo "$(2): $$verdict"; test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+	  grep -E '^ERROR: .*(RUN QUEUE|BYPASS)' $(1)/$(2)_$(3).log | head -8; \
+	  echo "$(2): simulator exit $$status, $${verdict:-no verdict}"; test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 endef
 
 # $(call check_no_x,folder): the idle bench of tests/no_x, log in folder/no_x.log
@@ -29,23 +35,55 @@ define check_no_x
 	  echo "simulator exit $$status, $${verdict:-no verdict}"; test $$status -eq 0 && test "$${verdict%% edges*}" = "NO_X PASS"
 endef
 
-# The labeler's run queue at a line start: the scenes run_queue and
-# run_queue_end of the model, each driven as the testbench's sparse run on
-# the RTL. Both run; the check fails if either fails.
+# The labeler's run queue. The scenes run_queue and run_queue_end of the
+# model, generated here, and the committed cases of tests/run_queue, which
+# replay lines of the comparison where a run queue filled up. Each is driven
+# as the testbench's sparse run on the RTL with the RTL checks. A committed
+# case must equal what the model generates from its pattern now. Every run
+# goes on after a failure, and the check fails if any failed.
 RUN_QUEUE_BUILD ?= build/run_queue
 RUN_QUEUE_SCENES := run_queue run_queue_end
+RUN_QUEUE_CASES := seed2_front_295 seed2_rear_87 seed5_rear_287 seed5_rear_494 seed5_rear_601
 
 check-run-queue:
 	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv > $(RUN_QUEUE_BUILD)/files.f
-	failed=0; \
-	for scene in $(RUN_QUEUE_SCENES); do \
-	  python3 $(SOURCE_ROOT)model/make_cases.py --scratch $$scene --out $(RUN_QUEUE_BUILD)/$$scene > $(RUN_QUEUE_BUILD)/$$scene.cases.log || { echo "$$scene: no cases"; failed=1; continue; }; \
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv $(RTL_CHECKS) > $(RUN_QUEUE_BUILD)/files.f
+	failed=""; \
+	for run in $(RUN_QUEUE_SCENES) $(RUN_QUEUE_CASES); do \
+	  python3 $(SOURCE_ROOT)model/make_cases.py --scratch $$run --out $(RUN_QUEUE_BUILD)/$$run > $(RUN_QUEUE_BUILD)/$$run.cases.log 2>&1 \
+	    || { echo "$$run: no cases"; failed="$$failed $$run"; continue; }; \
+	  root=$(RUN_QUEUE_BUILD)/$$run; \
+	  case " $(RUN_QUEUE_CASES) " in *" $$run "*) \
+	    root=$(SOURCE_ROOT)tests/run_queue/$$run; \
+	    diff -r $(RUN_QUEUE_BUILD)/$$run $$root > $(RUN_QUEUE_BUILD)/$$run.diff 2>&1 \
+	      || { echo "$$run: the committed case differs from the model's, see $(RUN_QUEUE_BUILD)/$$run.diff"; failed="$$failed $$run"; };; \
+	  esac; \
 	  poppy sim -f $(RUN_QUEUE_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
-	    +test=sparse +seed=1 +period_ns=7.352 +case_root=$(RUN_QUEUE_BUILD)/$$scene > $(RUN_QUEUE_BUILD)/$$scene.log 2>&1; \
-	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_QUEUE_BUILD)/$$scene.log | tail -1); \
-	  grep -iE 'error|mismatch|expected' $(RUN_QUEUE_BUILD)/$$scene.log | head -8; \
-	  echo "$$scene: simulator exit $$status, $${verdict:-no verdict}"; \
-	  { test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed=1; \
+	    +test=sparse +seed=1 +period_ns=7.352 +case_root=$$root > $(RUN_QUEUE_BUILD)/$$run.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(RUN_QUEUE_BUILD)/$$run.log | tail -1); \
+	  echo "$$run:"; \
+	  grep -E '^(ERROR: .*)?(RUN QUEUE|BYPASS) ' $(RUN_QUEUE_BUILD)/$$run.log | sed 's/^ERROR: [^ ]* /  assertion: /; s/^\([RB]\)/  \1/'; \
+	  grep -E '^BENCH FAIL' $(RUN_QUEUE_BUILD)/$$run.log | head -8 | sed 's/^/  /'; \
+	  echo "  simulator exit $$status, $${verdict:-no verdict}"; \
+	  { test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed="$$failed $$run"; \
 	done; \
-	test $$failed -eq 0
+	if [ -z "$$failed" ]; then echo "RUN QUEUE PASS"; else echo "RUN QUEUE FAIL in$$failed"; exit 1; fi
+
+# Patterns of the committed cases: the comparison's seeds 2 (zero start) and
+# 5 (random start), run with the labelers' run dump, and the lines around
+# every run queue overflow in them. The run options are those of the
+# comparison with the dump added. The result must equal tests/run_queue/patterns.
+RUN_QUEUE_PATTERNS_BUILD ?= build/run_queue_patterns
+
+.PHONY: run-queue-patterns
+run-queue-patterns:
+	rm -rf $(RUN_QUEUE_PATTERNS_BUILD) && mkdir -p $(RUN_QUEUE_PATTERNS_BUILD)/dump
+	$(MAKE) --no-print-directory check-release-compare COMPARE_BUILD=$(RUN_QUEUE_PATTERNS_BUILD)/compare \
+	  COMPARE_SEEDS=2 COMPARE_RANDOM_SEED=5 \
+	  COMPARE_RUN_OPTIONS="+lines=1000 +verilator+error+limit+1000000 +run_dump=$(RUN_QUEUE_PATTERNS_BUILD)/dump"
+	python3 scripts/run_queue_patterns.py --seed 2 --start zero $(RUN_QUEUE_PATTERNS_BUILD)/dump/seed_2_front.dump \
+	  $(RUN_QUEUE_PATTERNS_BUILD)/dump/seed_2_rear.dump --out $(RUN_QUEUE_PATTERNS_BUILD)/patterns
+	python3 scripts/run_queue_patterns.py --seed 5 --start random $(RUN_QUEUE_PATTERNS_BUILD)/dump/seed_5_front.dump \
+	  $(RUN_QUEUE_PATTERNS_BUILD)/dump/seed_5_rear.dump --out $(RUN_QUEUE_PATTERNS_BUILD)/patterns
+	diff -r $(RUN_QUEUE_PATTERNS_BUILD)/patterns tests/run_queue/patterns
+	@echo "run queue patterns: equal to tests/run_queue/patterns"
