@@ -160,9 +160,11 @@ class Model:
         front_settings = [self.settings_at_line(n) for n in range(self.front_lines)]
         rear_settings = [self.settings_at_line(n) for n in range(self.rear_lines)]
         front_objects, front_counters, self.front_labeler = label_view(
-            "front", by_line(self.scene.front, self.front_lines), front_settings, timing.front_samples)
+            "front", by_line(self.scene.front, self.front_lines), front_settings,
+            self.scene.line_samples("front", self.front_lines))
         rear_objects, rear_counters, self.rear_labeler = label_view(
-            "rear", by_line(self.scene.rear, self.rear_lines), rear_settings, timing.rear_samples)
+            "rear", by_line(self.scene.rear, self.rear_lines), rear_settings,
+            self.scene.line_samples("rear", self.rear_lines))
         self.front_objects = front_objects
         self.rear_objects = rear_objects
 

@@ -253,12 +253,19 @@ class Labeler:
 
 
 def label_view(view, lines, settings_by_line, samples):
-    """Label a whole stream. Returns (objects in closing order, counters)."""
+    """Label a whole stream. Returns (objects in closing order, counters).
+
+    samples is the number of valid samples of every line, or a list with one
+    number a line.
+    """
+    if isinstance(samples, int):
+        samples = [samples] * len(lines)
     labeler = Labeler(view, mirror=(view == "rear"))
     objects = []
     for number, segments in enumerate(lines):
-        objects.extend(labeler.scan_line(segments, settings_by_line[number], samples))
-    if samples < LINE_SAMPLES and len(lines) > 1:
-        labeler.counters.short_line = len(lines) - 1
-        labeler.events.extend(("SHORT_LINE", number + 1, None) for number in range(len(lines) - 1))
+        objects.extend(labeler.scan_line(segments, settings_by_line[number], samples[number]))
+    # A short line is counted at the next line start
+    short = [number for number in range(len(lines) - 1) if samples[number] < LINE_SAMPLES]
+    labeler.counters.short_line = len(short)
+    labeler.events.extend(("SHORT_LINE", number + 1, None) for number in short)
     return objects, labeler.counters, labeler

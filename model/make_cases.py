@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dvm import Model, STATUS_NAMES, UNKNOWN, DECIDE_LATENCY
 from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write_words,
-                   write_segments, check_segments)
+                   write_segments, check_segments, write_spans, check_spans)
 from settings import Settings, class_mask
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -583,10 +583,65 @@ def rq_peak():
     return builder.scene(timing), [(0, settings)], {"rq_peak": 1}
 
 
+# REPLAYED LINES
+# Lines of the comparison with release 1.2 in which a labeler's run queue
+# filled up, as scripts/run_queue_patterns.py extracts them from the run
+# dump of tests/compare/release_compare_tb.sv. Every reject sample of a line
+# becomes class 5 at conf 200, every other sample class 0, and each line
+# keeps its valid spans. The other view is blank.
+PATTERNS = os.path.join(ROOT, "tests", "run_queue", "patterns")
+REPLAYS = ["seed2_front_295", "seed2_rear_87", "seed5_rear_287", "seed5_rear_494", "seed5_rear_601"]
+REPLAY_TAIL = 4          # blank lines after the replayed ones
+
+
+def read_pattern(name):
+    path = os.path.join(PATTERNS, name + ".txt")
+    view = None
+    lines = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, start=1):
+            key, _, rest = text.strip().partition(" ")
+            if key == "view":
+                view = rest
+            elif key == "line":
+                lines.append({"source": int(rest)})
+            elif key == "valid" and lines:
+                lines[-1]["spans"] = [tuple(int(part) for part in item.split(":")) for item in rest.split()]
+            elif key == "reject" and lines:
+                lines[-1]["runs"] = [tuple(int(part) for part in (item.split("-") * 2)[:2])
+                                     for item in rest.split()] if rest else []
+            elif key == "widened" and lines:
+                lines[-1]["widened"] = int(rest)
+            elif key not in ("seed", "start"):
+                raise SystemExit(f"{path}:{number}: unknown record {text.strip()!r}")
+    if view not in ("front", "rear") or not lines or any(len(line) != 4 for line in lines):
+        raise SystemExit(f"{path}: incomplete pattern")
+    return view, lines
+
+
+def replay(name):
+    view, lines = read_pattern(name)
+    builder = Builder()
+    add = builder.front_run if view == "front" else builder.rear_run
+    for number, line in enumerate(lines):
+        for start, end in line["runs"]:
+            add(number, start, end, cls=5, conf=200)
+    # No object rejects, so the valve words stay zero and a run widened
+    # in the RTL shows in the counts alone
+    settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
+                          front_only_min=255, rear_only_min=255)
+    count = len(lines) + REPLAY_TAIL
+    timing = Timing(front_lines=count, rear_lines=count, rear_offset=1000)
+    scene = builder.scene(timing)
+    scene.spans(view).update({number: line["spans"] for number, line in enumerate(lines)})
+    return scene, [(0, settings)], {}
+
+
 # Scenes outside the twelve runs, written on request into the folder of the
 # data run named here, for +test=NAME +case_root=DIR
 SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end),
            "rq_peak": ("sparse", rq_peak)}
+SCRATCH.update({name: ("sparse", lambda name=name: replay(name)) for name in REPLAYS})
 
 
 # CHECKS AND OUTPUT
@@ -664,6 +719,11 @@ def write_run(name, out_root, quiet_output=False):
     if (timing.front_samples + timing.front_gap_clocks > timing.line_clocks
             or timing.rear_samples + timing.rear_gap_clocks > timing.line_clocks):
         result.doubts.append("samples and gap do not fit in a line")
+    for view in ("front", "rear"):
+        try:
+            check_spans(scene.spans(view), timing.line_clocks)
+        except ValueError as problem:
+            result.doubts.append(f"{view} {problem}")
     if any(word == (1 << 128) - 1 for word in result.valves):
         result.doubts.append("a valve word of all ones reads as an end record")
     checked = [settings for _, settings in phases] + ([extra["restart"]] if "restart" in extra else [])
@@ -697,6 +757,9 @@ def write_run(name, out_root, quiet_output=False):
         write_words(os.path.join(folder, "phases.hex"), commits, end=True)
     write_segments(os.path.join(folder, "front_segments.hex"), scene.front)
     write_segments(os.path.join(folder, "rear_segments.hex"), scene.rear)
+    for view in ("front", "rear"):
+        if scene.spans(view):
+            write_spans(os.path.join(folder, f"{view}_spans.hex"), scene.spans(view))
     write_words(os.path.join(folder, "timing.hex"), timing.words())
     write_words(os.path.join(folder, "expected_valves.hex"), result.valves, digits=32)
     write_words(os.path.join(folder, "expected_status.hex"), status)

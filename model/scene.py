@@ -57,6 +57,18 @@ class Scene:
     timing: Timing
     front: list = field(default_factory=list)
     rear: list = field(default_factory=list)
+    front_spans: dict = field(default_factory=dict)   # line -> [(clock, samples)], valid of that line
+    rear_spans: dict = field(default_factory=dict)
+
+    def spans(self, view):
+        return self.front_spans if view == "front" else self.rear_spans
+
+    def line_samples(self, view, lines):
+        """Valid samples of each line of a view."""
+        default = self.timing.front_samples if view == "front" else self.timing.rear_samples
+        spans = self.spans(view)
+        return [sum(count for _, count in spans[line]) if line in spans else default
+                for line in range(lines)]
 
 
 def by_line(segments, lines):
@@ -67,6 +79,19 @@ def by_line(segments, lines):
     for row in table:
         row.sort(key=lambda seg: seg.x_start)
     return table
+
+
+def check_spans(spans, line_clocks):
+    for line, row in spans.items():
+        if not 0 <= line <= 0xFFF or not row or row[0][0] != 0:
+            raise ValueError(f"valid spans of line {line} must start at its first clock")
+        end = 0
+        for clock, count in row:
+            if clock < end or count < 1 or count > 0xFFF:
+                raise ValueError(f"valid spans of line {line} overlap or are empty at clock {clock}")
+            end = clock + count
+        if end > line_clocks:
+            raise ValueError(f"valid spans of line {line} end at clock {end}, past the line")
 
 
 def check_segments(segments):
@@ -100,6 +125,14 @@ def write_segments(path, segments):
         for seg in segments:
             handle.write(f"{seg.pack():013X}\n")
         handle.write(f"{SEGMENT_END:013X}\n")
+
+
+def write_spans(path, spans):
+    with open(path, "w") as handle:
+        for line in sorted(spans):
+            for clock, count in spans[line]:
+                handle.write(f"{(line << 28) | (clock << 12) | count:010X}\n")
+        handle.write("F" * 10 + "\n")
 
 
 def read_words(path):

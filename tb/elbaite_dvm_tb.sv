@@ -13,6 +13,7 @@ module elbaite_dvm_tb;
   localparam int STATUS_WORDS = 26;
   localparam int SETTINGS_WORDS = 64;
   localparam int MAX_SEGMENTS = 65536;
+  localparam int MAX_SPANS = 16384;
   localparam int MAX_LINES = 4096;
   localparam int MAX_TRANSFERS = 160;
   localparam int PROBE_COMMIT_PHASE = 2100;   // clock of a line at which commits in traffic are made
@@ -49,6 +50,8 @@ module elbaite_dvm_tb;
   localparam int INT_CFG_NEEDED = 3;
   localparam int INT_FAULT = 4;
 
+  localparam int W_F_RUN_OVERFLOW = 0;
+  localparam int W_R_RUN_OVERFLOW = 1;
   localparam int W_LATE_REJECT = 13;
   localparam int W_F_OBJECTS = 16;
   localparam int W_R_OBJECTS = 17;
@@ -67,6 +70,7 @@ module elbaite_dvm_tb;
   int counter_total = W_FRONT_LINE;
   int fault_total = W_LATE_REJECT + 1;
   int timing_total = 16;
+  int span_total = MAX_SPANS;
   int loop_zero = 0;
 
   // RUN OPTIONS
@@ -227,6 +231,10 @@ module elbaite_dvm_tb;
   // CASE FILES
   logic [51:0]  front_segments [MAX_SEGMENTS];
   logic [51:0]  rear_segments [MAX_SEGMENTS];
+  logic [39:0]  valid_spans [2][MAX_SPANS];
+  logic [39:0]  span_records [MAX_SPANS];
+  int span_count [2] = '{0, 0};
+  int span_pointer [2] = '{0, 0};
   logic [127:0] expected_valves [MAX_LINES];
   logic [31:0]  expected_status [64];
   logic [31:0]  case_settings [SETTINGS_WORDS];
@@ -267,6 +275,24 @@ module elbaite_dvm_tb;
     return MAX_SEGMENTS;
   endfunction
 
+  // Valid spans of single lines, in cases that replay recorded lines. The
+  // file is optional, and a line without spans follows timing.hex.
+  function automatic void load_spans(int view, string name);
+    span_count[view] = 0;
+    span_pointer[view] = 0;
+    if (!file_exists(name))
+      return;
+    for (int index = 0; index < span_total; index++)
+      span_records[index] = '1;
+    $readmemh(name, span_records);
+    while (span_count[view] < span_total && span_records[span_count[view]] !== '1) begin
+      if ($isunknown(span_records[span_count[view]]) || span_records[span_count[view]][11:0] == 12'd0)
+        fail($sformatf("%s: record %0d is not a span", name, span_count[view]));
+      valid_spans[view][span_count[view]] = span_records[span_count[view]];
+      span_count[view]++;
+    end
+  endfunction
+
   function automatic void load_settings(string name);
     for (int index = 0; index < settings_total; index++)
       case_settings[index] = 'x;
@@ -305,6 +331,8 @@ module elbaite_dvm_tb;
       $readmemh(name, rear_segments);
     front_segment_count = count_segments(1'b0);
     rear_segment_count = count_segments(1'b1);
+    load_spans(0, {case_dir, "/front_spans.hex"});
+    load_spans(1, {case_dir, "/rear_spans.hex"});
 
     for (int index = 0; index < timing_total; index++)
       timing_words[index] = '1;
@@ -396,6 +424,8 @@ module elbaite_dvm_tb;
   // segment lists, one 2,176-clock line at a time. Outside valid samples
   // the class and confidence pins carry noise, which the design must ignore.
   // A gap in valid, where timing.hex gives one, delays the rest of the line.
+  // A line with valid spans in the case carries its samples in those clocks
+  // instead, and may end short.
   logic [15:0] line_samples [2][ACTIVE_SAMPLES];
   bit stream_on [2] = '{1'b0, 1'b0};
   int stream_line [2] = '{0, 0};
@@ -408,6 +438,7 @@ module elbaite_dvm_tb;
   int stream_gap_at [2] = '{0, 0};       // samples of a line before its gap in valid
   int stream_gap_clocks [2] = '{0, 0};   // clocks of that gap, 0 for none
   int stream_since [2] = '{1 << 20, 1 << 20};                   // clocks since the last line start that the core accepts
+  int line_schedule [2][4 * LINE_CLOCKS];   // sample driven at each clock of the line, -1 for none
   bit stream_noise = 1'b1;
   bit stream_blank = 1'b0;   // lines without a reject sample, whatever the segment lists hold
   bit front_start_driven = 1'b0;   // an accepted front line start is on the pins
@@ -423,9 +454,39 @@ module elbaite_dvm_tb;
     return view == 0 ? front_segment_count : rear_segment_count;
   endfunction
 
+  // Span record: line [39:28], first clock [27:12], samples [11:0]
+  function automatic void schedule_line(int view, int line);
+    logic [39:0] span;
+    int sample;
+    bit spanned;
+    while (span_pointer[view] < span_count[view]
+           && int'(valid_spans[view][span_pointer[view]][39:28]) < (line % 4096))
+      span_pointer[view]++;
+    spanned = span_pointer[view] < span_count[view]
+              && int'(valid_spans[view][span_pointer[view]][39:28]) == (line % 4096);
+    for (int clock = 0; clock < stream_clocks[view]; clock++) begin
+      sample = clock;
+      if (sample >= stream_gap_at[view])
+        sample = sample < stream_gap_at[view] + stream_gap_clocks[view] ? -1 : sample - stream_gap_clocks[view];
+      line_schedule[view][clock] = (spanned || sample >= stream_samples[view]) ? -1 : sample;
+    end
+    sample = 0;
+    while (span_pointer[view] < span_count[view]
+           && int'(valid_spans[view][span_pointer[view]][39:28]) == (line % 4096)) begin
+      span = valid_spans[view][span_pointer[view]];
+      for (int clock = int'(span[27:12]); clock < int'(span[27:12]) + int'(span[11:0]); clock++) begin
+        if (clock < stream_clocks[view])
+          line_schedule[view][clock] = sample;
+        sample++;
+      end
+      span_pointer[view]++;
+    end
+  endfunction
+
   // Segment record: line [49:38], x_start [37:27], x_end [26:16], class [15:8], conf [7:0]
   function automatic void fill_line(int view, int line);
     logic [51:0] record;
+    schedule_line(view, line);
     for (int x = 0; x < ACTIVE_SAMPLES; x++)
       line_samples[view][x] = '0;
     if (stream_blank)
@@ -458,10 +519,8 @@ module elbaite_dvm_tb;
       end else begin
         if (stream_phase[view] == 0)
           fill_line(view, stream_line[view]);
-        index = stream_phase[view];
-        if (index >= stream_gap_at[view])
-          index = index < stream_gap_at[view] + stream_gap_clocks[view] ? -1 : index - stream_gap_clocks[view];   // -1 in the gap
-        if (index >= 0 && index < stream_samples[view]) begin
+        index = line_schedule[view][stream_phase[view]];
+        if (index >= 0) begin
           valid = 1'b1;
           start = index == 0;
           sample = index < ACTIVE_SAMPLES ? line_samples[view][index] : 16'h0000;
@@ -520,12 +579,14 @@ module elbaite_dvm_tb;
     stream_phase[0] = 0;
     stream_delay[0] = 0;
     stream_pointer[0] = 0;
+    span_pointer[0] = 0;
     stream_on[0] = front_lines > 0;
     stream_line[1] = first_line;
     stream_end[1] = first_line + rear_lines;
     stream_phase[1] = 0;
     stream_delay[1] = rear_offset;
     stream_pointer[1] = 0;
+    span_pointer[1] = 0;
     stream_on[1] = rear_lines > 0;
   endtask
 
@@ -1059,9 +1120,21 @@ module elbaite_dvm_tb;
 
   // A word given as FFFFFFFF depends on cycle timing. Such a counter must
   // have counted, and a line word is left out.
+  // The model widens a line's runs only from its 256th run on, so a run
+  // overflow count above the model's means that a run queue widened runs.
   task automatic check_status_words(string what);
+    string view;
     for (int index = 0; index < status_total; index++) begin
-      if (expected_status[index] === 32'hFFFF_FFFF) begin
+      if (index <= W_R_RUN_OVERFLOW && expected_status[index] !== 32'hFFFF_FFFF
+          && status_words[index] > expected_status[index]) begin
+        if (index == W_F_RUN_OVERFLOW)
+          view = "front";
+        else
+          view = "rear";
+        fail($sformatf("%s: %s view counted %0d run overflows, the model %0d: %0d runs widened before the 256th run of their line",
+                       what, view, status_words[index], expected_status[index],
+                       status_words[index] - expected_status[index]));
+      end else if (expected_status[index] === 32'hFFFF_FFFF) begin
         if (index < W_FRONT_LINE && status_words[index] === 32'h0)
           fail($sformatf("%s: status word %0d is 0, expected a count", what, index));
       end else if (status_words[index] !== expected_status[index]) begin

@@ -59,6 +59,7 @@ module release_compare_tb;
   int lines = 64;
   bit show_events = 1'b0;
   bit finished = 1'b0;
+  string run_dump = "";          // folder for the labelers' stage-b samples, none by default
 
   // RANDOM SOURCES
   // One xorshift generator for each process, so that a change in one
@@ -170,6 +171,8 @@ module release_compare_tb;
     if ($value$plusargs("lines=%d", value))
       lines = value;
     show_events = $test$plusargs("show_events");
+    if (!$value$plusargs("run_dump=%s", run_dump))
+      run_dump = "";
     for (int source = 0; source < 5; source++) begin
       mix = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(source + 1) * 64'hBF58_476D_1CE4_E5B9;
       mix ^= mix >> 31;
@@ -387,13 +390,42 @@ module release_compare_tb;
       widened_r20_rear++;
   endfunction
 
+  // RUN DUMP
+  // With +run_dump=DIR, one line a core clock for each labeler of release
+  // 2.0: accept, then the classified sample (valid, accepted line start,
+  // reject), the run queue count and its overflow pulse. Two runs of the
+  // same seed must not share DIR.
+  int dump_file [2] = '{0, 0};
+
+  function automatic void open_dump();
+    dump_file[0] = $fopen($sformatf("%s/seed_%0d_front.dump", run_dump, seed), "w");
+    dump_file[1] = $fopen($sformatf("%s/seed_%0d_rear.dump", run_dump, seed), "w");
+    if (dump_file[0] == 0 || dump_file[1] == 0)
+      $fatal(1, "COMPARE FAIL seed=%0d: cannot write the run dump in %s", seed, run_dump);
+  endfunction
+
+  function automatic void dump_runs();
+    $fwrite(dump_file[0], "%0d %0d %0d %0d %0d %0d\n", u_r20.u_front_labeler.accept,
+            u_r20.u_front_labeler.u_runs.b_valid, u_r20.u_front_labeler.u_runs.b_first,
+            u_r20.u_front_labeler.u_runs.b_reject, u_r20.u_front_labeler.u_run_fifo.count,
+            u_r20.u_front_labeler.u_run_fifo.event_overflow);
+    $fwrite(dump_file[1], "%0d %0d %0d %0d %0d %0d\n", u_r20.u_rear_labeler.accept,
+            u_r20.u_rear_labeler.u_runs.b_valid, u_r20.u_rear_labeler.u_runs.b_first,
+            u_r20.u_rear_labeler.u_runs.b_reject, u_r20.u_rear_labeler.u_run_fifo.count,
+            u_r20.u_rear_labeler.u_run_fifo.event_overflow);
+  endfunction
+
   initial begin
     #(CORE_HALF - COMPARE_LEAD);
+    if (run_dump != "")
+      open_dump();
     forever begin
       if (!finished) begin
         compare_ports("core_clk");
         if (powered_up)
           count_core();
+        if (powered_up && run_dump != "")
+          dump_runs();
       end
       #(CORE_PERIOD);
     end
