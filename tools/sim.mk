@@ -44,18 +44,21 @@ endef
 RUN_QUEUE_BUILD ?= build/run_queue
 RUN_QUEUE_SCENES := run_queue run_queue_end
 RUN_QUEUE_CASES := seed2_front_295 seed2_rear_87 seed5_rear_287 seed5_rear_494 seed5_rear_601
+# The rear-only burst of tests/rq_bypass, which overflows the rear queue's bypass buffer
+BYPASS_CASES := rq_bypass
 
 check-run-queue:
 	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
 	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv $(RTL_CHECKS) > $(RUN_QUEUE_BUILD)/files.f
 	failed=""; \
-	for run in $(RUN_QUEUE_SCENES) $(RUN_QUEUE_CASES); do \
+	for run in $(RUN_QUEUE_SCENES) $(RUN_QUEUE_CASES) $(BYPASS_CASES); do \
 	  python3 $(SOURCE_ROOT)model/make_cases.py --scratch $$run --out $(RUN_QUEUE_BUILD)/$$run > $(RUN_QUEUE_BUILD)/$$run.cases.log 2>&1 \
 	    || { echo "$$run: no cases"; failed="$$failed $$run"; continue; }; \
 	  root=$(RUN_QUEUE_BUILD)/$$run; \
-	  case " $(RUN_QUEUE_CASES) " in *" $$run "*) \
+	  case " $(RUN_QUEUE_CASES) $(BYPASS_CASES) " in *" $$run "*) \
 	    root=$(SOURCE_ROOT)tests/run_queue/$$run; \
-	    diff -r $(RUN_QUEUE_BUILD)/$$run $$root > $(RUN_QUEUE_BUILD)/$$run.diff 2>&1 \
+	    case " $(BYPASS_CASES) " in *" $$run "*) root=$(SOURCE_ROOT)tests/$$run;; esac; \
+	    diff -r -x README.rst $(RUN_QUEUE_BUILD)/$$run $$root > $(RUN_QUEUE_BUILD)/$$run.diff 2>&1 \
 	      || { echo "$$run: the committed case differs from the model's, see $(RUN_QUEUE_BUILD)/$$run.diff"; failed="$$failed $$run"; };; \
 	  esac; \
 	  poppy sim -f $(RUN_QUEUE_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
