@@ -387,7 +387,10 @@ traffic and resets, and compares every output in every clock.
        queue of 20. A deeper queue with a proven bound is for the next
        functional release.
      - lockstep comparison (make check-release-compare), seeds 2 and 5;
-       listed as a known weakness of releases 1.2 and 2.0
+       listed as a known weakness of releases 1.2 and 2.0. Replayed as the
+       cases of tests/run_queue and the directed streams of
+       tests/run_queue/labeler (make check-run-queue, make
+       run-queue-streams), which fail on release 2.0's RTL
    * - R20-2
      - Under RQ_FULL with dense rear bursts, the rear queue's two-entry
        bypass FIFO overflowed (its overflow assertion) in earlier runs of
@@ -395,5 +398,67 @@ traffic and resets, and compares every output in every clock.
        lost without a count.
      - medium
      - None in release 2.0 (the unit is unchanged).
-     - seen in development runs of the comparison bench, not in its
-       committed seeds; listed as a known weakness
+     - seen in development runs of the comparison bench; the scene
+       rq_bypass (tests/rq_bypass, make check-run-queue) loses 88 objects
+       on release 2.0's RTL
+
+Release 2.1 plan
+----------------
+
+Release 2.1 is to remove R20-1 and R20-2 in release 2.0's outline. Both
+were first reproduced as failing cases, then derived in the specification
+(Run queue, and Rear queue full), and each candidate was measured at
+synthesis and at placement before any was made (run record
+r21_run_queue_bound). No candidate has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 30 13 20
+
+   * - ID
+     - Cause
+     - Candidates
+     - Expected um2 at scan size
+     - Function elsewhere
+   * - R20-1
+     - Inside a line release 2.0's engine holds an accumulator read for 3
+       clocks after a write and falls behind in dense patterns (stream
+       grow, 51 entries, in normal flow). At a line end it first passes
+       the R runs of the line before that the scan could not pass (up to
+       256, after a short line, a widened run or a late end), and with
+       dropped runs in the table the next line's reader skips up to 256
+       rows. The stream widened_late_end queues 253 entries.
+     - A queue of 128 entries (the storage every design needs in the
+       long_run stream, as whole entries), of 148 (the line-end bound with
+       an engine that keeps up inside a line and stores no dropped run) and
+       of 260 (release 2.0's engine). All fail the outline's 53.0%: 66.4%,
+       69.1% and 83.0% at scan size, 72.1% and 86.3% at placement for the
+       last two. No design with the 13 macros at their sizes can meet it:
+       at least 2,250 bits a labeler must sit in registers (58.8%).
+     - +658,430 (128), +787,740 (148), +1,466,735 (260)
+     - A deeper queue alone changes no timing while the queue stays within
+       20 entries. An engine that is faster only while the queue holds more
+       than 20 entries (when release 2.0 would widen) keeps release 2.0's
+       timing, and so its ports, on every other stream.
+   * - R20-2
+     - u_valve writes rejects for one wheel slot one every three clocks,
+       and a burst of up to 256 rear-only rejects for one slot (one rear
+       line's closes at a full queue) comes one every two clocks, or one a
+       clock after a late start. The rear-only buffer must hold 98
+       summaries (171 after a short line).
+     - A buffer of 104 entries, measured at synthesis (+19.6% cell area)
+       and left: it costs 6.5% of the core and still loses the short-line
+       burst. The service is what falls short: u_valve merging rejects
+       for the slot it is writing would take one a clock, and the buffer
+       would stay at a few entries. Not yet built or measured.
+     - +315,442 (104 entries)
+     - The merge changes when rejects reach the wheel, not which bits are
+       set, since masks are ORed. Engaged only while the buffer holds more
+       than two summaries, it keeps release 2.0's timing elsewhere.
+
+The outline's 53.0% and a function that holds every legal stream cannot
+both be met with the 13 macros at their sizes. The candidate that keeps the
+macros (a faster engine in overload, a queue of about 150 entries and a
+merging valve scheduler) is about 70% at scan size in the frozen outline,
+and is the next step unless the outline, the memories or the stream rules
+change.

@@ -269,10 +269,19 @@ Of release 2.0:
   in legal streams and widened runs alike (seed 2: 16 front and 13 rear
   runs, seed 5: 30 rear runs), which the specification does not allow
   (design review R20-1). Release 2.0 keeps release 1.2's queue, so it keeps
-  the fault.
+  the fault. It is wider than the line start: the directed streams of the
+  specification (Run queue) fill the queue in normal flow too (stream grow,
+  27 runs widened), and after a short line, a widened run or a late line
+  end the queue would need about one line of entries (253 in stream
+  widened_late_end). The replayed cases of tests/run_queue and the streams
+  of tests/run_queue/labeler fail on release 2.0 (run records
+  run_queue_cases and r21_run_queue_bound).
 * In development runs of the comparison bench the rear queue's two-entry
   bypass FIFO overflowed under RQ_FULL with dense rear bursts, alike in
-  both releases, so an object may be lost without a count (R20-2).
+  both releases, so an object may be lost without a count (R20-2). The
+  scene rq_bypass loses 88 rear-only objects on release 2.0: a burst of
+  rear-only rejects for one wheel slot comes faster than u_valve writes
+  them (specification, Rear queue full).
 * The comparison with release 1.2 is random simulation of five seeds, not
   a proof; the run queue's tail register is proved, and the removal of the
   shadows rests on the argument in the specification (Settings commit),

@@ -276,6 +276,137 @@ B + A + N <= 256, where B is the number of blobs with runs on line n - 1, A the
 number of labels merged away in line n - 1 and N the number of runs of line n
 that start new blobs.
 
+Run queue
+=========
+
+Run extraction and the merge engine are joined by the run queue. An entry is
+a run (start, end, class, score, widened flag), a line end, or both, so 41
+bits. The merge engine takes the events of line n in scan order and can
+start on line n + 1 only after line n has ended, so runs of line n + 1 wait
+in the queue while the engine still finishes line n. A run that finds the
+queue full cannot wait, and release 2.0 joins it to the newest queued run,
+which is a widened run before the 256th run of the line and breaks the rule
+of `Run table overflow`_. No legal stream may fill the queue, so its depth
+must rest on the bound below.
+
+Arrival and service
+-------------------
+
+A run needs one reject sample and a sample or line end after it, so runs
+enter at most one every 2 clocks, and a line has at most 256 of them and one
+line end. The engine acts once a clock (a dispatch, or the pop of a
+previous-line run), and every read and write of a blob record goes through
+the accumulator's single port, one access a clock. Over any stretch of a
+line every action and every access can be charged to one run of the
+stretch (the previous line's runs take the pass or first touch and the read,
+the line's own runs take the label and the write), and runs of either line
+lie at least 2 samples apart, so a stretch of s samples needs at most s + 1
+actions and s + 1 accesses. The engine therefore has no spare capacity
+in the densest patterns, and two things make the queue grow.
+
+Growth inside a line. In release 2.0 a dispatch that reads the accumulator
+waits while a write dispatched 3 clocks earlier would meet its read at the
+port. With runs of 3 samples and 1-sample gaps on line n - 1, and one-sample
+runs on every odd x of line n, each run of line n ends with a write and
+every second one also reads, and the engine serves 2 runs in 5 clocks while
+they arrive 2 in 4. The queue grows by one entry every 10 clocks, 51 entries
+over the line's 256 runs, in a stream with no gap, no short line and full
+blanking.
+
+Work at a line end. When the line end entry reaches the head, the engine
+first passes every run of line n - 1 that the scan could not pass during the
+line, one a clock, and each may close a blob. A run of line n - 1 can be
+passed only once the scan is past its end plus one with no reject sample
+that could still reach it, so R of them remain at the line end:
+
+* beyond the last sample of a short line;
+* beyond the last reject sample of the widened run, which extends to the
+  last reject sample of the line, wherever that comes;
+* beyond the position where a gap in valid holds the scan, when the line's
+  last samples come just before the next line start.
+
+R reaches 256. The engine then drains its pipeline (up to 7 clocks), ages
+the labels and checks for waiting runs (2), serves up to two waiting runs
+(about 9 clocks each), finishes the line (1) and restarts the previous-line
+reader (4 clocks to its first run). Line n + 1's first run can enter 4
+clocks after its line start, and line n's last sample can come in the clock
+before that line start, so about (R + 32) / 2 runs of line n + 1 are queued
+before the engine takes the first. In release 2.0 a run that was dropped for
+want of a label is also stored in the run table, and the reader of line
+n + 1 reads every such row before the first labeled one, one a clock, which
+adds up to 256 clocks more.
+
+Directed streams
+----------------
+
+Each stream below is legal. The peak is the queue's highest occupancy in
+release 2.0's labeler with the queue made deep enough not to fill (a copy
+with 255 entries); with its 20 entries every one widens runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10
+
+   * - Stream
+     - Lines
+     - Peak
+     - Widened at 20
+   * - grow
+     - runs of 3 samples with 1-sample gaps from x = 300, then one-sample
+       runs on odd x from x = 301, no gaps
+     - 51
+     - 27
+   * - short
+     - 256 one-sample runs on even x from x = 512, then a short line of 100
+       samples with one run, then 256 runs from x = 2
+     - 137
+     - 117
+   * - long_run
+     - one run over x = 0 to 600 and 255 one-sample runs beyond it, then 256
+       runs on it whose last is widened, ending in the clock before the next
+       line start, then 256 runs touching them
+     - 134
+     - 195
+   * - widened
+     - 256 one-sample runs from x = 512, then 256 runs from x = 0 (labels
+       exhausted, 254 dropped), then 256 runs from x = 1
+     - 204
+     - 184
+   * - widened_late_end
+     - as widened, with the line of dropped runs ending in the clock before
+       the next line start
+     - 253
+     - 233
+
+In the last stream the queue holds almost all of line n + 1's runs, so
+release 2.0's engine needs a queue of about one line.
+
+What any design must hold
+-------------------------
+
+The long-run stream bounds every design that keeps the 13 macros at their
+sizes. At the end of line n the 255 blobs of line n - 1 beyond the widened
+run close, in closing order before any blob of line n. Each close needs its
+record, one accumulator read, and the run table of line n - 1 is read once a
+close, so for 255 clocks both ports are busy, and the accumulator cannot
+take a record of line n + 1 either. The run table of line n holds its 256
+labeled runs, which line n + 1 still needs. Line n + 1's runs that arrive in
+those clocks, about 125 when line n's last sample comes in the clock before
+the line start, have nowhere to go but registers, and each carries its class
+and score (16 bits) and its position. Held as a bitmap of the samples plus
+16 bits a run, that is at least 2,250 bits a labeler, and as queue entries
+of 41 bits, 5,125. At 63.5 um2 a scan flop the bitmap alone is 142,900 um2 a
+labeler, 5.9% of the core for both, which puts the block at 58.8% at scan
+size against the outline's 53.0%. In normal flow, with 128 clocks of
+blanking after the last sample, about 127 closes and 61 runs fall after the
+next line start, and the bound is 1,100 bits a labeler, 55.8%.
+
+No design within the outline's 53.0% holds every legal stream, and release
+2.0's engine needs about one line of entries. The choice between a larger
+block, other memories and a changed rule is open (design review, Release
+2.1 plan). The streams are in tests/run_queue/labeler and run with ``make
+run-queue-streams`` (``RUN_QUEUE_DEPTH=255`` for the peaks).
+
 Mirrored coordinates (DR-4)
 ===========================
 
@@ -419,6 +550,34 @@ It goes to fusion at once as a rear-only object and counts in RQ_FULL. As
 with the front table, the outcome is exact only when the queue cannot drain
 (front stream stopped). The status word RQ_PEAK keeps the highest occupancy
 since it was last cleared.
+
+Such an object waits for fusion in a buffer of rear-only summaries inside
+u_rear_queue, two entries in release 2.0. Fusion takes the buffer's head
+before any other object, so the buffer drains as fast as u_valve finishes
+decisions, and it fills as fast as the rear labeler closes blobs.
+
+* Closes. A close is the merge engine's pass over the blob's rightmost run,
+  so at most one comes a clock. While the engine keeps up with the scan the
+  closes come at most one every two clocks, because runs of one line are
+  two samples apart. After a late line start the engine closes L blobs one
+  a clock, and after a short line or a widened run up to 256 (specification,
+  Run queue). One scan closes at most 256 blobs, all with the same end line.
+* Service. Every object of such a burst is a rear-only reject for one wheel
+  slot when REAR_ONLY_EN is set, and u_valve passes written rejects for one
+  slot one every three clocks: a read may not start in a write clock or
+  right after a read of the same slot, nor in a front line start's readout.
+  A front line start and the four decisions already in fusion and u_valve
+  add a few clocks.
+
+Counted clock by clock, the buffer must hold 86 summaries when the closes
+come one every two clocks, 98 when the engine starts 36 clocks late, and 171
+when all 256 close one a clock after a short line. Release 2.0's two entries
+overflow at the eighth close of a burst, and every further object of the
+burst is lost without a count (scene rq_bypass, tests/rq_bypass: 88 lost).
+A buffer of 104 entries holds all but the short-line case at 315,000 um2 at
+scan size, 6.5% of the core. The service, not the buffer, is what falls
+short, so the fix is open (design review, Release 2.1 plan). The front
+table's own buffer of two entries meets the same service.
 
 Line ring and window (DR-3, second review case 2)
 =================================================

@@ -40,6 +40,9 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `layout_8`_ LEF R        GDS             +0.48     0.00      +0.08 (+0.079)  17        0      1,759,952     57.3%
 `layout_8`_ release      GDS             +0.37     0.00      +0.07 (+0.089)  1         0      1,795,717     58.0%
 `signoff_release_2_0`_   sign-off        (+1.030)  0.00      (+0.089)        1         1      1,795,717     58.0%
+`run_queue_bound`_ 128   placement       n/a       n/a       n/a             n/a       n/a    2,203,741     66.4%
+`run_queue_bound`_ 148   placement       n/a       n/a       n/a             n/a       n/a    2,333,051     69.1%
+`run_queue_bound`_ 260   placement       n/a       n/a       n/a             n/a       n/a    3,012,046     83.0%
 =======================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -53,6 +56,12 @@ the outline report. ``layout_8`` first is the netlist with run queues of 16
 entries, LEF R the same with the hold ECO on the LEF's resistance, and
 release the release netlist on the floorplan with both accumulators 35 um
 from the core edge.
+The rows of ``run_queue_bound`` are release 2.0's RTL with run queues of
+128, 148 and 260 entries, through placement only; their area is the
+netlist's at scan size and their utilization counts it with the macros.
+
+Records of function runs without a layout: run_queue_cases (the replayed
+run queue cases on release 2.0's RTL) and rtl_check_reject.
 
 .. _tree_trials: tree_trials.rst
 .. _route_decap: route_decap.rst
@@ -77,3 +86,4 @@ from the core edge.
 .. _area_recovery: r02_area_recovery.rst
 .. _layout_8: layout_8.rst
 .. _signoff_release_2_0: signoff_release_2_0.rst
+.. _run_queue_bound: r21_run_queue_bound.rst
