@@ -279,15 +279,15 @@ that start new blobs.
 Run queue
 =========
 
-Run extraction and the merge engine are joined by the run queue. An entry is
-a run (start, end, class, score, widened flag), a line end, or both, so 41
-bits. The merge engine takes the events of line n in scan order and can
-start on line n + 1 only after line n has ended, so runs of line n + 1 wait
-in the queue while the engine still finishes line n. A run that finds the
-queue full cannot wait, and release 2.0 joins it to the newest queued run,
-which is a widened run before the 256th run of the line and breaks the rule
-of `Run table overflow`_. No legal stream may fill the queue, so its depth
-must rest on the bound below.
+Run extraction and the merge engine are joined by the run queue, 150
+entries besides the head. An entry is a run (start, end, class, score,
+widened flag), a line end, or both, so 41 bits. The merge engine takes the
+events of line n in scan order and can start on line n + 1 only after line
+n has ended, so runs of line n + 1 wait in the queue while the engine still
+finishes line n. A run that found the queue full could not wait, and would
+be joined to the newest queued run, a widened run before the 256th run of
+the line that `Run table overflow`_ does not allow. No legal stream fills
+the queue, by the bound below.
 
 Arrival and service
 -------------------
@@ -302,16 +302,18 @@ stretch (the previous line's runs take the pass or first touch and the read,
 the line's own runs take the label and the write), and runs of either line
 lie at least 2 samples apart, so a stretch of s samples needs at most s + 1
 actions and s + 1 accesses. The engine therefore has no spare capacity
-in the densest patterns, and two things make the queue grow.
+in the densest patterns.
 
-Growth inside a line. In release 2.0 a dispatch that reads the accumulator
-waits while a write dispatched 3 clocks earlier would meet its read at the
-port. With runs of 3 samples and 1-sample gaps on line n - 1, and one-sample
-runs on every odd x of line n, each run of line n ends with a write and
-every second one also reads, and the engine serves 2 runs in 5 clocks while
-they arrive 2 in 4. The queue grows by one entry every 10 clocks, 51 entries
-over the line's 256 runs, in a stream with no gap, no short line and full
-blanking.
+Release 2.0's queue had 20 entries, and two things filled it in legal
+streams.
+
+Growth inside a line. A dispatch that reads the accumulator waits while a
+write dispatched 3 clocks earlier would meet its read at the port. With
+runs of 3 samples and 1-sample gaps on line n - 1, and one-sample runs on
+every odd x of line n, each run of line n ends with a write and every second
+one also reads, and the engine serves 2 runs in 5 clocks while they arrive 2
+in 4. The queue grows by one entry every 10 clocks, 51 entries over the
+line's 256 runs, in a stream with no gap, no short line and full blanking.
 
 Work at a line end. When the line end entry reaches the head, the engine
 first passes every run of line n - 1 that the scan could not pass during the
@@ -325,61 +327,117 @@ that could still reach it, so R of them remain at the line end:
 * beyond the position where a gap in valid holds the scan, when the line's
   last samples come just before the next line start.
 
-R reaches 256. The engine then drains its pipeline (up to 7 clocks), ages
-the labels and checks for waiting runs (2), serves up to two waiting runs
-(about 9 clocks each), finishes the line (1) and restarts the previous-line
-reader (4 clocks to its first run). Line n + 1's first run can enter 4
-clocks after its line start, and line n's last sample can come in the clock
-before that line start, so about (R + 32) / 2 runs of line n + 1 are queued
-before the engine takes the first. In release 2.0 a run that was dropped for
-want of a label is also stored in the run table, and the reader of line
-n + 1 reads every such row before the first labeled one, one a clock, which
-adds up to 256 clocks more.
+R reaches 256. In release 2.0 a run that was dropped for want of a label is
+also stored in the run table, and the reader of line n + 1 reads every such
+row before the first labeled one, one a clock, which adds up to 256 clocks.
+
+Overload
+--------
+
+The merge engine works exactly as release 2.0's until its queue first holds
+more than 20 entries after accept rises, which is where release 2.0 joined a
+run to a full queue. So on every stream that release 2.0 passed without a
+widened run, every clock and every port is release 2.0's. From that store
+until accept falls the labeler is in overload:
+
+* A read may meet a write at the accumulator's port. The read takes the
+  port, and the write waits in a buffer of one entry and goes out in the
+  next clock without a read. The engine lets a read meet a write only when
+  the buffer is empty and no other read on its way meets one, so the buffer
+  never holds two writes. A read that misses the waiting write, or the
+  write of the clock after it, gets the newer of them by forwarding.
+* The reader of the line before goes straight to the next labeled row, by
+  a flag written with each row of each run table, instead of reading the
+  rows of dropped runs one a clock.
+
+In overload the engine keeps up with the scan inside a line, since it meets
+the charge of s + 1 actions and accesses a stretch with one of each a clock,
+and delays a read only while the buffer is busy. The stream grow stays at
+21 entries, where overload begins. The queue is therefore fullest at a line
+start after the longest line end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - From the line end entry at the head
+     - Clocks
+   * - passes of the R runs left of line n - 1, and 2 to start
+     - R + 2, at most 258
+   * - drain (pipeline and write buffer), age, check
+     - 9
+   * - two waiting runs, each a grant, a drain and a check
+     - 16
+   * - finish the line
+     - 1
+   * - restart the reader to the first event of line n + 1
+     - 5
+   * - total
+     - at most 289
+
+Line n's last sample can come in the clock before line n + 1 starts, so its
+line end entry reaches the head 4 clocks after that start at the earliest,
+and line n + 1's runs enter from 4 clocks after its start, one every 2
+clocks. At most 145 enter before the engine takes the first of them, 144 of
+them queued besides the head, against the queue's 150 entries. LANES does
+not enter the bound, so it holds for LANES = 4 and any other value.
+
+No formal proof of the bound was made. The labeler's state holds two run
+tables, an accumulator and a merge table of 256 entries each, and a legal
+stream spans thousands of clocks, so k-induction on it is not expected to
+decide. The bound rests on the derivation above and on the runs below.
 
 Directed streams
 ----------------
 
-Each stream below is legal. The peak is the queue's highest occupancy in
-release 2.0's labeler with the queue made deep enough not to fill (a copy
-with 255 entries); with its 20 entries every one widens runs.
+Each stream below is legal, and each is run by ``make run-queue-streams``
+(tests/run_queue/labeler). Release 2.0's peak is that of its labeler with
+the queue made deep enough not to fill (a copy with 255 entries); with its
+20 entries every stream widens runs. The last column is this labeler's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 10 10
+   :widths: 14 50 12 12 12
 
    * - Stream
      - Lines
+     - Widened, release 2.0
+     - Peak, release 2.0
      - Peak
-     - Widened at 20
    * - grow
      - runs of 3 samples with 1-sample gaps from x = 300, then one-sample
        runs on odd x from x = 301, no gaps
-     - 51
      - 27
+     - 51
+     - 21
    * - short
      - 256 one-sample runs on even x from x = 512, then a short line of 100
        samples with one run, then 256 runs from x = 2
-     - 137
      - 117
+     - 137
+     - 137
    * - long_run
      - one run over x = 0 to 600 and 255 one-sample runs beyond it, then 256
        runs on it whose last is widened, ending in the clock before the next
        line start, then 256 runs touching them
-     - 134
      - 195
+     - 134
+     - 134
    * - widened
      - 256 one-sample runs from x = 512, then 256 runs from x = 0 (labels
        exhausted, 254 dropped), then 256 runs from x = 1
-     - 204
      - 184
+     - 204
+     - 78
    * - widened_late_end
      - as widened, with the line of dropped runs ending in the clock before
        the next line start
-     - 253
      - 233
+     - 253
+     - 142
 
-In the last stream the queue holds almost all of line n + 1's runs, so
-release 2.0's engine needs a queue of about one line.
+widened_late_end comes within 2 entries of the bound (256 passes and two
+waiting runs). Release 2.0's engine needed about one line of entries for it.
 
 What any design must hold
 -------------------------
@@ -401,11 +459,10 @@ size against the outline's 53.0%. In normal flow, with 128 clocks of
 blanking after the last sample, about 127 closes and 61 runs fall after the
 next line start, and the bound is 1,100 bits a labeler, 55.8%.
 
-No design within the outline's 53.0% holds every legal stream, and release
-2.0's engine needs about one line of entries. The choice between a larger
-block, other memories and a changed rule is open (design review, Release
-2.1 plan). The streams are in tests/run_queue/labeler and run with ``make
-run-queue-streams`` (``RUN_QUEUE_DEPTH=255`` for the peaks).
+No design within the outline's 53.0% holds every legal stream. The queue of
+150 entries with the overload above is the smallest that we found for these
+macros, and it puts the block at 72.3% at scan size (design review, Release
+2.1 plan).
 
 Mirrored coordinates (DR-4)
 ===========================

@@ -130,21 +130,16 @@ module dvm_labeler #(
   logic        fifo_run_done;
   logic        fifo_overflow;
   logic        fifo_empty;
+  logic        overload;
 
-  // The queue carries the first runs of a line while the merge engine still
-  // closes the line before. From the line end entry of line n, the engine
-  // takes the first run of line n + 1 at most 36 clocks later: up to 6 to
-  // finish line n (the last run's touches and two passes), a drain of 6,
-  // one clock each to age and check, 8 for each of the two runs that may
-  // wait for a label (a wait of 7 and a check), one to finish and 5 for the
-  // prefetch of the previous line. Runs of line n + 1 enter at most one
-  // every two clocks, the first three clocks after the line end entry, so
-  // at most 17 are pushed in that time, one of which goes to the head
-  // register. Inside a line the engine keeps up with the densest run
-  // pattern, so the queue does not grow there. Twenty entries hold the 16
-  // with 4 to spare. Eight were full at a line start in a legal stream.
+  // The queue holds the runs of line n + 1 while the merge engine still finishes line n. At most
+  // 145 enter before the engine takes the first of them: line n's end takes up to 289 clocks (256
+  // passes of the line before, a drain, two waiting runs and the reader's restart), and runs enter
+  // one every two clocks. Past 20 entries, where release 2.0's queue was full, the engine is in
+  // overload and keeps up with the scan inside a line, so 150 entries hold every legal stream.
   dvm_labeler_run_fifo #(
-    .DEPTH (20)
+    .DEPTH (150),
+    .LIMIT (20)
   ) u_run_fifo (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -169,6 +164,7 @@ module dvm_labeler #(
     .head_score     (head_score),
     .head_wide      (head_wide),
     .event_overflow (fifo_overflow),
+    .overload       (overload),
     .empty          (fifo_empty)
   );
 
@@ -194,6 +190,9 @@ module dvm_labeler #(
   logic [10:0] p1_start;
   logic        previous_done;
   logic        prefetch_busy;
+  logic        table_write;
+  logic [7:0]  table_addr;
+  logic [31:0] table_data;
 
   assign table_read_data = table_select ? table_dout_0[30:0] : table_dout_1[30:0];
 
@@ -204,6 +203,11 @@ module dvm_labeler #(
     .accept       (accept),
     .start        (prefetch_start),
     .start_count  (run_count),
+    .overload     (overload),
+    .store        (table_write),
+    .store_address (table_addr),
+    .store_labeled (table_data[30]),
+    .store_table  (table_select),
     .read         (table_read),
     .read_address (table_read_address),
     .read_data    (table_read_data),
@@ -222,6 +226,7 @@ module dvm_labeler #(
 
   // DISPATCH
   logic        pipe_empty;
+  logic        write_waiting;
   logic [1:0]  pending_count;
   logic        e1_valid;
   logic [2:0]  e1_kind;
@@ -269,6 +274,8 @@ module dvm_labeler #(
     .prefetch_pop   (prefetch_pop),
     .prefetch_mark  (prefetch_mark),
     .prefetch_start (prefetch_start),
+    .overload       (overload),
+    .write_waiting  (write_waiting),
     .pipe_empty     (pipe_empty),
     .pending_count  (pending_count),
     .e1_valid       (e1_valid),
@@ -332,9 +339,6 @@ module dvm_labeler #(
   logic [7:0]  acc_addr;
   logic [63:0] acc_din;
   logic [63:0] acc_dout;
-  logic        table_write;
-  logic [7:0]  table_addr;
-  logic [31:0] table_data;
 
   dvm_labeler_pipeline #(
     .VIEW (VIEW)
@@ -382,6 +386,7 @@ module dvm_labeler #(
     .event_label_exhausted (event_label_exhausted),
     .event_small           (event_small),
     .pending_count         (pending_count),
+    .write_waiting         (write_waiting),
     .pipe_empty            (pipe_empty),
     .run_count             (run_count)
   );

@@ -57,6 +57,7 @@ module dvm_labeler_pipeline #(
   output logic        event_label_exhausted,
   output logic        event_small,
   output logic [1:0]  pending_count,
+  output logic        write_waiting,           // a write waits in the accumulator's write buffer
   output logic        pipe_empty,
   output logic [8:0]  run_count
 );
@@ -458,6 +459,7 @@ module dvm_labeler_pipeline #(
   logic        s5_first;
   logic        s5_last;
   logic        s5_forward;
+  logic        s5_forward_held;
   logic        s5_read;
   logic        s5_write;
   logic        s5_store;
@@ -496,7 +498,9 @@ module dvm_labeler_pipeline #(
     s5_kind <= s4_kind;
     s5_first <= s4_first;
     s5_root <= s4_root;
-    s5_forward <= s6_write ? (s6_label == s4_root) : (written_valid && (written_label == s4_root));
+    s5_forward <= (s6_write && (s6_label == s4_root)) || (written_valid && (written_label == s4_root));
+    s5_forward_held <= !(s6_write && (s6_label == s4_root));
+    held <= written;
     s5_labeled <= alloc || (s4_kind == KIND_TOUCH) || (s4_kind == KIND_END);
     s5_last <= s4_last;
     s5_label <= alloc ? alloc_label : s4_label;
@@ -508,9 +512,11 @@ module dvm_labeler_pipeline #(
     s5_area <= (grant_head || drop_head) ? head_area : current_area;
   end
 
-  // Reads are never dispatched in the clock of a write, so only the write of the clock after a read can be
-  // missing from its data. That write is the last one and is forwarded here, selected one clock ahead.
+  // A read can miss only the last write before it, when that write waits in the write buffer, and the
+  // write of the clock after it. The newer of the two for the read's label is forwarded here, selected
+  // one clock ahead; the older one is kept in held, because written moves on with the newer write.
   logic [63:0] written;
+  logic [63:0] held;
   logic [63:0] accumulator;
   logic [63:0] data;
   logic [63:0] run_record;
@@ -521,7 +527,7 @@ module dvm_labeler_pipeline #(
   logic        accumulate;
   logic        accumulator_clk;
 
-  assign data = s5_forward ? written : acc_dout;
+  assign data = s5_forward ? (s5_forward_held ? held : written) : acc_dout;
   assign run_record = {line_parity, s5_end, s5_score, s5_class, 2'b00, s5_area, s5_end, s5_start};
   assign s5_touch = s5_valid && (s5_kind == KIND_TOUCH);
   assign s5_add_run = s5_valid && ((s5_touch && s5_last) || (s5_kind == KIND_END));
@@ -642,22 +648,56 @@ module dvm_labeler_pipeline #(
     written <= accumulator;
   end
 
-  assign acc_men = s3_read || s6_write;
-  assign acc_wen = s6_write;
+  // WRITE BUFFER
+  // A read takes the port first. A write that meets a read, or finds an older write waiting, waits in
+  // a buffer of one entry and goes out in the next clock without a read. The merge engine lets a read
+  // meet a write only in overload, and only with the buffer empty and no other such meeting on its way.
+  logic        buffer_valid;
+  logic        buffer_load;
+  logic [7:0]  buffer_label;
+  logic [63:0] buffer_data;
+  logic        buffer_clk;
+
+  assign buffer_load = s6_write && (s3_read || buffer_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+    end else begin
+      buffer_valid <= accept && (buffer_load || (buffer_valid && s3_read));
+    end
+  end
+
+  dvm_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_label <= s6_label;
+    buffer_data <= accumulator;
+  end
+
+  assign write_waiting = buffer_valid;
+
+  assign acc_men = s3_read || s6_write || buffer_valid;
+  assign acc_wen = !s3_read && (s6_write || buffer_valid);
   assign acc_ren = s3_read;
-  assign acc_addr = s3_read ? s3_root : s6_label;
-  assign acc_din = accumulator;
+  assign acc_addr = s3_read ? s3_root : (buffer_valid ? buffer_label : s6_label);
+  assign acc_din = buffer_valid ? buffer_data : accumulator;
 
   assign table_write = s6_store;
   assign table_addr = s6_index;
   assign table_data = {1'b0, s6_labeled, s6_label, s6_end, s6_start};
 
-  assign pipe_empty = !e1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_store && !op_valid;
+  assign pipe_empty = !e1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !s6_store && !op_valid && !buffer_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (accept) begin
-      assert (!(s3_read && s6_write)) else $error("accumulator read and write in one clock");
+      assert (!(s3_read && s6_write && buffer_valid)) else $error("accumulator write buffer overflow");
       assert (!(merge && alloc)) else $error("merge and label assignment in one clock");
     end
   end

@@ -6,6 +6,11 @@ module dvm_labeler_prefetch (
   input  logic        accept,
   input  logic        start,               // a new previous line begins
   input  logic [8:0]  start_count,         // runs stored for it
+  input  logic        overload,            // skip the rows of dropped runs
+  input  logic        store,               // a run is stored in the line being written
+  input  logic [7:0]  store_address,
+  input  logic        store_labeled,
+  input  logic        store_table,         // table being written, the other one is read
   output logic        read,
   output logic [7:0]  read_address,
   input  logic [30:0] read_data,           // dout_q of the table being read, bit 31 unused
@@ -24,9 +29,35 @@ module dvm_labeler_prefetch (
 
   localparam int SLOTS = 5;
 
+  // LABELED ROWS
+  // One flag a row of each run table, written with the row, so that in overload the reader goes
+  // straight to the next labeled row instead of reading the rows of dropped runs one a clock. Flags
+  // beyond the rows stored for a line are left from older lines and never read.
+  logic [255:0] labeled_rows [2];
+  logic [255:0] read_rows;
+  logic [255:0] ahead;                     // labeled rows from index on
+  logic [8:0]   next_labeled;
+  logic [1:0]   flags_clk;
+
+  for (genvar table_index = 0; table_index < 2; table_index++) begin : g_flags
+    dvm_clock_gate u_flags_gate (
+      .clk         (clk),
+      .enable      (store && (store_table == 1'(table_index))),
+      .test_enable (scan_en),
+      .gclk        (flags_clk[table_index])
+    );
+
+    always_ff @(posedge flags_clk[table_index]) begin
+      labeled_rows[table_index][store_address] <= store_labeled;
+    end
+  end
+
+  assign read_rows = store_table ? labeled_rows[0] : labeled_rows[1];
+
   // READS
   logic [8:0] total;
   logic [8:0] index;
+  logic [8:0] row;
   logic       flight_1;
   logic       flight_2;
   logic [2:0] occupancy;
@@ -34,10 +65,22 @@ module dvm_labeler_prefetch (
   logic       arrive;
   logic       index_clk;
 
+  assign ahead = index[8] ? '0 : (read_rows & ({256{1'b1}} << index[7:0]));
+
+  always_comb begin
+    next_labeled = 9'd256;
+    for (int position = 255; position >= 0; position--) begin
+      if (ahead[position]) begin
+        next_labeled = 9'(position);
+      end
+    end
+  end
+
+  assign row = (overload && (next_labeled < total)) ? next_labeled : (overload ? total : index);
   assign arrive = flight_2 && read_data[30];
   assign room = ({1'b0, occupancy} + 4'(flight_1) + 4'(flight_2)) < 4'(SLOTS);
-  assign read = accept && !start && (index != total) && room;
-  assign read_address = index[7:0];
+  assign read = accept && !start && (row != total) && room;
+  assign read_address = row[7:0];
   assign done = (index == total) && !flight_1 && !flight_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,7 +95,7 @@ module dvm_labeler_prefetch (
 
   dvm_clock_gate u_index_gate (
     .clk         (clk),
-    .enable      (start || read || !accept),
+    .enable      (start || read || (row != index) || !accept),
     .test_enable (scan_en),
     .gclk        (index_clk)
   );
@@ -68,7 +111,7 @@ module dvm_labeler_prefetch (
       total <= start_count;
       index <= '0;
     end else begin
-      index <= index + 9'd1;
+      index <= read ? row + 9'd1 : row;
     end
   end
 

@@ -1,6 +1,7 @@
 // Queue of extracted runs and line ends between run extraction and the merge engine.
 module dvm_labeler_run_fifo #(
-  parameter int DEPTH = 20
+  parameter int DEPTH = 20,
+  parameter int LIMIT = DEPTH              // entries beyond which the queue is in overload
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +26,7 @@ module dvm_labeler_run_fifo #(
   output logic [7:0]  head_score,
   output logic        head_wide,
   output logic        event_overflow,
+  output logic        overload,            // more than LIMIT entries were held since accept rose
   output logic        empty
 );
 
@@ -150,6 +152,16 @@ module dvm_labeler_run_fifo #(
       read_pointer <= take ? read_next : read_pointer;
       write_pointer <= write_slot ? write_next : write_pointer;
       count <= count + (POINTER+1)'(write_slot) - (POINTER+1)'(take);
+    end
+  end
+
+  // OVERLOAD
+  // Set by the store that takes the queue past LIMIT entries, and held until accept falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overload <= 1'b0;
+    end else begin
+      overload <= accept && (overload || (write_slot && !take && (count == (POINTER+1)'(LIMIT))));
     end
   end
 

@@ -37,6 +37,8 @@ module dvm_labeler_sequencer (
   output logic        prefetch_start,
 
   // PIPELINE
+  input  logic        overload,            // the run queue has held more entries than release 2.0's 20
+  input  logic        write_waiting,
   input  logic        pipe_empty,
   input  logic [1:0]  pending_count,
   output logic        e1_valid,
@@ -77,6 +79,7 @@ module dvm_labeler_sequencer (
   logic        head_touched;
   logic [2:0]  wrote;                      // write event dispatched 1, 2, 3 clocks ago
   logic [1:0]  allocated;                  // new label event dispatched 1, 2 clocks ago
+  logic [2:0]  meets;                      // read dispatched 1, 2, 3 clocks ago to meet a write
   logic [11:0] line;
   logic        previous_valid;
 
@@ -112,7 +115,8 @@ module dvm_labeler_sequencer (
   // CHOICE
   // Port rules: an accumulator read (dispatch + 3) must not meet a write (dispatch + 6), a merge (dispatch + 3)
   // must not meet a label assignment (dispatch + 5) on the table, and the free search needs a clock between
-  // two label assignments.
+  // two label assignments. In overload a read may meet a write, whose write then waits in the pipeline's
+  // buffer of one entry, when the buffer is empty and no other read on its way meets a write.
   logic scan;
   logic run_head;
   logic end_head;
@@ -135,6 +139,8 @@ module dvm_labeler_sequencer (
   logic write_event;
   logic alloc_event;
   logic dispatch;
+  logic read_free;
+  logic meet;
 
   assign scan = state == STATE_SCAN;
   assign run_head = scan && head_valid && head_run;
@@ -149,11 +155,13 @@ module dvm_labeler_sequencer (
   assign want_early_skip = scan && !head_valid && !push_pending && run_open && open_touch && p0_touched && head_touched && !open_overhang;
   assign line_done = end_head && !p0_valid && previous_done;
 
-  assign dispatch_pass = want_pass && !wrote[2];
-  assign dispatch_touch = want_touch && (p0_touched || (!wrote[2] && !(head_touched && allocated[1])));
+  assign read_free = !wrote[2] || (overload && !write_waiting && (meets == '0));
+  assign dispatch_pass = want_pass && read_free;
+  assign dispatch_touch = want_touch && (p0_touched || (read_free && !(head_touched && allocated[1])));
   assign dispatch_new = want_new && !allocated[0];
   assign dispatch_end = want_end;
-  assign dispatch_early = want_early && (p0_touched || (!wrote[2] && !(head_touched && allocated[1])));
+  assign dispatch_early = want_early && (p0_touched || (read_free && !(head_touched && allocated[1])));
+  assign meet = wrote[2] && (dispatch_pass || ((dispatch_touch || dispatch_early) && !p0_touched));
   assign dispatch_grant = (state == STATE_CHECK) && (pending_count != 2'd0);
   assign consumed = (dispatch_touch && touch_last) || dispatch_new || dispatch_end;
   assign write_event = (dispatch_touch && touch_last) || dispatch_new || dispatch_end || dispatch_grant;
@@ -206,6 +214,7 @@ module dvm_labeler_sequencer (
       head_touched <= 1'b0;
       wrote <= '0;
       allocated <= '0;
+      meets <= '0;
       e1_valid <= 1'b0;
       closed_valid <= 1'b0;
       age <= 1'b0;
@@ -214,6 +223,7 @@ module dvm_labeler_sequencer (
       head_touched <= 1'b0;
       wrote <= '0;
       allocated <= '0;
+      meets <= '0;
       e1_valid <= 1'b0;
       closed_valid <= 1'b0;
       age <= 1'b0;
@@ -222,6 +232,7 @@ module dvm_labeler_sequencer (
       head_touched <= !consumed && (head_touched || dispatch_touch || dispatch_early);
       wrote <= {wrote[1:0], write_event};
       allocated <= {allocated[0], alloc_event};
+      meets <= {meets[1:0], meet};
       e1_valid <= dispatch;
       closed_valid <= finish && previous_valid;
       age <= state_next == STATE_AGE;

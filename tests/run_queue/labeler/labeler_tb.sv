@@ -74,7 +74,9 @@ module labeler_tb;
   // STREAM
   // Inputs change on the falling edge, away from the gated clocks' rising edges.
   string stream_file = "stream.txt";
+  string object_file = "";
   int    stream;
+  int    objects_out = 0;
   int    valid_bit;
   int    start_bit;
   int    reject_bit;
@@ -82,6 +84,8 @@ module labeler_tb;
 
   initial begin
     void'($value$plusargs("stream=%s", stream_file));
+    if ($value$plusargs("objects=%s", object_file))
+      objects_out = $fopen(object_file, "w");
     stream = $fopen(stream_file, "r");
     if (stream == 0) begin
       $display("LABELER FAIL: no stream file %s", stream_file);
@@ -109,10 +113,10 @@ module labeler_tb;
     repeat (3000) @(negedge clk);
     $display("LABELER lines %0d, clocks %0d, queue peak %0d, widened %0d, dropped %0d, objects %0d",
              lines, clocks, peak, widened, dropped, objects);
-    if (widened == 0)
+    if (widened == 0 && port_faults == 0)
       $display("LABELER PASS");
     else
-      $display("LABELER FAIL: %0d runs joined at a full run queue", widened);
+      $display("LABELER FAIL: %0d runs joined at a full run queue, %0d accumulator port faults", widened, port_faults);
     $finish;
   end
 
@@ -121,10 +125,13 @@ module labeler_tb;
   int  peak = 0;
   int  line_peak = 0;
   int  widened = 0;
+  int  port_faults = 0;
   int  dropped = 0;
   int  objects = 0;
   int  occupancy;
   int  end_at_head;
+  int  line_started = 0;
+  int  end_after_start;
   int  passes_done;
   int  line_finished;
   bit  end_seen = 1'b0;
@@ -140,13 +147,24 @@ module labeler_tb;
         line_peak = occupancy;
       if (u_labeler.u_run_fifo.event_overflow)
         widened++;
+      if (u_labeler.u_pipeline.s3_read && u_labeler.u_pipeline.s6_write && u_labeler.u_pipeline.buffer_valid) begin
+        port_faults++;
+        $display("LABELER FAIL: accumulator write buffer overflow at clock %0d", clocks);
+      end
       if (event_label_exhausted)
         dropped++;
-      if (obj_valid)
+      if (obj_valid) begin
         objects++;
+        if (objects_out != 0)
+          $fwrite(objects_out, "%016h\n", obj_record);
+      end
+      if (u_labeler.push && u_labeler.push_eol)
+        $display("LABELER line end entered at clock %0d behind %0d queued entries, overload %0d",
+                 clocks, occupancy, u_labeler.overload);
       if (u_labeler.head_valid && u_labeler.head_eol && !end_seen) begin
         end_seen = 1'b1;
         end_at_head = clocks;
+        end_after_start = clocks - line_started;
       end
       if (u_labeler.u_sequencer.line_done && !done_seen) begin
         done_seen = 1'b1;
@@ -160,10 +178,11 @@ module labeler_tb;
       end
       if (finish_seen && u_labeler.u_sequencer.dispatch) begin
         finish_seen = 1'b0;
-        $display("LABELER line end at clock %0d: %0d clocks of passes, %0d to finish, first event %0d later",
-                 end_at_head, passes_done - end_at_head, line_finished - passes_done, clocks - line_finished);
+        $display("LABELER line end at clock %0d, %0d after the last line start: %0d clocks of passes, %0d to finish, first event %0d later",
+                 end_at_head, end_after_start, passes_done - end_at_head, line_finished - passes_done, clocks - line_finished);
       end
       if (line_start_event) begin
+        line_started = clocks;
         if (lines > 0)
           $display("LABELER line %0d: queue peak %0d", lines - 1, line_peak);
         lines++;
