@@ -1,26 +1,30 @@
 # RELEASE COMPARISON
-# Release 1.2's RTL is taken from git and each of its module and package
-# names is given the prefix r12_, so that it compiles beside the RTL of this
-# tree. tests/compare/release_compare_tb.sv drives both the same way in
-# Poppy's two-state mode with Verilator's options. The seeds of
-# COMPARE_SEEDS start from zero and COMPARE_RANDOM_SEED from random values,
-# at most COMPARE_JOBS at once.
+# The reference RTL, release 2.0's (6ed40c2), is taken from git and each of
+# its module and package names is given the prefix ref_, so that it compiles
+# beside the RTL of this tree. tests/compare/release_compare_tb.sv drives
+# both the same way in Poppy's two-state mode with Verilator's options. The
+# seeds of COMPARE_SEEDS start from zero and COMPARE_RANDOM_SEED from random
+# values, at most COMPARE_JOBS at once.
 COMPARE_BUILD ?= build/compare
-COMPARE_REFERENCE ?= 4a89e57
-COMPARE_PREFIX := r12_
+COMPARE_REFERENCE ?= 6ed40c2
+COMPARE_PREFIX := ref_
 COMPARE_SEEDS ?= 1 2 3 4
 COMPARE_RANDOM_SEED ?= 5
 COMPARE_LINES ?= 1000
 COMPARE_JOBS ?= 4
-# queue (run queues of 4 entries) or commit (COMMIT taken while COMMIT_BUSY)
-# changes the reference, and the check must then end in COMPARE FAIL
+# Breaks of the reference. With commit (COMMIT taken while COMMIT_BUSY) a
+# port differs and the check must end in COMPARE FAIL. With queue (run
+# queues of 4 entries) the reference widens runs early, and the seed must
+# show where the bench stopped comparing ports.
 COMPARE_BREAK ?=
 COMPARE_OPTIONS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --build-jobs $(COMPARE_JOBS)
 COMPARE_RTL = $(COMPARE_BUILD)/reference/rtl
 # An assertion inside either design is reported and the run goes on. Both
-# designs must report the same assertions at the same times, and any other
-# error fails the seed.
+# designs must report the same assertions at the same times from the first
+# reset up to the reference's first widened run, where the bench stops
+# comparing ports. Earlier ones come from the start state and later ones are
+# only counted, as port differences are; any other error fails the seed.
 COMPARE_RUN_OPTIONS = +lines=$(COMPARE_LINES) +verilator+error+limit+1000000
 
 .PHONY: check-release-compare
@@ -65,20 +69,33 @@ check-release-compare:
 	  test $$state = 0 || { name=seed_$$seed.random; label="seed $$seed, random start"; }; \
 	  log=$(COMPARE_BUILD)/$$name.log; \
 	  echo "$$label: $$(cat $(COMPARE_BUILD)/$$name.status 2>/dev/null || echo 'did not run')"; \
-	  grep -E '^COMPARE (lines|host|resets|valve|run|start|note|mismatch|last|AHB)' $$log | sed 's/^COMPARE /  /'; \
-	  for design in r12 r20; do \
-	    sed -nE "s/^(\[[0-9]+\]).*Assertion failed in release_compare_tb\.u_$$design\.([^:]*):.*/\1 \2/p" $$log \
-	      > $(COMPARE_BUILD)/$$name.$$design.assertions; \
+	  grep -E '^COMPARE (lines|host|resets|valve|run|start|note|first|ports|mismatch|last|AHB)' $$log | sed 's/^COMPARE /  /'; \
+	  stop=$$(sed -nE 's/^COMPARE first widened run at ([0-9]+)\.([0-9]{3}) ns.*/\1\2/p' $$log); \
+	  first=$$(sed -nE 's/^COMPARE first reset at ([0-9]+)\.([0-9]{3}) ns.*/\1\2/p' $$log); \
+	  for design in reference tree; do \
+	    sed -nE "s/^\[([0-9]+)\].*Assertion failed in release_compare_tb\.u_$$design\.([^:]*):.*/\1 \2/p" $$log \
+	      | awk -v stop="$${stop:-0}" -v first="$${first:-0}" -v later=$(COMPARE_BUILD)/$$name.$$design.later \
+	        -v early=$(COMPARE_BUILD)/$$name.$$design.early \
+	        '$$1 < first { print > early; next } stop == 0 || $$1 < stop { print; next } { print > later }' \
+	        > $(COMPARE_BUILD)/$$name.$$design.assertions; \
 	  done; \
-	  asserted=$$(wc -l < $(COMPARE_BUILD)/$$name.r12.assertions); \
-	  if ! cmp -s $(COMPARE_BUILD)/$$name.r12.assertions $(COMPARE_BUILD)/$$name.r20.assertions; then \
-	    echo "  internal assertions differ: release 1.2 $$asserted, release 2.0 $$(wc -l < $(COMPARE_BUILD)/$$name.r20.assertions)"; \
+	  if [ -s $(COMPARE_BUILD)/$$name.reference.early ] || [ -s $(COMPARE_BUILD)/$$name.tree.early ]; then \
+	    echo "  internal assertions before the first reset (start state), not compared: reference $$(cat $(COMPARE_BUILD)/$$name.reference.early \
+	      2>/dev/null | wc -l), this RTL $$(cat $(COMPARE_BUILD)/$$name.tree.early 2>/dev/null | wc -l)"; \
+	  fi; \
+	  asserted=$$(wc -l < $(COMPARE_BUILD)/$$name.reference.assertions); \
+	  if ! cmp -s $(COMPARE_BUILD)/$$name.reference.assertions $(COMPARE_BUILD)/$$name.tree.assertions; then \
+	    echo "  internal assertions differ: reference $$asserted, this RTL $$(wc -l < $(COMPARE_BUILD)/$$name.tree.assertions)"; \
 	    failed="$$failed $$name"; \
 	  elif [ $$asserted -gt 0 ]; then \
-	    echo "  internal assertions, the same in both designs: $$(cut -d' ' -f2 $(COMPARE_BUILD)/$$name.r12.assertions \
+	    echo "  internal assertions, the same in both designs: $$(cut -d' ' -f2 $(COMPARE_BUILD)/$$name.reference.assertions \
 	      | sort | uniq -c | awk '{printf "%s%s %s", (NR > 1 ? ", " : ""), $$1, $$2}')"; \
 	  fi; \
-	  if grep '%Error' $$log | grep -v 'Assertion failed in release_compare_tb\.u_r\(12\|20\)\.' | head -3 | sed 's/^/  /' | grep .; then \
+	  if [ -s $(COMPARE_BUILD)/$$name.reference.later ] || [ -s $(COMPARE_BUILD)/$$name.tree.later ]; then \
+	    echo "  internal assertions after the first widened run, not compared: reference $$(cat $(COMPARE_BUILD)/$$name.reference.later \
+	      2>/dev/null | wc -l), this RTL $$(cat $(COMPARE_BUILD)/$$name.tree.later 2>/dev/null | wc -l)"; \
+	  fi; \
+	  if grep '%Error' $$log | grep -v 'Assertion failed in release_compare_tb\.u_\(reference\|tree\)\.' | head -3 | sed 's/^/  /' | grep .; then \
 	    failed="$$failed $$name"; \
 	  fi; \
 	  verdict=$$(grep -E '^COMPARE (PASS|FAIL)' $$log | tail -1); \
