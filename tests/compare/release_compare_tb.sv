@@ -1,6 +1,6 @@
 `timescale 1ps/1ps
 
-// Release 2.0 and release 1.2 side by side on the same random inputs, compared port by port at every rising edge.
+// This RTL beside a reference RTL on the same random inputs, compared port by port at every rising edge.
 module release_compare_tb;
 
   // TIMING IN PICOSECONDS
@@ -119,45 +119,47 @@ module release_compare_tb;
   logic [7:0]   scan_in = '0;
   wire          hready;
 
-  wire          r12_vw_valid;
-  wire [127:0]  r12_vw_mask;
-  wire [31:0]   r12_hrdata;
-  wire          r12_hreadyout;
-  wire          r12_hresp;
-  wire          r12_irq;
-  wire [7:0]    r12_scan_out;
+  localparam string REFERENCE = "the reference (release 2.0)";
 
-  wire          r20_vw_valid;
-  wire [127:0]  r20_vw_mask;
-  wire [31:0]   r20_hrdata;
-  wire          r20_hreadyout;
-  wire          r20_hresp;
-  wire          r20_irq;
-  wire [7:0]    r20_scan_out;
+  wire          reference_vw_valid;
+  wire [127:0]  reference_vw_mask;
+  wire [31:0]   reference_hrdata;
+  wire          reference_hreadyout;
+  wire          reference_hresp;
+  wire          reference_irq;
+  wire [7:0]    reference_scan_out;
+
+  wire          tree_vw_valid;
+  wire [127:0]  tree_vw_mask;
+  wire [31:0]   tree_hrdata;
+  wire          tree_hreadyout;
+  wire          tree_hresp;
+  wire          tree_irq;
+  wire [7:0]    tree_scan_out;
 
   // A single slave on the bus, so hready is its hreadyout. Both designs take
-  // the reference's, which equals the candidate's until the first mismatch.
-  assign hready = r12_hreadyout;
+  // the reference's, which equals this RTL's until ports stop being compared.
+  assign hready = reference_hreadyout;
 
   // DESIGNS
-  r12_elbaite_dvm u_r12 (
+  ref_elbaite_dvm u_reference (
     .fs_valid (fs_valid), .fs_line_start (fs_line_start), .fs_class (fs_class), .fs_conf (fs_conf),
     .rs_valid (rs_valid), .rs_line_start (rs_line_start), .rs_class (rs_class), .rs_conf (rs_conf),
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .vw_valid (r12_vw_valid), .vw_mask (r12_vw_mask),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .vw_valid (reference_vw_valid), .vw_mask (reference_vw_mask),
     .hclk (hclk), .hresetn (hresetn), .hsel (hsel), .haddr (haddr), .htrans (htrans), .hwrite (hwrite),
-    .hsize (hsize), .hwdata (hwdata), .hready (hready), .hrdata (r12_hrdata), .hreadyout (r12_hreadyout),
-    .hresp (r12_hresp), .irq (r12_irq), .test_mode (1'b0), .scan_en (1'b0), .scan_in (scan_in),
-    .scan_out (r12_scan_out)
+    .hsize (hsize), .hwdata (hwdata), .hready (hready), .hrdata (reference_hrdata), .hreadyout (reference_hreadyout),
+    .hresp (reference_hresp), .irq (reference_irq), .test_mode (1'b0), .scan_en (1'b0), .scan_in (scan_in),
+    .scan_out (reference_scan_out)
   );
 
-  elbaite_dvm u_r20 (
+  elbaite_dvm u_tree (
     .fs_valid (fs_valid), .fs_line_start (fs_line_start), .fs_class (fs_class), .fs_conf (fs_conf),
     .rs_valid (rs_valid), .rs_line_start (rs_line_start), .rs_class (rs_class), .rs_conf (rs_conf),
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .vw_valid (r20_vw_valid), .vw_mask (r20_vw_mask),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .vw_valid (tree_vw_valid), .vw_mask (tree_vw_mask),
     .hclk (hclk), .hresetn (hresetn), .hsel (hsel), .haddr (haddr), .htrans (htrans), .hwrite (hwrite),
-    .hsize (hsize), .hwdata (hwdata), .hready (hready), .hrdata (r20_hrdata), .hreadyout (r20_hreadyout),
-    .hresp (r20_hresp), .irq (r20_irq), .test_mode (1'b0), .scan_en (1'b0), .scan_in (scan_in),
-    .scan_out (r20_scan_out)
+    .hsize (hsize), .hwdata (hwdata), .hready (hready), .hrdata (tree_hrdata), .hreadyout (tree_hreadyout),
+    .hresp (tree_hresp), .irq (tree_irq), .test_mode (1'b0), .scan_en (1'b0), .scan_in (scan_in),
+    .scan_out (tree_scan_out)
   );
 
   // CLOCKS
@@ -225,8 +227,8 @@ module release_compare_tb;
   int transfer_errors = 0;
   int transfer_cuts = 0;
   int commits_accepted = 0;
-  int commits_landed_r12 = 0;
-  int commits_landed_r20 = 0;
+  int commits_landed_reference = 0;
+  int commits_landed_tree = 0;
   int snapshots = 0;
   int snapshot_clears = 0;
   int quiesces = 0;
@@ -242,17 +244,24 @@ module release_compare_tb;
   int valve_words = 0;
   int runs_front = 0;
   int runs_rear = 0;
-  int peak_r12_front = 0;
-  int peak_r12_rear = 0;
-  int peak_r20_front = 0;
-  int peak_r20_rear = 0;
-  int widened_r12_front = 0;
-  int widened_r12_rear = 0;
-  int widened_r20_front = 0;
-  int widened_r20_rear = 0;
+  int peak_reference_front = 0;
+  int peak_reference_rear = 0;
+  int peak_tree_front = 0;
+  int peak_tree_rear = 0;
+  int widened_reference_front = 0;
+  int widened_reference_rear = 0;
+  int widened_tree_front = 0;
+  int widened_tree_rear = 0;
   bit reset_seen = 1'b0;                  // the power-up resets have asserted
   bit powered_up = 1'b0;                  // and have been released
   int early_differences = 0;
+  int reference_line [2] = '{-1, -1};     // accepted line of each reference labeler, counted from power-up
+  int core_edges = 0;
+  bit widened_seen = 1'b0;                // the reference has widened a run since the first reset
+  real widened_edge = 0.0;                // ns
+  int widened_clock = 0;
+  int later_differences = 0;              // compare instants with a port difference after that
+  real later_first = 0.0;
   string last_transfer = "none";
   string bus_address_phase = "idle";      // as driven at the last falling hclk edge
   string bus_data_phase = "idle";
@@ -264,7 +273,7 @@ module release_compare_tb;
       return "before the first reset";
     if (!powered_up)
       return "in the power-up resets";
-    if (commits_landed_r12 == 0)
+    if (commits_landed_reference == 0)
       return "before the first landed commit";
     return "after a landed commit";
   endfunction
@@ -272,18 +281,24 @@ module release_compare_tb;
   function automatic void summary();
     $display("COMPARE lines: front %0d started, %0d accepted; rear %0d started, %0d accepted; dense bursts front %0d, rear %0d",
              front_starts, front_lines, rear_starts, rear_lines, bursts_front, bursts_rear);
-    $display("COMPARE host: %0d AHB transfers (%0d ERROR, %0d cut by hresetn); commits %0d accepted, %0d landed (release 2.0 %0d); snapshots %0d (%0d with clear); quiesces %0d; BISTs %0d started, %0d done",
-             transfers, transfer_errors, transfer_cuts, commits_accepted, commits_landed_r12, commits_landed_r20,
+    $display("COMPARE host: %0d AHB transfers (%0d ERROR, %0d cut by hresetn); commits %0d accepted, %0d landed (this RTL %0d); snapshots %0d (%0d with clear); quiesces %0d; BISTs %0d started, %0d done",
+             transfers, transfer_errors, transfer_cuts, commits_accepted, commits_landed_reference, commits_landed_tree,
              snapshots, snapshot_clears, quiesces, bists, bists_done);
     $display("COMPARE resets: hresetn alone %0d (%0d in a commit), core_rst_n alone %0d (%0d in a commit), both %0d (%0d in a commit)",
              host_resets, host_resets_in_commit, core_resets, core_resets_in_commit, both_resets, both_resets_in_commit);
     $display("COMPARE valve: %0d valve words, %0d with a reject; runs front %0d, rear %0d",
              valve_words, reject_words, runs_front, runs_rear);
-    $display("COMPARE run queue peak: release 1.2 front %0d rear %0d, release 2.0 front %0d rear %0d",
-             peak_r12_front, peak_r12_rear, peak_r20_front, peak_r20_rear);
-    $display("COMPARE runs widened at a full queue: release 1.2 front %0d rear %0d, release 2.0 front %0d rear %0d",
-             widened_r12_front, widened_r12_rear, widened_r20_front, widened_r20_rear);
+    $display("COMPARE run queue peak: %s front %0d rear %0d, this RTL front %0d rear %0d",
+             REFERENCE, peak_reference_front, peak_reference_rear, peak_tree_front, peak_tree_rear);
+    $display("COMPARE runs widened at a full queue: %s front %0d rear %0d, this RTL front %0d rear %0d",
+             REFERENCE, widened_reference_front, widened_reference_rear, widened_tree_front, widened_tree_rear);
     $display("COMPARE start state: %0d port differences before the first reset", early_differences);
+    if (widened_seen)
+      $display("COMPARE ports: compared up to the rising core_clk edge at %0.3f ns (edge %0d), the first widened run of %s. Later clocks are left to the replayed cases of tests/run_queue. After it ports differed at %0d compare instants%s",
+               widened_edge, widened_clock, REFERENCE, later_differences,
+               pick(later_differences == 0, "", $sformatf(", first at %0.3f ns", later_first)));
+    else
+      $display("COMPARE ports: %s widened no run, so no clock was left out of the comparison", REFERENCE);
   endfunction
 
   function automatic void stop_failed(string reason);
@@ -299,19 +314,20 @@ module release_compare_tb;
   // COMPARISON
   // Before the first reset the outputs come from the start state, which
   // differs between the designs when it is random. Such differences are
-  // counted and shown, and every difference from the first reset on fails.
-  function automatic void mismatch(string clock, string port, string reference, string candidate);
+  // counted and shown, and every difference from the first reset up to the
+  // reference's first widened run fails.
+  function automatic void mismatch(string clock, string port, string reference_value, string tree_value);
     if (finished)
       return;
     if (!reset_seen) begin
       if (early_differences == 0)
-        $display("COMPARE note: %s differs at %0.3f ns before the first reset (start state): %s in release 1.2, %s in release 2.0",
-                 port, now_ns() + COMPARE_LEAD / 1000.0, reference, candidate);
+        $display("COMPARE note: %s differs at %0.3f ns before the first reset (start state): %s in %s, %s in this RTL",
+                 port, now_ns() + COMPARE_LEAD / 1000.0, reference_value, REFERENCE, tree_value);
       early_differences++;
       return;
     end
-    $display("COMPARE mismatch at %0.3f ns, rising edge of %s, %s: %s is %s in release 1.2 and %s in release 2.0",
-             now_ns() + COMPARE_LEAD / 1000.0, clock, phase_name(), port, reference, candidate);
+    $display("COMPARE mismatch at %0.3f ns, rising edge of %s, %s: %s is %s in %s and %s in this RTL",
+             now_ns() + COMPARE_LEAD / 1000.0, clock, phase_name(), port, reference_value, REFERENCE, tree_value);
     $display("COMPARE last AHB transfer: %s", last_transfer);
     $display("COMPARE AHB transfer in its data phase at that edge: %s", data_phase_at_edge());
     stop_failed($sformatf("%s differs at %0.3f ns (%s)", port, now_ns() + COMPARE_LEAD / 1000.0, phase_name()));
@@ -327,74 +343,131 @@ module release_compare_tb;
   endfunction
 
   function automatic void compare_ports(string clock);
-    if (r12_vw_valid !== r20_vw_valid)
-      mismatch(clock, "vw_valid", $sformatf("%b", r12_vw_valid), $sformatf("%b", r20_vw_valid));
-    if (r12_vw_mask !== r20_vw_mask)
-      mismatch(clock, "vw_mask", $sformatf("%h", r12_vw_mask), $sformatf("%h", r20_vw_mask));
-    if (r12_hrdata !== r20_hrdata)
-      mismatch(clock, "hrdata", $sformatf("%h", r12_hrdata), $sformatf("%h", r20_hrdata));
-    if (r12_hreadyout !== r20_hreadyout)
-      mismatch(clock, "hreadyout", $sformatf("%b", r12_hreadyout), $sformatf("%b", r20_hreadyout));
-    if (r12_hresp !== r20_hresp)
-      mismatch(clock, "hresp", $sformatf("%b", r12_hresp), $sformatf("%b", r20_hresp));
-    if (r12_irq !== r20_irq)
-      mismatch(clock, "irq", $sformatf("%b", r12_irq), $sformatf("%b", r20_irq));
-    if (r12_scan_out !== r20_scan_out)
-      mismatch(clock, "scan_out", $sformatf("%h", r12_scan_out), $sformatf("%h", r20_scan_out));
+    if (widened_seen) begin
+      count_later_difference();
+      return;
+    end
+    if (reference_vw_valid !== tree_vw_valid)
+      mismatch(clock, "vw_valid", $sformatf("%b", reference_vw_valid), $sformatf("%b", tree_vw_valid));
+    if (reference_vw_mask !== tree_vw_mask)
+      mismatch(clock, "vw_mask", $sformatf("%h", reference_vw_mask), $sformatf("%h", tree_vw_mask));
+    if (reference_hrdata !== tree_hrdata)
+      mismatch(clock, "hrdata", $sformatf("%h", reference_hrdata), $sformatf("%h", tree_hrdata));
+    if (reference_hreadyout !== tree_hreadyout)
+      mismatch(clock, "hreadyout", $sformatf("%b", reference_hreadyout), $sformatf("%b", tree_hreadyout));
+    if (reference_hresp !== tree_hresp)
+      mismatch(clock, "hresp", $sformatf("%b", reference_hresp), $sformatf("%b", tree_hresp));
+    if (reference_irq !== tree_irq)
+      mismatch(clock, "irq", $sformatf("%b", reference_irq), $sformatf("%b", tree_irq));
+    if (reference_scan_out !== tree_scan_out)
+      mismatch(clock, "scan_out", $sformatf("%h", reference_scan_out), $sformatf("%h", tree_scan_out));
+  endfunction
+
+  // FIRST WIDENED RUN
+  // Where the reference joins a run to a full run queue, this RTL queues it
+  // and its merge engine changes pace, so the ports may part from that run
+  // on. Those clocks are checked against the model by the replayed cases of
+  // tests/run_queue instead, and here the differences are only counted.
+  function automatic string line_name(int view);
+    string name;
+    name = pick(view == FRONT, "front", "rear");
+    if (reference_line[view] < 0)
+      return $sformatf("%s view before its first accepted line", name);
+    return $sformatf("%s line %0d", name, reference_line[view]);
+  endfunction
+
+  // Sampled after the ports of the same instant were compared. The pulse
+  // comes the clock after the run was widened, so the ports cannot show it yet.
+  function automatic void watch_widening();
+    bit front;
+    bit rear;
+    string where;
+    if (widened_seen || finished)
+      return;
+    front = (u_reference.u_front_labeler.u_run_fifo.event_overflow === 1'b1);
+    rear = (u_reference.u_rear_labeler.u_run_fifo.event_overflow === 1'b1);
+    if (!front && !rear)
+      return;
+    widened_seen = 1'b1;
+    widened_edge = now_ns() + COMPARE_LEAD / 1000.0;
+    widened_clock = core_edges;
+    if (front && rear)
+      where = {line_name(FRONT), " and ", line_name(REAR)};
+    else
+      where = line_name(front ? FRONT : REAR);
+    $display("COMPARE first widened run at %0.3f ns, rising core_clk edge %0d: %s in %s. Ports are not compared after this edge",
+             widened_edge, widened_clock, where, REFERENCE);
+  endfunction
+
+  function automatic void count_later_difference();
+    if ({reference_vw_valid, reference_vw_mask, reference_hrdata, reference_hreadyout, reference_hresp, reference_irq,
+         reference_scan_out} === {tree_vw_valid, tree_vw_mask, tree_hrdata, tree_hreadyout, tree_hresp, tree_irq,
+         tree_scan_out})
+      return;
+    if (later_differences == 0)
+      later_first = now_ns() + COMPARE_LEAD / 1000.0;
+    later_differences++;
   endfunction
 
   // Internal counts, read at the same instants as the ports
   function automatic void count_core();
     int level;
-    if (r12_vw_valid === 1'b1) begin
+    if (reference_vw_valid === 1'b1) begin
       valve_words++;
-      if (r12_vw_mask != '0)
+      if (reference_vw_mask != '0)
         reject_words++;
     end
-    if (u_r12.u_core_control.landed === 1'b1) begin
-      commits_landed_r12++;
+    if (u_reference.u_core_control.landed === 1'b1) begin
+      commits_landed_reference++;
       if (show_events)
-        $display("[%0.3f ns] landed: words 16 to 23 %h", now_ns(), u_r12.holding[23:16]);
+        $display("[%0.3f ns] landed: words 16 to 23 %h", now_ns(), u_reference.holding[23:16]);
     end
-    if (u_r20.u_core_control.landed === 1'b1)
-      commits_landed_r20++;
-    if (u_r12.u_front_labeler.line_start_event === 1'b1)
+    if (u_tree.u_core_control.landed === 1'b1)
+      commits_landed_tree++;
+    if (u_reference.u_front_labeler.line_start_event === 1'b1)
       front_lines++;
-    if (u_r12.u_rear_labeler.line_start_event === 1'b1)
+    if (u_reference.u_rear_labeler.line_start_event === 1'b1)
       rear_lines++;
-    if (u_r12.u_front_labeler.u_run_fifo.accept && u_r12.u_front_labeler.u_run_fifo.push
-        && u_r12.u_front_labeler.u_run_fifo.push_run)
+    if (u_reference.u_front_labeler.accept && u_reference.u_front_labeler.u_runs.b_valid
+        && u_reference.u_front_labeler.u_runs.b_first)
+      reference_line[FRONT]++;
+    if (u_reference.u_rear_labeler.accept && u_reference.u_rear_labeler.u_runs.b_valid
+        && u_reference.u_rear_labeler.u_runs.b_first)
+      reference_line[REAR]++;
+    if (u_reference.u_front_labeler.u_run_fifo.accept && u_reference.u_front_labeler.u_run_fifo.push
+        && u_reference.u_front_labeler.u_run_fifo.push_run)
       runs_front++;
-    if (u_r12.u_rear_labeler.u_run_fifo.accept && u_r12.u_rear_labeler.u_run_fifo.push
-        && u_r12.u_rear_labeler.u_run_fifo.push_run)
+    if (u_reference.u_rear_labeler.u_run_fifo.accept && u_reference.u_rear_labeler.u_run_fifo.push
+        && u_reference.u_rear_labeler.u_run_fifo.push_run)
       runs_rear++;
-    level = int'(u_r12.u_front_labeler.u_run_fifo.count);
-    if (level > peak_r12_front)
-      peak_r12_front = level;
-    level = int'(u_r12.u_rear_labeler.u_run_fifo.count);
-    if (level > peak_r12_rear)
-      peak_r12_rear = level;
-    level = int'(u_r20.u_front_labeler.u_run_fifo.count);
-    if (level > peak_r20_front)
-      peak_r20_front = level;
-    level = int'(u_r20.u_rear_labeler.u_run_fifo.count);
-    if (level > peak_r20_rear)
-      peak_r20_rear = level;
-    if (u_r12.u_front_labeler.u_run_fifo.event_overflow === 1'b1)
-      widened_r12_front++;
-    if (u_r12.u_rear_labeler.u_run_fifo.event_overflow === 1'b1)
-      widened_r12_rear++;
-    if (u_r20.u_front_labeler.u_run_fifo.event_overflow === 1'b1)
-      widened_r20_front++;
-    if (u_r20.u_rear_labeler.u_run_fifo.event_overflow === 1'b1)
-      widened_r20_rear++;
+    level = int'(u_reference.u_front_labeler.u_run_fifo.count);
+    if (level > peak_reference_front)
+      peak_reference_front = level;
+    level = int'(u_reference.u_rear_labeler.u_run_fifo.count);
+    if (level > peak_reference_rear)
+      peak_reference_rear = level;
+    level = int'(u_tree.u_front_labeler.u_run_fifo.count);
+    if (level > peak_tree_front)
+      peak_tree_front = level;
+    level = int'(u_tree.u_rear_labeler.u_run_fifo.count);
+    if (level > peak_tree_rear)
+      peak_tree_rear = level;
+    if (u_reference.u_front_labeler.u_run_fifo.event_overflow === 1'b1)
+      widened_reference_front++;
+    if (u_reference.u_rear_labeler.u_run_fifo.event_overflow === 1'b1)
+      widened_reference_rear++;
+    if (u_tree.u_front_labeler.u_run_fifo.event_overflow === 1'b1)
+      widened_tree_front++;
+    if (u_tree.u_rear_labeler.u_run_fifo.event_overflow === 1'b1)
+      widened_tree_rear++;
   endfunction
 
   // RUN DUMP
-  // With +run_dump=DIR, one line a core clock for each labeler of release
-  // 2.0: accept, then the classified sample (valid, accepted line start,
-  // reject), the run queue count and its overflow pulse. Two runs of the
-  // same seed must not share DIR.
+  // With +run_dump=DIR, one line a core clock for each labeler of the
+  // reference (release 2.0), whose run queue overflows are what the replayed
+  // cases keep: accept, then the classified sample (valid, accepted line
+  // start, reject), the run queue count and its overflow pulse. Two runs of
+  // the same seed must not share DIR.
   int dump_file [2] = '{0, 0};
 
   function automatic void open_dump();
@@ -405,14 +478,14 @@ module release_compare_tb;
   endfunction
 
   function automatic void dump_runs();
-    $fwrite(dump_file[0], "%0d %0d %0d %0d %0d %0d\n", u_r20.u_front_labeler.accept,
-            u_r20.u_front_labeler.u_runs.b_valid, u_r20.u_front_labeler.u_runs.b_first,
-            u_r20.u_front_labeler.u_runs.b_reject, u_r20.u_front_labeler.u_run_fifo.count,
-            u_r20.u_front_labeler.u_run_fifo.event_overflow);
-    $fwrite(dump_file[1], "%0d %0d %0d %0d %0d %0d\n", u_r20.u_rear_labeler.accept,
-            u_r20.u_rear_labeler.u_runs.b_valid, u_r20.u_rear_labeler.u_runs.b_first,
-            u_r20.u_rear_labeler.u_runs.b_reject, u_r20.u_rear_labeler.u_run_fifo.count,
-            u_r20.u_rear_labeler.u_run_fifo.event_overflow);
+    $fwrite(dump_file[0], "%0d %0d %0d %0d %0d %0d\n", u_reference.u_front_labeler.accept,
+            u_reference.u_front_labeler.u_runs.b_valid, u_reference.u_front_labeler.u_runs.b_first,
+            u_reference.u_front_labeler.u_runs.b_reject, u_reference.u_front_labeler.u_run_fifo.count,
+            u_reference.u_front_labeler.u_run_fifo.event_overflow);
+    $fwrite(dump_file[1], "%0d %0d %0d %0d %0d %0d\n", u_reference.u_rear_labeler.accept,
+            u_reference.u_rear_labeler.u_runs.b_valid, u_reference.u_rear_labeler.u_runs.b_first,
+            u_reference.u_rear_labeler.u_runs.b_reject, u_reference.u_rear_labeler.u_run_fifo.count,
+            u_reference.u_rear_labeler.u_run_fifo.event_overflow);
   endfunction
 
   initial begin
@@ -420,10 +493,13 @@ module release_compare_tb;
     if (run_dump != "")
       open_dump();
     forever begin
+      core_edges++;
       if (!finished) begin
         compare_ports("core_clk");
         if (powered_up)
           count_core();
+        if (reset_seen)
+          watch_widening();
         if (powered_up && run_dump != "")
           dump_runs();
       end
@@ -1149,9 +1225,9 @@ module release_compare_tb;
       end
       hwdata = (data_active && data_phase.write) ? data_phase.data : draw(FROM_BUS);
       #(HOST_SAMPLE);
-      ready_seen = r12_hreadyout;
-      response_seen = r12_hresp;
-      read_seen = r12_hrdata;
+      ready_seen = reference_hreadyout;
+      response_seen = reference_hresp;
+      read_seen = reference_hrdata;
       bus_ready_seen = ready_seen;
     end
   end
@@ -1529,6 +1605,7 @@ module release_compare_tb;
     bit in_commit;
     #40002;
     reset_seen = 1'b1;
+    $display("COMPARE first reset at %0.3f ns", $realtime / 1000.0);
     fork
       host_reset(0, between(FROM_RESET, 8, 12));
       core_reset(0, between(FROM_RESET, 4, 8));
@@ -1552,7 +1629,7 @@ module release_compare_tb;
         break;
       #(below(FROM_RESET, 5000));
       align_assertion();
-      in_commit = (u_r12.u_ahb.commit_busy === 1'b1);
+      in_commit = (u_reference.u_ahb.commit_busy === 1'b1);
       host_cycles = chance(FROM_RESET, 50) ? 8 : between(FROM_RESET, 9, 80);
       core_cycles = chance(FROM_RESET, 50) ? 4 : between(FROM_RESET, 5, 400);
       kind = below(FROM_RESET, 3);
@@ -1597,14 +1674,16 @@ module release_compare_tb;
     summary();
     if (reject_words == 0)
       $display("COMPARE FAIL seed=%0d: did not exercise, no valve word carried a reject", seed);
-    else if (commits_landed_r12 == 0)
+    else if (commits_landed_reference == 0)
       $display("COMPARE FAIL seed=%0d: did not exercise, no commit landed", seed);
     else if (snapshots == 0)
       $display("COMPARE FAIL seed=%0d: did not exercise, no snapshot was taken", seed);
     else
-      $display("COMPARE PASS seed=%0d: %0d front lines accepted, %0d AHB transfers, %0d resets, no port differed from the first reset on%s",
+      $display("COMPARE PASS seed=%0d: %0d front lines accepted, %0d AHB transfers, %0d resets, no port differed from the first reset %s%s",
                seed, front_lines, transfers, host_resets + core_resets + both_resets,
-               pick(early_differences == 0, "", $sformatf(" (%0d differences before it, from the start state)", early_differences)));
+               pick(widened_seen, $sformatf("up to the reference's first widened run at %0.3f ns, later clocks left to the replayed cases of tests/run_queue",
+                                            widened_edge), "on"),
+               pick(early_differences == 0, "", $sformatf(" (%0d differences before the reset, from the start state)", early_differences)));
     $fflush();
     $finish;
   end
