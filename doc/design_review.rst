@@ -409,7 +409,7 @@ Release 2.1 is to remove R20-1 and R20-2 in release 2.0's outline. Both
 were first reproduced as failing cases, then derived in the specification
 (Run queue, and Rear queue full), and each candidate was measured at
 synthesis and at placement before any was made (run record
-r21_run_queue_bound). No candidate has been made.
+r21_run_queue_bound).
 
 .. list-table::
    :header-rows: 1
@@ -428,18 +428,24 @@ r21_run_queue_bound). No candidate has been made.
        256, after a short line, a widened run or a late end), and with
        dropped runs in the table the next line's reader skips up to 256
        rows. The stream widened_late_end queues 253 entries.
-     - A queue of 128 entries (the storage every design needs in the
-       long_run stream, as whole entries), of 148 (the line-end bound with
-       an engine that keeps up inside a line and stores no dropped run) and
-       of 260 (release 2.0's engine). All fail the outline's 53.0%: 66.4%,
-       69.1% and 83.0% at scan size, 72.1% and 86.3% at placement for the
-       last two. No design with the 13 macros at their sizes can meet it:
-       at least 2,250 bits a labeler must sit in registers (58.8%).
-     - +658,430 (128), +787,740 (148), +1,466,735 (260)
-     - A deeper queue alone changes no timing while the queue stays within
-       20 entries. An engine that is faster only while the queue holds more
-       than 20 entries (when release 2.0 would widen) keeps release 2.0's
-       timing, and so its ports, on every other stream.
+     - Measured and left: queues of 128 entries (the storage every design
+       needs in the long_run stream, as whole entries), 148 (release 2.0's
+       engine, which does not hold the streams) and 260 (release 2.0's
+       engine, about one line): 66.4%, 69.1% and 83.0% at scan size,
+       69.3%, 72.1% and 86.3% at placement. Made (a388b1c): 150 entries and
+       an engine that is release 2.0's until the queue first holds more
+       than 20 entries, then in overload lets a read meet a write through a
+       one-entry write buffer and skips the rows of dropped runs; 144
+       entries are derived, 142 reached. No design with the 13 macros at
+       their sizes meets 53.0%: at least 2,250 bits a labeler must sit in
+       registers (58.8%).
+     - +946,989 (the design made: 2,492,300 at scan size, 72.3%; 75.4% at
+       placement); +658,430 (128), +787,740 (148), +1,466,735 (260)
+     - Until overload the engine is release 2.0's clock for clock, so on
+       every stream that release 2.0 passed without a widened run every
+       port is release 2.0's; after it the objects equal those of release
+       2.0's labeler with a queue too deep to fill (1,930 random streams of
+       the labeler testbench, and the directed streams).
    * - R20-2
      - u_valve writes rejects for one wheel slot one every three clocks,
        and a burst of up to 256 rear-only rejects for one slot (one rear
@@ -457,8 +463,5 @@ r21_run_queue_bound). No candidate has been made.
        than two summaries, it keeps release 2.0's timing elsewhere.
 
 The outline's 53.0% and a function that holds every legal stream cannot
-both be met with the 13 macros at their sizes. The candidate that keeps the
-macros (a faster engine in overload, a queue of about 150 entries and a
-merging valve scheduler) is about 70% at scan size in the frozen outline,
-and is the next step unless the outline, the memories or the stream rules
-change.
+both be met with the 13 macros at their sizes. Release 2.1 keeps the
+function and the macros, so its utilization stands as an open item.

@@ -625,6 +625,13 @@ Read-only constant: bits [3:0] LANES, bits [15:8] interface version. The
 version is 1 in release 1.1 and 2 in release 1.2, so that host software can
 tell whether QUIESCE ends a commit in flight.
 
+Releases 2.0 and 2.1 keep version 2. Release 2.1 changes no register, field
+or timing that a stream within release 2.0's run queues can show. In a
+stream that filled a labeler's run queue of release 2.0 (more than 20 runs
+waiting), release 2.1 decides every object as this specification says,
+F_RUN_OVERFLOW and R_RUN_OVERFLOW count only runs from the 256th of a line,
+and objects close and are decided at other clocks than in release 2.0.
+
 Where requests meet
 ===================
 

@@ -99,6 +99,12 @@ macros over the 4,879,500 um2 core.
      - 3,012,046
      - 82.97%
      - 86.3%
+   * - 150, overload (made, a388b1c)
+     - the derived 144 with an engine that keeps up in overload and
+       skips dropped rows
+     - 2,492,300
+     - 72.32%
+     - 75.4%
 
 Every candidate fails the outline's 53.0%, and the specification shows
 that every design with the 13 macros at their sizes does: at least 2,250
@@ -107,9 +113,65 @@ size), 1,100 in normal flow (55.8%). None was routed. The detailed
 placement read 69.7%, 72.5% and 86.7% for 128, 148 and 260 entries, each
 after a global placement that ended at an overflow of 0.10.
 
-What was not done: no RTL was changed, no engine change was tried, and the
-peaks are those of the directed streams and the searches above, not a
-proof that no stream goes higher.
+The design made
+---------------
+
+The queue of 150 entries with the overload of the specification (Run
+queue) was synthesized from the RTL of a388b1c (90,513 cells, 29,362
+registers; the timing estimate met the clock with 0.02 ns to spare, its
+latest path in the reader's skip of dropped rows) and placed
+(``make place``, detailed placement at 75.8%, check-floorplan 75.4%).
+``make run-queue-streams`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Peak
+     - Line end, clocks of passes / to finish / to the first event
+   * - grow
+     - 21
+     - 129 / 8 / 293
+   * - short
+     - 137
+     - 256 / 16 / 4
+   * - long_run
+     - 134
+     - 258 / 8 / 5
+   * - widened
+     - 78
+     - 258 / 24 / 5
+   * - widened_late_end
+     - 142
+     - 258 / 24 / 5
+
+The objects of the design made were compared with those of release 2.0's
+labeler copied with 255 entries (so that it never widens), in the labeler
+testbench with ``+objects``, on random streams of dense segments, short
+lines, gaps in valid and late line ends (a scratch generator, not
+committed): 1,930 streams with the engine at 255 entries and then
+1,000 more with it at 150 (a388b1c), every object equal and in the same order, no
+widened run and no accumulator port fault. ``make check-run-queue`` on
+a388b1c: run_queue, run_queue_end and the five replayed cases pass,
+rq_bypass fails (R20-2, not yet fixed). Sign-off's bench (``--only
+lock,design,bench``): 16 of 16 passed.
+
+The lockstep comparison, now against release 2.0's RTL and up to its first
+widened run (``make check-release-compare`` on a388b1c, 237 s): seeds 1, 3
+and 4, where release 2.0 widens nothing, pass with every port equal in every
+clock from the first reset; seeds 2 and 5 pass up to release 2.0's first
+widened run (rear lines 87 and 287, the replayed cases seed2_rear_87 and
+seed5_rear_287), where this RTL's rear queues then peak at 33 and 36.
+
+A global route of the placement (``make global-route``, four threads)
+left a first-pass overflow of 677 (Metal3 460, Metal5 206), its tightest
+gcell at 125% of what detailed routing can fill and 0.3% of the die over
+100%, with no setup violation on the global-route estimate (worst slack
++0.31 ns). Release 2.0's first pass had 17 (run record layout_8).
+
+What was not done: no formal proof of the bound, and the peaks are those of
+the directed streams and the searches above. The design was not routed in
+detail.
 
 Rear-only buffer (R20-2)
 ------------------------
