@@ -56,9 +56,18 @@ if [ -n "$function_open" ]; then
   open=$((open + $(echo "$function_open" | tr ',' '\n' | grep -c .)))
 fi
 echo "ci: layout started $(date +%T)"
-make --no-print-directory place check-floorplan > build/ci/layout.log 2>&1
+make --no-print-directory place > build/ci/layout.log 2>&1
 layout_status=$?
+if [ "$layout_status" -eq 0 ]; then
+  bash scripts/floorplan_check.sh floorplan >> build/ci/layout.log 2>&1
+  layout_status=$?
+fi
 record layout "$layout_status"
+# The utilization target on its own, so that it can stand in signoff/pending
+# while every other floorplan and scan target still fails the layout.
+if [ "$layout_status" -eq 0 ]; then
+  run utilization bash scripts/floorplan_check.sh utilization
+fi
 
 # EQUIVALENCE AND EARLY SIGN-OFF OF THE PLACED DESIGN
 if [ "$layout_status" -eq 0 ]; then

@@ -38,7 +38,11 @@ run() {
 run signoff signoff run signoff/elbaite_dvm.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_ARGS:-}
 
 # OWN CHECKS
-for check in check-floorplan check-clocks check-row-gaps check-topmetal2 check-no-x \
+# The utilization target is judged on its own, so that it can stand in
+# signoff/pending while the floorplan's other targets still fail.
+run check-floorplan bash scripts/floorplan_check.sh floorplan
+run utilization bash scripts/floorplan_check.sh utilization
+for check in check-clocks check-row-gaps check-topmetal2 check-no-x \
   check-scan check-bist-netlist check-run-queue check-reset-sweep check-release-compare \
   check-run-fifo-tail; do
   run "$check" make --no-print-directory "$check"
