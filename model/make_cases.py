@@ -12,6 +12,7 @@ from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write
                    write_segments, check_segments, write_spans, check_spans)
 from settings import Settings, class_mask
 from bypass_scene import rq_bypass
+from front_bypass_scene import front_bypass
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLEAR_MARGIN = 400     # clocks between a snapshot with clear and any counted event
@@ -641,7 +642,8 @@ def replay(name):
 # Scenes outside the twelve runs, written on request into the folder of the
 # data run named here, for +test=NAME +case_root=DIR
 SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end),
-           "rq_peak": ("sparse", rq_peak), "rq_bypass": ("sparse", rq_bypass)}
+           "rq_peak": ("sparse", rq_peak), "rq_bypass": ("sparse", rq_bypass),
+           "front_bypass": ("sparse", front_bypass)}
 SCRATCH.update({name: ("sparse", lambda name=name: replay(name)) for name in REPLAYS})
 
 

@@ -44,8 +44,9 @@ endef
 RUN_QUEUE_BUILD ?= build/run_queue
 RUN_QUEUE_SCENES := run_queue run_queue_end
 RUN_QUEUE_CASES := seed2_front_295 seed2_rear_87 seed5_rear_287 seed5_rear_494 seed5_rear_601
-# The rear-only burst of tests/rq_bypass, which overflows the rear queue's bypass buffer
-BYPASS_CASES := rq_bypass
+# The rear-only and front-only bursts of tests/rq_bypass and tests/front_bypass,
+# which overflow release 2.0's bypass buffers
+BYPASS_CASES := rq_bypass front_bypass
 
 check-run-queue:
 	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
