@@ -609,7 +609,7 @@ with the front table, the outcome is exact only when the queue cannot drain
 since it was last cleared.
 
 Such an object waits for fusion in a buffer of rear-only summaries inside
-u_rear_queue, two entries in release 2.0. Fusion takes the buffer's head
+u_rear_queue, 10 entries (two in release 2.0). Fusion takes the buffer's head
 before any other object, so the buffer drains as fast as u_valve finishes
 decisions, and it fills as fast as the rear labeler closes blobs.
 
@@ -620,21 +620,144 @@ decisions, and it fills as fast as the rear labeler closes blobs.
   a clock, and after a short line or a widened run up to 256 (specification,
   Run queue). One scan closes at most 256 blobs, all with the same end line.
 * Service. Every object of such a burst is a rear-only reject for one wheel
-  slot when REAR_ONLY_EN is set, and u_valve passes written rejects for one
-  slot one every three clocks: a read may not start in a write clock or
+  slot when REAR_ONLY_EN is set, and outside overload (below) u_valve
+  passes written rejects for one slot one every three clocks, as release
+  2.0's did: a read may not start in a write clock or
   right after a read of the same slot, nor in a front line start's readout.
   A front line start and the four decisions already in fusion and u_valve
   add a few clocks.
 
-Counted clock by clock, the buffer must hold 86 summaries when the closes
-come one every two clocks, 98 when the engine starts 36 clocks late, and 171
-when all 256 close one a clock after a short line. Release 2.0's two entries
-overflow at the eighth close of a burst, and every further object of the
-burst is lost without a count (scene rq_bypass, tests/rq_bypass: 88 lost).
-A buffer of 104 entries holds all but the short-line case at 315,000 um2 at
-scan size, 6.5% of the core. The service, not the buffer, is what falls
-short, so the fix is open (design review, Release 2.1 plan). The front
-table's own buffer of two entries meets the same service.
+In release 2.0 u_valve wrote the rejects for one slot one every three
+clocks. Counted clock by clock, its buffer had to hold 86 summaries when the
+closes came one every two clocks, 98 when the engine started 36 clocks late,
+and 171 when all 256 closed one a clock after a short line. Its two entries
+overflowed at the eighth close of a burst, and every further object of the
+burst was lost without a count (scene rq_bypass, tests/rq_bypass: 88 lost).
+A buffer of 104 entries would have held all but the short-line case at
+315,000 um2 at scan size, 6.5% of the core. The front table's buffer of two
+entries met the same service (scene front_bypass, tests/front_bypass: 160
+front-only objects lost of a burst of 256).
+
+u_valve, fusion and both buffers still work as in release 2.0 until the
+first push that finds either buffer holding two summaries with no pop in
+the same clock, which is where release 2.0 lost an object. That push sets
+overload, which holds until quiesce or core reset. On every stream without
+such a push every port is therefore release 2.0's. In overload:
+
+* A reject whose slot has a read in flight joins that read's write instead
+  of waiting. In the clock after the read its box is carried to the write
+  clock, and in the write clock itself it is decoded there. Either way its
+  mask is ORed into the word written, and it needs no read or write of its
+  own. These are the two clocks in which release 2.0 held such a reject, so
+  a join never makes a decision later, and rejects for one slot pass one a
+  clock (read, join, join). The late-reject rule is applied at the port
+  stage as before. A joined reject counts once in REJECTS and has its own
+  ``object_done``, one or two clocks after the write that carries its mask.
+* While both buffers hold a summary, fusion takes them in turn. Their slots
+  then alternate at u_valve, where each reject joins the write of the read
+  two clocks before it, so two interleaved slots also pass one a clock.
+  Front-only objects from retirement and pairs are taken only while the
+  rear buffer is empty, as in release 2.0, because a turn for them would
+  cost a bypass entry. The retirement walk and the correlator hold them
+  meanwhile.
+
+Joins only make decisions earlier and pairs are taken as before, so the
+release to wheel write bound is unchanged.
+
+Each buffer holds 10 summaries. We count the entries as clocks lost at
+u_valve's port. While a burst comes one a clock, fusion takes one summary a
+clock once the burst's slot has been read, so the buffer stays at the
+number of clocks since the burst began in which fusion could not take one.
+One summary is always waiting, because fusion sees a push one clock after
+it. Every other lost clock is a port clock taken, before the burst's first
+read, by work that is not the burst's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Cause
+     - Entries
+   * - summary pushed in the clock before fusion sees it
+     - 1
+   * - writes of the two reads in flight when the burst begins
+     - 2
+   * - four rejects for other slots ahead of the burst in fusion and
+       u_valve, each with a read and a write but one clock to pass
+     - 4
+   * - front line start in the burst (the line-start clock, the readout
+       read and the readout clear, in which no read may start)
+     - 3
+   * - total
+     - 10
+
+Release 2.0's service before overload is part of the same count. It loses
+two clocks for each reject of the burst's slot, and overload begins when the
+buffer reaches three. Accepted front line starts are at least 2,176 clocks
+apart, so a burst of 256 closes sees at most one readout. After the burst's
+first read, u_valve keeps pace except for that readout, which costs at most
+two clocks there.
+
+A clock model of the two buffers, fusion and u_valve gives the worst counts
+below, each over every position of one front line start. The model equals
+the RTL clock for clock, in entry counts and joins, on rq_bypass,
+front_bypass and two scenes with both views at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Stream
+     - Rear
+     - Front
+     - RTL
+   * - one view, 256 closes one a clock after a short line, or one a clock
+       after a late start and then one every two clocks
+     - 5
+     - 5
+     - 3 in rq_bypass, 3 in front_bypass
+   * - the same with up to six rejects for other slots ahead of the burst
+     - 10
+     - 10
+     -
+   * - the same with front-only objects from retirement every 5 clocks
+       and pairs every 16 during the burst
+     - 5
+     - 5
+     -
+   * - both views at once, one close every two clocks each, at any
+       offset, with up to two closes one a clock in either and four
+       rejects ahead
+     - 6
+     - 8
+     - 2 and 4
+
+Without the turns in fusion the last row reaches 129 in the front buffer,
+because rear-first selection lets a run of one slot follow a run of the
+other, and each change of slot loses a clock. Without the join it reaches
+84 and 253.
+
+Fusion and u_valve decide at most one object a clock. A stream in which
+both views together bring E more bypassed objects than clocks over a
+stretch needs about E / 2 entries more in each buffer than the counts
+above. Both views can be in bypass at once, for example while a rear object
+waits for front line r + SKEW_MAX with a skew spread of 12 and so holds the
+front table full. A short line in both views at the same time then closes
+246 objects in each view one a clock. The buffers would need 124 and 123
+entries, and with 10 entries 128 objects of each view are lost without a
+count (a scratch scene, not committed). One view closing one a clock after
+a late start while the other closes one every two clocks needs a quarter of
+the late start's closes more in each buffer. No buffer of a few entries
+holds these streams. The short-line case would take about 124 entries a
+buffer, some 630,000 um2 at scan size in flip-flops alone, or a second path
+that decides two bypassed objects a clock. It is left open.
+
+At 10 entries the block synthesizes to 2,558,673 um2 at scan size against
+2,492,301 before (+66,372 um2, +2.7%), 73.7% of the core against 72.3%, and
+the synthesis estimate of the layout still meets the 7.35 ns clock (by
+0.004 ns against 0.02 ns). Each buffer adds 22,092 um2 of flip-flops, and
+the logic around them, the join's mask decoders and the turns about
+22,200 um2.
 
 Line ring and window (DR-3, second review case 2)
 =================================================

@@ -33,6 +33,7 @@ module dvm_front_table #(
   output logic                single_bypass,       // decided at once because the table was full
   output logic [41:0]         single_summary,
   input  logic                single_ready,
+  output logic                bypass_spill,        // a push finds two summaries and no pop
 
   // STATUS AND OBSERVATION
   output logic                write_valid,         // a front entry is written to a bank
@@ -59,6 +60,7 @@ module dvm_front_table #(
   localparam int LAST_BANK = (RING - 1) % LANES;
   localparam int GROUPS = 16;                       // flag groups of 16 a bank
   localparam int RETIRE_DEPTH = 1;
+  localparam int BYPASS_DEPTH = 10;                 // as in the rear queue
 
   // RING POSITION
   typedef struct packed {
@@ -133,7 +135,7 @@ module dvm_front_table #(
   // BYPASS BUFFER
   logic                 bypass_out_valid;
   logic [41:0]          bypass_out_data;
-  logic [1:0]           bypass_count;
+  logic [3:0]           bypass_count;
 
   // BANKS
   logic [63:0]          bank_dout [LANES];
@@ -334,9 +336,10 @@ module dvm_front_table #(
   );
 
   // BYPASS OF A FULL TABLE
+  // Two entries in release 2.0, as in the rear queue, and the same start of overload
   dvm_object_fifo #(
     .WIDTH (42),
-    .DEPTH (2)
+    .DEPTH (BYPASS_DEPTH)
   ) u_bypass_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -350,6 +353,7 @@ module dvm_front_table #(
     .count     (bypass_count)
   );
 
+  assign bypass_spill = event_overrun && !single_ready && (bypass_count == 4'd2);
   assign single_valid = bypass_out_valid || retire_out_valid;
   assign single_bypass = bypass_out_valid;
   assign single_summary = bypass_out_valid ? bypass_out_data : retire_out_data;

@@ -6,6 +6,7 @@ module dvm_fusion (
   input  logic        quiesce,
   input  logic        accept,
   input  logic        line_start,
+  input  logic        overload,                   // a bypass buffer has held more than two objects
 
   // SETTINGS IN THE HOLDING REGISTER
   input  logic [7:0]  held_front_weight,
@@ -111,9 +112,16 @@ module dvm_fusion (
 
   // INPUT SELECTION
   // Bypassed rear objects first and front-only objects next, because their sources cannot
-  // wait long; settled rear objects are held in the correlator.
+  // wait long; settled rear objects are held in the correlator. In overload the two buffers of
+  // bypassed objects take turns while both hold one, so that their slots alternate at u_valve,
+  // which joins two interleaved slots one a clock but loses clocks where a run of one slot
+  // follows a run of the other. Front-only objects from retirement still wait for the rear
+  // buffer to empty, because a turn for them would cost a rear bypass entry.
   logic        stall;
   logic        take;
+  logic        rear_last;
+  logic        front_turn;
+  logic        rear_pick;
   logic        take_rear;
   logic        take_front;
   logic        take_pair;
@@ -125,15 +133,27 @@ module dvm_fusion (
 
   assign stall = decision_valid && !decision_ready;
   assign take = !stall && !quiesce;
-  assign take_rear = take && rear_valid;
-  assign take_front = take && !rear_valid && front_valid;
+  assign front_turn = overload && rear_last && front_bypass;
+  assign rear_pick = rear_valid && !front_turn;
+  assign take_rear = take && rear_pick;
+  assign take_front = take && !rear_pick && front_valid;
   assign take_pair = take && !rear_valid && !front_valid && pair_valid;
-  assign rear_ready = take;
-  assign front_ready = take && !rear_valid;
+  assign rear_ready = take && !front_turn;
+  assign front_ready = take && !rear_pick;
   assign pair_ready = take && !rear_valid && !front_valid;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rear_last <= 1'b0;
+    end else if (quiesce) begin
+      rear_last <= 1'b0;
+    end else if (take) begin
+      rear_last <= take_rear;
+    end
+  end
+
   always_comb begin
-    if (rear_valid) begin
+    if (rear_pick) begin
       kind = KIND_BYPASS;
     end else if (front_valid) begin
       kind = front_bypass ? KIND_BYPASS : KIND_FRONT;
@@ -142,10 +162,10 @@ module dvm_fusion (
     end
   end
 
-  assign use_front = !rear_valid && (front_valid || pair_matched);
-  assign use_rear = rear_valid || (!front_valid && pair_valid);
+  assign use_front = !rear_pick && (front_valid || pair_matched);
+  assign use_rear = rear_pick || (!front_valid && pair_valid);
   assign front_in = front_valid ? front_summary : pair_front;
-  assign rear_in = rear_valid ? rear_summary : pair_rear;
+  assign rear_in = rear_pick ? rear_summary : pair_rear;
 
   assign event_pair = take_pair && pair_matched;
   assign event_front_only = take_front;

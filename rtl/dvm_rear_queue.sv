@@ -25,6 +25,7 @@ module dvm_rear_queue (
   output logic        single_valid,
   output logic [41:0] single_summary,
   input  logic        single_ready,
+  output logic        bypass_spill,              // a push finds two summaries and no pop
 
   // STATUS
   output logic        event_full,                // RQ_FULL
@@ -45,6 +46,7 @@ module dvm_rear_queue (
 );
 
   localparam logic [8:0] CAPACITY = 9'd256;
+  localparam int BYPASS_DEPTH = 10;                // u_valve loses at most 9 clocks before it keeps pace
 
   logic        arrival_valid;
   logic        queue_full;
@@ -65,7 +67,7 @@ module dvm_rear_queue (
   logic        head_clk;
   logic        eligible_q;
   logic [11:0] line_margin;
-  logic [1:0]  bypass_count;
+  logic [3:0]  bypass_count;
 
   // ADMISSION
   // An object goes straight to the head register when nothing older is stored or on its way.
@@ -176,9 +178,11 @@ module dvm_rear_queue (
   assign pending = (occupancy != '0) || arrival_valid;
 
   // REAR-ONLY OBJECTS OF A FULL QUEUE
+  // Release 2.0 held two summaries. The push that finds two and no pop starts overload, in
+  // which u_valve joins rejects for one slot and the entries beyond the second are used.
   dvm_object_fifo #(
     .WIDTH (42),
-    .DEPTH (2)
+    .DEPTH (BYPASS_DEPTH)
   ) u_bypass_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -191,6 +195,8 @@ module dvm_rear_queue (
     .out_data  (single_summary),
     .count     (bypass_count)
   );
+
+  assign bypass_spill = event_full && !single_ready && (bypass_count == 4'd2);
 
   // STATUS
   assign idle = (occupancy == '0) && !arrival_valid && (bypass_count == '0);

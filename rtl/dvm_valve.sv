@@ -7,6 +7,7 @@ module dvm_valve (
   input  logic         accept,
   input  logic         line_start,                // accepted front line start
   input  logic [11:0]  line_number,               // its front line number
+  input  logic         overload,                  // a bypass buffer has held more than two objects
 
   // SETTINGS IN THE HOLDING REGISTER
   input  logic [7:0]   held_skew_nominal,
@@ -237,12 +238,23 @@ module dvm_valve (
   logic       read_1;
   logic       read_2;
   logic [7:0] read_slot_1;
+  logic [7:0] write_slot;
+  logic       join_write;
+  logic       join_next;
 
   assign late = !port_early || (port_target == sent_line);
   assign needs_read = port_valid && port_reject && !late;
   assign read_allowed = ready && !read_2 && !line_start && !readout_read && !readout_clear
                      && !(read_1 && read_slot_1 == port_target[7:0]);
-  assign advance = port_valid && (!needs_read || read_allowed);
+
+  // JOIN
+  // In overload a reject for a slot whose read is in flight ORs its mask into that read's write
+  // and needs no access of its own: in the write clock itself, or in the clock before it, when
+  // it is carried to the write from the first done stage. Both cases are exactly those in
+  // which release 2.0 held the reject, so a join never delays anything.
+  assign join_write = overload && needs_read && read_2 && (write_slot == port_target[7:0]);
+  assign join_next = overload && needs_read && read_1 && (read_slot_1 == port_target[7:0]);
+  assign advance = port_valid && (!needs_read || read_allowed || join_write || join_next);
   assign read_now = needs_read && read_allowed;
   assign stall = port_valid && !advance;
   assign event_late = advance && port_reject && late;
@@ -251,6 +263,9 @@ module dvm_valve (
   logic       done_valid_1;
   logic [1:0] done_kind_1;
   logic       done_write_1;
+  logic       done_join_1;                        // joins the wheel write of this clock
+  logic       done_written_1;
+  logic       done_written;
   logic [6:0] done_low_1;
   logic [6:0] done_high_1;
   logic [7:0] done_slot_1;
@@ -263,22 +278,31 @@ module dvm_valve (
     if (!rst_n) begin
       done_valid_1 <= 1'b0;
       done_write_1 <= 1'b0;
+      done_join_1 <= 1'b0;
+      done_written_1 <= 1'b0;
       object_done <= 1'b0;
       done_write <= 1'b0;
+      done_written <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
     end else if (quiesce) begin
       done_valid_1 <= 1'b0;
       done_write_1 <= 1'b0;
+      done_join_1 <= 1'b0;
+      done_written_1 <= 1'b0;
       object_done <= 1'b0;
       done_write <= 1'b0;
+      done_written <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
     end else begin
       done_valid_1 <= advance;
       done_write_1 <= read_now;
+      done_join_1 <= join_next;
+      done_written_1 <= read_now || join_write || join_next;
       object_done <= done_valid_1;
       done_write <= done_write_1;
+      done_written <= done_written_1;
       read_1 <= read_now;
       read_2 <= read_1;
     end
@@ -300,14 +324,19 @@ module dvm_valve (
   end
 
   assign read_slot_1 = done_slot_1;
-  assign event_reject = done_write;
+  assign write_slot = done_slot;
+  assign event_reject = done_written;
 
-  // MASK
+  // MASKS
+  // The write's own mask and those of the rejects that join it
   logic [127:0] mask;
+  logic [127:0] join_mask;
 
   always_comb begin
     for (int valve = 0; valve < 128; valve++) begin
       mask[valve] = (valve >= int'(done_low)) && (valve <= int'(done_high));
+      join_mask[valve] = (done_join_1 && (valve >= int'(done_low_1)) && (valve <= int'(done_high_1)))
+                      || (join_write && (valve >= int'(port_low)) && (valve <= int'(port_high)));
     end
   end
 
@@ -340,8 +369,8 @@ module dvm_valve (
       wheel_enable = 1'b1;
       wheel_write = 1'b1;
       wheel_address = done_slot;
-      wheel_data_low = wheel_dout_low | mask[63:0];
-      wheel_data_high = wheel_dout_high | mask[127:64];
+      wheel_data_low = wheel_dout_low | mask[63:0] | join_mask[63:0];
+      wheel_data_high = wheel_dout_high | mask[127:64] | join_mask[127:64];
     end else if (read_now) begin
       wheel_enable = 1'b1;
     end
@@ -402,5 +431,6 @@ module dvm_valve (
   // CHECKS
   port_check: assert property (@(posedge clk) disable iff (!rst_n) !(done_write && (readout_read || readout_clear)));
   read_check: assert property (@(posedge clk) disable iff (!rst_n) !(read_now && done_write));
+  join_check: assert property (@(posedge clk) disable iff (!rst_n) !((join_write || done_join_1) && !done_write));
 
 endmodule

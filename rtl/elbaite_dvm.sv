@@ -163,6 +163,7 @@ module elbaite_dvm
   logic                            front_single_bypass;
   logic [41:0]                     front_single_summary;
   logic                            front_single_ready;
+  logic                            table_spill;
   logic                            table_write_valid;
   logic                            table_retire_read;
   logic                            table_overrun;
@@ -181,6 +182,7 @@ module elbaite_dvm
   logic                            rear_single_valid;
   logic [41:0]                     rear_single_summary;
   logic                            rear_single_ready;
+  logic                            queue_spill;
   logic                            queue_full;
   logic [8:0]                      queue_occupancy;
   logic                            queue_idle;
@@ -195,6 +197,9 @@ module elbaite_dvm
   logic                            pair_ready;
   logic                            window_overflow;
   logic                            correlator_idle;
+
+  // Bypass overload
+  logic                            overload;
 
   // Fusion
   logic                            fusion_pending;
@@ -574,6 +579,7 @@ module elbaite_dvm
     .single_bypass     (front_single_bypass),
     .single_summary    (front_single_summary),
     .single_ready      (front_single_ready),
+    .bypass_spill      (table_spill),
     .write_valid       (table_write_valid),
     .retire_read       (table_retire_read),
     .event_overrun     (table_overrun),
@@ -609,6 +615,7 @@ module elbaite_dvm
     .single_valid     (rear_single_valid),
     .single_summary   (rear_single_summary),
     .single_ready     (rear_single_ready),
+    .bypass_spill     (queue_spill),
     .event_full       (queue_full),
     .occupancy        (queue_occupancy),
     .idle             (queue_idle),
@@ -671,6 +678,19 @@ module elbaite_dvm
     .idle                  (correlator_idle)
   );
 
+  // BYPASS OVERLOAD
+  // Set where release 2.0 lost an object: a bypass buffer with two summaries meets a push and
+  // no pop. Fusion and u_valve are release 2.0's until then, and it holds until quiesce.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overload <= 1'b0;
+    end else if (quiesce) begin
+      overload <= 1'b0;
+    end else if (queue_spill || table_spill) begin
+      overload <= 1'b1;
+    end
+  end
+
   // FUSION
   dvm_fusion u_fusion (
     .clk               (core_clk),
@@ -679,6 +699,7 @@ module elbaite_dvm
     .quiesce           (quiesce),
     .accept            (accept),
     .line_start        (front_line_event),
+    .overload          (overload),
     .held_front_weight (holding[20][7:0]),
     .held_rear_weight  (holding[20][15:8]),
     .held_pair_min     (holding[21][16:0]),
@@ -723,6 +744,7 @@ module elbaite_dvm
     .accept            (accept),
     .line_start        (front_line_event),
     .line_number       (front_line_number),
+    .overload          (overload),
     .held_skew_nominal (holding[18][15:8]),
     .held_delay        (holding[23][7:0]),
     .held_margin       (holding[23][15:8]),

@@ -42,6 +42,7 @@ run model_selftest python3 -m unittest discover -s model
 run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py --out build/ci/cases > /dev/null && diff -r -x README.rst build/ci/cases tests/cases'
 run rq_peak_current bash -c 'rm -rf build/ci/rq_peak && python3 model/make_cases.py --scratch rq_peak --out build/ci/rq_peak > /dev/null && diff -r -x README.rst build/ci/rq_peak tests/rq_peak'
 run rq_bypass_current bash -c 'rm -rf build/ci/rq_bypass && python3 model/make_cases.py --scratch rq_bypass --out build/ci/rq_bypass > /dev/null && diff -r -x README.rst build/ci/rq_bypass tests/rq_bypass'
+run front_bypass_current bash -c 'rm -rf build/ci/front_bypass && python3 model/make_cases.py --scratch front_bypass --out build/ci/front_bypass > /dev/null && diff -r -x README.rst build/ci/front_bypass tests/front_bypass'
 
 # FUNCTION, THEN LAYOUT
 # The function checks run alone on twelve threads. Beside the layout, sign-off's
