@@ -866,3 +866,66 @@ control draw:
   clock gate, whose counter clears whenever accept is low. This is the
   reasoning of release 1.2's mutant 108 (table above), the same change; no
   bench was run on it.
+
+Run queue and bypass buffers (release 2.1)
+==========================================
+
+Release 2.1 removes the two faults of the function that the lockstep
+comparison found in releases 1.2 and 2.0 (design review, R20-1 and R20-2).
+Each was first turned into cases that fail on release 2.0's RTL, then
+derived in the specification (Run queue, Rear queue full), then fixed.
+
+Replayed and directed streams
+-----------------------------
+
+* tests/run_queue: the lines around each run queue overflow of comparison
+  seeds 2 and 5 (front line 295, rear lines 87, 287, 494 and 601), kept as
+  patterns converted from the comparison's run dump of release 2.0's
+  labelers (``make run-queue-patterns`` reruns both seeds and diffs them)
+  and turned by the model into cases with per-line valid spans. On release
+  2.0's RTL every case widens as many runs as the comparison did (16, 13,
+  16, 3 and 11) and fails (run record run_queue_cases); on release 2.1's
+  all five pass.
+* tests/rq_bypass and tests/front_bypass: a burst of 256 rear-only or
+  front-only rejects for one wheel slot at a full rear queue or front
+  table. Release 2.0 loses 88 and 160 objects without a count; release 2.1
+  passes both with at most 3 summaries held.
+* ``make check-run-queue`` plays the model's scenes run_queue and
+  run_queue_end and all seven committed cases with an RTL-only bind file
+  (tests/run_queue/run_queue_checks.sv) that fails the run at any run
+  joined to a full run queue before the 256th run of its line and at any
+  push into a full bypass buffer, printing the view or unit, the line and
+  the occupancy. The testbench itself reports a run overflow count above
+  the model's as runs widened before the 256th run, which also works on a
+  netlist. Both checks were seen to fail with the run queues cut to 4
+  entries and with a bypass buffer's pop tied low.
+* tests/run_queue/labeler: one labeler driven by a stream file, run by
+  ``make run-queue-streams`` on the five directed streams of the
+  specification (grow, short, long_run, widened, widened_late_end). It
+  prints the queue's peak and the merge engine's line-end phases and fails
+  on a widened run or an accumulator write buffer overflow. On release
+  2.0's labeler every stream widens runs; on release 2.1's none does, and
+  the peaks are 21, 137, 134, 78 and 142 against the derived 144.
+
+Function kept
+-------------
+
+* The merge engine, fusion and u_valve are release 2.0's, clock for clock,
+  until the run queue first holds more than 20 entries or a bypass buffer
+  meets a push at two entries, exactly where release 2.0 widened a run or
+  lost an object. The lockstep comparison now runs release 2.0's RTL
+  (6ed40c2) as its reference and compares every port in every clock from
+  the first reset up to the reference's first widened run: seeds 1, 3 and 4
+  equal in every clock, seeds 2 and 5 up to rear lines 87 and 287, where
+  the replayed cases take over.
+* In overload the labeler's objects equal those of release 2.0's labeler
+  copied with a queue too deep to fill, in the labeler testbench with
+  ``+objects``, on 2,930 random streams of a scratch generator (dense
+  segments, short lines, gaps in valid, late line ends); the generator was
+  not committed.
+* The twelve runs pass unchanged on release 2.1's RTL.
+
+Not done: no formal proof of either bound (the specification says why), no
+gate-level run of the new cases, and the both-views bypass stream that the
+specification leaves open was run only as a scratch scene, in which 128
+objects of each view are lost.
