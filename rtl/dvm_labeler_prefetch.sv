@@ -33,26 +33,44 @@ module dvm_labeler_prefetch (
   // One flag a row of each run table, written with the row, so that in overload the reader goes
   // straight to the next labeled row instead of reading the rows of dropped runs one a clock. Flags
   // beyond the rows stored for a line are left from older lines and never read.
-  logic [255:0] labeled_rows [2];
+  logic [255:0] labeled_rows_0;
+  logic [255:0] labeled_rows_1;
   logic [255:0] read_rows;
   logic [255:0] ahead;                     // labeled rows from index on
   logic [8:0]   next_labeled;
-  logic [1:0]   flags_clk;
+  logic         flags_0_clk;
+  logic         flags_1_clk;
 
-  for (genvar table_index = 0; table_index < 2; table_index++) begin : g_flags
-    dvm_clock_gate u_flags_gate (
-      .clk         (clk),
-      .enable      (store && (store_table == 1'(table_index))),
-      .test_enable (scan_en),
-      .gclk        (flags_clk[table_index])
-    );
+  dvm_clock_gate u_flags_0_gate (
+    .clk         (clk),
+    .enable      (store && !store_table),
+    .test_enable (scan_en),
+    .gclk        (flags_0_clk)
+  );
 
-    always_ff @(posedge flags_clk[table_index]) begin
-      labeled_rows[table_index][store_address] <= store_labeled;
+  dvm_clock_gate u_flags_1_gate (
+    .clk         (clk),
+    .enable      (store && store_table),
+    .test_enable (scan_en),
+    .gclk        (flags_1_clk)
+  );
+
+  // Written bit by bit rather than as an array, so that the flags stay plain registers.
+  for (genvar position = 0; position < 256; position++) begin : g_flag
+    always_ff @(posedge flags_0_clk) begin
+      if (store_address == 8'(position)) begin
+        labeled_rows_0[position] <= store_labeled;
+      end
+    end
+
+    always_ff @(posedge flags_1_clk) begin
+      if (store_address == 8'(position)) begin
+        labeled_rows_1[position] <= store_labeled;
+      end
     end
   end
 
-  assign read_rows = store_table ? labeled_rows[0] : labeled_rows[1];
+  assign read_rows = store_table ? labeled_rows_0 : labeled_rows_1;
 
   // READS
   logic [8:0] total;
