@@ -228,10 +228,20 @@ def sparse():
     builder.front_run(2, 700, 720, cls=3, conf=200)
     builder.rear_at_front(3, 705, 725, cls=4, conf=200)
     builder.rear_at_front(4, 400, 410, cls=4, conf=200)
+    # Three rear objects that reach an empty queue already eligible
+    for x in (2034, 2036, 2038):
+        builder.rear_run(6, x, x, cls=5, conf=60)
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4095, valve_delay=6,
                           pair_min=100, front_only_min=100, rear_only_min=100)
     timing = Timing(front_lines=11, rear_lines=11, rear_offset=10)
-    return builder.scene(timing), [(0, settings)], {}
+    scene = builder.scene(timing)
+    # Rear line 7 pauses 120 clocks before sample 2,030, so the three close
+    # two clocks apart after front line 6 is complete. Release 1.2 holds two
+    # of them at once, as many as rear line 0 holds while it waits for front
+    # line 0. An object that took the SRAM pass into an empty queue instead
+    # of going straight to the head would make it three.
+    scene.rear_spans[7] = [(0, 2030), (2150, 18)]
+    return scene, [(0, settings)], {"rq_peak": 2}
 
 
 def merge():

@@ -30,13 +30,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# EXTRA BENCH
-# The testbench on the model's rq_peak scene: RQ_PEAK as release 1.2 reads it
-[[extra_bench]]
-top = "elbaite_dvm_tb"
-files = ["tb/elbaite_dvm_tb.sv"]
-plusargs = ["+test=sparse +case_root=tests/rq_peak"]
-
 # POWER
 # The workload's front line 3 is the one whole line on which both views carry
 # 256 runs and every lane is busy, so power is taken over that line.
