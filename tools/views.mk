@@ -62,10 +62,11 @@ check-views:
 # The abstract is read back by the layout tool, and the rest is compared
 # with the DEF, the final GDS and the interface specification, and loaded by
 # the timer. The abstract's pins, supply taps and size must also equal
-# release 1.2's, so that it replaces that abstract in the chip.
+# release 2.0's (which equal release 1.2's), so that it replaces that
+# abstract in the chip.
 VIEWS_CHECK_ARGUMENTS = --views $(VIEWS_DIR) --top $(TOP) --def $(VIEWS_DEF) --gds $(VIEWS_GDS) \
   --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref --ports doc/interface.rst --jobs $(VIEWS_JOBS) \
-  --reference releases/release_1_2_abstract.txt \
+  --reference releases/release_2_0_abstract.txt \
   --no-arcs-func "$(VIEWS_NO_ARCS_FUNC)" --no-hold-func "$(VIEWS_NO_HOLD_FUNC)" \
   --no-arcs-test "$(VIEWS_NO_ARCS_TEST)" --no-hold-test "$(VIEWS_NO_HOLD_TEST)"
 
