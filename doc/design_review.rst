@@ -451,16 +451,30 @@ r21_run_queue_bound).
        and a burst of up to 256 rear-only rejects for one slot (one rear
        line's closes at a full queue) comes one every two clocks, or one a
        clock after a late start. The rear-only buffer must hold 98
-       summaries (171 after a short line).
-     - A buffer of 104 entries, measured at synthesis (+19.6% cell area)
-       and left: it costs 6.5% of the core and still loses the short-line
-       burst. The service is what falls short: u_valve merging rejects
-       for the slot it is writing would take one a clock, and the buffer
-       would stay at a few entries. Not yet built or measured.
-     - +315,442 (104 entries)
-     - The merge changes when rejects reach the wheel, not which bits are
-       set, since masks are ORed. Engaged only while the buffer holds more
-       than two summaries, it keeps release 2.0's timing elsewhere.
+       summaries (171 after a short line). The front table's buffer meets
+       the same service (scene front_bypass: 160 objects lost).
+     - Measured and left: a buffer of 104 entries (+19.6% cell area; it
+       still loses the short-line burst). Made (e871bc0): until a bypass
+       buffer meets a push at two summaries, where release 2.0 lost an
+       object, u_valve, fusion and both buffers are release 2.0's; then a
+       reject whose slot has a read in flight joins that read's write,
+       fusion takes the two buffers in turn, and each buffer holds 10
+       summaries (derived; at most 3 used in the scenes).
+     - +66,372 (10 entries and the join); +315,442 (104 entries)
+     - Until overload every port is release 2.0's (comparison, five
+       seeds); rejects still land in their target line, and a join never
+       makes a decision later than release 2.0 did.
+   * - R21-1
+     - Both views in bypass at once (a rear object waiting for front line
+       r + SKEW_MAX holds the front table full while the rear queue is
+       full), and a short line in both views at the same time: 246 closes
+       a view one a clock, two objects a clock against fusion's one. With
+       10 entries 128 objects of each view are lost without a count
+       (scratch scene).
+     - None yet: about 124 entries a buffer (some 630,000 um2 at scan
+       size), or a second path that decides two bypassed objects a clock.
+     -
+     - listed as a known weakness (specification, Rear queue full)
 
 The outline's 53.0% and a function that holds every legal stream cannot
 both be met with the 13 macros at their sizes. Release 2.1 keeps the

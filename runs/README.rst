@@ -40,6 +40,7 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `layout_8`_ LEF R        GDS             +0.48     0.00      +0.08 (+0.079)  17        0      1,759,952     57.3%
 `layout_8`_ release      GDS             +0.37     0.00      +0.07 (+0.089)  1         0      1,795,717     58.0%
 `signoff_release_2_0`_   sign-off        (+1.030)  0.00      (+0.089)        1         1      1,795,717     58.0%
+`layout_9`_              GDS             +0.14     0.00      +0.07 (+0.026)  550       0      2,998,095     73.7%
 `run_queue_bound`_ 128   placement       n/a       n/a       n/a             n/a       n/a    2,203,741     66.4%
 `run_queue_bound`_ 148   placement       n/a       n/a       n/a             n/a       n/a    2,333,051     69.1%
 `run_queue_bound`_ 260   placement       n/a       n/a       n/a             n/a       n/a    3,012,046     83.0%
@@ -56,7 +57,11 @@ the outline report. ``layout_8`` first is the netlist with run queues of 16
 entries, LEF R the same with the hold ECO on the LEF's resistance, and
 release the release netlist on the floorplan with both accumulators 35 um
 from the core edge.
-The rows of ``run_queue_bound`` are release 2.0's RTL with run queues of
+``layout_9`` is the RTL of 0bef7c1 (release 2.1 in work); its area is the
+flow's final report's cell area, its utilization the outline report's at
+scan size, and its bracketed hold sign-off's slack check (setup +0.160 ns
+there). The rows of
+``run_queue_bound`` are release 2.0's RTL with run queues of
 128, 148 and 260 entries, through placement only; their area is the
 netlist's at scan size and their utilization counts it with the macros.
 
@@ -87,3 +92,4 @@ run queue cases on release 2.0's RTL) and rtl_check_reject.
 .. _layout_8: layout_8.rst
 .. _signoff_release_2_0: signoff_release_2_0.rst
 .. _run_queue_bound: r21_run_queue_bound.rst
+.. _layout_9: layout_9.rst

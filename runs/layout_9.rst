@@ -1,0 +1,91 @@
+Ninth layout: release 2.1 in work
+=================================
+
+The RTL of 0bef7c1 holds the run queues of 150 entries with the labelers'
+overload (R20-1) and the bypass buffers of 10 entries with u_valve's join
+(R20-2), 2,558,964 um2 at scan size in the outline report, 73.69% of the
+frozen core against release 2.0's 52.92%. It went to GDS at four threads
+from the committed scripts in its own build folder, in release 2.0's die,
+core, pins, pin order and taps, with the floorplan, power grid and clock
+designs unchanged and no macro moved: the queues' registers sit with their
+labelers, which the placer spreads over the open rows beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (layout_8)
+     - This layout
+   * - cells at scan size, um2
+     - 1,545,588
+     - 2,558,964
+   * - utilization at scan size (outline report)
+     - 52.92%
+     - 73.69%
+   * - ``make check-floorplan``, placement
+     - 55.1%
+     - 77.3%
+   * - placed cells, with spares, decap and fill cells
+     - 83,528
+     - 134,092
+   * - global route, first pass overflow
+     - 17
+     - 550 (Metal3 315, Metal5 217), tightest gcell 122%
+   * - detailed route violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup, slow (flow's final report)
+     - +0.37 ns
+     - +0.14 ns
+   * - hold, fast (flow's final report)
+     - +0.07 ns
+     - +0.07 ns
+   * - spare groups
+     - 308, 1.99% of cell area, farthest cell 134.0 um
+     - 524, 2.03%, farthest cell 131.1 um
+   * - scan chains
+     - eight of 2,172 flops
+     - eight of 3,756 and 3,757 flops
+   * - wall time of ``make layout``
+     - about 5 min
+     - 11 min 40 s
+
+Every floorplan and scan target of ``make check-floorplan`` is met but
+utilization (77.3% against 53% plus the check's 4% margin), which stands
+in signoff/pending. Sign-off's slack and electrical checks (``signoff run --only
+slack,electrical``, 704 s) passed on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0 (signoff_release_2_0)
+     - This layout
+   * - setup, func, slow
+     - +1.030 ns
+     - +0.160 ns
+   * - hold, func, fast
+     - +0.110 ns
+     - +0.026 ns
+   * - hold, shift and capture, fast
+     - +0.089 ns
+     - +0.026 ns
+   * - electrical
+     - passed
+     - 28 of 28 passed
+
+::
+
+    setup/func/slow_1p08V_125C: 0.16026 ns, u_rear_labeler.u_sequencer.e1_label[1]$_DFF_P_/Q
+      to u_rear_labeler.u_pipeline.s2_root[7]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C: 0.025529 ns, u_rear_labeler.u_run_fifo.tail[15]$_DFFE_PP_/Q
+      to u_rear_labeler.u_run_fifo.g_slot[44].slot_q[4]$_DFF_P_/SCD
+
+The worst setup path is the label lookup of the merge engine, which stays a
+one-clock merge table read: at 73.7% the rear labeler's cells spread
+further from its merge table. The worst hold ends are scan inputs of the
+run queue's new slots.
+
+Not run on this layout: the whole sign-off, the views and the project's
+own checks on the routed design (row gaps, clocks, TopMetal2, scan shift,
+BIST on the netlist). The picture is runs/elbaite_dvm_routed_2_1.png.
