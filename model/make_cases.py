@@ -349,10 +349,26 @@ def merge():
             builder.front_run(line, x + offset, x + offset, cls=45, conf=60)
             builder.rear_run(line, x + offset, x + offset, cls=46, conf=60)
 
+    # Overload of both labelers. The 256 blobs of line 21 take every label
+    # and line 22 has 256 runs left of them, so all but the first two are
+    # dropped. The runs of line 23 come one every two clocks from the line
+    # start while the engine still ends line 22 (gap), so the run queue
+    # passes 20 entries and the reader skips the 254 dropped rows. Reading
+    # them one a clock instead fills the queue. In line 25 each run continues
+    # one run of line 24, and its write meets the read for the next one. A
+    # lost write leaves a blob of two samples, which AREA_MIN discards.
+    for k in range(256):
+        for add in (builder.front_run, builder.rear_run):
+            add(21, 2 * k + 512, 2 * k + 512, cls=54, conf=60)
+            add(22, 2 * k, 2 * k, cls=54, conf=60)
+            add(23, 2 * k + 1, 2 * k + 1, cls=54, conf=60)
+            add(24, 5 * k + 600, 5 * k + 601, cls=55, conf=60)
+            add(25, 5 * k + 601, 5 * k + 601, cls=55, conf=60)
+
     settings = BASE.with_(skew_min=0, skew_nom=0, skew_max=0, match_dist=4, valve_delay=6,
                           pair_min=250, front_only_min=200, rear_only_min=200, margin=2,
                           front_area_min=3, rear_area_min=3)
-    timing = Timing(front_lines=21, rear_lines=21, rear_offset=1000,
+    timing = Timing(front_lines=27, rear_lines=27, rear_offset=1000,
                     front_gap_at=X_LAST, front_gap_clocks=127, rear_gap_at=X_LAST, rear_gap_clocks=127)
     return builder.scene(timing), [(0, settings)], {}
 
@@ -402,7 +418,13 @@ def overflow():
     # entries. Rear lines 13 and 14 close 512 objects while the head waits
     # for front line 19, so 257 of them find the queue full. The rear stream
     # stops after line 15, so front entries from line 20 on never retire and
-    # the table fills up during the 1,279 front objects of lines 20 to 24.
+    # the 1,024 front objects of lines 20 to 23 fill the table.
+    #
+    # The 255 objects of line 24 then find it full. They are front-only
+    # rejects for one wheel slot two samples apart, right of line 23, so they
+    # close one every two clocks, faster than u_valve writes one slot outside
+    # overload. The front table's bypass buffer reaches three and u_valve
+    # joins the rest of the burst.
     for k in range(70):
         builder.front_run(17, 29 * k + 10, 29 * k + 12, cls=57, conf=100)
     builder.rear_at_front(11, 5, 7, cls=58, conf=210)
@@ -412,12 +434,13 @@ def overflow():
     for k in range(4):
         x = X_LAST - (8 * (10 + 60 * k) + 2)
         builder.front_run(18, x, x, cls=60, conf=200)
-    for line in range(20, 25):
-        count = 255 if line == 24 else 256
+    for line in range(20, 24):
         shift = 2 * (line - 20)
-        for k in range(count):
+        for k in range(256):
             conf = 230 if rng.random() < 0.01 else 100
-            builder.front_run(line, 8 * k + shift, 8 * k + shift, cls=61, conf=conf)
+            builder.front_run(line, 6 * k + shift, 6 * k + shift, cls=61, conf=conf)
+    for k in range(255):
+        builder.front_run(24, 2 * k + 1538, 2 * k + 1538, cls=61, conf=230)
 
     timing = Timing(front_lines=31, rear_lines=16, rear_offset=300, front_samples=2050)
     phases = [(0, late), (4, main)]
