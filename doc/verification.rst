@@ -929,3 +929,174 @@ Not done: no formal proof of either bound (the specification says why), no
 gate-level run of the new cases, and the both-views bypass stream that the
 specification leaves open was run only as a scratch scene, in which 128
 objects of each view are lost.
+
+RQ_PEAK in the sparse run
+-------------------------
+
+The check of the rq_peak scene is now part of the design's own bench. Rear
+line 6 of sparse gets three one-sample objects at rear x = 2,034, 2,036 and
+2,038 that do not reject, and rear line 7 pauses 120 clocks before sample
+2,030 (valid spans), so they close two clocks apart after front line 6 is
+complete and reach an empty queue eligible. Releases 1.2 and 2.0 read
+RQ_PEAK 2 (sparse's own two rear objects of line 0 wait together, so 1 is
+not possible in this run), and mutant 17 reads 3: ``BENCH FAIL sparse:
+status word 25 is 3, expected 2``. The other eleven runs were unchanged by
+it. On release 2.0's RTL the own bench then caught 26 of 30 and 19 of 20,
+the same as with the rq_peak extra bench, so sign-off runs no extra bench
+any more; tests/rq_peak stays as the smallest case of the check. Like the
+scene, the check depends on how quickly the RTL releases objects, which the
+specification does not bound: an RTL that released them a clock or two
+slower would read 3.
+
+Overload in the twelve runs
+---------------------------
+
+Before this change no run of the bench entered either overload. The skip of
+dropped rows in the labeler's reader, the accumulator's write buffer and
+u_valve's joins were reached only by the replayed cases and the bypass
+scenes, which sign-off does not run, and mutant 4 of the main draw (bit 21
+of the reader's row mask stuck at 1 in the rear labeler) survived. We put
+both overloads at the end of two runs, after everything those runs checked
+before, because each overload holds until accept falls or until quiesce.
+
+* merge, lines 21 to 25 of both views (27 lines instead of 21). Line 21
+  takes every label with 256 one-sample blobs, line 22 has 256 runs left of
+  them, so 254 are dropped, and the runs of line 23 arrive one every two
+  clocks while the labeler still ends line 22. The run queue passes 20
+  entries and the reader skips the dropped rows. In line 25 each run
+  continues one two-sample run of line 24, and its write meets the read for
+  the next. merge is the run for this because its gap in valid puts every
+  line end just before the next line start, so the queue reaches the
+  derived peak, and its AREA_MIN of 3 turns a lost write into a discarded
+  blob. Lines 0 to 20 give the same valve words and counts as before.
+* overflow, front lines 20 to 24 (no line added). The 255 objects of line 24,
+  which find the front table full, are now front-only rejects for slot 30,
+  two samples apart and right of line 23. They close one every two clocks,
+  faster than u_valve writes one slot outside overload. The objects of
+  lines 20 to 23 move to six-sample spacing to make room. Only REJECTS
+  (277 against 23) and the valve word of line 30 change.
+
+In the labeler testbench a four-line version, with the two-sample runs in
+place of line 23, caught the lost write but not the missing skip (queue
+peak 106). Line 20 cannot take the blobs of line 21, because the labels
+that line 19 merged away are held through line 20 and the model then drops
+252 of them too.
+
+A bind module in a scratch folder, not committed, printed the overload
+flags on the RTL (two-state and four-state simulator, both runs pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Overload on the RTL
+   * - merge
+     - front labeler from 373,683.8 ns and rear labeler from 381,043.1 ns,
+       each on its line 23 with 21 entries queued. Queue peak 142 in each,
+       255 reads met a write in each, and each reader skipped 254 rows. The
+       top's ``overload`` stays low.
+   * - overflow
+     - top's ``overload`` from 416,935.6 ns, 124 joins, at most 3 summaries
+       in the front table's bypass buffer. Neither labeler enters overload.
+
+Seen to fail, with scratch copies of the RTL that were not committed. The
+mutant check runs the RTL without assertions, so the runs were repeated
+without them, and the counts below are those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Change
+     - Run
+     - Result
+   * - reader's ``row`` ignores overload
+     - merge
+     - BENCH FAIL. The queue reaches 150 and each view widens 103 runs
+       (F_RUN_OVERFLOW 579 against 476, R_RUN_OVERFLOW 491 against 388)
+   * - a write that meets a read is not buffered
+     - merge
+     - BENCH FAIL. F_OBJECTS 265 against 520, R_OBJECTS 507 against 762,
+       WIN_OVERFLOW 0 against 256
+   * - ``join_write`` and ``join_next`` tied to 0, bypass buffers of 2
+     - overflow
+     - BENCH FAIL. FRONT_ONLY 260 against 340, REJECTS 197 against 277.
+       With assertions the bypass FIFO's own check stops the run first
+   * - the same with buffers of 10
+     - overflow
+     - BENCH FAIL. The same counts, and the valve word of line 30 lacks
+       valve 111
+   * - mutant 4, from sign-off's mutant build
+     - merge
+     - BENCH FAIL. R_RUN_OVERFLOW 1,007 against 388, R_OBJECTS 505
+       against 762
+   * - fusion's ``front_turn`` tied to 0
+     - merge, overflow
+     - pass, not reached
+
+The turns of fusion are not reached by the bench. They need both bypass
+buffers to hold a summary at once, so the front table and the rear queue
+must be full together. While a rear head waits, only front entries from
+its window's first line on are held, and 1,024 of them with a burst after
+them need a skew spread of at least four lines. overflow holds the queue and
+the table full at different times, with a spread of one line, and a scene
+for the turns would need settings of its own and about ten more lines.
+
+Mutation survivors of release 2.1
+---------------------------------
+
+With these cases sign-off (``--only lock,design,bench,coverage,mutants``)
+catches 26 of 30 in the main draw (86.7%, bar 85%) and 19 of 20 in the
+control draw (95%), where the previous cases caught 25 and 19. Mutant 4 is
+now caught by merge. With the bit stuck, a reader in overload whose index
+has passed row 21 finds row 21 labeled again and reads it over and over, and
+in merge the reader of line 23's 256 labeled rows does so during line 24.
+Line coverage is 99.5% (1,747 of 1,756) and branch coverage 97.2% (695 of
+715), against 99.2% and 95.5% before. The twelve runs took 97 and 106 s in
+all in two bench checks on a loaded machine, against 102 s with the previous
+cases, so the six lines of merge (about 2 s) are within the spread. The
+survivors are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 0
+     - front run queue ``room`` stuck at 1 at the store
+     - Not reachable in a legal stream. ``room`` is low only in a clock
+       where the queue holds 150 entries and none is taken. The
+       specification (Run queue, Overload) bounds the queue at 144 entries
+       besides the head. In overload the merge engine keeps up with the
+       scan inside a line, and after the longest line end (289 clocks) at
+       most 145 runs enter before it takes the first of them. No formal
+       proof was made, so the bound rests on that derivation and on the
+       runs that come near it. The directed streams peak at 21, 137, 134,
+       78 and 142, the five replayed cases at 22 to 36, and merge at 142
+       in both views. None reaches 150, so ``room`` stays high in every
+       clock. A full queue is a fault that the bench reports by itself, as
+       merge does with the skip broken.
+   * - 1
+     - ``copy_index[2]`` inverted
+     - No port effect. Only ``copy_last`` reads the index. With the bit
+       inverted it passes through 4, 1, 6, 3, 0 and so on, every value from
+       0 to 23 once, and reaches 23 after 24 clocks, so COMMIT_COPY keeps
+       its length.
+   * - 8
+     - ``claim_valid_delayed`` never reset
+     - No port effect, as mutant 7 of release 1.2. It loads
+       ``claim_valid`` in every clock, which the reset holds low, so it is
+       low after the first core_clk edge of every reset, and nothing reads
+       it before the reset ends.
+   * - 24
+     - BIST collar ``fail`` of the rear labeler's run table 1 never reset
+     - No port effect, as in release 1.2. Every BIST clears the collars
+       before its first compare, and BIST_RESULT takes the flags only when
+       a BIST ends.
+   * - 107 (control)
+     - ``widen && !tail_closed`` stuck at 0 in the load of slot 104 of the
+       front run queue
+     - Not reachable, as mutant 0. ``widen`` is a store into a full queue.
