@@ -11,16 +11,31 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
 ![Routed layout of release 2.0](runs/elbaite_dvm_routed.png)
 
-**Status: release 2.0, not signed off.** Release 2.0 is a new layout of a
-smaller netlist with release 1.2's function, in release 1.2's die, core,
-pins and taps: 52.92% utilization at scan size against the outline's 53.0%
-(54.76% before), 55.1% at placement (57.0%). Its whole sign-off (commit
-6ed40c2, the layout of a9efffd) passed 28 checks and ended SIGNOFF OPEN:
-drc is open on the kit's global TopMetal2 density rule TM2.c alone, a
-`tool:` row in `signoff/pending`. The block draws no TopMetal2, which
-belongs to the chip, so TM2.c is met only when the chip fills TopMetal2
-over the block. Every one of the project's own checks passes on the
-release layout.
+**Status: release 2.0 is the release of record, not signed off; release
+2.1 is in work.** Release 2.0 is a new layout of a smaller netlist with
+release 1.2's function, in release 1.2's die, core, pins and taps: 52.92%
+utilization at scan size against the outline's 53.0%, 55.1% at placement.
+Its whole sign-off (commit 6ed40c2, the layout of a9efffd) passed 28 checks
+and ended SIGNOFF OPEN: drc is open on the kit's global TopMetal2 density
+rule TM2.c alone, a `tool:` row in `signoff/pending`. The block draws no
+TopMetal2, which belongs to the chip, so TM2.c is met only when the chip
+fills TopMetal2 over the block.
+
+Release 2.1 removes two faults of the function that every release has
+carried: each labeler's run queue filled in legal streams and widened runs
+before the 256th of a line (design review R20-1), and a burst of bypassed
+objects overflowed the rear queue's and the front table's two-entry
+buffers and lost objects without a count (R20-2). The head holds its RTL
+(commits a388b1c and e871bc0): run queues of 150 entries and bypass
+buffers of 10, with a merge engine and a valve scheduler that are release
+2.0's until the point where release 2.0 failed, and faster from there on.
+The failing cases now pass, the bounds are derived in the specification
+(Run queue, Rear queue full), and a full layout of 0bef7c1 in release
+2.0's outline routed clean with sign-off's slack passing (run record
+`layout_9`). No design that keeps the 13 macros at their sizes fits the
+outline's 53.0% (specification, Run queue), and release 2.1 stands at
+73.69% at scan size, 77.3% at placement: utilization is open in
+`signoff/pending`. Release 2.1's whole sign-off has not been run.
 
 ## Releases
 
@@ -65,11 +80,26 @@ settings reset to zero (ee5d59d), bounded array reads (70dd6be), the
 retirement limit held when its line ring slot was just overwritten
 (2caaf40), CTRL commands at the end of the write's data phase (1e83ba8),
 run queues of 20 entries (377ff69), release 1.2's commit through a quiesce
-(4a89e57), and release 2.0's cd1a7d9, 12824d7, 266b8ae and f5db4ff. The
-outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
+(4a89e57), release 2.0's cd1a7d9, 12824d7, 266b8ae and f5db4ff, and release
+2.1's a388b1c, e871bc0 and 0bef7c1. The outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
 1,769.04 um.
 
-## Targets and measured results
+## Release 2.1 in work
+
+Figures of the head's RTL and of its layout `layout_9` (commit 0bef7c1),
+from the runs named in each row; none is from a whole sign-off.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL, not signed off |
+| Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; a short line in both views at once while the table and the queue are full still loses objects (design review R21-1) | met for one view, open for both views at once |
+| Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
+| Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
+| Layout | routed in release 2.0's abstract | 0 router and antenna violations, 550 global route overflow at the first pass; sign-off's slack passes: setup +0.160 ns, hold +0.026 ns; electrical passes | routed |
+| Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone (no extra bench), with both overloads in merge and overflow; coverage 99.5% lines, 97.2% branches (sign-off's function checks on 71e4484's cases) | met |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1 | open |
+
+## Targets and measured results of release 2.0
 
 Every figure below is from the whole sign-off run of release 2.0 of
 2026-12-27, on the layout built from a clean checkout of commit 6ed40c2
@@ -124,9 +154,11 @@ make check-row-gaps     # decap or fill in every row gap of the final DEF
 make check-clocks       # clock tree targets on the final report
 make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
-make check-run-queue    # the labeler's run queue at a line start, two scenes, RTL
+make check-run-queue    # run queue scenes, the replayed comparison cases and the bypass scenes, RTL
+make run-queue-streams  # one labeler on the specification's directed run queue streams
+make run-queue-patterns # the replayed cases' patterns again from the comparison's run dump
 make check-reset-sweep  # both resets in every cycle of each crossing transfer, RTL
-make check-release-compare # this RTL beside release 1.2's on random traffic, port by port
+make check-release-compare # this RTL beside release 2.0's on random traffic, port by port
 make check-run-fifo-tail   # proof that the run queue equals release 1.2's
 make bench-four-state   # the twelve runs in the four-state simulator
 make views              # hand-off views of the routed block, and their checks
@@ -137,10 +169,12 @@ make signoff            # the layout, the whole sign-off, then every own check a
 ```
 
 `make ci` is the test command. It runs the model's self-test, checks that
-the committed cases are current, runs sign-off's lock, design, bench,
-coverage and mutant checks, the flow through placement with the floorplan
-check, the equivalence proof of the placed netlist and sign-off's early
-checks, and prints `N passed, M failed` with the open items.
+the committed cases and scenes are current, runs sign-off's lock, design,
+bench, coverage and mutant checks, the flow through placement with the
+floorplan check (its utilization target judged as a step of its own, open
+in `signoff/pending`), the equivalence proof of the placed netlist,
+sign-off's early checks, the run queue proof and the comparison with
+release 2.0, and prints `N passed, M failed` with the open items.
 `make signoff SIGNOFF_ARGS=--record` rewrites the rows of runs/signoff.csv.
 
 `build/` holds every result. The project needs the machine's `signoff`
@@ -171,6 +205,15 @@ simulation and equivalence tools and the steps each runs are listed in
 
 Closed:
 
+- Release 2.1's function (head): the five replayed run queue cases and the
+  bypass scenes rq_bypass and front_bypass fail on release 2.0's RTL and
+  pass on the head's; the five directed streams of the specification widen
+  nothing (peaks 21 to 142 of 150); the comparison with release 2.0's RTL
+  passes five seeds; the twelve runs, with both overloads now in merge and
+  overflow, pass; the design's own bench catches 26 of 30 and 19 of 20
+  mutants on the head's RTL (sign-off's function checks, with no extra
+  bench); check-no-x passes. `make release-2.0` rebuilds release 2.0's DEF
+  byte for byte.
 - Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
   and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
   regenerate unchanged, and the tree matches the specification's lock.
@@ -213,14 +256,20 @@ Open:
   `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off.
-- The mutant bar is met with the rq_peak extra bench; the design's own
-  bench alone catches 25 of 30 (83.3%, bar 85%), which is what a
-  `--release` run of sign-off judges. No `--release` run was made.
-- The run queue's line-end bound is wrong, and both release 1.2 and release
-  2.0 fill their 20-entry queues and widen runs in legal streams (design
-  review R20-1); the rear queue's bypass FIFO overflowed in development
-  runs of the comparison (R20-2). Release 2.0 keeps release 1.2's function,
-  so both stay for the next functional release.
+- Release 2.1 (head) is not signed off: its whole sign-off has not been
+  run. Its RTL, bounds, cases and a routed layout are in place (section
+  Release 2.1 in work).
+- Utilization: 73.69% at scan size and 77.3% at placement against the
+  outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
+  design that keeps the 13 macros at their sizes can hold every legal
+  stream within 53.0% (specification, Run queue: at least 58.8%).
+- Both views in bypass at once with a short line in both (design review
+  R21-1) still loses objects without a count; fusion's turns between the
+  two bypass buffers are reached by no run of the bench.
+- The run queue's and the bypass buffers' bounds rest on derivations and
+  runs; no formal proof was made. The own bench's RQ_PEAK check in sparse
+  depends on release timing that the specification does not bound.
+- Release 2.0, the release of record, keeps the faults R20-1 and R20-2.
 - Other known weaknesses, each listed in the release note: the comparison
   with release 1.2 is random simulation of five seeds; mutant 24 survives
   and was set aside by sign-off in one function run only; mutant 0 is
@@ -231,7 +280,9 @@ Open:
   sweep runs on the RTL only; the bench takes over sign-off's 40 s; no run
   checks front-only retirement while the rear queue drains.
 
-The figures above are from the whole sign-off of commit 6ed40c2 (run
-record `signoff_release_2_0`); release
+The figures of release 2.1 in work are from the runs that its section
+names, on commits a388b1c to 71e4484 and the layout of 0bef7c1 (run record
+`layout_9`). The other figures above are from the whole sign-off of commit
+6ed40c2 (run record `signoff_release_2_0`); release
 1.2's are in run record `signoff_release_1_2` (commit 96b53d7) and
 release 1.1's in `signoff_release` (commit c6325a7).
