@@ -212,8 +212,8 @@ Closed:
   passes five seeds; the twelve runs, with both overloads now in merge and
   overflow, pass; the design's own bench catches 26 of 30 and 19 of 20
   mutants on the head's RTL (sign-off's function checks, with no extra
-  bench); check-no-x passes. `make release-2.0` rebuilds release 2.0's DEF
-  byte for byte.
+  bench); check-no-x and the reset sweep pass unchanged (the sweep in
+  1,805 s). `make release-2.0` rebuilds release 2.0's DEF byte for byte.
 - Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
   and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
   regenerate unchanged, and the tree matches the specification's lock.
