@@ -86,6 +86,34 @@ one-clock merge table read: at 73.7% the rear labeler's cells spread
 further from its merge table. The worst hold ends are scan inputs of the
 run queue's new slots.
 
-Not run on this layout: the whole sign-off, the views and the project's
-own checks on the routed design (row gaps, clocks, TopMetal2, scan shift,
-BIST on the netlist). The picture is runs/elbaite_dvm_routed_2_1.png.
+The project's own checks on the routed design, run on this layout's build
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-row-gaps``
+     - pass: 640 rows, 28,700 gaps, none empty
+   * - ``make check-topmetal2``
+     - pass: no TopMetal2 shape, no wide-line spacing violation
+   * - ``make check-clocks``
+     - fail: core_clk register skew 0.277 ns at the slow corner against
+       the specification's 0.25 ns (0.117 ns fast); insertion 2.340 ns,
+       macro advance 1.018 ns, macro spread 0.057 ns slow and 0.046 ns
+       fast all met
+   * - ``make views``
+     - pass, 5 min 23 s: the abstract equals release 2.0's list (276 pins,
+       284 port rectangles, five TopMetal1 taps a rail, 2,814.24 by
+       1,769.04 um), the Liberty models within 8 ps of flat timing
+   * - ``make check-scan``, ``make check-bist-netlist``
+     - pass: every one of the eight chains shifts its pattern on the routed netlist; the bist run passes from unknown, zero and random registers with all 13 macros good
+
+The clock tree's skew is the one target that this layout misses besides
+utilization: with 28,786 registers on core_clk against release 2.0's
+17,000, spread over the whole core, the tree's slow-corner skew rose from
+0.202 ns to 0.277 ns. It is the next layout's first fix.
+
+Not run on this layout: the whole sign-off. The picture is
+runs/elbaite_dvm_routed_2_1.png.
