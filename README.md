@@ -214,6 +214,8 @@ Closed:
   mutants on the head's RTL (sign-off's function checks, with no extra
   bench); check-no-x and the reset sweep pass unchanged (the sweep in
   1,805 s). `make release-2.0` rebuilds release 2.0's DEF byte for byte.
+  CI (`make ci`) on a clean clone of 2adb0d0 with an empty HOME: 11 passed,
+  0 failed, utilization open, in 27 minutes.
 - Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
   and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
   regenerate unchanged, and the tree matches the specification's lock.
