@@ -113,7 +113,13 @@ folder:
 The clock tree's skew is the one target that this layout misses besides
 utilization: with 28,786 registers on core_clk against release 2.0's
 17,000, spread over the whole core, the tree's slow-corner skew rose from
-0.202 ns to 0.277 ns. It is the next layout's first fix.
+0.202 ns to 0.277 ns. The tree builder left 0.183 ns before routing, so the
+routed clock nets added 0.094 ns. A trial from this placement with the
+builder's bound at 0.15 ns instead of 0.2 ns (the flow's CTS options given
+on the command line, nothing committed) made it worse: 0.208 ns before
+routing and 0.301 ns after, with setup down to +0.02 ns in the flow. The
+bound is not what sets the skew here, and the next layout has to find
+which sinks are early and late before it changes the tree.
 
 Not run on this layout: the whole sign-off. The picture is
 runs/elbaite_dvm_routed_2_1.png.
