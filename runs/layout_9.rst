@@ -118,8 +118,15 @@ routed clock nets added 0.094 ns. A trial from this placement with the
 builder's bound at 0.15 ns instead of 0.2 ns (the flow's CTS options given
 on the command line, nothing committed) made it worse: 0.208 ns before
 routing and 0.301 ns after, with setup down to +0.02 ns in the flow. The
-bound is not what sets the skew here, and the next layout has to find
-which sinks are early and late before it changes the tree.
+bound is not what sets the skew here. Timed on the views' slow parasitics
+(a scratch script over every core_clk register clock pin), the arrivals
+run from 2.314 to 2.612 ns, and all 185 registers later than 2.55 ns are
+slots of the run queues (132 front, 53 rear), each slot behind its own
+clock gate, the slots spread over the open rows beside their labeler. The
+earliest are a few line ring slots, settings and spare flops near the
+tree's root. The next layout has to bring the queue slots' gated branches
+in, for example by placing each slot's gate with its registers or by
+building the tree below the gates with its own bound.
 
 Not run on this layout: the whole sign-off. The picture is
 runs/elbaite_dvm_routed_2_1.png.
