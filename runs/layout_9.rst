@@ -128,5 +128,33 @@ tree's root. The next layout has to bring the queue slots' gated branches
 in, for example by placing each slot's gate with its registers or by
 building the tree below the gates with its own bound.
 
-Not run on this layout: the whole sign-off. The picture is
-runs/elbaite_dvm_routed_2_1.png.
+Sign-off was also run on this layout without drc, lvs and the function
+checks (``signoff run --only gatesim,size,equiv,rtl,structure,crossings,
+frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,
+clocks,sdc,constrained,exceptions,rebuilt,levels,goals,faults``, 1,898 s):
+19 checks passed, among them gatesim (24 of 24), routing, antenna, power
+and IR drop. Its one failure, the goal bench_objects_per_line, is of the
+run's own making: the figure comes from the bench, which the run left out
+(the bench check reads 136 on this RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff_release_2_0)
+     - This layout
+   * - synthesized cells, buffers and ties aside (ceiling 93,000)
+     - 59,651
+     - 87,928
+   * - power, workload's densest line, typical corner
+     - 42.41 mW
+     - 51.61 mW
+   * - static IR drop, VDD and VSS
+     - 0.303% (VSS)
+     - 0.344% and 0.385%
+   * - cell area (sign-off's figure)
+     - 1,795,717 um2
+     - 2,998,100 um2
+
+Not run on this layout: drc and lvs, and so the whole sign-off. The picture
+is runs/elbaite_dvm_routed_2_1.png.

@@ -97,7 +97,7 @@ from the runs named in each row; none is from a whole sign-off.
 | Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
 | Layout | routed in release 2.0's abstract, every target met | 0 router and antenna violations, 550 global route overflow at the first pass; sign-off's slack passes: setup +0.160 ns, hold +0.026 ns; electrical passes; views pass, the abstract equal to release 2.0's; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass; `make check-clocks` fails: core_clk skew 0.277 ns at the slow corner against 0.25 ns | routed, clock skew open |
 | Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone (no extra bench), with both overloads in merge and overflow; coverage 99.5% lines, 97.2% branches (sign-off's function checks on 71e4484's cases) | met |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1 | open |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1; on `layout_9` sign-off without drc, lvs and the function checks passed 19 checks (gatesim 24 of 24, IR drop 0.385% at 51.61 mW, 87,928 cells against the ceiling of 93,000), the slack and electrical checks passed apart, and the function checks passed in CI | open |
 
 ## Targets and measured results of release 2.0
 
