@@ -31,8 +31,8 @@ buffers of 10, with a merge engine and a valve scheduler that are release
 2.0's until the point where release 2.0 failed, and faster from there on.
 The failing cases now pass, the bounds are derived in the specification
 (Run queue, Rear queue full), and a full layout of 0bef7c1 in release
-2.0's outline routed clean with sign-off's slack passing (run record
-`layout_9`). No design that keeps the 13 macros at their sizes fits the
+2.0's outline routed clean with sign-off's slack passing, though its clock
+tree misses the skew target (run record `layout_9`). No design that keeps the 13 macros at their sizes fits the
 outline's 53.0% (specification, Run queue), and release 2.1 stands at
 73.69% at scan size, 77.3% at placement: utilization is open in
 `signoff/pending`. Release 2.1's whole sign-off has not been run.
