@@ -81,3 +81,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $moved macro clock pins set aside for their own branch"
+
+# CLOCK GATES BY THEIR REGISTERS
+# The placer sets a clock gate by its enable logic, and half of the gates
+# stood over 100 um from their registers, whose gated branches then came
+# late (the run queue slots were the latest sinks of the tree). Each such
+# gate moves to the middle of its registers, and the cells are legalized.
+set gate_distance 100.0
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach pin [$net getITerms] {
+    set sink [$pin getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center_x [expr {$sum_x / $sinks}]
+  set center_y [expr {$sum_y / $sinks}]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $center_y)) / $dbu}]
+  if {$distance > $gate_distance} {
+    $inst setLocation [expr {round($center_x - [$box dx] / 2.0)}] [expr {round($center_y - [$box dy] / 2.0)}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "clock: $gates_moved gates moved to their registers"
