@@ -156,5 +156,64 @@ run's own making: the figure comes from the bench, which the run left out
      - 1,795,717 um2
      - 2,998,100 um2
 
-Not run on this layout: drc and lvs, and so the whole sign-off. The picture
-is runs/elbaite_dvm_routed_2_1.png.
+Not run on this layout: drc and lvs, and so the whole sign-off.
+
+Second run: clock gates by their registers
+------------------------------------------
+
+At placement 498 of the 1,121 clock gates stood more than 100 um from the
+middle of their registers, because the placer sets a gate by its enable
+logic. The script before the tree (flow/tree_prepare.tcl, commit below)
+now moves every such gate to the middle of its registers and legalizes.
+From the same placement the layout went to GDS again (9 min 49 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Gates by their registers
+   * - core_clk skew, slow (check-clocks)
+     - 0.277 ns, fail
+     - 0.224 ns, pass
+   * - core_clk skew, fast
+     - 0.117 ns
+     - 0.127 ns
+   * - insertion delay, slow
+     - 2.340 ns
+     - 2.373 ns
+   * - macro advance, slow (0.75 to 1.05)
+     - 1.018 ns
+     - 1.035 ns
+   * - global route, first pass overflow
+     - 550
+     - 523
+   * - router and antenna violations
+     - 0, 0
+     - 0, 0
+   * - setup and hold, flow's final report
+     - +0.14 ns, +0.07 ns
+     - +0.09 ns, +0.08 ns
+   * - sign-off's slack check
+     - setup +0.160 ns, hold +0.026 ns, pass
+     - setup -0.193 ns on one end, hold +0.059 ns, fail
+   * - spare groups
+     - 524, 2.03%, farthest cell 131.1 um
+     - 524, 2.03%, farthest cell 130.8 um
+
+check-clocks, check-row-gaps, check-topmetal2, check-scan, check-bist-netlist
+and the floorplan targets but utilization pass on this layout. Sign-off's
+slack check fails on one setup end of 62,918::
+
+    setup/func/slow_1p08V_125C: -0.19275 ns, u_bist.bist_expect_code[0]$_DFF_PN0_/Q
+      to u_front_table.u_bank_0.u_collar.fail$_DFFE_PN0P_/D
+
+The BIST controller's expected code crosses the core to bank 0's collar in
+the north-west corner, and one NOR2 of the compare drives 173 fF with a
+2.2 ns slew. The flow's own timing gave the path +0.09 ns or more, so its
+repair left it. A trial with the flow's setup margin at 0.4 ns instead of
+0.2 ns, given on the command line from the same placement, broke the
+spare-cell target (farthest cell 225.7 um) and was not kept. The end is for
+an ECO on the routed database or for the next layout's repair.
+
+The picture runs/elbaite_dvm_routed_2_1.png is of the first run.
