@@ -31,8 +31,9 @@ buffers of 10, with a merge engine and a valve scheduler that are release
 2.0's until the point where release 2.0 failed, and faster from there on.
 The failing cases now pass, the bounds are derived in the specification
 (Run queue, Rear queue full), and a full layout of 0bef7c1 in release
-2.0's outline routed clean with sign-off's slack passing, though its clock
-tree misses the skew target (run record `layout_9`). No design that keeps the 13 macros at their sizes fits the
+2.0's outline routed clean (run record `layout_9`). With the clock gates
+moved to their registers (ca64b77) the tree meets its skew target, and
+sign-off's slack check then misses one setup end by 0.193 ns. No design that keeps the 13 macros at their sizes fits the
 outline's 53.0% (specification, Run queue), and release 2.1 stands at
 73.69% at scan size, 77.3% at placement: utilization is open in
 `signoff/pending`. Release 2.1's whole sign-off has not been run.
@@ -95,9 +96,9 @@ from the runs named in each row; none is from a whole sign-off.
 | Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; a short line in both views at once while the table and the queue are full still loses objects (design review R21-1) | met for one view, open for both views at once |
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
 | Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
-| Layout | routed in release 2.0's abstract, every target met | 0 router and antenna violations, 550 global route overflow at the first pass; sign-off's slack passes: setup +0.160 ns, hold +0.026 ns; electrical passes; views pass, the abstract equal to release 2.0's; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass; `make check-clocks` fails: core_clk skew 0.277 ns at the slow corner against 0.25 ns | routed, clock skew open |
+| Layout | routed in release 2.0's abstract, every target met | 0 router and antenna violations; views pass, the abstract equal to release 2.0's; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass. First run: sign-off's slack passes (setup +0.160 ns, hold +0.026 ns), but core_clk skew 0.277 ns at the slow corner against 0.25 ns. With the gates by their registers (the head's scripts): skew 0.224 ns and every clock target met, hold +0.059 ns, but one setup end at -0.193 ns (u_bist to bank 0's collar) | routed, one setup end open |
 | Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone (no extra bench), with both overloads in merge and overflow; coverage 99.5% lines, 97.2% branches (sign-off's function checks on 71e4484's cases) | met |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1; on `layout_9` sign-off without drc, lvs and the function checks passed 19 checks (gatesim 24 of 24, IR drop 0.385% at 51.61 mW, 87,928 cells against the ceiling of 93,000), the slack and electrical checks passed apart, and the function checks passed in CI | open |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1; on the first run of `layout_9` sign-off without drc, lvs and the function checks passed 19 checks (gatesim 24 of 24, IR drop 0.385% at 51.61 mW, 87,928 cells against the ceiling of 93,000), the slack and electrical checks passed apart, and the function checks passed in CI | open |
 
 ## Targets and measured results of release 2.0
 
@@ -265,9 +266,10 @@ Open:
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
-- The clock tree of release 2.1's layout misses the specification's skew:
-  0.277 ns at the slow corner against 0.25 ns (`make check-clocks`, run
-  record `layout_9`).
+- Release 2.1's layout from the head's scripts misses sign-off's setup on
+  one end by 0.193 ns (u_bist's expected code to bank 0's BIST collar, a
+  NOR2 driving 173 fF); its clock tree meets every target (run record
+  `layout_9`).
 - Both views in bypass at once with a short line in both (design review
   R21-1) still loses objects without a count; fusion's turns between the
   two bypass buffers are reached by no run of the bench.
