@@ -8,7 +8,7 @@ erase_non_stage_variables route
 # on the routed design.
 set ::env(SDC_MODE) capture
 set ::clock_tree_built 1
-load_design 5_3_fillcell.odb 1_2_yosys.sdc
+load_design 5_4_eco_setup.odb 1_2_yosys.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc hold_report {title} {

@@ -28,10 +28,12 @@ define synthesize
 	cp $(4)/run/cells_by_unit.rpt $(4)/run/synth.log $(4)/
 endef
 
-# ECO on the routed design, run inside the flow's environment
-ECO_SCRIPT := tools/eco.tcl
+# ECO on the routed design, run inside the flow's environment: setup in the
+# functional mode, then hold in the test modes on its result
+ECO_SCRIPT := tools/eco.tcl tools/eco_setup.tcl
 define run_eco
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup && \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 endef
 
 # $(call layout_script,script): runs a layout script of OpenROAD commands

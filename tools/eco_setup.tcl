@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+
+# Setup in the functional mode, before the test modes' hold ECO. Sign-off's
+# extraction gave one end 0.28 ns less than the flow's estimate, so the
+# repair aims 0.25 ns over the clock.
+set ::env(SDC_MODE) func
+set ::clock_tree_built 1
+load_design 5_3_fillcell.odb 1_2_yosys.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set rcx_args [list -ext_model_file $::env(RCX_RULES) -lef_res]
+extract_parasitics -for_timing {*}$rcx_args
+puts "ECO setup before"
+report_worst_slack -max -digits 3
+
+remove_fillers
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_setup_drc.rpt -verbose 1]
+repair_routed_timing -setup_margin 0.25 -skip_hold -skip_design \
+  -extract_args $rcx_args -route_args $route_args
+puts "ECO setup cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
+
+filler_placement "$::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1"
+global_connect
+check_placement -verbose
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+extract_parasitics -for_timing {*}$rcx_args
+puts "ECO setup after"
+report_worst_slack -max -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_setup.odb
