@@ -111,9 +111,10 @@ global-route: cts $(BUILD)/route.inputs
 route: global-route
 	$(FLOW) route
 
-# Hold repair in the test modes on the routed design. Its database replaces
-# the routed one that the finish stage reads, and it starts again from the
-# router's own result whenever it runs.
+# Setup repair in the functional mode, then hold repair in the test modes,
+# on the routed design. The result replaces the routed database that the
+# finish stage reads, and it starts again from the router's own result
+# whenever it runs.
 eco: route $(BUILD)/eco.inputs
 	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
 	  $(call run_eco); \
