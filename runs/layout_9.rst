@@ -216,4 +216,55 @@ repair left it. A trial with the flow's setup margin at 0.4 ns instead of
 spare-cell target (farthest cell 225.7 um) and was not kept. The end is for
 an ECO on the routed database or for the next layout's repair.
 
-The picture runs/elbaite_dvm_routed_2_1.png is of the first run.
+Third run: setup ECO
+--------------------
+
+The ECO stage now first repairs setup in the functional mode on the routed
+design, with 0.25 ns in hand for the gap between the flow's extraction and
+sign-off's, and then runs the test modes' hold ECO on its result
+(tools/eco_setup.tcl). With the scripts of commit 904e0a1 the layout went
+to GDS again (10 min 45 s, from the tree on, because the stage's settings
+file changed). The setup ECO added 3 cells and raised the flow's worst
+functional setup slack from +0.146 ns to +0.223 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0 (signoff_release_2_0)
+     - Third run
+   * - sign-off setup, func, slow
+     - +1.030 ns
+     - +0.224 ns
+   * - sign-off hold, func, fast
+     - +0.110 ns
+     - +0.059 ns
+   * - sign-off hold, shift and capture, fast
+     - +0.089 ns
+     - +0.059 ns
+   * - sign-off electrical
+     - pass
+     - 28 of 28 pass
+   * - core_clk skew, slow (check-clocks, 0.25 ns)
+     - 0.202 ns
+     - 0.224 ns
+   * - router and antenna violations
+     - 0, 0
+     - 0, 0
+   * - spare groups
+     - 308, 1.99%, farthest cell 134.0 um
+     - 524, 2.02%, farthest cell 130.8 um
+
+::
+
+    setup/func/slow_1p08V_125C: 0.22441 ns, u_rear_labeler.u_run_fifo.read_pointer[7]$_DFFE_PN0P_/Q
+      to u_rear_labeler.u_run_fifo.head[36]$_DFFE_PP_/D
+    hold/func/fast_1p32V_m40C: 0.058915 ns, u_correlator.g_lane[2].u_lane.read_address_1[2]$_DFF_PN0_/Q
+      to u_front_labeler.u_run_fifo.g_slot[142].slot_q[8]$_DFF_P_/SCD
+
+check-clocks, check-row-gaps, check-topmetal2, check-scan,
+check-bist-netlist and every floorplan target but utilization pass on this
+layout; the views were built and checked on the second run (every check
+passed, the abstract equal to release 2.0's list), not on this one. The
+picture runs/elbaite_dvm_routed_2_1.png is of this run. Not run on it: the
+sign-off groups beyond slack and electrical, and so the whole sign-off.

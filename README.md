@@ -11,6 +11,8 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
 ![Routed layout of release 2.0](runs/elbaite_dvm_routed.png)
 
+Release 2.1's layout, in work: [runs/elbaite_dvm_routed_2_1.png](runs/elbaite_dvm_routed_2_1.png).
+
 **Status: release 2.0 is the release of record, not signed off; release
 2.1 is in work.** Release 2.0 is a new layout of a smaller netlist with
 release 1.2's function, in release 1.2's die, core, pins and taps: 52.92%
@@ -32,8 +34,10 @@ buffers of 10, with a merge engine and a valve scheduler that are release
 The failing cases now pass, the bounds are derived in the specification
 (Run queue, Rear queue full), and a full layout of 0bef7c1 in release
 2.0's outline routed clean (run record `layout_9`). With the clock gates
-moved to their registers (ca64b77) the tree meets its skew target, and
-sign-off's slack check then misses one setup end by 0.193 ns. No design that keeps the 13 macros at their sizes fits the
+moved to their registers (ca64b77) and a setup ECO in the functional mode
+(c64600d), the head's scripts give a layout that meets every clock tree
+target and passes sign-off's slack and electrical checks (setup +0.224 ns,
+hold +0.059 ns). No design that keeps the 13 macros at their sizes fits the
 outline's 53.0% (specification, Run queue), and release 2.1 stands at
 73.69% at scan size, 77.3% at placement: utilization is open in
 `signoff/pending`. Release 2.1's whole sign-off has not been run.
@@ -87,8 +91,9 @@ run queues of 20 entries (377ff69), release 1.2's commit through a quiesce
 
 ## Release 2.1 in work
 
-Figures of the head's RTL and of its layout `layout_9` (commit 0bef7c1),
-from the runs named in each row; none is from a whole sign-off.
+Figures of the head's RTL and of its layout `layout_9` (the RTL of 0bef7c1,
+the scripts of 904e0a1 in its third run), from the runs named in each row;
+none is from a whole sign-off.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
@@ -96,7 +101,7 @@ from the runs named in each row; none is from a whole sign-off.
 | Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; a short line in both views at once while the table and the queue are full still loses objects (design review R21-1) | met for one view, open for both views at once |
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
 | Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
-| Layout | routed in release 2.0's abstract, every target met | 0 router and antenna violations; views pass, the abstract equal to release 2.0's; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass. First run: sign-off's slack passes (setup +0.160 ns, hold +0.026 ns), but core_clk skew 0.277 ns at the slow corner against 0.25 ns. With the gates by their registers (the head's scripts): skew 0.224 ns and every clock target met, hold +0.059 ns, but one setup end at -0.193 ns (u_bist to bank 0's collar) | routed, one setup end open |
+| Layout | routed in release 2.0's abstract, every target met | third run of `layout_9`, the head's scripts: 0 router and antenna violations; sign-off's slack passes (setup +0.224 ns func slow, hold +0.059 ns fast) and electrical passes; core_clk skew 0.224 ns and every clock tree target met; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass; the views of the second run pass, the abstract equal to release 2.0's | met but utilization |
 | Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone (no extra bench), with both overloads in merge and overflow; coverage 99.5% lines, 97.2% branches (sign-off's function checks on 71e4484's cases) | met |
 | Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1; on the first run of `layout_9` sign-off without drc, lvs and the function checks passed 19 checks (gatesim 24 of 24, IR drop 0.385% at 51.61 mW, 87,928 cells against the ceiling of 93,000), the slack and electrical checks passed apart, and the function checks passed in CI | open |
 
@@ -266,10 +271,6 @@ Open:
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
-- Release 2.1's layout from the head's scripts misses sign-off's setup on
-  one end by 0.193 ns (u_bist's expected code to bank 0's BIST collar, a
-  NOR2 driving 173 fF); its clock tree meets every target (run record
-  `layout_9`).
 - Both views in bypass at once with a short line in both (design review
   R21-1) still loses objects without a count; fusion's turns between the
   two bypass buffers are reached by no run of the bench.
