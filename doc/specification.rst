@@ -745,9 +745,12 @@ waits for front line r + SKEW_MAX with a skew spread of 12 and so holds the
 front table full. A short line in both views at the same time then closes
 246 objects in each view one a clock. The buffers would need 124 and 123
 entries, and with 10 entries 128 objects of each view are lost without a
-count (a scratch scene, not committed). One view closing one a clock after
-a late start while the other closes one every two clocks needs a quarter of
-the late start's closes more in each buffer. No buffer of a few entries
+count (scene both_short, which ``make check-known-misses`` plays and which
+fails). One view closing one a clock after a late start while the other
+closes one every two clocks needs a quarter of the late start's closes more
+in each buffer. Scene both_bypass starts both views late, two clocks apart,
+and holds at most 7 summaries in each buffer on the RTL, with fusion taking
+the two buffers in turn for about 500 clocks. No buffer of a few entries
 holds these streams. The short-line case would take about 124 entries a
 buffer, some 630,000 um2 at scan size in flip-flops alone, or a second path
 that decides two bypassed objects a clock. It is left open.

@@ -13,6 +13,8 @@ from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write
 from settings import Settings, class_mask
 from bypass_scene import rq_bypass
 from front_bypass_scene import front_bypass
+from both_bypass_scene import both_bypass
+from both_short_scene import both_short
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLEAR_MARGIN = 400     # clocks between a snapshot with clear and any counted event
@@ -676,7 +678,8 @@ def replay(name):
 # data run named here, for +test=NAME +case_root=DIR
 SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end),
            "rq_peak": ("sparse", rq_peak), "rq_bypass": ("sparse", rq_bypass),
-           "front_bypass": ("sparse", front_bypass)}
+           "front_bypass": ("sparse", front_bypass), "both_bypass": ("sparse", both_bypass),
+           "both_short": ("sparse", both_short)}
 SCRATCH.update({name: ("sparse", lambda name=name: replay(name)) for name in REPLAYS})
 
 

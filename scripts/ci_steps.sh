@@ -43,6 +43,8 @@ run cases_current bash -c 'rm -rf build/ci/cases && python3 model/make_cases.py 
 run rq_peak_current bash -c 'rm -rf build/ci/rq_peak && python3 model/make_cases.py --scratch rq_peak --out build/ci/rq_peak > /dev/null && diff -r -x README.rst build/ci/rq_peak tests/rq_peak'
 run rq_bypass_current bash -c 'rm -rf build/ci/rq_bypass && python3 model/make_cases.py --scratch rq_bypass --out build/ci/rq_bypass > /dev/null && diff -r -x README.rst build/ci/rq_bypass tests/rq_bypass'
 run front_bypass_current bash -c 'rm -rf build/ci/front_bypass && python3 model/make_cases.py --scratch front_bypass --out build/ci/front_bypass > /dev/null && diff -r -x README.rst build/ci/front_bypass tests/front_bypass'
+run both_bypass_current bash -c 'rm -rf build/ci/both_bypass && python3 model/make_cases.py --scratch both_bypass --out build/ci/both_bypass > /dev/null && diff -r -x README.rst build/ci/both_bypass tests/both_bypass'
+run both_short_current bash -c 'rm -rf build/ci/both_short && python3 model/make_cases.py --scratch both_short --out build/ci/both_short > /dev/null && diff -r -x README.rst build/ci/both_short tests/both_short'
 
 # FUNCTION, THEN LAYOUT
 # The function checks run alone on twelve threads. Beside the layout, sign-off's

@@ -102,6 +102,61 @@ module bypass_overflow_check #(
 
 endmodule
 
+// TURNS OF FUSION IN BYPASS OVERLOAD
+// While both bypass buffers hold a summary in overload, fusion takes them in
+// turn. Only the clocks in which fusion takes an object count, because
+// u_valve may hold fusion for a few clocks at a line start's readout.
+module bypass_turn_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       overload,
+  input logic       rear_valid,
+  input logic       rear_ready,
+  input logic       front_bypass,
+  input logic       front_ready,
+  input logic [3:0] rear_count,
+  input logic [3:0] front_count
+);
+
+  int rear_passed = 0;      // takes since the rear buffer's last, both holding a summary
+  int front_passed = 0;
+  int rear_turns = 0;
+  int front_turns = 0;
+  int misses = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !overload || !rear_valid || !front_bypass) begin
+      rear_passed = 0;
+      front_passed = 0;
+    end else if (rear_ready || front_ready) begin
+      if (rear_ready) begin
+        rear_turns++;
+        rear_passed = 0;
+        front_passed++;
+      end else begin
+        front_turns++;
+        front_passed = 0;
+        rear_passed++;
+      end
+      if (rear_passed > 1 || front_passed > 1)
+        misses++;
+      // At most one take passes a waiting buffer over, since taking in turn alternates them at every take
+      bypass_turn: assert (rear_passed <= 1 && front_passed <= 1)
+        else $error("BYPASS fusion: %s buffer passed over at %0d takes in a row while both bypass buffers hold a summary (rear %0d, front %0d)",
+                    rear_passed > 1 ? "rear queue" : "front table", rear_passed > 1 ? rear_passed : front_passed,
+                    rear_count, front_count);
+      if (misses == 1 && (rear_passed > 1 || front_passed > 1))
+        elbaite_dvm_tb.fail($sformatf("fusion passed over the %s bypass buffer twice while both held a summary",
+                                      rear_passed > 1 ? "rear queue" : "front table"));
+    end
+  end
+
+  final
+    $display("BYPASS fusion: %0d rear and %0d front turns while both bypass buffers held a summary, %0d missed",
+             rear_turns, front_turns, misses);
+
+endmodule
+
 bind dvm_labeler run_queue_widen_check #(
   .VIEW (VIEW)
 ) u_run_queue_check (
@@ -145,4 +200,16 @@ bind dvm_front_table bypass_overflow_check #(
   .occupancy   (12'((write_pointer.lap != retire_pointer.lap ? RING : 0)
                     + int'(write_pointer.address) * LANES + int'(write_pointer.bank)
                     - int'(retire_pointer.address) * LANES - int'(retire_pointer.bank)))
+);
+
+bind elbaite_dvm bypass_turn_check u_bypass_turn_check (
+  .clk          (core_clk),
+  .rst_n        (rst_n),
+  .overload     (overload),
+  .rear_valid   (u_fusion.rear_valid),
+  .rear_ready   (u_fusion.rear_ready),
+  .front_bypass (u_fusion.front_bypass),
+  .front_ready  (u_fusion.front_ready),
+  .rear_count   (4'(u_rear_queue.u_bypass_fifo.count)),
+  .front_count  (4'(u_front_table.u_bypass_fifo.count))
 );
