@@ -45,8 +45,9 @@ RUN_QUEUE_BUILD ?= build/run_queue
 RUN_QUEUE_SCENES := run_queue run_queue_end
 RUN_QUEUE_CASES := seed2_front_295 seed2_rear_87 seed5_rear_287 seed5_rear_494 seed5_rear_601
 # The rear-only and front-only bursts of tests/rq_bypass and tests/front_bypass,
-# which overflow release 2.0's bypass buffers
-BYPASS_CASES := rq_bypass front_bypass
+# which overflow release 2.0's bypass buffers, and tests/both_bypass, where
+# fusion takes the two buffers in turn
+BYPASS_CASES := rq_bypass front_bypass both_bypass
 
 check-run-queue:
 	rm -rf $(RUN_QUEUE_BUILD) && mkdir -p $(RUN_QUEUE_BUILD)
@@ -72,6 +73,36 @@ check-run-queue:
 	  { test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed="$$failed $$run"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "RUN QUEUE PASS"; else echo "RUN QUEUE FAIL in$$failed"; exit 1; fi
+
+# Scenes of function that the RTL does not yet meet (specification, Rear queue
+# full): tests/both_short loses objects of both views. Each is generated
+# again, must equal its committed case and is played as in check-run-queue.
+# The target fails while any scene fails, and is kept out of check-run-queue
+# and CI until the RTL meets it.
+KNOWN_MISSES_BUILD ?= build/known_misses
+KNOWN_MISSES := both_short
+
+.PHONY: check-known-misses
+check-known-misses:
+	rm -rf $(KNOWN_MISSES_BUILD) && mkdir -p $(KNOWN_MISSES_BUILD)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_SOURCES) $(SOURCE_ROOT)tb/elbaite_dvm_tb.sv $(RTL_CHECKS) > $(KNOWN_MISSES_BUILD)/files.f
+	failed=""; \
+	for run in $(KNOWN_MISSES); do \
+	  python3 $(SOURCE_ROOT)model/make_cases.py --scratch $$run --out $(KNOWN_MISSES_BUILD)/$$run > $(KNOWN_MISSES_BUILD)/$$run.cases.log 2>&1 \
+	    || { echo "$$run: no cases"; failed="$$failed $$run"; continue; }; \
+	  diff -r -x README.rst $(KNOWN_MISSES_BUILD)/$$run $(SOURCE_ROOT)tests/$$run > $(KNOWN_MISSES_BUILD)/$$run.diff 2>&1 \
+	    || { echo "$$run: the committed case differs from the model's, see $(KNOWN_MISSES_BUILD)/$$run.diff"; failed="$$failed $$run"; }; \
+	  poppy sim -f $(KNOWN_MISSES_BUILD)/files.f --top elbaite_dvm_tb --seed 1 --threads 2 --build-threads 2 \
+	    +test=sparse +seed=1 +period_ns=7.352 +case_root=$(SOURCE_ROOT)tests/$$run > $(KNOWN_MISSES_BUILD)/$$run.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(KNOWN_MISSES_BUILD)/$$run.log | tail -1); \
+	  echo "$$run:"; \
+	  grep -E '^ERROR: .*(RUN QUEUE|BYPASS) ' $(KNOWN_MISSES_BUILD)/$$run.log | sed 's/^ERROR: [^ ]* /  assertion: /' | head -4; \
+	  grep -E '^(RUN QUEUE|BYPASS) ' $(KNOWN_MISSES_BUILD)/$$run.log | sed 's/^/  /'; \
+	  grep -E '^BENCH FAIL' $(KNOWN_MISSES_BUILD)/$$run.log | head -8 | sed 's/^/  /'; \
+	  echo "  simulator exit $$status, $${verdict:-no verdict}"; \
+	  { test $$status -eq 0 && test "$$verdict" = "BENCH PASS"; } || failed="$$failed $$run"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "KNOWN MISSES PASS"; else echo "KNOWN MISSES FAIL in$$failed"; exit 1; fi
 
 # Patterns of the committed cases: the comparison's seeds 2 (zero start) and
 # 5 (random start), run with the labelers' run dump, and the lines around
