@@ -470,7 +470,7 @@ r21_run_queue_bound).
        full), and a short line in both views at the same time: 246 closes
        a view one a clock, two objects a clock against fusion's one. With
        10 entries 128 objects of each view are lost without a count
-       (scratch scene).
+       (scene both_short, kept failing in ``make check-known-misses``).
      - None yet: about 124 entries a buffer (some 630,000 um2 at scan
        size), or a second path that decides two bypassed objects a clock.
      -

@@ -925,10 +925,22 @@ Function kept
   not committed.
 * The twelve runs pass unchanged on release 2.1's RTL.
 
-Not done: no formal proof of either bound (the specification says why), no
-gate-level run of the new cases, and the both-views bypass stream that the
-specification leaves open was run only as a scratch scene, in which 128
-objects of each view are lost.
+* tests/both_bypass: the rear queue and the front table full together,
+  and 256 bypassed rejects in each view from late line starts, two clocks
+  apart. Fusion takes the two buffers in turn (254 rear and 253 front takes
+  while both held a summary), and each buffer holds at most 7 summaries.
+  The run-queue bind file fails a run in which fusion passes over one
+  buffer at two takes in a row in overload. Scratch copies of fusion that
+  always took the rear buffer first, or the front one, failed the scene
+  (turn check, then a buffer overflow at 12 and 13 summaries); in a variant
+  of the scene with lines of full length the turn check alone failed them.
+* tests/both_short: the both-views short line that the specification
+  leaves open (Rear queue full, design review R21-1). It loses 128 objects
+  of each view on release 2.1's RTL and is kept as a failing scene, played
+  by ``make check-known-misses`` and not by CI.
+
+Not done: no formal proof of either bound (the specification says why), and
+no gate-level run of the new cases.
 
 RQ_PEAK in the sparse run
 -------------------------
@@ -1035,13 +1047,14 @@ without them, and the counts below are those.
      - merge, overflow
      - pass, not reached
 
-The turns of fusion are not reached by the bench. They need both bypass
-buffers to hold a summary at once, so the front table and the rear queue
-must be full together. While a rear head waits, only front entries from
-its window's first line on are held, and 1,024 of them with a burst after
-them need a skew spread of at least four lines. overflow holds the queue and
-the table full at different times, with a spread of one line, and a scene
-for the turns would need settings of its own and about ten more lines.
+The turns of fusion are not reached by the twelve runs. They need both
+bypass buffers to hold a summary at once, so the front table and the rear
+queue must be full together. While a rear head waits, only front entries
+from its window's first line on are held, and 1,024 of them with a burst
+after them need a skew spread of at least four lines. overflow holds the
+queue and the table full at different times, with a spread of one line.
+The scene both_bypass, with settings of its own, reaches them in ``make
+check-run-queue`` (above), which sign-off's mutant check does not run.
 
 Mutation survivors of release 2.1
 ---------------------------------
