@@ -471,10 +471,14 @@ r21_run_queue_bound).
        a view one a clock, two objects a clock against fusion's one. With
        10 entries 128 objects of each view are lost without a count
        (scene both_short, kept failing in ``make check-known-misses``).
-     - None yet: about 124 entries a buffer (some 630,000 um2 at scan
-       size), or a second path that decides two bypassed objects a clock.
-     -
-     - listed as a known weakness (specification, Rear queue full)
+     - Measured, not made (run record r21_both_views_bypass): A, a second
+       decision path for the front buffer in overload and two held wheel
+       masks in u_valve, holds both_short; B, buffers of 124 entries, holds
+       it too.
+     - +36,794 (A, 74.44%); +705,491 (B, 88.15%)
+     - listed as a known weakness of release 2.1 (specification, Rear
+       queue full). A acts in overload only, but changes what the release
+       to wheel write bound measures there.
 
 The outline's 53.0% and a function that holds every legal stream cannot
 both be met with the 13 macros at their sizes. Release 2.1 keeps the

@@ -44,6 +44,8 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `run_queue_bound`_ 128   placement       n/a       n/a       n/a             n/a       n/a    2,203,741     66.4%
 `run_queue_bound`_ 148   placement       n/a       n/a       n/a             n/a       n/a    2,333,051     69.1%
 `run_queue_bound`_ 260   placement       n/a       n/a       n/a             n/a       n/a    3,012,046     83.0%
+`both_views_bypass`_ A   floorplan       n/a       n/a       n/a             n/a       n/a    2,595,759     74.4%
+`both_views_bypass`_ B   floorplan       n/a       n/a       n/a             n/a       n/a    3,264,456     88.2%
 =======================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -64,6 +66,9 @@ there). The rows of
 ``run_queue_bound`` are release 2.0's RTL with run queues of
 128, 148 and 260 entries, through placement only; their area is the
 netlist's at scan size and their utilization counts it with the macros.
+The rows of ``both_views_bypass`` are release 2.1's RTL with the two
+candidates for the both-views bypass loss, through the floorplan's outline
+report only, with the same figures.
 
 Records of function runs without a layout: run_queue_cases (the replayed
 run queue cases on release 2.0's RTL) and rtl_check_reject.
@@ -93,3 +98,4 @@ run queue cases on release 2.0's RTL) and rtl_check_reject.
 .. _signoff_release_2_0: signoff_release_2_0.rst
 .. _run_queue_bound: r21_run_queue_bound.rst
 .. _layout_9: layout_9.rst
+.. _both_views_bypass: r21_both_views_bypass.rst
