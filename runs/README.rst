@@ -41,6 +41,7 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `layout_8`_ release      GDS             +0.37     0.00      +0.07 (+0.089)  1         0      1,795,717     58.0%
 `signoff_release_2_0`_   sign-off        (+1.030)  0.00      (+0.089)        1         1      1,795,717     58.0%
 `layout_9`_              GDS             +0.14     0.00      +0.07 (+0.026)  550       0      2,998,095     73.7%
+`signoff_2_1_first`_     sign-off        (+0.224)  0.00      (+0.059)        550       5      3,006,080     82.9%
 `run_queue_bound`_ 128   placement       n/a       n/a       n/a             n/a       n/a    2,203,741     66.4%
 `run_queue_bound`_ 148   placement       n/a       n/a       n/a             n/a       n/a    2,333,051     69.1%
 `run_queue_bound`_ 260   placement       n/a       n/a       n/a             n/a       n/a    3,012,046     83.0%
@@ -59,6 +60,9 @@ the outline report. ``layout_8`` first is the netlist with run queues of 16
 entries, LEF R the same with the hold ECO on the LEF's resistance, and
 release the release netlist on the floorplan with both accumulators 35 um
 from the core edge.
+``signoff_2_1_first`` is the whole sign-off of 3296ea8, the third run of
+``layout_9``; its DRC count is the five rules that failed, its utilization
+sign-off's cell area and the macros over the core.
 ``layout_9`` is the RTL of 0bef7c1 (release 2.1 in work); its area is the
 flow's final report's cell area, its utilization the outline report's at
 scan size, and its bracketed hold sign-off's slack check (setup +0.160 ns
@@ -99,3 +103,4 @@ run queue cases on release 2.0's RTL) and rtl_check_reject.
 .. _run_queue_bound: r21_run_queue_bound.rst
 .. _layout_9: layout_9.rst
 .. _both_views_bypass: r21_both_views_bypass.rst
+.. _signoff_2_1_first: signoff_2_1_first.rst
