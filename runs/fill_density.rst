@@ -63,3 +63,29 @@ threads) then found only TM2.c::
 so the global rules M2.j and M3.j and every 800 um window rule pass. The
 final report's slow-corner setup slack moved from +0.37 to +0.36 ns and the
 fast-corner hold slack stayed at +0.05 ns.
+
+Sizes in small steps (release 2.1)
+----------------------------------
+
+Release 2.1's netlist fills 77% of the rows at placement, and the fill of
+its first layout left Metal2, Metal3 and Metal4 at 31.7%, 32.2% and 34.0%,
+under the kit's 35% (run record signoff_2_1_first). Its open areas are the
+narrow channels between wires, and the flow's fill places only the sizes it
+is given. The fill now uses every pair of 14 sizes from 1 to 5 um (5, 4.5,
+4, 3.5, 3, 2.75, 2.5, 2.25, 2, 1.8, 1.6, 1.4, 1.2 and 1), 196 rectangles
+from the largest area down, on Metal2 to Metal4, 0.42 um from other metal
+as the kit's MFil.c allows and 0.6 um apart. On the same routed layout the
+finish stage alone then gave, by a KLayout script that merges each layer
+over the die and that read the deck's figures to 0.01% on the first
+layout:
+
+=========  ===========  ===========  ===========
+Layer      First fill   81 shapes    196 shapes
+=========  ===========  ===========  ===========
+Metal2     31.65%       34.32%       35.26%
+Metal3     32.17%       34.89%       35.55%
+Metal4     33.99%       42.04%       42.95%
+=========  ===========  ===========  ===========
+
+The flow's final setup slack fell from +0.18 to +0.07 ns with the denser
+fill. Neither the kit's decks nor sign-off have been run on this fill yet.
