@@ -1560,19 +1560,22 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - Item
      - Plan
      - RTL freeze
      - Release 1.1 netlist
      - Release 2.0 netlist
+     - Release 2.1 netlist
    * - Standard cells at scan size
      - 0.89 mm2 (about 30,000 cells)
      - 1.550 mm2
      - 1.635 mm2 (66,319 cells)
      - 1.545 mm2 (59,651 cells)
+     - 2.559 mm2 (93,784 cells)
    * - Macros (nine 256x64, four 256x32)
+     - 1.037 mm2
      - 1.037 mm2
      - 1.037 mm2
      - 1.037 mm2
@@ -1582,16 +1585,22 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
      - 2.794 x 1.746 mm (4.879 mm2), frozen
      - the frozen core
      - the frozen core
+     - the frozen core
    * - Utilization
      - 53%
      - 53.0%
      - 54.76%
      - 52.92%
+     - 73.69%
 
 The RTL freeze column follows from the frozen core at 53%. The release
 columns are the floorplan script's outline report in the release sign-offs
-(run records signoff_release and signoff_release_2_0). Placement of those
-netlists reads 57.0% and 55.1% in ``make check-floorplan``. Release 1.2
+(run records signoff_release and signoff_release_2_0) and, for release
+2.1, the outline report of its first whole sign-off (signoff_2_1_first).
+Placement of those netlists reads 57.0%, 55.1% and 77.3% in ``make
+check-floorplan``. Release 2.1's run queues hold every legal stream, and no
+design that keeps the 13 macros at their sizes does so within 53% (Run
+queue). Release 1.2
 kept release 1.1's layout. Release 2.0 recovers the area that the run
 queues added after RTL freeze (run record r02_area_recovery). The die adds
 21 sites and 3 rows on each side (2,814.24 x 1,769.04 um). Every figure

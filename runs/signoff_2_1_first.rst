@@ -82,25 +82,35 @@ its density was read with the same script. None was signed off.
   1.5 x 5, 1 x 5, 1 x 3 and 1 x 2 um in both orientations before the
   smaller squares on all three. Metal4 rose to 39.7% (fill 0.76 to 1.05
   mm2), Metal2 and Metal3 only to 32.2% and 32.8%. Sign-off's drc alone
-  (``signoff run --only drc``) was started on this GDS; its result is in
-  the section below.
+  (``signoff run --only drc``) on this GDS read the same in its density
+  deck (32.22%, 32.78%, 39.73%) and was stopped for the last trial.
 * A second fill in KLayout over what the flow left, with the kit's 0.6 um
   between fill shapes and 0.42 um to other metal, the die's edge strip
   included: Metal2 33.3%, Metal3 33.7%. A KLayout fill from scratch, the
   free area cut into slabs along the preferred direction with an origin
   for each, gave less than the flow's (Metal2 28.8%).
+* Fill squares and rectangles of every pair of 14 sizes from 1 to 5 um
+  (5, 4.5, 4, 3.5, 3, 2.75, 2.5, 2.25, 2, 1.8, 1.6, 1.4, 1.2 and 1), 196
+  shapes from the largest area down, on Metal2 to Metal4, 0.42 um from
+  other metal as the kit allows (l21j, finish stage only, 3 minutes): Metal2
+  35.26%, Metal3 35.55%, Metal4 42.95%. With 81 shapes of 9 sizes (l21i) they
+  read 34.32%, 34.89% and 42.04%. The flow's fill fits only the sizes it is
+  given into each open area, so sizes in small steps fill the narrow
+  channels. The flow's final setup slack fell from +0.18 to +0.07 ns with
+  the denser fill. See Fill of the next layout below.
 * The global router's adjustments on Metal2 and Metal3 raised from 0.35
   and 0.3 to 0.55 and 0.5 (l21h, the whole layout again, 8 minutes), so
   that fewer wires cut Metal2 and Metal3 into strips: Metal2 32.1%,
   Metal3 32.5%, with the flow's final setup slack at -0.07 ns. Withdrawn.
 
-Fill alone cannot bring Metal2 and Metal3 to 35% at this cell density.
-In a 60 um window of the core at (900, 600) um (picture
-signoff_2_1_metal2.png: Metal2 wires blue, fill red, Metal1 grey) the
-upright Metal2 wires stand a few um apart all over the rows, and the fill
-finds room for few shapes, most of them the smallest. The layout needs more drawn metal on those two layers, for example
-supply straps on Metal2 and Metal3 joined to the rails, which the power
-grid does not have. That changes the power grid, and was not tried.
+The flow's fill with its first sizes cannot bring Metal2 and Metal3 to
+35% at this cell density. In a 60 um window of the core at (900, 600) um
+(picture signoff_2_1_metal2.png: Metal2 wires blue, fill red, Metal1 grey)
+the upright Metal2 wires stand a few um apart all over the rows, and the
+fill finds room for few shapes, most of them the smallest. Fill in many
+sizes (l21j) brings both over 35%, with little margin (0.26 and 0.55
+points). Supply straps on Metal2 and Metal3 would add drawn metal, but
+they change the power grid and were not tried.
 
 Antenna, stricter deck
 ----------------------

@@ -31,16 +31,22 @@ buffers and lost objects without a count (R20-2). The head holds its RTL
 (commits a388b1c and e871bc0): run queues of 150 entries and bypass
 buffers of 10, with a merge engine and a valve scheduler that are release
 2.0's until the point where release 2.0 failed, and faster from there on.
-The failing cases now pass, the bounds are derived in the specification
-(Run queue, Rear queue full), and a full layout of 0bef7c1 in release
-2.0's outline routed clean (run record `layout_9`). With the clock gates
-moved to their registers (ca64b77) and a setup ECO in the functional mode
-(c64600d), the head's scripts give a layout that meets every clock tree
-target and passes sign-off's slack and electrical checks (setup +0.224 ns,
-hold +0.059 ns). No design that keeps the 13 macros at their sizes fits the
-outline's 53.0% (specification, Run queue), and release 2.1 stands at
+The failing cases now pass, and the bounds are derived in the
+specification (Run queue, Rear queue full). The whole sign-off of the
+layout of commit 3296ea8 (run record `signoff_2_1_first`) passed 28
+checks, among them mutants (26 of 30 by the design's own bench), slack
+(setup +0.224 ns, hold +0.059 ns), LVS, IR drop and gate simulation, and
+every own check but utilization passed; it ended SIGNOFF FAIL on drc,
+because the global density of Metal2, Metal3 and Metal4 fell under the
+kit's 35% (31.7%, 32.2%, 34.0%) with one Metal4 window, beside TM2.c. At
+77% of the rows in cells the flow's fill found too few open areas.
+The head's fill (flow/fill.json, shapes in 14 sizes from 1 to 5 um, 0.42
+um from other metal) reached 35.26%, 35.55% and 42.95% on the same layout
+(run record `signoff_2_1_first`, trial l21j); the head's layout has not
+been signed off with it. No design that keeps the 13 macros at their sizes
+fits the outline's 53.0% (specification, Run queue), and release 2.1 stands at
 73.69% at scan size, 77.3% at placement: utilization is open in
-`signoff/pending`. Release 2.1's whole sign-off has not been run.
+`signoff/pending`. Release 2.1 is not declared.
 
 ## Releases
 
@@ -91,19 +97,23 @@ run queues of 20 entries (377ff69), release 1.2's commit through a quiesce
 
 ## Release 2.1 in work
 
-Figures of the head's RTL and of its layout `layout_9` (the RTL of 0bef7c1,
-the scripts of 904e0a1 in its third run), from the runs named in each row;
-none is from a whole sign-off.
+Figures of the head's RTL and of its layout, from the whole sign-off of
+3296ea8 (run record `signoff_2_1_first`, the layout of `layout_9`'s third
+run) unless a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL, not signed off |
-| Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; a short line in both views at once while the table and the queue are full still loses objects (design review R21-1) | met for one view, open for both views at once |
+| Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL |
+| Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; both_bypass passes with fusion taking the two buffers in turn (at most 7 of 10); both_short, a short line in both views at once while the table and the queue are full, loses 128 objects of each view (design review R21-1, `make check-known-misses`) | met for one view, open for both views at once |
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
-| Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
-| Layout | routed in release 2.0's abstract, every target met | third run of `layout_9`, the head's scripts: 0 router and antenna violations; sign-off's slack passes (setup +0.224 ns func slow, hold +0.059 ns fast) and electrical passes; core_clk skew 0.224 ns and every clock tree target met; row gaps, TopMetal2, scan shift and BIST on the routed netlist pass; the views of the second run pass, the abstract equal to release 2.0's | met but utilization |
-| Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone (no extra bench), with both overloads in merge and overflow; coverage 99.5% lines, 97.2% branches (sign-off's function checks on 71e4484's cases) | met |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | not run on release 2.1; on the first run of `layout_9` sign-off without drc, lvs and the function checks passed 19 checks (gatesim 24 of 24, IR drop 0.385% at 51.61 mW, 87,928 cells against the ceiling of 93,000), the slack and electrical checks passed apart, and the function checks passed in CI | open |
+| Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, 82.9% after the tree, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
+| Setup and hold, every mode and corner | >= 0 | setup +0.224 ns (func, slow; release 2.0 +1.030 ns), hold +0.059 ns (every mode, fast; release 2.0 +0.089 ns) | met |
+| DRC on the final GDS with fill | clean, no waiver | Metal2, Metal3 and Metal4 global density 31.7%, 32.2%, 34.0% against 35%, one Metal4 800 um window under 25%, and TM2.c; every other rule passes. The head's fill reaches 35.26%, 35.55% and 42.95% on the same layout (trial l21j, not signed off) | not met |
+| LVS, antenna, IR drop | clean; IR <= 1.6% | LVS and antenna clean, the stricter antenna deck finds no marker, IR drop 0.383% (VSS) at 51.60 mW | met |
+| Clock tree, scan, BIST, row gaps | as release 2.0 | core_clk skew 0.224 ns, insertion 2.374 ns, macro advance 1.036 ns; eight chains of 3,756 and 3,757 flops shift on the routed netlist; BIST passes on the routed netlist; no row gap empty | met |
+| Views | abstract equal to release 2.0's | every view and check passes; 276 pins, 284 port rectangles, five taps a rail, the same size | met |
+| Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone; coverage 99.49% lines, 97.20% branches | met |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF FAIL on drc (density), 28 checks passed, 114 minutes; own checks 12 passed, utilization open | not met |
 
 ## Targets and measured results of release 2.0
 
@@ -220,8 +230,11 @@ Closed:
   mutants on the head's RTL (sign-off's function checks, with no extra
   bench); check-no-x and the reset sweep pass unchanged (the sweep in
   1,805 s). `make release-2.0` rebuilds release 2.0's DEF byte for byte.
-  CI (`make ci`) on a clean clone of 2adb0d0 with an empty HOME: 11 passed,
-  0 failed, utilization open, in 27 minutes.
+  The scene both_bypass reaches fusion's turns between the two bypass
+  buffers, and a check fails a run that passes over a buffer twice.
+  The whole sign-off of the layout of 3296ea8 passed every check but
+  drc, and every own check but utilization (run record
+  `signoff_2_1_first`).
 - Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
   and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
   regenerate unchanged, and the tree matches the specification's lock.
@@ -264,16 +277,24 @@ Open:
   `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off.
-- Release 2.1 (head) is not signed off: its whole sign-off has not been
-  run. Its RTL, bounds, cases and a routed layout are in place (section
-  Release 2.1 in work).
+- Release 2.1 (head) is not declared. Its whole sign-off of 3296ea8 failed
+  on drc: the global density of Metal2, Metal3 and Metal4 under 35% and a
+  Metal4 window under 25%, at 77% of the rows in cells (run record
+  `signoff_2_1_first`).
+  The head's fill in 14 sizes reaches 35.26%, 35.55% and 42.95% on that
+  layout in a trial, with 0.26 points of margin on Metal2; the next whole
+  sign-off is to judge it.
 - Utilization: 73.69% at scan size and 77.3% at placement against the
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
 - Both views in bypass at once with a short line in both (design review
-  R21-1) still loses objects without a count; fusion's turns between the
-  two bypass buffers are reached by no run of the bench.
+  R21-1) still loses 128 objects of each view without a count; scene
+  both_short fails (`make check-known-misses`, not in CI). Two designs that
+  hold it were measured at synthesis and not made (run record
+  `r21_both_views_bypass`: a second decision path with held wheel masks,
+  +36,794 um2; buffers of 124 entries, +705,491 um2). Fusion's turns are
+  reached by both_bypass, not by the twelve runs.
 - The run queue's and the bypass buffers' bounds rest on derivations and
   runs; no formal proof was made. The own bench's RQ_PEAK check in sparse
   depends on release timing that the specification does not bound.
@@ -288,9 +309,9 @@ Open:
   sweep runs on the RTL only; the bench takes over sign-off's 40 s; no run
   checks front-only retirement while the rear queue drains.
 
-The figures of release 2.1 in work are from the runs that its section
-names, on commits a388b1c to 71e4484 and the layout of 0bef7c1 (run record
-`layout_9`). The other figures above are from the whole sign-off of commit
+The figures of release 2.1 in work are from the whole sign-off of commit
+3296ea8 (run record `signoff_2_1_first`) and the runs that its section
+names. The other figures above are from the whole sign-off of commit
 6ed40c2 (run record `signoff_release_2_0`); release
 1.2's are in run record `signoff_release_1_2` (commit 96b53d7) and
 release 1.1's in `signoff_release` (commit c6325a7).
