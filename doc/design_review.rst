@@ -483,3 +483,31 @@ r21_run_queue_bound).
 The outline's 53.0% and a function that holds every legal stream cannot
 both be met with the 13 macros at their sizes. Release 2.1 keeps the
 function and the macros, so its utilization stands as an open item.
+
+The whole sign-off of 3296ea8, the layout of the R20-1 and R20-2 changes,
+passed every check but drc (run record signoff_2_1_first). The cases of
+both faults pass there and in the own checks, so R20-1 and R20-2 are
+removed in the RTL; they stay open for the block until a release of
+record holds the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 30 13 20
+
+   * - ID
+     - Cause
+     - Change
+     - Expected um2 at scan size
+     - Function elsewhere
+   * - R21-2
+     - At 77% of the rows in cells the wires and via landings leave only
+       narrow channels on Metal2 and Metal3, and the flow's fill in five
+       sizes left Metal2 to Metal4 at 31.7%, 32.2% and 34.0% against the
+       kit's global 35%, with one Metal4 window under 25%.
+     - Made (23f4a7e): fill in every pair of 14 sizes from 1 to 5 um, 0.42
+       um from other metal, on Metal2 to Metal4: 35.26%, 35.55% and 42.95%
+       on the same layout. Not yet judged by sign-off. Supply straps on
+       Metal2 and Metal3 are the next step if the margin does not hold.
+     - none (fill only)
+     - none; the flow's setup slack falls by 0.11 ns with the denser fill
+
