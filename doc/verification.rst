@@ -1068,8 +1068,10 @@ in merge the reader of line 23's 256 labeled rows does so during line 24.
 Line coverage is 99.5% (1,747 of 1,756) and branch coverage 97.2% (695 of
 715), against 99.2% and 95.5% before. The twelve runs took 97 and 106 s in
 all in two bench checks on a loaded machine, against 102 s with the previous
-cases, so the six lines of merge (about 2 s) are within the spread. The
-survivors are listed below.
+cases, so the six lines of merge (about 2 s) are within the spread. The whole
+sign-off of 3296ea8 (run record signoff_2_1_first) drew the same: 26 of 30
+and 19 of 20 with these survivors, coverage 99.49% and 97.20%, bench 105 s.
+The survivors are listed below.
 
 .. list-table::
    :header-rows: 1
