@@ -71,7 +71,7 @@ Release 2.1's netlist fills 77% of the rows at placement, and the fill of
 its first layout left Metal2, Metal3 and Metal4 at 31.7%, 32.2% and 34.0%,
 under the kit's 35% (run record signoff_2_1_first). Its open areas are the
 narrow channels between wires, and the flow's fill places only the sizes it
-is given. The fill now uses every pair of 14 sizes from 1 to 5 um (5, 4.5,
+is given. A trial used every pair of 14 sizes from 1 to 5 um (5, 4.5,
 4, 3.5, 3, 2.75, 2.5, 2.25, 2, 1.8, 1.6, 1.4, 1.2 and 1), 196 rectangles
 from the largest area down, on Metal2 to Metal4, 0.42 um from other metal
 as the kit's MFil.c allows and 0.6 um apart. On the same routed layout the
@@ -88,4 +88,22 @@ Metal4     33.99%       42.04%       42.95%
 =========  ===========  ===========  ===========
 
 The flow's final setup slack fell from +0.18 to +0.07 ns with the denser
-fill. Neither the kit's decks nor sign-off have been run on this fill yet.
+fill, and sign-off's slack check on the trial (``signoff run --only
+slack,electrical``, 13 minutes) failed one end by 0.193 ns::
+
+    fail setup/func/slow_1p08V_125C: -0.19346 ns (at least 0),
+      u_bist.bist_expect_code[0]$_DFF_PN0_/Q to u_front_table.u_bank_0.u_collar.fail$_DFFE_PN0P_/D
+
+On that path a sg13g2_nor2_1 (_098359_) drives 173 fF with a slew of
+2.2 ns, 1.69 ns of delay: the fill now runs 0.42 um beside a long wire
+through open rows, and sign-off's extraction counts its coupling. The same
+end had +0.945 ns or more with the first fill, and every other path moved
+by a few ps. The setup ECO extracts before the fill, so it cannot see this.
+With 0.45 um to other metal Metal2 reached only 34.86%, and with 23 sizes
+and 0.5 um 34.17%.
+
+The fill was withdrawn from the flow (flow/fill.json keeps the first
+fill), because the layout it gives misses setup. The next layout needs
+both the fill in many sizes and a setup repair that sees the fill, for
+example an ECO after the fill that removes the fill round the cells it
+changes and fills again. The kit's decks were not run on the trial.
