@@ -504,10 +504,13 @@ record holds the change.
        narrow channels on Metal2 and Metal3, and the flow's fill in five
        sizes left Metal2 to Metal4 at 31.7%, 32.2% and 34.0% against the
        kit's global 35%, with one Metal4 window under 25%.
-     - Made (23f4a7e): fill in every pair of 14 sizes from 1 to 5 um, 0.42
-       um from other metal, on Metal2 to Metal4: 35.26%, 35.55% and 42.95%
-       on the same layout. Not yet judged by sign-off. Supply straps on
-       Metal2 and Metal3 are the next step if the margin does not hold.
+     - Tried, not made (run record fill_density): fill in every pair of 14
+       sizes from 1 to 5 um, 0.42 um from other metal, on Metal2 to
+       Metal4: 35.26%, 35.55% and 42.95% on the same layout, but one BIST
+       path then missed setup by 0.193 ns, since the setup ECO extracts
+       before the fill. Next: that fill with a setup repair after it.
+       Supply straps on Metal2 and Metal3 if the margin of 0.26 points on
+       Metal2 does not hold.
      - none (fill only)
-     - none; the flow's setup slack falls by 0.11 ns with the denser fill
+     - none; timing changes only through the fill's coupling
 

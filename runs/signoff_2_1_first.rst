@@ -96,8 +96,9 @@ its density was read with the same script. None was signed off.
   35.26%, Metal3 35.55%, Metal4 42.95%. With 81 shapes of 9 sizes (l21i) they
   read 34.32%, 34.89% and 42.04%. The flow's fill fits only the sizes it is
   given into each open area, so sizes in small steps fill the narrow
-  channels. The flow's final setup slack fell from +0.18 to +0.07 ns with
-  the denser fill. See Fill of the next layout below.
+  channels. Sign-off's slack check on this layout then failed one BIST
+  path by 0.193 ns, a long wire that the denser fill runs beside, so the
+  fill was not kept (run record fill_density).
 * The global router's adjustments on Metal2 and Metal3 raised from 0.35
   and 0.3 to 0.55 and 0.5 (l21h, the whole layout again, 8 minutes), so
   that fewer wires cut Metal2 and Metal3 into strips: Metal2 32.1%,
@@ -109,8 +110,9 @@ The flow's fill with its first sizes cannot bring Metal2 and Metal3 to
 the upright Metal2 wires stand a few um apart all over the rows, and the
 fill finds room for few shapes, most of them the smallest. Fill in many
 sizes (l21j) brings both over 35%, with little margin (0.26 and 0.55
-points). Supply straps on Metal2 and Metal3 would add drawn metal, but
-they change the power grid and were not tried.
+points), and needs a setup repair that sees it. Supply straps on Metal2
+and Metal3 would add drawn metal, but they change the power grid and were
+not tried.
 
 Antenna, stricter deck
 ----------------------

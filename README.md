@@ -40,10 +40,10 @@ every own check but utilization passed; it ended SIGNOFF FAIL on drc,
 because the global density of Metal2, Metal3 and Metal4 fell under the
 kit's 35% (31.7%, 32.2%, 34.0%) with one Metal4 window, beside TM2.c. At
 77% of the rows in cells the flow's fill found too few open areas.
-The head's fill (flow/fill.json, shapes in 14 sizes from 1 to 5 um, 0.42
-um from other metal) reached 35.26%, 35.55% and 42.95% on the same layout
-(run record `signoff_2_1_first`, trial l21j); the head's layout has not
-been signed off with it. No design that keeps the 13 macros at their sizes
+A fill in 14 sizes from 1 to 5 um brought the same layout to 35.26%,
+35.55% and 42.95%, but sign-off's slack check then failed a BIST path by
+0.193 ns, whose long wire the denser fill runs beside; the flow keeps the
+first fill until a setup repair sees the fill (run record `fill_density`). No design that keeps the 13 macros at their sizes
 fits the outline's 53.0% (specification, Run queue), and release 2.1 stands at
 73.69% at scan size, 77.3% at placement: utilization is open in
 `signoff/pending`. Release 2.1 is not declared.
@@ -108,7 +108,7 @@ run) unless a row names another run.
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
 | Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, 82.9% after the tree, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
 | Setup and hold, every mode and corner | >= 0 | setup +0.224 ns (func, slow; release 2.0 +1.030 ns), hold +0.059 ns (every mode, fast; release 2.0 +0.089 ns) | met |
-| DRC on the final GDS with fill | clean, no waiver | Metal2, Metal3 and Metal4 global density 31.7%, 32.2%, 34.0% against 35%, one Metal4 800 um window under 25%, and TM2.c; every other rule passes. The head's fill reaches 35.26%, 35.55% and 42.95% on the same layout (trial l21j, not signed off) | not met |
+| DRC on the final GDS with fill | clean, no waiver | Metal2, Metal3 and Metal4 global density 31.7%, 32.2%, 34.0% against 35%, one Metal4 800 um window under 25%, and TM2.c; every other rule passes. A fill in 14 sizes reached 35.26%, 35.55% and 42.95% in a trial but missed setup by 0.193 ns on one BIST path, and was withdrawn (run record `fill_density`) | not met |
 | LVS, antenna, IR drop | clean; IR <= 1.6% | LVS and antenna clean, the stricter antenna deck finds no marker, IR drop 0.383% (VSS) at 51.60 mW | met |
 | Clock tree, scan, BIST, row gaps | as release 2.0 | core_clk skew 0.224 ns, insertion 2.374 ns, macro advance 1.036 ns; eight chains of 3,756 and 3,757 flops shift on the routed netlist; BIST passes on the routed netlist; no row gap empty | met |
 | Views | abstract equal to release 2.0's | every view and check passes; 276 pins, 284 port rectangles, five taps a rail, the same size | met |
@@ -281,9 +281,10 @@ Open:
   on drc: the global density of Metal2, Metal3 and Metal4 under 35% and a
   Metal4 window under 25%, at 77% of the rows in cells (run record
   `signoff_2_1_first`).
-  The head's fill in 14 sizes reaches 35.26%, 35.55% and 42.95% on that
-  layout in a trial, with 0.26 points of margin on Metal2; the next whole
-  sign-off is to judge it.
+  A fill in 14 sizes met the density in a trial (35.26%, 35.55%, 42.95%)
+  and missed setup by 0.193 ns on a long BIST wire beside it; the next
+  layout needs that fill with a setup repair after it (run record
+  `fill_density`).
 - Utilization: 73.69% at scan size and 77.3% at placement against the
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
