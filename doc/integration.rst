@@ -213,8 +213,13 @@ Settings commit:
 4. Wait for INT_STATUS.COMMIT_DONE, or for COMMIT_BUSY to fall. The core
    runs a copy step of 24 core clocks, and waits up to one line first if
    units are still applying the previous commit.
-5. The commit has landed, and CFG_NEEDED is clear. Each unit applies the new
-   settings at the next line start of its view.
+5. The commit has landed, CFG_NEEDED is clear and every unit holds the new
+   settings. In a running stream the core waits after the copy for the next
+   front line start (front line L). The front labeler, correlator, fusion
+   and valve scheduler apply at front line L + 1, which APPLY_LINE reports,
+   and the rear labeler at its first accepted rear line start at least one
+   clock after that of front line L.
+   On a core that accepts no stream every unit applies when the copy ends.
 
 While a stream stops in mid-run with a commit pending, COMMIT_BUSY stays
 set, because a unit of that view cannot reach its apply point. In release

@@ -481,7 +481,8 @@ A CTRL write is checked as a whole, and if any part is refused the write gets
 ERROR and nothing changes. Refused are:
 
 * any command, or a change of QUIESCE, while CORE_READY is clear;
-* COMMIT while COMMIT_BUSY, QUIESCE or BIST_BUSY is set;
+* COMMIT while COMMIT_BUSY or BIST_BUSY is set, or with QUIESCE set or
+  being set;
 * SNAPSHOT while SNAPSHOT_BUSY is set;
 * BIST_START unless QUIESCED is set and COMMIT_BUSY, SNAPSHOT_BUSY and
   BIST_BUSY are clear;
@@ -607,7 +608,7 @@ BIST_RESULT (0x210)
    * - [16]
      - DONE
      - 0
-     - a BIST has completed since hresetn
+     - the last BIST ran to its end
    * - [17]
      - PASS
      - 0
@@ -617,6 +618,10 @@ FAIL bit order: 0 front run_table_0, 1 front run_table_1, 2 front
 accumulator, 3 rear run_table_0, 4 rear run_table_1, 5 rear accumulator,
 6 rear queue, 7 wheel_lo, 8 wheel_hi, 9 to 8 + LANES front table bank_0 to
 bank_{LANES-1}. Unused bits read 0. Loaded when a BIST ends.
+
+A BIST cut by core_rst_n also ends. BIST_BUSY falls, INT_STATUS.BIST_DONE is
+set and BIST_RESULT is loaded with 0, so DONE reads 0 even if an earlier BIST
+completed.
 
 PARAMS (0x214)
 --------------
@@ -686,7 +691,9 @@ Where requests meet
      - Release 1.2: ERROR, QUIESCE stays set and the commit goes on.
    * - SNAPSHOT during a quiesce that ends a commit
      - Independent handshakes, as against any commit. A snapshot taken after
-       COMMIT_BUSY has cleared reads APPLY_LINE 0.
+       COMMIT_BUSY has cleared reads APPLY_LINE 0 if the front units had not
+       yet applied when the quiesce stopped the streams, and otherwise the
+       front line at which they applied.
    * - BIST_START during a quiesce that ends a commit
      - ERROR while COMMIT_BUSY is set. Accepted once it has cleared and
        QUIESCED is set.
@@ -704,7 +711,8 @@ Where requests meet
      - If the core has seen the request, the commit lands whole. If not, it
        does not land at all. For the first commit after a core reset,
        STATUS.CFG_NEEDED tells which. Otherwise APPLY_LINE in a new snapshot
-       does, once a line has started.
+       does, once the commit's apply line (specification, Settings commit)
+       has started.
    * - core_rst_n during a commit or snapshot
      - The core side is cleared. If the AHB side has not yet seen the
        acknowledge, its request is served after the core's initialization.
@@ -720,8 +728,12 @@ Where requests meet
      - Samples after the core sees QUIESCE are ignored, and objects in flight
        are abandoned.
    * - Front line start against settings apply
-     - The line uses the settings active at its start. A commit that lands in
-       the same clock applies at the next line start.
+     - The line uses the settings active at its start. After the copy the
+       core waits for the next accepted fs_line_start (front line L). The
+       front labeler, correlator, fusion and valve scheduler apply at front
+       line L + 1, which APPLY_LINE reports. The rear labeler applies at
+       its first accepted rs_line_start at least one clock after front line
+       L's, so a rear line start in the same clock applies nothing.
 
 Observation points
 ==================

@@ -126,7 +126,8 @@ In release 1.2:
   is set;
 * a commit that lands while the core re-initializes (after hresetn cleared
   QUIESCE in mid-commit) leaves CFG_NEEDED set;
-* APPLY_LINE reads 0 after a commit ended by QUIESCE;
+* APPLY_LINE reads 0 after a commit ended by QUIESCE, unless the front
+  units had applied before the quiesce, when it reads their apply line;
 * PARAMS bits [15:8] read 2, so that host software can tell the releases
   apart.
 

@@ -902,7 +902,7 @@ Capacity cases
      - widened last run
      - F/R_RUN_OVERFLOW
    * - no free label
-     - run waits for a label, or is dropped
+     - run waits for a label (not counted), or is dropped
      - F/R_LABEL_EXHAUSTED
    * - samples beyond x = 2,047
      - ignored
@@ -969,7 +969,7 @@ Valve mask and slot
 
 For a reject with box [x_min, x_max] and margin m = MARGIN:
 
-* lo = max(0, x_min - m), hi = min(2,047, x_max + m), on 12-bit signed
+* lo = max(0, x_min - m), hi = min(2,047, x_max + m), on 13-bit signed
   values, so the widened box never leaves the line;
 * valves lo >> 4 to hi >> 4 are set in the 128-bit mask (valve v covers
   x = 16v to 16v + 15).
@@ -1174,9 +1174,11 @@ In release 1.2 a commit in flight is ended as follows.
    clocks and drops the acknowledge once the request is low. This takes at
    most 40 core clocks after the core sees QUIESCE.
 3. COMMIT_BUSY clears and INT_STATUS.COMMIT_DONE is set after the
-   acknowledge crosses. The commit has landed whole: every unit holds the new
-   settings, and APPLY_LINE in a later snapshot reads 0, the apply line of a
-   stopped core.
+   acknowledge crosses. The commit has landed whole and every unit holds the
+   new settings. APPLY_LINE in a later snapshot reads 0 if the front units had
+   not yet applied when the quiesce stopped the streams. If they had (for
+   example with only the rear stream stopped), it reads the front line at
+   which they applied.
 4. The host clears QUIESCE once COMMIT_BUSY is clear. The core
    re-initializes and sets CFG_NEEDED, and a new COMMIT (of the same or new
    settings) restarts the streams at front line 0 and rear line 0.
@@ -1186,9 +1188,10 @@ registers then read CORE_READY 0 and CFG_NEEDED 1, and the settings words and
 holding register keep the host's values for the next COMMIT.
 
 A landed commit clears CFG_NEEDED. Each unit loads its active settings from
-the holding register in one clock, at the first line start of its view after
-the copy step. A line start during the copy applies nothing. The points
-are:
+the holding register in one clock. In a running stream the core waits, after
+the copy step, for the next accepted fs_line_start, which starts front line
+L, and the units apply from there. A line start during the copy applies
+nothing. The points are:
 
 .. list-table::
    :header-rows: 1
@@ -1197,19 +1200,29 @@ are:
    * - Unit
      - Applies at
    * - u_front_labeler (front mask, CONF_MIN, AREA_MIN)
-     - the next accepted fs_line_start
+     - the accepted fs_line_start of front line L + 1
    * - u_rear_labeler (rear mask, CONF_MIN, AREA_MIN)
-     - the next accepted rs_line_start
+     - the first accepted rs_line_start at least one clock after the
+       fs_line_start of front line L at the ports (a rear line start in the
+       same clock applies nothing)
    * - u_correlator, u_fusion, u_valve
-     - the next accepted fs_line_start
+     - the accepted fs_line_start of front line L + 1
+
+A commit in a running stream therefore applies one front line after the
+first line start that follows the copy. While the front stream is stopped no
+unit applies, the rear labeler included.
 
 A line is processed whole with the settings active at its start. For objects
 already in the rear queue or the correlator when correlator, fusion or valve
 settings change, each setting may take its old or new value, and the testbench
 changes those settings only while STATUS.IDLE is set. The front line number
-of the last apply is kept in the status word APPLY_LINE. After core reset or
-quiesce the first commit applies to every unit at front line 0 and rear
-line 0.
+of the last apply is kept in the status word APPLY_LINE, which reads L + 1
+after an apply in a running stream and 0 after one on a stopped core.
+
+A core that accepts no stream, as after core reset or a quiesce, has every
+unit apply when the copy step ends. COMMIT_BUSY then clears and COMMIT_DONE
+is set without any line start, and the settings are in force from front line
+0 and rear line 0.
 
 core_rst_n sets every active setting to zero, so that nothing in the core
 reads an undefined setting before the first commit.
@@ -1264,10 +1277,10 @@ Status counters
      - rear runs absorbed into a widened run
    * - 2
      - F_LABEL_EXHAUSTED
-     - front runs that found no free label
+     - front runs dropped for want of a free label
    * - 3
      - R_LABEL_EXHAUSTED
-     - rear runs that found no free label
+     - rear runs dropped for want of a free label
    * - 4
      - F_X_OVERRUN
      - front lines with samples beyond x = 2,047
@@ -1324,10 +1337,12 @@ Status counters
      - rejects written to the wheel
    * - 22
      - FRONT_LINE
-     - current front line number, 0 from core reset to line 0 (not cleared)
+     - current front line number, 0 from core reset to line 0, kept through a
+       quiesce until the new line 0 (not cleared)
    * - 23
      - REAR_LINE
-     - current rear line number, 0 from core reset to line 0 (not cleared)
+     - current rear line number, 0 from core reset to line 0, kept through a
+       quiesce until the new line 0 (not cleared)
    * - 24
      - APPLY_LINE
      - front line of the last settings apply (not cleared)
