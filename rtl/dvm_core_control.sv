@@ -48,6 +48,8 @@ module dvm_core_control
   input  logic                            units_idle,
   input  logic                            wheel_ready,
   input  logic [COUNTERS-1:0]             events,
+  input  logic                            late_second,    // a second LATE_REJECT in the clock
+  input  logic                            reject_second,  // a second REJECTS in the clock
   input  logic [RQ_PEAK_BITS-1:0]         rq_occupancy,
 
   // BIST controller
@@ -86,6 +88,8 @@ module dvm_core_control
   logic                          wheel_ready_q;
   logic                          wheel_was_busy;
   logic [COUNTERS-1:0]           events_q;
+  logic                          late_second_q;
+  logic                          reject_second_q;
   logic [RQ_PEAK_BITS-1:0]       occupancy_q;
 
   // Mode and commit state
@@ -131,12 +135,16 @@ module dvm_core_control
       units_idle_q  <= 1'b0;
       wheel_ready_q <= 1'b0;
       events_q      <= '0;
+      late_second_q   <= 1'b0;
+      reject_second_q <= 1'b0;
       occupancy_q   <= '0;
     end else begin
       pending_q     <= cfg_pending;
       units_idle_q  <= units_idle;
       wheel_ready_q <= wheel_ready;
       events_q      <= events;
+      late_second_q   <= late_second;
+      reject_second_q <= reject_second;
       occupancy_q   <= rq_occupancy;
     end
   end
@@ -381,10 +389,14 @@ module dvm_core_control
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_clk;
     logic [15:0] count;
+    logic        second;
+
+    assign second = (index == EVENT_REJECTS) ? reject_second_q
+                  : (index == EVENT_LATE_REJECT) ? late_second_q : 1'b0;
 
     dvm_clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (events_q[index] || counter_clear),
+      .enable      (events_q[index] || second || counter_clear),
       .test_enable (scan_en),
       .gclk        (counter_clk)
     );
@@ -393,9 +405,9 @@ module dvm_core_control
       if (!rst_n) begin
         count <= 16'd0;
       end else if (counter_clear) begin
-        count <= 16'(events_q[index]);
+        count <= 16'(events_q[index]) + 16'(second);
       end else if (count != 16'hFFFF) begin
-        count <= count + 16'd1;
+        count <= (events_q[index] && second && count != 16'hFFFE) ? count + 16'd2 : count + 16'd1;
       end
     end
 

@@ -47,6 +47,13 @@ module dvm_fusion (
   output logic [11:0] decision_line,
   input  logic        decision_ready,
 
+  // FRONT BYPASS DECISIONS BESIDE A REAR ONE, IN OVERLOAD
+  output logic        second_valid,
+  output logic        second_reject,
+  output logic [10:0] second_x_min,
+  output logic [10:0] second_x_max,
+  output logic [11:0] second_line,
+
   // STATUS
   output logic        event_pair,                 // PAIRS
   output logic        event_front_only,           // FRONT_ONLY
@@ -112,19 +119,18 @@ module dvm_fusion (
 
   // INPUT SELECTION
   // Bypassed rear objects first and front-only objects next, because their sources cannot
-  // wait long; settled rear objects are held in the correlator. In overload the two buffers of
-  // bypassed objects take turns while both hold one, so that their slots alternate at u_valve,
-  // which joins two interleaved slots one a clock but loses clocks where a run of one slot
-  // follows a run of the other. Front-only objects from retirement still wait for the rear
-  // buffer to empty, because a turn for them would cost a rear bypass entry.
+  // wait long; settled rear objects are held in the correlator. In overload, while both
+  // buffers of bypassed objects hold one, the front one is taken in the same clock on a
+  // second path, which needs only its threshold, box and line. Front-only objects from
+  // retirement still wait for the rear buffer to empty.
   logic        stall;
   logic        take;
-  logic        rear_last;
-  logic        front_turn;
+  logic        both;
   logic        rear_pick;
   logic        take_rear;
   logic        take_front;
   logic        take_pair;
+  logic        take_second;
   logic [1:0]  kind;
   logic        use_front;
   logic        use_rear;
@@ -133,24 +139,15 @@ module dvm_fusion (
 
   assign stall = decision_valid && !decision_ready;
   assign take = !stall && !quiesce;
-  assign front_turn = overload && rear_last && front_bypass;
-  assign rear_pick = rear_valid && !front_turn;
+  assign both = overload && rear_valid && front_bypass;
+  assign rear_pick = rear_valid;
   assign take_rear = take && rear_pick;
-  assign take_front = take && !rear_pick && front_valid;
+  assign take_front = take && front_valid && (!rear_pick || both);
   assign take_pair = take && !rear_valid && !front_valid && pair_valid;
-  assign rear_ready = take && !front_turn;
-  assign front_ready = take && !rear_pick;
+  assign take_second = take && both;
+  assign rear_ready = take;
+  assign front_ready = take && (!rear_pick || both);
   assign pair_ready = take && !rear_valid && !front_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rear_last <= 1'b0;
-    end else if (quiesce) begin
-      rear_last <= 1'b0;
-    end else if (take) begin
-      rear_last <= take_rear;
-    end
-  end
 
   always_comb begin
     if (rear_pick) begin
@@ -278,7 +275,57 @@ module dvm_fusion (
     decision_line <= stage_line;
   end
 
+  // SECOND PATH
+  logic        stage_second_valid;
+  logic        stage_second_reject;
+  logic [10:0] stage_second_x_min;
+  logic [10:0] stage_second_x_max;
+  logic [11:0] stage_second_line;
+  logic        stage_second_clk;
+  logic        second_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_second_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (quiesce) begin
+      stage_second_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else if (!stall) begin
+      stage_second_valid <= take_second;
+      second_valid <= stage_second_valid;
+    end
+  end
+
+  dvm_clock_gate u_stage_second_gate (
+    .clk         (clk),
+    .enable      (take_second),
+    .test_enable (scan_en),
+    .gclk        (stage_second_clk)
+  );
+
+  always_ff @(posedge stage_second_clk) begin
+    stage_second_reject <= front_enable && (front_summary[29:22] >= front_min);
+    stage_second_x_min <= front_summary[10:0];
+    stage_second_x_max <= front_summary[21:11];
+    stage_second_line <= front_summary[41:30];
+  end
+
+  dvm_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (stage_second_valid && !stall),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_reject <= stage_second_reject;
+    second_x_min <= stage_second_x_min;
+    second_x_max <= stage_second_x_max;
+    second_line <= stage_second_line;
+  end
+
   // STATUS
-  assign idle = !stage_valid && !decision_valid;
+  assign idle = !stage_valid && !decision_valid && !stage_second_valid && !second_valid;
 
 endmodule

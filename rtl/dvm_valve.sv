@@ -26,6 +26,13 @@ module dvm_valve (
   input  logic [11:0]  decision_line,
   output logic         decision_ready,
 
+  // FRONT BYPASS DECISIONS BESIDE A REAR ONE, IN OVERLOAD
+  input  logic         second_valid,
+  input  logic         second_reject,
+  input  logic [10:0]  second_x_min,
+  input  logic [10:0]  second_x_max,
+  input  logic [11:0]  second_line,
+
   // VALVE WORD
   output logic         vw_valid,                  // one clock, registered by the port band
   output logic [127:0] vw_mask,                   // the slot word, meaningful with vw_valid
@@ -36,6 +43,8 @@ module dvm_valve (
   output logic         readout,                   // line-start readout begins
   output logic         event_reject,              // REJECTS
   output logic         event_late,                // LATE_REJECT
+  output logic         event_reject_second,       // a second REJECTS in the same clock
+  output logic         event_late_second,         // a second LATE_REJECT in the same clock
   output logic         ready,                     // wheel cleared since reset or quiesce
   output logic         idle,
 
@@ -226,11 +235,78 @@ module dvm_valve (
     port_target <= widen_target;
   end
 
+  // SECOND LANE
+  // The front bypass decision taken beside a rear one moves with the first lane, so it stalls
+  // with it, and the late-reject rule is applied to it in the same way.
+  logic [11:0] second_widened_low;
+  logic [11:0] second_widened_high;
+  logic        widen_second_valid;
+  logic        widen_second_reject;
+  logic [6:0]  widen_second_low;
+  logic [6:0]  widen_second_high;
+  logic [11:0] widen_second_target;
+  logic        widen_second_clk;
+  logic [11:0] second_ahead;
+  logic        port_second_valid;
+  logic        port_second_reject;
+  logic        port_second_early;
+  logic [6:0]  port_second_low;
+  logic [6:0]  port_second_high;
+  logic [11:0] port_second_target;
+  logic        port_second_clk;
+
+  assign second_widened_low = {1'b0, second_x_min} - 12'(margin);
+  assign second_widened_high = {1'b0, second_x_max} + 12'(margin);
+  assign second_ahead = widen_second_target - sent_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      widen_second_valid <= 1'b0;
+      port_second_valid <= 1'b0;
+    end else if (quiesce) begin
+      widen_second_valid <= 1'b0;
+      port_second_valid <= 1'b0;
+    end else if (!stall) begin
+      widen_second_valid <= second_valid;
+      port_second_valid <= widen_second_valid;
+    end
+  end
+
+  dvm_clock_gate u_widen_second_gate (
+    .clk         (clk),
+    .enable      (second_valid && !stall),
+    .test_enable (scan_en),
+    .gclk        (widen_second_clk)
+  );
+
+  always_ff @(posedge widen_second_clk) begin
+    widen_second_reject <= second_reject;
+    widen_second_low <= second_widened_low[11] ? 7'd0 : second_widened_low[10:4];
+    widen_second_high <= second_widened_high[11] ? 7'd127 : second_widened_high[10:4];
+    widen_second_target <= second_line + 12'(delay);
+  end
+
+  dvm_clock_gate u_port_second_gate (
+    .clk         (clk),
+    .enable      (widen_second_valid && !stall),
+    .test_enable (scan_en),
+    .gclk        (port_second_clk)
+  );
+
+  always_ff @(posedge port_second_clk) begin
+    port_second_reject <= widen_second_reject;
+    port_second_early <= (second_ahead != 12'd0) && (second_ahead[11:8] == 4'd0);
+    port_second_low <= widen_second_low;
+    port_second_high <= widen_second_high;
+    port_second_target <= widen_second_target;
+  end
+
   // WHEEL READ START
   // A reject reads its slot and writes it back two clocks later. A read may not start when a
   // write falls in the same clock, nor right after a read of the same slot, whose write it
   // would miss.
   logic       late;
+  logic       late_second;
   logic       needs_read;
   logic       read_allowed;
   logic       advance;
@@ -239,31 +315,29 @@ module dvm_valve (
   logic       read_2;
   logic [7:0] read_slot_1;
   logic [7:0] write_slot;
-  logic       join_write;
-  logic       join_next;
+  logic       gather_first;
+  logic       gather_second;
+  logic       gather_ok;
 
   assign late = !port_early || (port_target == sent_line);
+  assign late_second = !port_second_early || (port_second_target == sent_line);
   assign needs_read = port_valid && port_reject && !late;
   assign read_allowed = ready && !read_2 && !line_start && !readout_read && !readout_clear
                      && !(read_1 && read_slot_1 == port_target[7:0]);
 
-  // JOIN
-  // In overload a reject for a slot whose read is in flight ORs its mask into that read's write
-  // and needs no access of its own: in the write clock itself, or in the clock before it, when
-  // it is carried to the write from the first done stage. Both cases are exactly those in
-  // which release 2.0 held the reject, so a join never delays anything.
-  assign join_write = overload && needs_read && read_2 && (write_slot == port_target[7:0]);
-  assign join_next = overload && needs_read && read_1 && (read_slot_1 == port_target[7:0]);
-  assign advance = port_valid && (!needs_read || read_allowed || join_write || join_next);
-  assign read_now = needs_read && read_allowed;
+  // In overload a reject goes into a held mask instead of a read of its own (below).
+  assign gather_first = overload && needs_read;
+  assign gather_second = port_second_valid && port_second_reject && !late_second;
+  assign advance = port_valid && (overload ? gather_ok : (!needs_read || read_allowed));
+  assign read_now = !overload && needs_read && read_allowed;
   assign stall = port_valid && !advance;
   assign event_late = advance && port_reject && late;
+  assign event_late_second = advance && port_second_valid && port_second_reject && late_second;
 
   // DONE PIPELINE
   logic       done_valid_1;
   logic [1:0] done_kind_1;
   logic       done_write_1;
-  logic       done_join_1;                        // joins the wheel write of this clock
   logic       done_written_1;
   logic       done_written;
   logic [6:0] done_low_1;
@@ -273,33 +347,37 @@ module dvm_valve (
   logic [6:0] done_low;
   logic [6:0] done_high;
   logic [7:0] done_slot;
+  logic       second_written_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid_1 <= 1'b0;
       done_write_1 <= 1'b0;
-      done_join_1 <= 1'b0;
       done_written_1 <= 1'b0;
       object_done <= 1'b0;
       done_write <= 1'b0;
       done_written <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
+      second_written_1 <= 1'b0;
+      event_reject_second <= 1'b0;
     end else if (quiesce) begin
       done_valid_1 <= 1'b0;
       done_write_1 <= 1'b0;
-      done_join_1 <= 1'b0;
       done_written_1 <= 1'b0;
       object_done <= 1'b0;
       done_write <= 1'b0;
       done_written <= 1'b0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
+      second_written_1 <= 1'b0;
+      event_reject_second <= 1'b0;
     end else begin
       done_valid_1 <= advance;
       done_write_1 <= read_now;
-      done_join_1 <= join_next;
-      done_written_1 <= read_now || join_write || join_next;
+      done_written_1 <= read_now || (advance && gather_first);
+      second_written_1 <= advance && gather_second;
+      event_reject_second <= second_written_1;
       object_done <= done_valid_1;
       done_write <= done_write_1;
       done_written <= done_written_1;
@@ -328,15 +406,135 @@ module dvm_valve (
   assign event_reject = done_written;
 
   // MASKS
-  // The write's own mask and those of the rejects that join it
   logic [127:0] mask;
-  logic [127:0] join_mask;
+  logic [127:0] first_mask;
+  logic [127:0] second_mask;
 
   always_comb begin
     for (int valve = 0; valve < 128; valve++) begin
       mask[valve] = (valve >= int'(done_low)) && (valve <= int'(done_high));
-      join_mask[valve] = (done_join_1 && (valve >= int'(done_low_1)) && (valve <= int'(done_high_1)))
-                      || (join_write && (valve >= int'(port_low)) && (valve <= int'(port_high)));
+      first_mask[valve] = (valve >= int'(port_low)) && (valve <= int'(port_high));
+      second_mask[valve] = (valve >= int'(port_second_low)) && (valve <= int'(port_second_high));
+    end
+  end
+
+  // HELD MASKS
+  // In overload every reject ORs its mask into one of two held masks, one a slot, so that
+  // rejects for one slot cost no wheel access and both lanes pass one a clock. A held mask
+  // is written back by a read and a write two clocks later whenever no reject hits it, and
+  // ORed into the valve word if its slot is read out first. No write-back read starts in a
+  // readout, so that none can land between the readout read and its clear.
+  logic [1:0]         held_valid;
+  logic [1:0][7:0]    held_slot;
+  logic [1:0][127:0]  held_mask;
+  logic [1:0]         hit_first;
+  logic [1:0]         hit_second;
+  logic [1:0]         free;
+  logic [1:0]         fill_first;
+  logic [1:0]         fill_second;
+  logic [1:0]         merge;
+  logic [1:0]         back_wanted;
+  logic               new_first;
+  logic               new_second;
+  logic               share;
+  logic [1:0]         alloc_first;
+  logic [1:0]         alloc_second;
+  logic               back_read;
+  logic               back_entry;
+  logic               back_1;
+  logic               back_entry_1;
+  logic               back_write;
+  logic               back_entry_2;
+  logic               back_allowed;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_hit
+    assign hit_first[entry] = gather_first && held_valid[entry] && (held_slot[entry] == port_target[7:0]);
+    assign hit_second[entry] = gather_second && held_valid[entry] && (held_slot[entry] == port_second_target[7:0]);
+    assign merge[entry] = readout_clear && held_valid[entry] && (held_slot[entry] == sent_line[7:0]);
+    assign free[entry] = (!held_valid[entry] || merge[entry] || (back_write && back_entry_2 == entry))
+                      && !hit_first[entry] && !hit_second[entry];
+  end
+
+  // A reject that hits no held mask takes a free one, and both lanes take the same one for
+  // one new slot. With none free the lanes stall until a write-back frees one.
+  assign new_first = gather_first && (hit_first == '0);
+  assign share = new_first && gather_second && (hit_second == '0) && (port_second_target[7:0] == port_target[7:0]);
+  assign new_second = gather_second && (hit_second == '0) && !share;
+  assign alloc_first = free[0] ? 2'b01 : 2'b10;
+  assign alloc_second = new_first ? 2'b10 : alloc_first;
+  assign gather_ok = (!new_first || free != '0) && (!new_second || (new_first ? free == 2'b11 : free != '0));
+  assign fill_first = hit_first | (new_first ? alloc_first : 2'b00);
+  assign fill_second = hit_second | (new_second ? alloc_second : 2'b00) | (share ? alloc_first : 2'b00);
+
+  // WRITE-BACK
+  for (genvar entry = 0; entry < 2; entry++) begin : g_back
+    assign back_wanted[entry] = held_valid[entry] && !hit_first[entry] && !hit_second[entry]
+                             && !(back_1 && back_entry_1 == entry) && !(back_write && back_entry_2 == entry);
+  end
+
+  assign back_entry = !back_wanted[0];
+  assign back_allowed = ready && !read_2 && !back_write && !line_start && (readout_step == '0)
+                     && !(read_1 && read_slot_1 == held_slot[back_entry]);
+  assign back_read = (back_wanted != '0) && back_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_1 <= 1'b0;
+      back_write <= 1'b0;
+    end else if (quiesce) begin
+      back_1 <= 1'b0;
+      back_write <= 1'b0;
+    end else begin
+      back_1 <= back_read;
+      back_write <= back_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_read) begin
+      back_entry_1 <= back_entry;
+    end
+    if (back_1) begin
+      back_entry_2 <= back_entry_1;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_held
+    logic fill;
+    logic empty;
+    logic held_clk;
+
+    assign fill = advance && (fill_first[entry] || fill_second[entry]);
+    assign empty = merge[entry] || (back_write && back_entry_2 == entry);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid[entry] <= 1'b0;
+      end else if (quiesce) begin
+        held_valid[entry] <= 1'b0;
+      end else if (fill) begin
+        held_valid[entry] <= 1'b1;
+      end else if (empty) begin
+        held_valid[entry] <= 1'b0;
+      end
+    end
+
+    dvm_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (fill || empty),
+      .test_enable (scan_en),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      if (advance && fill_first[entry]) begin
+        held_slot[entry] <= port_target[7:0];
+      end else if (fill) begin
+        held_slot[entry] <= port_second_target[7:0];
+      end
+      held_mask[entry] <= ((empty || !held_valid[entry]) ? '0 : held_mask[entry])
+                       | ((advance && fill_first[entry]) ? first_mask : '0)
+                       | ((advance && fill_second[entry]) ? second_mask : '0);
     end
   end
 
@@ -369,10 +567,19 @@ module dvm_valve (
       wheel_enable = 1'b1;
       wheel_write = 1'b1;
       wheel_address = done_slot;
-      wheel_data_low = wheel_dout_low | mask[63:0] | join_mask[63:0];
-      wheel_data_high = wheel_dout_high | mask[127:64] | join_mask[127:64];
+      wheel_data_low = wheel_dout_low | mask[63:0];
+      wheel_data_high = wheel_dout_high | mask[127:64];
+    end else if (back_write) begin
+      wheel_enable = 1'b1;
+      wheel_write = 1'b1;
+      wheel_address = held_slot[back_entry_2];
+      wheel_data_low = wheel_dout_low | held_mask[back_entry_2][63:0];
+      wheel_data_high = wheel_dout_high | held_mask[back_entry_2][127:64];
     end else if (read_now) begin
       wheel_enable = 1'b1;
+    end else if (back_read) begin
+      wheel_enable = 1'b1;
+      wheel_address = held_slot[back_entry];
     end
   end
 
@@ -422,15 +629,16 @@ module dvm_valve (
 
   // VALVE WORD
   assign vw_valid = readout_clear;
-  assign vw_mask = {wheel_dout_high, wheel_dout_low};
+  assign vw_mask = {wheel_dout_high, wheel_dout_low} | (merge[0] ? held_mask[0] : '0) | (merge[1] ? held_mask[1] : '0);
 
   // STATUS
   assign idle = ready && !widen_valid && !port_valid && !done_valid_1 && !object_done
-             && (readout_step == '0);
+             && (readout_step == '0) && !widen_second_valid && !port_second_valid;
 
   // CHECKS
   port_check: assert property (@(posedge clk) disable iff (!rst_n) !(done_write && (readout_read || readout_clear)));
   read_check: assert property (@(posedge clk) disable iff (!rst_n) !(read_now && done_write));
-  join_check: assert property (@(posedge clk) disable iff (!rst_n) !((join_write || done_join_1) && !done_write));
+  back_check: assert property (@(posedge clk) disable iff (!rst_n) !(back_write && (done_write || readout_read || readout_clear)));
+  lane_check: assert property (@(posedge clk) disable iff (!rst_n) !(port_second_valid && !port_valid));
 
 endmodule

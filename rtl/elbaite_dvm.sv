@@ -225,6 +225,13 @@ module elbaite_dvm
   logic                            readout;
   logic                            valve_reject;
   logic                            valve_late;
+  logic                            valve_reject_second;
+  logic                            valve_late_second;
+  logic                            second_valid;
+  logic                            second_reject;
+  logic [10:0]                     second_x_min;
+  logic [10:0]                     second_x_max;
+  logic [11:0]                     second_line;
   logic                            wheel_ready;
   logic                            valve_idle;
   logic [1:0]                      valve_fail;
@@ -439,6 +446,8 @@ module elbaite_dvm
     .units_idle        (units_idle),
     .wheel_ready       (wheel_ready),
     .events            (events),
+    .late_second       (valve_late_second),
+    .reject_second     (valve_reject_second),
     .rq_occupancy      (queue_occupancy),
     .bist_start        (bist_start),
     .bist_running      (bist_running)
@@ -729,6 +738,11 @@ module elbaite_dvm
     .decision_x_max    (decision_x_max),
     .decision_line     (decision_line),
     .decision_ready    (decision_ready),
+    .second_valid      (second_valid),
+    .second_reject     (second_reject),
+    .second_x_min      (second_x_min),
+    .second_x_max      (second_x_max),
+    .second_line       (second_line),
     .event_pair        (fusion_pair),
     .event_front_only  (fusion_front_only),
     .event_rear_only   (fusion_rear_only),
@@ -758,6 +772,11 @@ module elbaite_dvm
     .decision_x_max    (decision_x_max),
     .decision_line     (decision_line),
     .decision_ready    (decision_ready),
+    .second_valid      (second_valid),
+    .second_reject     (second_reject),
+    .second_x_min      (second_x_min),
+    .second_x_max      (second_x_max),
+    .second_line       (second_line),
     .vw_valid          (valve_valid),
     .vw_mask           (valve_mask),
     .object_done       (object_done),
@@ -765,6 +784,8 @@ module elbaite_dvm
     .readout           (readout),
     .event_reject      (valve_reject),
     .event_late        (valve_late),
+    .event_reject_second (valve_reject_second),
+    .event_late_second (valve_late_second),
     .ready             (wheel_ready),
     .idle              (valve_idle),
     .bist_en           (bist_en),

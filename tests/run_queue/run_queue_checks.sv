@@ -129,7 +129,12 @@ module bypass_turn_check (
       rear_passed = 0;
       front_passed = 0;
     end else if (rear_ready || front_ready) begin
-      if (rear_ready) begin
+      if (rear_ready && front_ready) begin
+        rear_turns++;
+        front_turns++;
+        rear_passed = 0;
+        front_passed = 0;
+      end else if (rear_ready) begin
         rear_turns++;
         rear_passed = 0;
         front_passed++;
