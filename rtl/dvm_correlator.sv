@@ -60,6 +60,7 @@ module dvm_correlator #(
   localparam int BANK_BITS = $clog2(LANES);
   localparam int POSITION_BITS = 1 + 8 + BANK_BITS;
   localparam int WINDOW_MAX = 64;
+  localparam int RING = 256 * LANES;
 
   typedef struct packed {
     logic                 lap;
@@ -67,9 +68,13 @@ module dvm_correlator #(
     logic [BANK_BITS-1:0] bank;
   } position_t;
 
-  // Entry number within two laps of the ring.
-  function automatic logic [10:0] linear(input position_t value);
-    return {value.lap, 10'(value.address * LANES + value.bank)};
+  // Entry number within the lap, and within two laps of the ring
+  function automatic logic [10:0] in_lap(input position_t value);
+    return 11'(value.address * LANES + value.bank);
+  endfunction
+
+  function automatic logic [11:0] linear(input position_t value);
+    return (value.lap ? 12'(RING) : 12'd0) + 12'(in_lap(value));
   endfunction
 
   // SETTINGS
@@ -146,7 +151,7 @@ module dvm_correlator #(
       if (rear_closed_valid) begin
         rear_completed <= rear_closed_line;
       end
-      if (linear(write_pointer) > 11'd64) begin
+      if (linear(write_pointer) > 12'd64) begin
         write_far <= 1'b1;
       end
     end
@@ -199,13 +204,14 @@ module dvm_correlator #(
   logic        before_line_0;
 
   position_t   window_start;
-  logic [10:0] start_linear;
-  logic [10:0] end_linear;
+  logic [11:0] start_linear;
+  logic [11:0] end_linear;
+  logic [12:0] linear_difference;
   logic        start_lost;
   logic        start_ahead;
   logic        end_beyond;
 
-  logic [10:0] window_size;
+  logic [11:0] window_size;
   logic        window_overflow;
   logic [6:0]  start_count;
   logic [LANES-1:0] first_active;
@@ -259,7 +265,7 @@ module dvm_correlator #(
 
     if (prepare_2) begin
       window_start <= before_line_0 ? position_t'(0) : start_raw;
-      start_linear <= before_line_0 ? 11'd0 : linear(start_raw);
+      start_linear <= before_line_0 ? 12'd0 : linear(start_raw);
       end_linear <= linear(ring_position);
       end_beyond <= before_line_0 && ring_value[POSITION_BITS];
       start_ahead <= start_age[11];
@@ -267,13 +273,15 @@ module dvm_correlator #(
     end
   end
 
-  assign window_size = end_linear - start_linear;
-  assign window_overflow = start_ahead || start_lost || end_beyond || (window_size > 11'(WINDOW_MAX));
+  // Positions count modulo two laps
+  assign linear_difference = {1'b0, end_linear} - {1'b0, start_linear};
+  assign window_size = linear_difference[12] ? 12'(linear_difference + 13'(2 * RING)) : linear_difference[11:0];
+  assign window_overflow = start_ahead || start_lost || end_beyond || (window_size > 12'(WINDOW_MAX));
   assign start_count = window_overflow ? 7'd0 : window_size[6:0];
 
   // FIRST ENTRY OF EACH LANE
   for (genvar lane = 0; lane < LANES; lane++) begin : g_first
-    localparam int LAST_ADDRESS = (1023 - lane) / LANES;
+    localparam int LAST_ADDRESS = (RING - 1 - lane) / LANES;
     logic [8:0]  candidate_address;
     logic [6:0]  candidate_position;
     logic [10:0] wrap_position;
@@ -289,7 +297,7 @@ module dvm_correlator #(
     end
 
     // Past the last address of the bank the lane continues at address 0 of the next lap.
-    assign wrap_position = 11'(1024 + lane) - {1'b0, start_linear[9:0]};
+    assign wrap_position = 11'(RING + lane) - in_lap(window_start);
     assign first_address[lane] = (candidate_address > 9'(LAST_ADDRESS)) ? 8'd0 : candidate_address[7:0];
     assign first_position[lane] = (candidate_address > 9'(LAST_ADDRESS)) ? wrap_position[6:0] : candidate_position;
     assign first_active[lane] = (first_position[lane] < start_count);

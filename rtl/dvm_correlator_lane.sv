@@ -43,8 +43,8 @@ module dvm_correlator_lane #(
   output logic [41:0] best_summary
 );
 
-  localparam int LAST_ADDRESS = (1023 - LANE) / LANES;
-  localparam int WRAP_STEP = 1024 - LAST_ADDRESS * LANES;
+  localparam int LAST_ADDRESS = (256 * LANES - 1 - LANE) / LANES;
+  localparam int WRAP_STEP = 256 * LANES - LAST_ADDRESS * LANES;
 
   logic       active;
   logic [6:0] position;

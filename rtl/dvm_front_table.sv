@@ -55,9 +55,8 @@ module dvm_front_table #(
 );
 
   localparam int BANK_BITS = $clog2(LANES);
-  localparam int RING = 1024;
-  localparam int LAST_ADDRESS = (RING - 1) / LANES;
-  localparam int LAST_BANK = (RING - 1) % LANES;
+  localparam int RING = 256 * LANES;
+  localparam int LAST_ADDRESS = RING / LANES - 1;
   localparam int GROUPS = 16;                       // flag groups of 16 a bank
   localparam int RETIRE_DEPTH = 1;
   localparam int BYPASS_DEPTH = 10;                 // as in the rear queue
@@ -72,7 +71,7 @@ module dvm_front_table #(
   function automatic position_t next_position(input position_t current);
     position_t result;
     result = current;
-    if (current.address == 8'(LAST_ADDRESS) && current.bank == BANK_BITS'(LAST_BANK)) begin
+    if (current.address == 8'(LAST_ADDRESS) && current.bank == BANK_BITS'(LANES - 1)) begin
       result.lap = ~current.lap;
       result.address = '0;
       result.bank = '0;
@@ -232,33 +231,24 @@ module dvm_front_table #(
     end
   end
 
-  // Only the addresses that the ring uses hold a flag: a bank has (1,024 - bank) / LANES + 1
-  // of them, all 256 at four lanes.
+  // FLAG WORDS
   for (genvar bank = 0; bank < LANES; bank++) begin : g_flag_bank
-    localparam int USED = (RING - 1 - bank) / LANES + 1;
-
     for (genvar group = 0; group < GROUPS; group++) begin : g_flag_group
-      localparam int WIDTH = (USED - group * 16 >= 16) ? 16 : ((USED - group * 16 > 0) ? USED - group * 16 : 0);
+      logic [15:0] word;
+      logic        word_clk;
 
-      if (WIDTH > 0) begin : g_used
-        logic [WIDTH-1:0] word;
-        logic             word_clk;
+      dvm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (flag_op && flag_op_bank == BANK_BITS'(bank) && flag_op_group == 4'(group)),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+      );
 
-        dvm_clock_gate u_gate (
-          .clk         (clk),
-          .enable      (flag_op && flag_op_bank == BANK_BITS'(bank) && flag_op_group == 4'(group)),
-          .test_enable (scan_en),
-          .gclk        (word_clk)
-        );
-
-        always_ff @(posedge word_clk) begin
-          word <= (word & ~flag_op_lines[WIDTH-1:0]) | (flag_op_lines[WIDTH-1:0] & {WIDTH{flag_op_value}});
-        end
-
-        assign flag_bits[bank*256+group*16+:16] = 16'(word);
-      end else begin : g_unused
-        assign flag_bits[bank*256+group*16+:16] = '0;
+      always_ff @(posedge word_clk) begin
+        word <= (word & ~flag_op_lines) | (flag_op_lines & {16{flag_op_value}});
       end
+
+      assign flag_bits[bank*256+group*16+:16] = word;
     end
 
     assign lane_flag[bank] = flag_bits[bank*256+int'(lane_flag_address[bank*8+:8])];
