@@ -96,12 +96,12 @@ module dvm_ahb
   logic                              quiesce_next;
   logic                              quiesce_change;
   logic                              ctrl_refused;
-  logic                              ctrl_accept;
-  logic                              commit_start;
-  logic                              snapshot_start;
-  logic                              bist_start;
 
-  // Accepted command, until the end of the data phase
+  // CTRL write in its last cycle
+  logic                              ctrl_last;
+  logic                              command_commit_q;
+  logic                              command_snapshot_q;
+  logic                              command_bist_q;
   logic                              command_done;
   logic                              commit_go;
   logic                              snapshot_go;
@@ -205,6 +205,7 @@ module dvm_ahb
       ctrl_phase   <= 1'b0;
       error_first  <= 1'b0;
       error_second <= 1'b0;
+      ctrl_last    <= 1'b0;
       data_word    <= 10'd0;
     end else begin
       read_phase   <= take && !address_error && !hwrite;
@@ -212,6 +213,7 @@ module dvm_ahb
       ctrl_phase   <= take && !address_error && hwrite && (address_word == WORD_CTRL);
       error_first  <= (take && address_error) || (ctrl_phase && ctrl_refused);
       error_second <= error_first;
+      ctrl_last    <= ctrl_phase;
       if (take) begin
         data_word <= address_word;
       end
@@ -236,33 +238,33 @@ module dvm_ahb
                      || (command_bist && (commit_busy || snapshot_busy || bist_running))
                      || (quiesce_change && !quiesce_next && (bist_running || commit_busy));
 
-  assign ctrl_accept    = ctrl_phase && !ctrl_refused;
-  assign commit_start   = ctrl_accept && command_commit;
-  assign snapshot_start = ctrl_accept && command_snapshot;
-  assign bist_start     = ctrl_accept && command_bist;
-
   // COMMAND
   // The check ends with the wait state, but a command takes effect only at the end of the data
-  // phase, so that hresetn in the write's last cycle cancels it as it cancels the write.
+  // phase, so that hresetn in the write's last cycle cancels it as it cancels the write. The
+  // refusal reads the core-ready flag, which core_rst_n clears at any time, so it is registered
+  // once, in error_first, and both the response and the command follow from that flop.
   always_ff @(posedge clk or negedge hresetn) begin
     if (!hresetn) begin
-      command_done      <= 1'b0;
-      commit_go         <= 1'b0;
-      snapshot_go       <= 1'b0;
-      snapshot_clear_go <= 1'b0;
-      bist_go           <= 1'b0;
-      quiesce_go        <= 1'b0;
-      quiesce_change_go <= 1'b0;
+      command_commit_q   <= 1'b0;
+      command_snapshot_q <= 1'b0;
+      command_bist_q     <= 1'b0;
+      snapshot_clear_go  <= 1'b0;
+      quiesce_go         <= 1'b0;
+      quiesce_change_go  <= 1'b0;
     end else begin
-      command_done      <= ctrl_accept;
-      commit_go         <= commit_start;
-      snapshot_go       <= snapshot_start;
-      snapshot_clear_go <= hwdata[CTRL_SNAPSHOT_CLEAR];
-      bist_go           <= bist_start;
-      quiesce_go        <= quiesce_next;
-      quiesce_change_go <= quiesce_change;
+      command_commit_q   <= command_commit;
+      command_snapshot_q <= command_snapshot;
+      command_bist_q     <= command_bist;
+      snapshot_clear_go  <= hwdata[CTRL_SNAPSHOT_CLEAR];
+      quiesce_go         <= quiesce_next;
+      quiesce_change_go  <= quiesce_change;
     end
   end
+
+  assign command_done = ctrl_last && !error_first;
+  assign commit_go    = command_done && command_commit_q;
+  assign snapshot_go  = command_done && command_snapshot_q;
+  assign bist_go      = command_done && command_bist_q;
 
   // HANDSHAKES
   assign commit_busy   = commit_req || commit_go || commit_ack_sync;
@@ -275,7 +277,6 @@ module dvm_ahb
     if (!hresetn) begin
       commit_req           <= 1'b0;
       snap_req             <= 1'b0;
-      snap_clear           <= 1'b0;
       bist_req             <= 1'b0;
       quiesce              <= 1'b0;
       quiesce_exit_pending <= 1'b1;
@@ -290,8 +291,7 @@ module dvm_ahb
       end
 
       if (snapshot_go) begin
-        snap_req   <= 1'b1;
-        snap_clear <= snapshot_clear_go;
+        snap_req <= 1'b1;
       end else if (snap_ack_sync) begin
         snap_req <= 1'b0;
       end
@@ -315,6 +315,15 @@ module dvm_ahb
       commit_busy_last   <= commit_busy;
       snapshot_busy_last <= snapshot_busy;
       bist_running_last  <= bist_running;
+    end
+  end
+
+  // The core may still take a request for a few clocks after hresetn has cleared it, so the
+  // clear flag beside it is not reset. It changes only with a new request, which the slave
+  // takes only after the core's acknowledge of the last one has fallen.
+  always_ff @(posedge clk) begin
+    if (snapshot_go) begin
+      snap_clear <= snapshot_clear_go;
     end
   end
 
