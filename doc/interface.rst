@@ -641,13 +641,10 @@ Nor does release 2.1 add a register, status word or port for the bypass
 buffers. In release 2.0 a burst of objects that found the front table or
 the rear queue full could lose objects after FT_OVERRUN or RQ_FULL had
 counted them, so FRONT_ONLY, REAR_ONLY, REJECTS and the valve words missed
-them. Release 2.1 decides every such object once in every stream in which
-the two views together bring at most one such object a clock, within the
-margin that the specification gives (Rear queue full). Rejects still land
-in their target line, and ``vw_mask`` and ``vw_valid`` keep their timing.
-A stream that brings more, such as a short line in both views at the same
-time while both the table and the queue are full, can still lose objects
-without a count.
+them. Release 2.1 decides every such object once, also while both views
+bypass at once. Rejects still land in their target line, and ``vw_mask``
+and ``vw_valid`` keep their timing. In such a stream REJECTS and
+LATE_REJECT can count two in one clock.
 
 Where requests meet
 ===================
@@ -755,8 +752,9 @@ one-clock pulses.
      - an object's decision is final in u_valve; done_kind 0 pair,
        1 front-only from retirement, 2 rear-only after release, 3 bypass
        (FT_OVERRUN or RQ_FULL); a reject's wheel write is issued in this
-       clock, or, for a reject that joined another's write in overload
-       (specification, Rear queue full), one or two clocks before
+       clock, or, in overload (specification, Rear queue full), the reject
+       enters a held mask there; a front bypassed object that fusion takes
+       beside a rear one in overload has no ``object_done``
    * - u_front_table.write_valid
      - a front entry is written to a bank
    * - u_front_table.retire_read

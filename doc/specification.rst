@@ -609,7 +609,7 @@ with the front table, the outcome is exact only when the queue cannot drain
 since it was last cleared.
 
 Such an object waits for fusion in a buffer of rear-only summaries inside
-u_rear_queue, 10 entries (two in release 2.0). Fusion takes the buffer's head
+u_rear_queue, 20 entries (two in release 2.0). Fusion takes the buffer's head
 before any other object, so the buffer drains as fast as u_valve finishes
 decisions, and it fills as fast as the rear labeler closes blobs.
 
@@ -644,33 +644,37 @@ the same clock, which is where release 2.0 lost an object. That push sets
 overload, which holds until quiesce or core reset. On every stream without
 such a push every port is therefore release 2.0's. In overload:
 
-* A reject whose slot has a read in flight joins that read's write instead
-  of waiting. In the clock after the read its box is carried to the write
-  clock, and in the write clock itself it is decoded there. Either way its
-  mask is ORed into the word written, and it needs no read or write of its
-  own. These are the two clocks in which release 2.0 held such a reject, so
-  a join never makes a decision later, and rejects for one slot pass one a
-  clock (read, join, join). The late-reject rule is applied at the port
-  stage as before. A joined reject counts once in REJECTS and has its own
-  ``object_done``, one or two clocks after the write that carries its mask.
-* While both buffers hold a summary, fusion takes them in turn. Their slots
-  then alternate at u_valve, where each reject joins the write of the read
-  two clocks before it, so two interleaved slots also pass one a clock.
-  Front-only objects from retirement and pairs are taken only while the
-  rear buffer is empty, as in release 2.0, because a turn for them would
-  cost a bypass entry. The retirement walk and the correlator hold them
-  meanwhile.
+* While both buffers hold a summary, fusion takes both heads in the same
+  clock, the rear one on its decision path and the front one on a second
+  path of two stages. The second path carries only the front threshold
+  result, the box and the end line, which is all that a bypassed object
+  needs. Front-only objects from retirement and pairs are taken only while
+  the rear buffer is empty, as in release 2.0. The retirement walk and the
+  correlator hold them meanwhile.
+* u_valve passes the two decisions of a clock together, as two lanes that
+  stall together. Every reject ORs its mask into one of two held masks,
+  each for one wheel slot, and needs no wheel access of its own. A held
+  mask that no reject hits in a clock is written back, by a read and a
+  write two clocks later. No such read starts in a write clock, in a front
+  line start or in the four clocks of its readout, so that none lands
+  between the readout's read and its clear. A held mask whose slot is read
+  out first is ORed into ``vw_mask`` at the readout and freed. A reject for
+  a slot that neither mask holds takes a free mask. With none free, both
+  lanes stall until a write-back frees one.
+* The late-reject rule is applied to both lanes at the port stage. REJECTS
+  and LATE_REJECT can count two in one clock.
 
-Joins only make decisions earlier and pairs are taken as before, so the
-release to wheel write bound is unchanged.
+A reject in overload reaches the valve word through its held mask, by the
+write-back or at the readout of its slot, so it still lands in its target
+line. Its ``object_done`` marks the clock in which it enters the mask. A
+front object on the second path has none.
 
-Each buffer holds 10 summaries. We count the entries as clocks lost at
-u_valve's port. While a burst comes one a clock, fusion takes one summary a
-clock once the burst's slot has been read, so the buffer stays at the
-number of clocks since the burst began in which fusion could not take one.
-One summary is always waiting, because fusion sees a push one clock after
-it. Every other lost clock is a port clock taken, before the burst's first
-read, by work that is not the burst's:
+Each buffer holds 20 summaries. A view closes at most one object a clock,
+and in overload fusion pops both buffers in every clock in which u_valve
+advances, so a buffer grows only in clocks in which u_valve stalls or in
+which fusion has not yet seen a push. We count the entries as such clocks,
+for a burst of closes one a clock in one view while the other view also
+bypasses:
 
 .. list-table::
    :header-rows: 1
@@ -680,80 +684,32 @@ read, by work that is not the burst's:
      - Entries
    * - summary pushed in the clock before fusion sees it
      - 1
-   * - writes of the two reads in flight when the burst begins
-     - 2
    * - four rejects for other slots ahead of the burst in fusion and
-       u_valve, each with a read and a write but one clock to pass
-     - 4
-   * - front line start in the burst (the line-start clock, the readout
-       read and the readout clear, in which no read may start)
-     - 3
-   * - total
-     - 10
-
-Release 2.0's service before overload is part of the same count. It loses
-two clocks for each reject of the burst's slot, and overload begins when the
-buffer reaches three. Accepted front line starts are at least 2,176 clocks
-apart, so a burst of 256 closes sees at most one readout. After the burst's
-first read, u_valve keeps pace except for that readout, which costs at most
-two clocks there.
-
-A clock model of the two buffers, fusion and u_valve gives the worst counts
-below, each over every position of one front line start. The model equals
-the RTL clock for clock, in entry counts and joins, on rq_bypass,
-front_bypass and two scenes with both views at once.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 12 12 24
-
-   * - Stream
-     - Rear
-     - Front
-     - RTL
-   * - one view, 256 closes one a clock after a short line, or one a clock
-       after a late start and then one every two clocks
-     - 5
-     - 5
-     - 3 in rq_bypass, 3 in front_bypass
-   * - the same with up to six rejects for other slots ahead of the burst
-     - 10
-     - 10
-     -
-   * - the same with front-only objects from retirement every 5 clocks
-       and pairs every 16 during the burst
-     - 5
-     - 5
-     -
-   * - both views at once, one close every two clocks each, at any
-       offset, with up to two closes one a clock in either and four
-       rejects ahead
-     - 6
+       u_valve, each waiting for a write-back to free a mask
      - 8
-     - 2 and 4
+   * - the burst's own slot, waiting for a write-back
+     - 2
+   * - the other view's change of slot in the burst
+     - 2
+   * - front line start in the burst (the line-start clock and the four
+       readout clocks, in which no write-back read starts)
+     - 5
+   * - total
+     - 18
 
-Without the turns in fusion the last row reaches 129 in the front buffer,
-because rear-first selection lets a run of one slot follow a run of the
-other, and each change of slot loses a clock. Without the join it reaches
-84 and 253.
-
-Fusion and u_valve decide at most one object a clock. A stream in which
-both views together bring E more bypassed objects than clocks over a
-stretch needs about E / 2 entries more in each buffer than the counts
-above. Both views can be in bypass at once, for example while a rear object
-waits for front line r + SKEW_MAX with a skew spread of 12 and so holds the
-front table full. A short line in both views at the same time then closes
-246 objects in each view one a clock. The buffers would need 124 and 123
-entries, and with 10 entries 128 objects of each view are lost without a
-count (scene both_short, which ``make check-known-misses`` plays and which
-fails). One view closing one a clock after a late start while the other
-closes one every two clocks needs a quarter of the late start's closes more
-in each buffer. Scene both_bypass starts both views late, two clocks apart,
-and holds at most 7 summaries in each buffer on the RTL, with fusion taking
-the two buffers in turn for about 500 clocks. No buffer of a few entries
-holds these streams. The short-line case would take about 124 entries a
-buffer, some 630,000 um2 at scan size in flip-flops alone, or a second path
-that decides two bypassed objects a clock. It is left open.
+A write-back frees its mask in its write clock, two clocks after its read,
+and the mask that no lane hits is always free to be written back, so each
+new slot waits at most two clocks outside a readout. Accepted front line
+starts are at least 2,176 clocks apart and a scan closes at most 256 blobs
+with one end line, so a burst sees at most one readout and one change of
+slot in the other view. Overload begins with three summaries in one buffer
+and both masks free, so the first burst loses no clock for its own slot or
+the other view's, and stays below the count. The buffers keep two entries
+over it. The RTL checks of the testbench assert on any push into a full
+buffer, and the bypass scenes (tests/rq_bypass, tests/front_bypass,
+tests/both_bypass, tests/both_short and tests/dense_bypass) peak at 3
+summaries in either buffer. The count is a derivation, not a proof, and no
+formal check covers it.
 
 At 10 entries the block synthesizes to 2,558,673 um2 at scan size against
 2,492,301 before (+66,372 um2, +2.7%), 73.7% of the core against 72.3%, and
