@@ -92,8 +92,13 @@ def fuse(kind, front, rear, settings):
 
 
 class Model:
-    def __init__(self, scene, phases, lanes=4):
-        """phases: list of (first front line, Settings), the first at line 0."""
+    def __init__(self, scene, phases, lanes=4, rear_full_either=False):
+        """phases: list of (first front line, Settings), the first at line 0.
+
+        rear_full_either: a rear object that may or may not find the queue
+        full is queued and listed in rear_either, not doubted. The caller
+        must then show that the outcome does not depend on it.
+        """
         self.scene = scene
         self.phases = sorted(phases, key=lambda phase: phase[0])
         self.lanes = lanes
@@ -105,6 +110,8 @@ class Model:
         self.table_size = 256 * lanes
         self.service = math.ceil(WINDOW_MAX / lanes) * STALL_FACTOR + 2
         self.doubts = []
+        self.rear_full_either = rear_full_either
+        self.rear_either = []
 
     # SETTINGS BY LINE AND TIME
 
@@ -172,6 +179,7 @@ class Model:
         rear_admit = [True] * len(rear_objects)
         for _ in range(8):
             self.doubts = []
+            self.rear_either = []
             state = self.correlate(front_admit, rear_admit)
             new_front, new_rear = self.admissions(state, front_admit, rear_admit)
             if new_front == front_admit and new_rear == rear_admit:
@@ -208,6 +216,7 @@ class Model:
         claimed = [False] * len(entries)
         queue = []
         release_lo = release_hi = -INF
+        eligible_last = -INF
         blocked = False
         for obj, admitted in zip(self.rear_objects, rear_admit):
             close_lo, close_hi = self.rear_close(obj)
@@ -222,6 +231,9 @@ class Model:
                 continue
             release_lo = max(close_lo, eligible_lo, release_lo + 1)
             release_hi = max(close_hi + RELEASE_START, eligible_hi + RELEASE_START, release_hi + self.service)
+            # Fewer than QUEUE_DEPTH objects wait ahead of a queued one
+            eligible_last = max(eligible_last, eligible_hi)
+            release_hi = min(release_hi, max(close_hi, eligible_last) + RELEASE_START + QUEUE_DEPTH * self.service)
             settle_lo, settle_hi = release_lo + 1, release_hi + DECIDE_LATENCY
             queue.append((obj, release_lo, release_hi, settle_lo, settle_hi))
 
@@ -306,6 +318,9 @@ class Model:
                 admit = True
             elif certain >= QUEUE_DEPTH:
                 admit = False
+            elif self.rear_full_either:
+                self.rear_either.append(obj)
+                admit = was
             else:
                 self.doubts.append(f"rear queue occupancy uncertain at rear object line {obj.end_line}")
                 admit = was

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dvm import Model, STATUS_NAMES, UNKNOWN, DECIDE_LATENCY
+from dvm import Model, STATUS_NAMES, UNKNOWN, DECIDE_LATENCY, centre_distance, fuse, valve_mask
 from scene import (Scene, Segment, Timing, X_LAST, LINE_CLOCKS, NONE_WORD, write_words,
                    write_segments, check_segments, write_spans, check_spans)
 from settings import Settings, class_mask
@@ -15,6 +15,8 @@ from bypass_scene import rq_bypass
 from front_bypass_scene import front_bypass
 from both_bypass_scene import both_bypass
 from both_short_scene import both_short
+from dense_bypass_scene import dense_bypass
+from table_ring_scene import table_ring
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLEAR_MARGIN = 400     # clocks between a snapshot with clear and any counted event
@@ -108,11 +110,42 @@ def workload():
             builder.front_run(line, x, x + 2, cls=1 + column % 63, conf=conf[key])
             if line >= 1:
                 builder.rear_at_front(line - 1, x, x + 2, cls=1 + (column * 7) % 63, conf=conf[key])
-    settings = BASE.with_(skew_min=1, skew_nom=1, skew_max=1, match_dist=8, valve_delay=5,
+
+    # Full lanes on front lines 9 to 15: the same front columns, cut at line
+    # 9, and rear objects one line tall, 256 of them ending on each rear line
+    # from 8 to 12. Every window holds the 64 front objects of one line, and
+    # the rear queue fills in line 10 and never runs empty before line 14, so
+    # the lanes never wait for an object over line 12, where the testbench
+    # takes power. Which rear objects find the queue full depends on service
+    # timing, and the scores keep every valve word independent of it. An
+    # object rejects alone at a score of 240 or more, and a pair, which
+    # MATCH_DIST 4 keeps to two objects of one box, rejects when either of
+    # them does.
+    first, power_line, last = 9, 12, 15
+    full_conf = {}
+    for line in range(first, last + 1):
+        for column in range(256):
+            phase = column % 4
+            block = (line + phase) // 4
+            if 4 * block + 3 - phase > last:
+                continue
+            x = 8 * column + 4 * (block % 2)
+            key = (column, block)
+            if key not in full_conf:
+                full_conf[key] = rng.choice([60, 90, 120, 240, 250])
+            builder.front_run(line, x, x + 2, cls=1 + column % 63, conf=full_conf[key])
+    for line in range(first - 1, power_line + 1):
+        for column in range(256):
+            x = 8 * column + 4 * (line % 2)
+            builder.rear_at_front(line, x, x + 2, cls=1 + (column * 5) % 63,
+                                  conf=rng.choice([60, 90, 120, 240, 250]))
+
+    settings = BASE.with_(skew_min=1, skew_nom=1, skew_max=1, match_dist=4, valve_delay=5,
                           pair_min=600, front_weight=2, rear_weight=2,
                           front_only_min=240, rear_only_min=240)
-    timing = Timing(front_lines=dense + 5, rear_lines=dense + 4, rear_offset=700, event_first=4, event_last=dense)
-    return builder.scene(timing), [(0, settings)], {}
+    timing = Timing(front_lines=last + 2, rear_lines=last + 1, rear_offset=700,
+                    event_first=4, event_last=dense)
+    return builder.scene(timing), [(0, settings)], {"rear_full_either": True}
 
 
 def throughput():
@@ -679,7 +712,8 @@ def replay(name):
 SCRATCH = {"run_queue": ("sparse", run_queue), "run_queue_end": ("sparse", run_queue_end),
            "rq_peak": ("sparse", rq_peak), "rq_bypass": ("sparse", rq_bypass),
            "front_bypass": ("sparse", front_bypass), "both_bypass": ("sparse", both_bypass),
-           "both_short": ("sparse", both_short)}
+           "both_short": ("sparse", both_short), "dense_bypass": ("sparse", dense_bypass),
+           "table_ring_4": ("sparse", lambda: table_ring(4)), "table_ring_6": ("sparse", lambda: table_ring(6))}
 SCRATCH.update({name: ("sparse", lambda name=name: replay(name)) for name in REPLAYS})
 
 
@@ -728,9 +762,35 @@ def decision_word(decision):
     return (head << 144) | ((decision.target & 0xFFFF) << 128) | (front << 64) | rear
 
 
+def check_rear_full(model, result, status):
+    """Valve words that hold whichever rear objects find the queue full.
+
+    Each such object and the front entries of its window may be decided as
+    a pair or alone, so every candidate pair must give the same rejects,
+    masks and target lines as its two objects alone. The counts of the
+    decision kinds are left open.
+    """
+    settings = model.phases[0][1]
+    either = model.rear_either + [decision.rear for decision in result.decisions if decision.kind == "rear_bypass"]
+    for rear in either:
+        for front in result.front_objects:
+            if not (rear.end_line + settings.skew_min <= front.end_line <= rear.end_line + settings.skew_max
+                    and centre_distance(front, rear) <= settings.match_dist):
+                continue
+            paired = fuse("pair", front, rear, settings)
+            alone = [fuse("front_only", front, None, settings), fuse("rear_only", None, rear, settings)]
+            rejects = [(valve_mask(*box, settings.margin), target) for reject, box, target in alone if reject]
+            if paired[0] != bool(rejects) or (paired[0] and any(
+                    (valve_mask(*paired[1], settings.margin), paired[2]) != reject for reject in rejects)):
+                result.doubts.append(f"rear object of line {rear.end_line} at x {rear.x_min}: a pair and "
+                                     "its objects alone give other valve words")
+    for field in ("RQ_FULL", "PAIRS", "FRONT_ONLY", "REAR_ONLY", "REJECTS"):
+        status[STATUS_NAMES.index(field)] = UNKNOWN
+
+
 def write_run(name, out_root, quiet_output=False):
     scene, phases, extra = RUNS[name]()
-    model = Model(scene, phases)
+    model = Model(scene, phases, lanes=extra.get("lanes", 4), rear_full_either=extra.get("rear_full_either", False))
     result = model.run()
     timing = scene.timing
     status = result.status
@@ -747,6 +807,8 @@ def write_run(name, out_root, quiet_output=False):
                 status[STATUS_NAMES.index(field)] = UNKNOWN
     if "rq_peak" in extra:
         status[STATUS_NAMES.index("RQ_PEAK")] = extra["rq_peak"]
+    if model.rear_full_either:
+        check_rear_full(model, result, status)
     if "alternate" in extra:
         # A word that the alternate set would change depends on which commits land
         other = Model(scene, [(0, extra["alternate"])]).run()

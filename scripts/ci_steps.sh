@@ -45,6 +45,13 @@ run rq_bypass_current bash -c 'rm -rf build/ci/rq_bypass && python3 model/make_c
 run front_bypass_current bash -c 'rm -rf build/ci/front_bypass && python3 model/make_cases.py --scratch front_bypass --out build/ci/front_bypass > /dev/null && diff -r -x README.rst build/ci/front_bypass tests/front_bypass'
 run both_bypass_current bash -c 'rm -rf build/ci/both_bypass && python3 model/make_cases.py --scratch both_bypass --out build/ci/both_bypass > /dev/null && diff -r -x README.rst build/ci/both_bypass tests/both_bypass'
 run both_short_current bash -c 'rm -rf build/ci/both_short && python3 model/make_cases.py --scratch both_short --out build/ci/both_short > /dev/null && diff -r -x README.rst build/ci/both_short tests/both_short'
+run dense_bypass_current bash -c 'rm -rf build/ci/dense_bypass && python3 model/make_cases.py --scratch dense_bypass --out build/ci/dense_bypass > /dev/null && diff -r -x README.rst build/ci/dense_bypass tests/dense_bypass'
+
+# FRONT TABLE AT SIX LANES
+run lanes make --no-print-directory check-lanes LANES_BUILD=build/ci/lanes
+
+# COMPARE LANES IN THE WORKLOAD'S POWER WINDOW
+run power_window make --no-print-directory check-power-window POWER_WINDOW_BUILD=build/ci/power_window
 
 # FUNCTION, THEN LAYOUT
 # The function checks run alone on twelve threads. Beside the layout, sign-off's

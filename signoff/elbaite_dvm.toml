@@ -31,8 +31,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # POWER
-# The workload's front line 3 is the one whole line on which both views carry
-# 256 runs and every lane is busy, so power is taken over that line.
+# Power is taken over front line 12 of the workload. Both views carry 256 runs
+# on it and the rear queue never runs empty, so the compare lanes never wait
+# for an object. Front writes still take 16 clocks of each bank, and the
+# lanes read in 8,448 of the line's 8,704 lane clocks (make check-power-window).
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

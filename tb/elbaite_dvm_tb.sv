@@ -2,6 +2,15 @@
 
 module elbaite_dvm_tb;
 
+  // LANES OF THE DESIGN
+  // An RTL run may build the design with other lanes, given as BENCH_LANES.
+  // A gate netlist has no parameter, so by default the instance names none.
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
   // LINE, RESET AND REGISTER CONSTANTS
   localparam int LINE_CLOCKS = 2176;
   localparam int ACTIVE_SAMPLES = 2048;
@@ -52,6 +61,7 @@ module elbaite_dvm_tb;
 
   localparam int W_F_RUN_OVERFLOW = 0;
   localparam int W_R_RUN_OVERFLOW = 1;
+  localparam int W_RQ_FULL = 11;
   localparam int W_LATE_REJECT = 13;
   localparam int W_F_OBJECTS = 16;
   localparam int W_R_OBJECTS = 17;
@@ -120,7 +130,13 @@ module elbaite_dvm_tb;
   logic hready_value = 1'b1;
   assign hready = hready_override ? hready_value : hreadyout;
 
+`ifdef BENCH_LANES
+  elbaite_dvm #(
+    .LANES (LANES)
+  ) dut (
+`else
   elbaite_dvm dut (
+`endif
     .fs_valid      (fs_valid),
     .fs_line_start (fs_line_start),
     .fs_class      (fs_class),
@@ -452,6 +468,14 @@ module elbaite_dvm_tb;
 
   function automatic int segment_count(int view);
     return view == 0 ? front_segment_count : rear_segment_count;
+  endfunction
+
+  function automatic int line_segments(int view, int line);
+    int count = 0;
+    for (int index = 0; index < segment_count(view); index++)
+      if (int'(segment_at(view, index)[49:38]) == line)
+        count++;
+    return count;
   endfunction
 
   // Span record: line [39:28], first clock [27:12], samples [11:0]
@@ -1223,6 +1247,7 @@ module elbaite_dvm_tb;
 
   // RUN SUPPORT
   int lanes = 4;
+  bit power_window = 1'b0;   // high over the workload's power window, for the RTL checks
 
   task automatic read_params(string what);
     logic [31:0] data;
@@ -1230,6 +1255,8 @@ module elbaite_dvm_tb;
     if (data[3:0] < 4'd4 || data[3:0] > 4'd6 || data[7:4] !== 4'h0 || data[15:8] !== 8'(INTERFACE_VERSION)
         || data[31:16] !== 16'h0)
       fail($sformatf("%s: PARAMS reads %h, expected LANES 4 to 6 and version %0d", what, data, INTERFACE_VERSION));
+    else if (int'(data[3:0]) != LANES)
+      fail($sformatf("%s: PARAMS gives LANES %0d, the bench was built for %0d", what, data[3:0], LANES));
     else
       lanes = int'(data[3:0]);
   endtask
@@ -1318,11 +1345,11 @@ module elbaite_dvm_tb;
   endtask
 
   // Densest scene. Settled rear objects are counted between two snapshots
-  // taken at the same clock of two lines.
-  // Power is measured over front line 3 alone. It is the only whole line in
-  // which both views carry 256 runs and the lanes settle a full line of
-  // objects. The lanes first settle late in line 2, and the runs thin out
-  // from front line 5, in the rear view already 700 clocks into line 4.
+  // taken at the same clock of two lines in the first part of the case.
+  // Power is measured over front line 12 in its second part, where both
+  // views carry 256 runs a line and the full rear queue never runs empty,
+  // so the compare lanes never wait for an object. The RTL checks count the
+  // lanes' clocks.
   task automatic run_workload();
     int first_line;
     int last_line;
@@ -1331,8 +1358,8 @@ module elbaite_dvm_tb;
     longint cycle_first;
     longint cycle_last;
     int rate;
-    int power_first = 3;
-    int power_last = 4;
+    int power_first = 12;
+    int power_last = 13;
     longint power_from;
     longint power_to;
     load_case("workload");
@@ -1345,14 +1372,6 @@ module elbaite_dvm_tb;
       fail($sformatf("workload: measured window from line %0d to %0d not within the case", first_line, last_line));
     start_case("workload");
 
-    // Power window
-    front_line_start(power_first, "workload: power window", power_from);
-    front_line_start(power_last, "workload: power window", power_to);
-    $display("FIGURE power_from_ns %0d", power_from);
-    $display("FIGURE power_to_ns %0d", power_to);
-    if (power_to <= power_from)
-      fail($sformatf("workload: power window from %0d to %0d ns is empty", power_from, power_to));
-
     // Densest rate
     wait_front_position(first_line, 1100);
     take_snapshot(1'b0, "workload: window start");
@@ -1364,10 +1383,33 @@ module elbaite_dvm_tb;
     cycle_last = snapshot_cycle;
     rate = $rtoi(real'(settled_last - settled_first) * real'(LINE_CLOCKS) / real'(cycle_last - cycle_first) + 0.5);
     $display("FIGURE objects_per_line_densest %0d", rate);
+
+    // Power window
+    front_line_start(power_first, "workload: power window", power_from);
+    power_window = 1'b1;
+    front_line_start(power_last, "workload: power window", power_to);
+    power_window = 1'b0;
+    $display("FIGURE power_from_ns %0d", power_from);
+    $display("FIGURE power_to_ns %0d", power_to);
+    if (power_to <= power_from)
+      fail($sformatf("workload: power window from %0d to %0d ns is empty", power_from, power_to));
+    if (line_segments(0, power_first) != 256 || line_segments(1, power_first - 1) != 256
+        || line_segments(1, power_first) != 256)
+      fail($sformatf("workload: the power window holds %0d front runs on line %0d and %0d and %0d rear runs on lines %0d and %0d, not 256",
+                     line_segments(0, power_first), power_first, line_segments(1, power_first - 1),
+                     line_segments(1, power_first), power_first - 1, power_first));
+
     finish_case("workload");
     for (int index = 0; index <= W_LATE_REJECT; index++)
-      if (status_words[index] !== 32'h0)
+      if (index != W_RQ_FULL && status_words[index] !== 32'h0)
         fail($sformatf("workload: fault counter %0d is %0d in the densest scene", index, status_words[index]));
+
+    // Objects decided once, whichever rear objects found the queue full
+    if (status_words[W_PAIRS] + status_words[W_FRONT_ONLY] !== status_words[W_F_OBJECTS]
+        || status_words[W_PAIRS] + status_words[W_REAR_ONLY] !== status_words[W_R_OBJECTS])
+      fail($sformatf("workload: %0d pairs, %0d front-only and %0d rear-only decisions for %0d front and %0d rear objects",
+                     status_words[W_PAIRS], status_words[W_FRONT_ONLY], status_words[W_REAR_ONLY],
+                     status_words[W_F_OBJECTS], status_words[W_R_OBJECTS]));
   endtask
 
   // Lane rate. Snapshots are taken back to back over the case's measured

@@ -7,6 +7,9 @@
 // on a core that waits for one, the status snapshot (with clear) and the
 // BIST (request, march and return of the result), and QUIESCE written in
 // every hclk cycle of the commit in traffic, alone and then with the reset.
+// Two more transfers place a reset at points inside a clock: hresetn around
+// the core clock that takes a snapshot with clear, and core_rst_n around the
+// rising edge that ends the wait state of a CTRL write.
 // Each transfer's length is measured first, without a reset, and the sweep
 // then cuts it at every
 // offset from three cycles before the end of its CTRL write to three cycles
@@ -16,16 +19,18 @@
 // start state is whatever the simulator gives (random in two-state with
 // +verilator+rand+reset+2). One simulation sweeps one reset kind
 // (+kind=host|core|both) over the transfers in +transfers=commit,first,
-// snapshot,bist,quiesce (all unless given), prints each transfer's length
-// and the offsets cut, and ends with SWEEP PASS or SWEEP FAIL.
+// snapshot,bist,quiesce,clear,decision (all unless given; clear runs with
+// hresetn alone, decision with core_rst_n alone), prints each transfer's
+// length and the offsets cut, and ends with SWEEP PASS or SWEEP FAIL.
 //
 // Plusargs: +kind=K, +transfers=LIST, +seed=N (hclk phase and cut
 // fractions), +kmin=N, +kmax=N (limit the offsets), +word_every=N (after a
 // restart, wait for the scene's valve words on every Nth offset; default
 // every one), +failure_limit=N (40), +show_words, +break=expect (the
-// opposite landing and clearing rule, to see the check fail), +break=short
-// (resets one cycle shorter than the minimum), +reset_at_start (power-up
-// resets 1 ns after time 0, see power_up).
+// opposite landing and clearing rule, to see the check fail), +break=whole
+// (the outcomes of clear and decision expected the wrong way round),
+// +break=short (resets one cycle shorter than the minimum), +reset_at_start
+// (power-up resets 1 ns after time 0, see power_up).
 module reset_sweep_tb;
 
   localparam int LINE_CLOCKS = 2176;
@@ -33,6 +38,7 @@ module reset_sweep_tb;
   localparam int VALVE_OFFSET = 6;
   localparam int VALVE_DELAY = 6;
   localparam real HCLK_PERIOD = 20.0;
+  localparam real CORE_PERIOD = 7.352;
   localparam real HCLK_SAMPLE = 8.0;
   localparam int MAX_LINES = 65536;
   localparam int MAXQ = 48;
@@ -52,6 +58,7 @@ module reset_sweep_tb;
 
   localparam logic [31:0] CTRL_COMMIT = 32'h001;
   localparam logic [31:0] CTRL_SNAPSHOT = 32'h002;
+  localparam logic [31:0] CTRL_SNAPSHOT_CLEAR = 32'h004;
   localparam logic [31:0] CTRL_BIST_START = 32'h008;
   localparam logic [31:0] CTRL_QUIESCE = 32'h100;
 
@@ -69,12 +76,15 @@ module reset_sweep_tb;
   localparam int INT_SNAPSHOT_DONE = 1;
   localparam int INT_BIST_DONE = 2;
 
+  localparam int W_F_SHORT_LINE = 6;
+  localparam int W_R_SHORT_LINE = 7;
   localparam int W_LATE_REJECT = 13;
   localparam int W_F_SMALL = 14;
   localparam int W_R_SMALL = 15;
   localparam int W_F_OBJECTS = 16;
   localparam int W_R_OBJECTS = 17;
   localparam int W_PAIRS = 18;
+  localparam int W_REJECTS = 21;
   localparam int W_FRONT_LINE = 22;
   localparam int W_REAR_LINE = 23;
   localparam int W_APPLY_LINE = 24;
@@ -91,6 +101,7 @@ module reset_sweep_tb;
   int kmax = 1000000;
   int word_every = 1;
   bit break_expect = 1'b0;
+  bit break_whole = 1'b0;
   int host_reset_cycles = 8;
   int core_reset_cycles = 4;
   int failures = 0;
@@ -137,7 +148,7 @@ module reset_sweep_tb;
   // CLOCKS
   initial begin
     core_clk = 1'b0;
-    forever #(7.352 / 2.0) core_clk = ~core_clk;
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -307,6 +318,7 @@ module reset_sweep_tb;
   int line_set [MAX_LINES];      // settings set the labelers use for each line
   int cur_set = 0;               // set that line starts from now on use
   bit start_driven = 1'b0;
+  int short_line = -1;           // stream line whose last sample is withheld in both views
 
   task automatic drive_streams();
     logic [15:0] front_sample;
@@ -323,7 +335,7 @@ module reset_sweep_tb;
       line_set[s_line] = cur_set;
     end
     start_driven = s_phase == 0;
-    if (s_phase < ACTIVE_SAMPLES) begin
+    if (s_phase < ACTIVE_SAMPLES && !(s_line == short_line && s_phase == ACTIVE_SAMPLES - 1)) begin
       front_sample = front_pix[s_line % 2][s_phase];
       rear_sample = rear_pix[s_line % 2][s_phase];
       fs_valid = 1'b1;
@@ -1284,7 +1296,7 @@ module reset_sweep_tb;
   // and 0 is counted as a note.
   int line_word_zero = 0;
 
-  function automatic bit copies_cleared();
+  function automatic bit copies_cleared(bit note_zero = 1'b1);
     for (int index = 0; index < W_FRONT_LINE; index++)
       if (words[index] !== 32'h0)
         return 1'b0;
@@ -1293,7 +1305,8 @@ module reset_sweep_tb;
     if (words[W_FRONT_LINE] === 32'hFFFF && words[W_REAR_LINE] === 32'hFFFF)
       return 1'b1;
     if (words[W_FRONT_LINE] === 32'h0 && words[W_REAR_LINE] === 32'h0) begin
-      line_word_zero++;
+      if (note_zero)
+        line_word_zero++;
       return 1'b1;
     end
     return 1'b0;
@@ -1785,7 +1798,7 @@ module reset_sweep_tb;
   endtask
 
   function automatic real core_clocks(int count);
-    return 7.352 * real'(count);
+    return CORE_PERIOD * real'(count);
   endfunction
 
   // Writes QUIESCE at offset k of the commit in flight and returns the end
@@ -1990,6 +2003,412 @@ module reset_sweep_tb;
       fail($sformatf("quiesce: %0d snapshots in all with an APPLY_LINE that is neither 0 nor the apply line in traffic", apply_misses));
   endtask
 
+  // CLEAR AT THE SNAPSHOT CLOCK
+  // hresetn alone, at ten points of each core clock from the rise of snap_req
+  // (the end of a CTRL write of SNAPSHOT with SNAPSHOT_CLEAR at clock 1,000 of
+  // a line) on. Offset c is the core clock that begins at rising edge c + 1 of
+  // core_clk after the rise (c = -1: before that edge). The core first sees
+  // the request in clock 1 and takes the snapshot at its end. No counter event
+  // of the scene comes within 300 clocks of clock 1,000, and the line before
+  // the write is short in both views, so FAULT is set when it is written.
+  // A run without a reset first gives the next snapshot's counts after a
+  // clear at the write (one line) and after none (three lines and the short
+  // lines). After each cut every counter must read one of its two counts,
+  // all the same one, and FAULT must read 0 after the clear and 1 without it.
+  localparam int CLEAR_POINTS = 10;
+  localparam int CLEAR_LAST = 3;
+  logic [31:0] clear_counts [2][STATUS_WORDS];   // next snapshot after a clear at the write, and after none
+  int clear_length = -1;
+  int clear_first = 0;
+  int clear_last = -2;
+  int clear_cuts = 0;
+  int clear_cleared [CLEAR_LAST + 2] = '{0, 0, 0, 0, 0};
+  int clear_kept [CLEAR_LAST + 2] = '{0, 0, 0, 0, 0};
+
+  function automatic real core_edge_after(real at);
+    return CORE_PERIOD / 2.0 + CORE_PERIOD * $floor((at - CORE_PERIOD / 2.0) / CORE_PERIOD + 1.0);
+  endfunction
+
+  // Just after each edge, each eighth and just before each edge
+  function automatic real clear_point(int point);
+    case (point)
+      0: return 0.001;
+      4: return CORE_PERIOD / 2.0 - 0.001;
+      5: return CORE_PERIOD / 2.0 + 0.001;
+      9: return CORE_PERIOD - 0.001;
+      default: return CORE_PERIOD * real'(point < 4 ? point : point - 1) / 8.0;
+    endcase
+  endfunction
+
+  // A snapshot with clear at clock 1,000 of the next line
+  task automatic clear_at_phase(string what);
+    int line;
+    real met;
+    poll((32'h1 << SNAPSHOT_BUSY) | (32'h1 << COMMIT_BUSY), 32'h0, 3 * LINE_CLOCKS / 2, {what, " busy before the snapshot"}, met);
+    wait_phase(SNAPSHOT_PHASE, line);
+    snapshot(what, CTRL_SNAPSHOT_CLEAR);
+  endtask
+
+  // A short line, then the write at clock 1,000 of the line after it
+  task automatic clear_start(output real end_time);
+    logic [31:0] status;
+    short_line = s_line + 1;
+    wait_position(short_line + 1, 100);
+    read_status(status);
+    if (status[FAULT] !== 1'b1)
+      fail($sformatf("bench: STATUS %h after the short line, FAULT expected%s", status, where));
+    snapshot_start(end_time);
+  endtask
+
+  task automatic clear_write(int expect_response);
+    q_clear();
+    q_add(1'b1, ADDR_CTRL, CTRL_SNAPSHOT | CTRL_SNAPSHOT_CLEAR, expect_response);
+    q_start_now = 1'b1;
+    bus_execute();
+  endtask
+
+  function automatic void clear_judge(bit fault, int offset);
+    int cleared_count;
+    int kept_count;
+    string odd;
+    bit cleared;
+    cleared_count = 0;
+    kept_count = 0;
+    odd = "";
+    for (int index = 0; index <= W_REJECTS; index++) begin
+      logic [31:0] with_clear;
+      logic [31:0] without;
+      with_clear = clear_counts[0][index];
+      without = clear_counts[1][index];
+      if (break_whole && index == W_REJECTS) begin
+        with_clear++;
+        without++;
+      end
+      if (break_whole && index == W_F_OBJECTS) begin
+        with_clear = clear_counts[1][index];
+        without = clear_counts[0][index];
+      end
+      if (words[index] === with_clear && words[index] === without)
+        continue;
+      if (words[index] === with_clear)
+        cleared_count++;
+      else if (words[index] === without)
+        kept_count++;
+      else
+        odd = {odd, $sformatf(" word %0d reads %0d (%0d after a clear, %0d after none);", index, words[index], with_clear, without)};
+    end
+    if (odd != "")
+      fail($sformatf("hresetn: next snapshot counts neither from the clear nor from the one before:%s%s%s", odd,
+                     pick(break_whole, " (+break=whole)", ""), where));
+    if (cleared_count > 0 && kept_count > 0)
+      fail($sformatf("hresetn: %0d counters cleared at the cut and %0d not%s%s", cleared_count, kept_count,
+                     pick(break_whole, " (+break=whole)", ""), where));
+    cleared = cleared_count > 0 && kept_count == 0;
+    if (fault !== (cleared == break_whole))
+      fail($sformatf("hresetn: FAULT %b after the cut, but the counters were %s%s%s", fault, pick(cleared, "cleared", "not cleared"),
+                     pick(break_whole, " (+break=whole)", ""), where));
+    if (words[W_RQ_PEAK] !== clear_counts[cleared ? 0 : 1][W_RQ_PEAK] || words[W_APPLY_LINE] !== clear_counts[0][W_APPLY_LINE])
+      fail($sformatf("hresetn: RQ_PEAK %0d APPLY_LINE %0d in the next snapshot, expected %0d and %0d%s", words[W_RQ_PEAK],
+                     words[W_APPLY_LINE], clear_counts[cleared ? 0 : 1][W_RQ_PEAK], clear_counts[0][W_APPLY_LINE], where));
+    if (words[W_FRONT_LINE] !== 32'((s_line - s0) & 12'hFFF) || words[W_REAR_LINE] !== words[W_FRONT_LINE])
+      fail($sformatf("hresetn: FRONT_LINE %0d REAR_LINE %0d in the next snapshot in front line %0d%s", words[W_FRONT_LINE],
+                     words[W_REAR_LINE], s_line - s0, where));
+    if (cleared)
+      clear_cleared[offset + 1]++;
+    else
+      clear_kept[offset + 1]++;
+  endfunction
+
+  task automatic sweep_clear();
+    real end_time;
+    real at;
+    logic [31:0] status;
+    logic [31:0] earlier [STATUS_WORDS];
+    int offset;
+    // measure
+    where = " (clear at the snapshot clock, measured)";
+    clear_at_phase(where);
+    clear_start(end_time);
+    clear_write(0);
+    poll_bit(SNAPSHOT_BUSY, 1'b0, 200, where);
+    clear_length = $rtoi((p_met_time - q_time[0]) / HCLK_PERIOD + 0.5);
+    read_words(where);
+    earlier = words;
+    read_status(status);
+    if (status[FAULT] !== 1'b0)
+      fail($sformatf("bench: STATUS %h after a snapshot with clear, FAULT expected low%s", status, where));
+    clear_at_phase(where);
+    for (int index = 0; index < STATUS_WORDS; index++) begin
+      clear_counts[0][index] = words[index];
+      clear_counts[1][index] = index <= W_REJECTS ? earlier[index] + words[index] : words[index];
+    end
+    clear_counts[1][W_RQ_PEAK] = earlier[W_RQ_PEAK] > words[W_RQ_PEAK] ? earlier[W_RQ_PEAK] : words[W_RQ_PEAK];
+    // the counts of a line must not depend on the clock of the snapshot
+    for (int index = 0; index <= W_REJECTS; index++)
+      if (earlier[index] !== 2 * words[index] + 32'(index == W_F_SHORT_LINE || index == W_R_SHORT_LINE))
+        fail($sformatf("bench: word %0d counts %0d over two lines with a short one and %0d over the next line%s", index,
+                       earlier[index], words[index], where));
+    if (words[W_F_OBJECTS] === 32'h0 || words[W_REJECTS] === 32'h0)
+      fail($sformatf("bench: no objects counted in a line:%s%s", words_text(), where));
+    note($sformatf("clear at the snapshot clock: handshake %0d hclk cycles, a line counts%s", clear_length, words_text()));
+    clear_first = kmin > -1 ? kmin : -1;
+    for (offset = clear_first; offset <= CLEAR_LAST && offset <= kmax && !finished; offset++) begin
+      for (int point = 0; point < CLEAR_POINTS && !finished; point++) begin
+        where = $sformatf(" (hresetn %0.3f ns into core clock %0d of the snapshot with clear)", clear_point(point), offset);
+        clear_start(end_time);
+        at = core_edge_after(end_time) + CORE_PERIOD * real'(offset) + clear_point(point);
+        // hresetn before the request rose cuts the write, as in the snapshot transfer
+        if (at < end_time + 0.01) begin
+          clear_write(0);
+          poll_bit(SNAPSHOT_BUSY, 1'b0, 200, where);
+          continue;
+        end
+        fork
+          begin
+            #(at - $realtime);
+            apply_reset(0);
+          end
+          clear_write(0);
+        join
+        clear_cuts++;
+        clear_last = offset;
+        expect_bits(first_status, (32'h1 << CORE_READY) | (32'h1 << STREAMING),
+                    (32'h1 << CORE_READY) | (32'h1 << CFG_NEEDED) | (32'h1 << QUIESCED) | (32'h1 << BIST_BUSY) | (32'h1 << STREAMING),
+                    "hresetn: STATUS in the first cycles (the core runs on)");
+        poll_bit(SNAPSHOT_BUSY, 1'b0, 200, {where, " after the cut"});
+        read_status(status);
+        read_words(where);
+        for (int index = 0; index < STATUS_WORDS; index++)
+          if (words[index] !== 32'h0)
+            fail($sformatf("hresetn: STATUS_WORD[%0d] reads %h after hresetn, before a new snapshot%s", index, words[index], where));
+        clear_at_phase(where);
+        clear_judge(status[FAULT], offset);
+      end
+    end
+    short_line = -1;
+  endtask
+
+  // CTRL COMMAND AT THE END OF ITS WAIT STATE
+  // core_rst_n alone, at nine points of each hclk cycle from the falling edge
+  // in the address phase of a CTRL write to the cycle after the write, so
+  // that it meets the rising edge that ends the wait state, where the slave
+  // decides the response, from either side. Offsets are hclk cycles from the
+  // end of the write as for the commit (-2 is the wait state). Four writes:
+  // COMMIT in traffic, SNAPSHOT, BIST_START on a quiesced core and QUIESCE on
+  // a running one, each followed at once by reads of STATUS and CTRL. OKAY
+  // must mean that the command was taken: its busy flag (or QUIESCE) is set
+  // behind the write, and after the core's initialization the commit lands,
+  // the snapshot is served with cleared counters, the BIST request shows
+  // BIST_BUSY and BIST_DONE, or the core quiesces. ERROR must mean none of
+  // these, with the copies and BIST_RESULT unchanged. A reset more than 1 ns
+  // before the edge must give ERROR.
+  localparam int DECISION_POINTS = 9;
+  localparam int COMMANDS = 4;
+  string command_names [COMMANDS] = '{"COMMIT", "SNAPSHOT", "BIST_START", "QUIESCE"};
+  int decision_okay [COMMANDS] = '{0, 0, 0, 0};
+  int decision_error [COMMANDS] = '{0, 0, 0, 0};
+  int decision_first = 0;
+  int decision_last = -4;
+  int decision_cuts = 0;
+  int bist_no_result = 0;           // OKAY BIST_START that ended with BIST_DONE and no result
+  real latest_error = -1000.0;      // ns from the edge that ends the wait state
+  real earliest_okay = 1000.0;
+
+  // Just after the rising edge, every 2.5 ns, and just before the next. The
+  // point at 10 ns moves to 10.5 ns, off the falling edge at which the bench
+  // drives the bus.
+  function automatic real decision_point(int point);
+    case (point)
+      0: return 0.001;
+      4: return 10.5;
+      8: return HCLK_PERIOD - 0.001;
+      default: return 2.5 * real'(point);
+    endcase
+  endfunction
+
+  task automatic quiesce_start(output real end_time);
+    int line;
+    poll((32'h1 << COMMIT_BUSY) | (32'h1 << SNAPSHOT_BUSY) | (32'h1 << CORE_READY), 32'h1 << CORE_READY, 3 * LINE_CLOCKS / 2,
+         {where, " busy before the QUIESCE"}, end_time);
+    ahb_write(ADDR_INT_STATUS, 32'h1F);
+    wait_phase(SNAPSHOT_PHASE, line);
+    @(negedge hclk);
+    end_time = $realtime + 10.0 + 2.0 * HCLK_PERIOD;
+  endtask
+
+  // Signs that the command was taken, one a bit; all or none must be set
+  task automatic decision_outcome(int command, bit okay, logic [31:0] status_behind, logic [31:0] ctrl_behind,
+                                  logic [31:0] earlier [STATUS_WORDS], output logic [2:0] signs, output string text);
+    logic [31:0] status;
+    logic [31:0] int_status;
+    logic [31:0] result;
+    real met;
+    case (command)
+      0: begin
+        cur_set = 1 - commit_old;
+        if (okay)
+          arm_landing(release_time);
+        poll((32'h1 << CORE_READY) | (32'h1 << COMMIT_BUSY), 32'h1 << CORE_READY, 700, {where, " after the cut"}, met);
+        q_clear();
+        q_add(1'b0, ADDR_STATUS, 32'h0);
+        q_add(1'b0, ADDR_INT_STATUS, 32'h0);
+        bus_execute();
+        status = q_rdata[0];
+        int_status = q_rdata[1];
+        signs = {!status[CFG_NEEDED], int_status[INT_COMMIT_DONE], status_behind[COMMIT_BUSY]};
+        text = $sformatf("COMMIT_BUSY %b behind the write, COMMIT_DONE %b, CFG_NEEDED %b after the initialization",
+                         status_behind[COMMIT_BUSY], int_status[INT_COMMIT_DONE], status[CFG_NEEDED]);
+        if (status[CFG_NEEDED]) begin
+          ahb_write(ADDR_CTRL, CTRL_COMMIT);
+          arm_landing(q_time[0]);
+          poll((32'h1 << COMMIT_BUSY) | (32'h1 << CFG_NEEDED), 32'h0, 400, {where, " commit after the cut"}, met);
+          ceiling_time = met;
+        end else begin
+          ceiling_time = q_time[0];
+        end
+      end
+      1: begin
+        bit served;
+        bit same;
+        poll((32'h1 << CORE_READY) | (32'h1 << SNAPSHOT_BUSY), 32'h1 << CORE_READY, 700, {where, " after the cut"}, met);
+        ahb_read(ADDR_INT_STATUS, int_status);
+        read_words(where);
+        served = copies_cleared(1'b0);
+        same = 1'b1;
+        for (int index = 0; index < STATUS_WORDS; index++)
+          if (words[index] !== earlier[index])
+            same = 1'b0;
+        signs = {served, int_status[INT_SNAPSHOT_DONE], status_behind[SNAPSHOT_BUSY]};
+        text = $sformatf("SNAPSHOT_BUSY %b behind the write, SNAPSHOT_DONE %b, copies %s", status_behind[SNAPSHOT_BUSY],
+                         int_status[INT_SNAPSHOT_DONE], served ? "of a snapshot after the initialization"
+                         : same ? "unchanged" : {"neither unchanged nor cleared:", words_text()});
+        if (!served && !same)
+          signs[2] = 1'bx;
+        commit_fresh(cur_set, where);
+      end
+      2: begin
+        bit busy_seen;
+        poll((32'h1 << CORE_READY) | (32'h1 << BIST_BUSY), 32'h1 << CORE_READY, 1500, {where, " after the cut"}, met);
+        busy_seen = p_busy_seen;
+        q_clear();
+        q_add(1'b0, ADDR_BIST_RESULT, 32'h0);
+        q_add(1'b0, ADDR_INT_STATUS, 32'h0);
+        q_add(1'b0, ADDR_CTRL, 32'h0);
+        bus_execute();
+        result = q_rdata[0];
+        int_status = q_rdata[1];
+        signs = {busy_seen, int_status[INT_BIST_DONE], status_behind[BIST_BUSY]};
+        text = $sformatf("BIST_BUSY %b behind the write and %b after the reset, BIST_DONE %b, BIST_RESULT %h", status_behind[BIST_BUSY],
+                         busy_seen, int_status[INT_BIST_DONE], result);
+        if (result !== 32'h0 && (result !== BIST_PASSED || !okay))
+          signs[2] = 1'bx;
+        if (okay && result === 32'h0)
+          bist_no_result++;
+        if (q_rdata[2] !== CTRL_QUIESCE)
+          fail($sformatf("core reset: CTRL %h after the cut, QUIESCE must stay%s", q_rdata[2], where));
+        bist_resume(where);
+      end
+      default: begin
+        poll((32'h1 << CORE_READY) | (32'h1 << COMMIT_BUSY) | (32'h1 << SNAPSHOT_BUSY) | (32'h1 << BIST_BUSY), 32'h1 << CORE_READY, 700,
+             {where, " after the cut"}, met);
+        repeat (20) @(posedge hclk);
+        q_clear();
+        q_add(1'b0, ADDR_STATUS, 32'h0);
+        q_add(1'b0, ADDR_CTRL, 32'h0);
+        bus_execute();
+        status = q_rdata[0];
+        signs = {q_rdata[1] === CTRL_QUIESCE, status[QUIESCED], ctrl_behind === CTRL_QUIESCE};
+        text = $sformatf("CTRL %h behind the write and %h after the initialization, QUIESCED %b", ctrl_behind, q_rdata[1],
+                         status[QUIESCED]);
+        if (q_rdata[1] !== 32'h0 || status[QUIESCED]) begin
+          ahb_write(ADDR_CTRL, 32'h0);
+          wait_reinit(where);
+        end
+        commit_fresh(cur_set, where);
+      end
+    endcase
+  endtask
+
+  task automatic sweep_decision();
+    real end_time;
+    real at;
+    real from_edge;
+    logic [31:0] data;
+    logic [31:0] earlier [STATUS_WORDS];
+    logic [2:0] signs;
+    string text;
+    bit okay;
+    decision_first = kmin > -PRE ? kmin : -PRE;
+    for (int command = 0; command < COMMANDS && !finished; command++) begin
+      for (int offset = decision_first; offset <= 0 && offset <= kmax && !finished; offset++) begin
+        for (int point = 0; point < DECISION_POINTS && !finished; point++) begin
+          if (offset == -PRE && decision_point(point) < 10.001)
+            continue;
+          where = $sformatf(" (%s, core_rst_n %0.3f ns into hclk cycle %0d of the write)", command_names[command], decision_point(point),
+                            offset);
+          case (command)
+            0: begin
+              commit_start(end_time);
+              data = CTRL_COMMIT;
+            end
+            1: begin
+              snapshot(where);
+              earlier = words;
+              snapshot_start(end_time);
+              data = CTRL_SNAPSHOT;
+            end
+            2: begin
+              bist_start(end_time);
+              data = CTRL_BIST_START | CTRL_QUIESCE;
+            end
+            default: begin
+              quiesce_start(end_time);
+              data = CTRL_QUIESCE;
+            end
+          endcase
+          at = end_time + HCLK_PERIOD * real'(offset) + decision_point(point);
+          from_edge = at - (end_time - HCLK_PERIOD);
+          fork
+            begin
+              #(at - $realtime);
+              apply_reset(1);
+            end
+            begin
+              q_clear();
+              q_add(1'b1, ADDR_CTRL, data, 2);
+              q_add(1'b0, ADDR_STATUS, 32'h0);
+              q_add(1'b0, ADDR_CTRL, 32'h0);
+              q_start_now = 1'b1;
+              bus_execute();
+            end
+          join
+          okay = q_err[0] === 1'b0;
+          decision_cuts++;
+          decision_last = offset;
+          if (okay) begin
+            decision_okay[command]++;
+            if (from_edge < earliest_okay)
+              earliest_okay = from_edge;
+          end else begin
+            decision_error[command]++;
+            if (from_edge > latest_error)
+              latest_error = from_edge;
+          end
+          if (from_edge < -1.0 && okay != break_whole)
+            fail($sformatf("core reset: %s answered %s with core_rst_n %0.3f ns before the end of the wait state%s%s", command_names[command],
+                           pick(okay, "OKAY", "ERROR"), -from_edge, pick(break_whole, " (+break=whole)", ""), where));
+          decision_outcome(command, okay, q_rdata[1], q_rdata[2], earlier, signs, text);
+          if (signs !== ((okay != break_whole) ? 3'b111 : 3'b000))
+            fail($sformatf("core reset: %s answered %s, but %s%s%s", command_names[command], pick(okay, "OKAY", "ERROR"), text,
+                           pick(break_whole, " (+break=whole)", ""), where));
+          check_restart(where);
+          if (word_every > 0 && decision_cuts % word_every == 0)
+            wait_position(s0 + VALVE_DELAY + 2, 20);
+        end
+      end
+    end
+  endtask
+
   // A last stretch of lines, so that every run compares valve words.
   task automatic final_lines();
     int line;
@@ -2006,6 +2425,8 @@ module reset_sweep_tb;
     bit do_snapshot;
     bit do_bist;
     bit do_quiesce;
+    bit do_clear;
+    bit do_decision;
     int number;
     real started;
     if ($value$plusargs("kind=%s", kind_name)) begin
@@ -2020,12 +2441,14 @@ module reset_sweep_tb;
       endcase
     end
     if (!$value$plusargs("transfers=%s", transfers))
-      transfers = "commit,first,snapshot,bist,quiesce";
+      transfers = "commit,first,snapshot,bist,quiesce,clear,decision";
     do_commit = 1'b0;
     do_first = 1'b0;
     do_snapshot = 1'b0;
     do_bist = 1'b0;
     do_quiesce = 1'b0;
+    do_clear = 1'b0;
+    do_decision = 1'b0;
     begin
       string item;
       item = "";
@@ -2037,8 +2460,10 @@ module reset_sweep_tb;
             "snapshot": do_snapshot = 1'b1;
             "bist": do_bist = 1'b1;
             "quiesce": do_quiesce = 1'b1;
+            "clear": do_clear = 1'b1;
+            "decision": do_decision = 1'b1;
             default: begin
-              $display("SWEEP FAIL unknown transfer '%s' in +transfers (commit, first, snapshot, bist, quiesce)", item);
+              $display("SWEEP FAIL unknown transfer '%s' in +transfers (commit, first, snapshot, bist, quiesce, clear, decision)", item);
               $finish;
             end
           endcase
@@ -2057,14 +2482,25 @@ module reset_sweep_tb;
     if ($value$plusargs("failure_limit=%d", number))
       failure_limit = number;
     if ($value$plusargs("break=%s", value)) begin
-      if (value == "expect")
-        break_expect = 1'b1;
-      else if (value == "short") begin
-        host_reset_cycles = 7;
-        core_reset_cycles = 3;
-      end
-      note($sformatf("+break=%s: %s", value, pick(value == "expect", "the landing and clearing rules are turned round, this run must fail",
-                                                     "resets one cycle shorter than the minimum")));
+      case (value)
+        "expect": begin
+          break_expect = 1'b1;
+          note("+break=expect: the landing and clearing rules are turned round, this run must fail");
+        end
+        "whole": begin
+          break_whole = 1'b1;
+          note("+break=whole: the outcomes of clear and decision are expected the wrong way round, this run must fail");
+        end
+        "short": begin
+          host_reset_cycles = 7;
+          core_reset_cycles = 3;
+          note("+break=short: resets one cycle shorter than the minimum");
+        end
+        default: begin
+          $display("SWEEP FAIL unknown +break=%s (expect, whole or short)", value);
+          $finish;
+        end
+      endcase
     end
     show_words = $test$plusargs("show_words");
     build_scene();
@@ -2086,6 +2522,10 @@ module reset_sweep_tb;
       sweep_bist();
     if (do_quiesce && !finished)
       sweep_quiesce();
+    if (do_clear && !finished && kind == 0)
+      sweep_clear();
+    if (do_decision && !finished && kind == 1)
+      sweep_decision();
     if (!finished)
       final_lines();
     for (int index = 0; index < 6; index++)
@@ -2093,6 +2533,24 @@ module reset_sweep_tb;
         $display("SWEEP transfer %s: length %0d hclk cycles, cut at offsets %0d to %0d (%0d cuts, every cycle), outcomes %0d/%0d",
                  transfer_names[index], lengths[index], first_offset[index], last_offset[index], cuts[index], outcome_a[index],
                  outcome_b[index]);
+    if (clear_length >= 0) begin
+      string by_offset;
+      by_offset = "";
+      for (int offset = clear_first; offset <= clear_last; offset++)
+        by_offset = {by_offset, $sformatf(" %0d:%0d/%0d", offset, clear_cleared[offset + 1], clear_kept[offset + 1])};
+      $display("SWEEP transfer clear at the snapshot clock: handshake %0d hclk cycles, hresetn at %0d points of each core clock, offsets %0d to %0d (%0d cuts), cleared/not by core clock:%s",
+               clear_length, CLEAR_POINTS, clear_first, clear_last, clear_cuts, by_offset);
+    end
+    if (decision_cuts > 0) begin
+      string by_command;
+      by_command = "";
+      for (int command = 0; command < COMMANDS; command++)
+        by_command = {by_command, $sformatf(" %s %0d/%0d", command_names[command], decision_okay[command], decision_error[command])};
+      $display("SWEEP transfer CTRL command at the end of its wait state: core_rst_n at %0d points of each hclk cycle, offsets %0d to %0d (%0d cuts), OKAY/ERROR:%s; ERROR up to %0.3f ns before the edge, OKAY from %0.3f ns after it",
+               DECISION_POINTS, decision_first, decision_last, decision_cuts, by_command, -latest_error, earliest_okay);
+      $display("SWEEP notes: %0d of %0d BIST_START answered OKAY ended with BIST_DONE and no result, the core re-initializing when it saw the request",
+               bist_no_result, decision_okay[2]);
+    end
     if (quiesce_length >= 0)
       $display("SWEEP notes: QUIESCE in a commit, %0d cases alone and %0d with the reset, %0d in all; the commit ended by QUIESCE alone cleared COMMIT_BUSY at most %0d hclk cycles after the QUIESCE write (bound %0d); %0d wrong APPLY_LINE",
                cuts[4], cuts[5], cuts[4] + cuts[5], quiesce_land_max, quiesce_land_bound, apply_misses);
