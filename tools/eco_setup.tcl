@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 load_design 5_3_fillcell.odb 1_2_yosys.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The finish stage's metal fill runs beside long wires, and sign-off's
+# extraction counts its coupling: one BIST wire lost 1.1 ns to it. The repair
+# therefore times the design with that fill in place, and the fill comes out
+# again before the finish stage draws it anew.
+density_fill -rules $::env(FILL_CONFIG)
+
 set rcx_args [list -ext_model_file $::env(RCX_RULES) -lef_res]
 extract_parasitics -for_timing {*}$rcx_args
 puts "ECO setup before"
@@ -17,7 +23,10 @@ report_worst_slack -max -digits 3
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_setup_drc.rpt -verbose 1]
-repair_routed_timing -setup_margin 0.25 -skip_hold -skip_design \
+# The fill also loads the nets, and sign-off's slow corner takes 1.12 times
+# the extracted capacitance, so the limits keep 15% in hand.
+repair_routed_timing -setup_margin 0.25 -skip_hold \
+  -design_args {-cap_margin 15 -slew_margin 15} \
   -extract_args $rcx_args -route_args $route_args
 puts "ECO setup cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
@@ -30,6 +39,12 @@ if {![design_is_routed]} {
 }
 
 extract_parasitics -for_timing {*}$rcx_args
-puts "ECO setup after"
+puts "ECO setup after, with fill"
 report_worst_slack -max -digits 3
+
+set fills [[ord::get_db_block] getFills]
+puts "ECO setup: [llength $fills] fill shapes removed"
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_setup.odb

@@ -1,15 +1,20 @@
 # RESET SWEEP (tests/resets/reset_sweep_tb.sv), outside the main bench and CI
 # hresetn alone, core_rst_n alone and both together, each at its minimum
 # length, in every hclk cycle of the commit in traffic, the snapshot and the
-# BIST. Poppy's two-state mode with Verilator's options, every register and
-# SRAM word starting at a random value (+verilator+rand+reset+2), one process
-# a reset kind, run side by side. The kit's models come from SIM_MODELS
-# (tools/sim.mk).
+# BIST. hresetn alone also falls at ten points of each core clock around the
+# core's snapshot clock of a SNAPSHOT with SNAPSHOT_CLEAR (clear), and
+# core_rst_n alone at nine points of each hclk cycle around the end of a CTRL
+# write's wait state (decision). Poppy's two-state mode with Verilator's
+# options, every register and SRAM word starting at a random value
+# (+verilator+rand+reset+2), one process a reset kind, run side by side.
+# The kit's models come from SIM_MODELS (tools/sim.mk).
 #   make check-reset-sweep                      the whole sweep, seed 1
 #   RESET_SWEEP_SEED=N                          another hclk phase, cut fractions and start state
 #   RESET_SWEEP_KINDS='host'                    some of host core both
 #   RESET_SWEEP_ARGS='+transfers=bist +kmax=20' plusargs for every process
 #   RESET_SWEEP_ARGS='+break=expect +kmax=2'    the wrong landing rule: must end in SWEEP FAIL
+#   RESET_SWEEP_ARGS='+transfers=clear,decision +break=whole +kmin=-2 +kmax=-1'
+#                                               whole outcomes expected the wrong way round: must end in SWEEP FAIL
 RESET_SWEEP_BUILD ?= build/reset_sweep
 RESET_SWEEP_SEED ?= 1
 RESET_SWEEP_KINDS ?= host core both
