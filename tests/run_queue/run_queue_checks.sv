@@ -83,8 +83,11 @@ module bypass_overflow_check #(
 );
 
   int overflows = 0;
+  int peak = 0;
 
   always @(posedge clk) begin
+    if (rst_n && int'(count) > peak)
+      peak = int'(count);
     if (rst_n && push && !pop) begin
       if (int'(count) >= depth)
         overflows++;
@@ -98,7 +101,7 @@ module bypass_overflow_check #(
   end
 
   final
-    $display("BYPASS %s: %0d overflows of the bypass buffer", UNIT, overflows);
+    $display("BYPASS %s: %0d overflows of the bypass buffer, at most %0d of %0d summaries held", UNIT, overflows, peak, depth);
 
 endmodule
 
