@@ -710,11 +710,25 @@ Where requests meet
        STATUS.CFG_NEEDED tells which. Otherwise APPLY_LINE in a new snapshot
        does, once the commit's apply line (specification, Settings commit)
        has started.
+   * - hresetn during a snapshot
+     - If the core has seen the request, it takes the snapshot whole, and
+       clears every counter if the write asked for it, because hresetn
+       leaves the clear flag as it is. If not, nothing is taken and no
+       counter is cleared. A write cut by hresetn inside its CTRL write
+       starts no snapshot. The status copies read 0 until the next
+       snapshot, which is refused while SNAPSHOT_BUSY shows the core's
+       acknowledge.
    * - core_rst_n during a commit or snapshot
      - The core side is cleared. If the AHB side has not yet seen the
        acknowledge, its request is served after the core's initialization.
        If it has, the handshake ends without a landing and CFG_NEEDED stays
        set. A snapshot served after a core reset shows cleared counters.
+   * - core_rst_n at the end of a CTRL write's wait state
+     - The slave registers its refusal once, at the edge that ends the
+       wait state, and both the response and the command follow from that
+       decision. A reset that meets the edge can give either response, but
+       OKAY always comes with the command taken (its busy flag, or
+       QUIESCE, set behind the write), and ERROR with none.
    * - BIST start against traffic
      - ERROR unless QUIESCED is set.
    * - BIST start against a commit or snapshot in flight

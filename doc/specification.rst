@@ -788,47 +788,66 @@ gives the outcome for each pair of requests.
 Per-bank budget for the densest scene (DR-1)
 --------------------------------------------
 
-The densest scene used for power and for the densest-scene run has 256 runs
-in every line of both views. Column i (i = 0 to 255) holds objects three
+The densest scene is the workload run's case. It has 256 runs in every
+line of both views. Column i (i = 0 to 255) holds front objects three
 samples wide and four lines tall: on line n its run covers
 x = 8i + 4 (floor((n + p) / 4) mod 2) + {0, 1, 2}, with phase p = i mod 4.
 The run moves by 4 samples every fourth line, so successive objects of a
 column, and neighbouring columns, are always at least 2 samples apart and
-never 8-connected. Because the phases are staggered, 64 objects of each view
-end on every line. The rear stream is the mirror of the front stream
-(rear x = 2,047 - front x), so every rear object lies on a front object in
-front coordinates. With SKEW_MIN = SKEW_MAX = 0 and MATCH_DIST = 8, the window
-of every rear object holds exactly the 64 front objects of its end line, all
-four lanes read 16 entries for every object, and every rear object pairs with
-the front object of the same box (the nearest other one is 64 half-samples
-away), so no entry retires unclaimed.
+never 8-connected. Because the phases are staggered, 64 front objects end
+on every line. SKEW_MIN, SKEW_NOM and SKEW_MAX are 1 and MATCH_DIST is 4,
+so the window of a rear object with end line r holds the 64 front objects
+that end on front line r + 1, every lane reads 16 entries for every object
+at four lanes, and a rear object pairs only with a front object of its own
+box (the nearest other one is at least 8 half-samples away).
+
+The scene has two parts:
+
+* Front lines 0 to 4 and rear lines 0 to 3 carry 256 runs, and the lines
+  after them thin out. The rear stream is the mirror of the front stream
+  (rear x = 2,047 - front x), one line ahead, so every rear object lies on
+  a front object in front coordinates and pairs with it, 64 rear objects
+  end on a line, and no entry retires unclaimed. These lines are
+  limited by arrivals, since a window holds at most 64 entries. FIGURE
+  objects_per_line_densest is measured in this part.
+* Front lines 9 to 15 keep the front columns, and rear lines 8 to 12 each
+  hold 256 rear objects one line tall. They arrive faster than the 136 a
+  line that four lanes settle, so the rear queue fills in line 10 and does
+  not run empty before line 14, and RQ_FULL counts. The lanes never wait
+  for an object there. Power for the IR limit (Power grid) is taken over
+  front line 12.
 
 In each line, at four lanes, each bank sees:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 27 27
 
    * - Use
-     - Clocks
-     - Share
+     - Front lines 0 to 4
+     - Front line 12
    * - Front writes (64 / 4)
-     - 16
-     - 0.7%
-   * - Retirement reads (all entries claimed)
+     - 16 (0.7%)
+     - 16 (0.7%)
+   * - Retirement reads
      - 0
-     - 0%
-   * - Lane reads (64 objects x 64 / 4)
-     - 1,024
-     - 47.1%
+     - 0
+   * - Lane reads (objects x 64 / 4)
+     - 1,024 for 64 objects (47.1%)
+     - 2,112 for 132 objects (97.1%)
+   * - Waiting for a lane of the same object that a front write refused
+     - 0
+     - 48 (2.2%)
    * - Free
-     - 1,136
-     - 52.2%
+     - 1,136 (52.2%)
+     - 0
 
-A window is limited to 64 entries, so when rear and front objects share end
-lines, no more than 64 objects a line can be matched with full windows, and
-the densest scene is limited by arrivals, not by the lanes. The lane rate is
-measured separately by the throughput run.
+A front write refuses one lane for a clock, and the other lanes of the same
+object wait for it in that clock, so each write costs one clock of every
+lane. Over the four lanes front line 12 holds 8,448 reads, 64 clocks refused
+by front writes and 192 waiting, of 8,704 lane clocks, and every lane is
+busy in every clock. The lane rate is measured separately by the throughput
+run.
 
 The worst case for stalls in any scene is 256 front writes and 256
 retirement reads a line, 2 x ceil(256 / LANES) = 128 clocks a bank at four
@@ -1362,11 +1381,13 @@ directly in the hclk domain (DR-6).
      - the AHB slave, request flip-flops, CTRL.QUIESCE, INT_STATUS,
        INT_ENABLE, BIST_RESULT, status copies (read 0)
      - the core and its active settings, settings holding register,
-       the hclk-side synchronizers of acknowledges and live status bits
+       the snapshot's clear flag (snap_clear), the hclk-side
+       synchronizers of acknowledges and live status bits
      - 8 hclk cycles (160 ns), with core_clk running (about 22 cycles)
    * - both
      - all of the above
-     - settings holding register (unknown after power-up), SRAM contents
+     - settings holding register and snap_clear (unknown after power-up),
+       SRAM contents
      - each its own minimum, with overlap
 
 Derivation of the minimum lengths:
@@ -1385,8 +1406,19 @@ Derivation of the minimum lengths:
   3 x 7.352 + 3 x 20 = 82.1 ns, 4.2 hclk cycles. The acknowledge
   synchronizers are not reset, so when hresetn ends they already show an
   acknowledge that the core raised, and the AHB side waits for it to fall
-  before it accepts a settings write or a new commit. Eight cycles cover this
-  with margin and also load the synchronizers from an unknown power-up state.
+  before it accepts a settings write, a new commit or a new snapshot. Eight
+  cycles cover this with margin and also load the synchronizers from an
+  unknown power-up state.
+* hresetn leaves snap_clear as it is. The core reads it without a
+  synchronizer, in the clock in which its synchronized snap_req first shows
+  the request, and that can be up to two core clocks after hresetn has
+  cleared snap_req. snap_clear changes only with a new snapshot request,
+  which the slave takes only after the core's acknowledge of the last one
+  has fallen, and the minimum length above makes sure that the acknowledge
+  of a request seen late is in the slave's synchronizer when hresetn ends.
+  The flag is therefore stable whenever the core can act on it, and a
+  snapshot that the core has seen is taken whole, with its clear if the
+  write asked for it.
 
 First cycle after each reset:
 
@@ -1398,7 +1430,8 @@ First cycle after each reset:
   zero wait states. A settings write or commit in that cycle gets ERROR if
   COMMIT_BUSY shows an acknowledge still high, or if the core is not ready.
 * hresetn alone never disturbs a running core. The core keeps its last
-  committed settings, and a commit that the core had seen lands whole.
+  committed settings, a commit that the core had seen lands whole, and a
+  snapshot that it had seen is taken whole.
   Only a set QUIESCE, which hresetn clears, makes the core re-initialize.
 
 Clocking and modes
@@ -1505,10 +1538,14 @@ Clock-domain crossings, all behind synchronizer wrappers:
    * - commit_ack, snap_ack, bist_ack, quiesced, core_ready, cfg_needed,
        bist_busy, idle, fault
      - core to hclk
-     - level, two stages; core_ready also cleared asynchronously
+     - level, two stages; core_ready also cleared asynchronously, and read
+       into one flop (error_first) at the end of a CTRL write's wait state
    * - settings holding register
      - hclk to core
      - stable while commit_req or commit_ack is high
+   * - snap_clear
+     - hclk to core
+     - not reset, stable while snap_req or snap_ack is high
    * - core snapshot register, BIST result
      - core to hclk
      - stable while snap_ack, or bist_busy low after bist_ack
@@ -1692,9 +1729,10 @@ Power grid
   0.7 and 0.9 of the width, VSS offset from VDD. These are the only feed
   points in the IR analysis.
 
-The static IR limit is 2% at 1.25 times the densest scene's power. Static drop
-is linear in current, so this is 1.6% at the densest scene's own power, which
-is the sign-off limit (19.2 mV at 1.2 V). The first estimate is 60 to
+The static IR limit is 2% at 1.25 times the densest scene's power, which is
+taken over the workload's front line 12 (Per-bank budget for the densest
+scene). Static drop is linear in current, so this is 1.6% at the densest
+scene's own power, which is the sign-off limit (19.2 mV at 1.2 V). The first estimate is 60 to
 100 mW at the typical corner and about 10 mV of drop. The labelers and the
 port band are furthest from the taps, and the straps are sized again from the
 first IR map.

@@ -95,12 +95,16 @@ the design, so the sum of the lines below is what sets the bench time.
      - Checks
      - Covers
    * - workload
-     - 13 lines, densest scene of 256 runs a line on front lines 0 to 4
+     - 17 lines, densest scene of 256 runs a line on front lines 0 to 4
        and rear lines 0 to 3, thinning out after them (509 front and 445
-       rear objects); power is taken over front line 3
-     - every valve word and counter, fault counters and FAULT zero;
-       prints FIGURE objects_per_line_densest from snapshots at lines 4
-       and 8
+       rear objects), then 256 runs a line in both views on front line 12
+       with 256 rear objects ending on every rear line from 8 to 12 and a
+       full rear queue (448 front and 1,280 rear objects); power is taken
+       over front line 12
+     - every valve word and counter, RQ_FULL counted and the other fault
+       counters zero, every object decided once; the window's 256 runs in
+       both views; prints FIGURE objects_per_line_densest from snapshots
+       at lines 4 and 8
      - DR-1, DR-11, power
    * - throughput
      - 7 lines, 64 front and 256 rear objects on line 0
@@ -178,11 +182,24 @@ In the signoff run of 2026-12-26 (``--only lock,design,bench,coverage``)
 workload printed objects_per_line_densest 63 and throughput objects_per_line
 136. The densest figure was 47 before, because its window then ran to the
 last line and took in the drain after the dense lines. It now lies inside
-the dense lines, where 64 objects of each view end on every line. The power
-figure is taken over front line 3 alone, between the times that workload
-prints as FIGURE power_from_ns and power_to_ns, because it is the only whole
-line in which both views carry 256 runs and the lanes settle a full line of
-objects.
+the dense lines, where 64 objects of each view end on every line.
+
+The power figure is taken over front line 12 alone, between the times that
+workload prints as FIGURE power_from_ns and power_to_ns. Both views carry
+256 runs on that line, and the rear queue, which fills in line 10, never
+runs empty, so the compare lanes never wait for an object.
+``make check-power-window``, which CI runs, plays workload on the RTL with
+a check bound into the correlator (tests/power/lane_busy_check.sv), which
+counts every lane's clocks over the window and fails the run at the first
+clock in which a lane has no object. A lane that has read its share of an
+object counts as busy while a lane of the same object, refused its bank port
+by a front write or a retirement read, still reads. On the RTL of 2d46e03
+the window held 2,176 clocks and 132 objects: 8,448 of the 8,704 lane
+clocks read, 64 were refused (the 16 front writes of each bank) and 192
+waited for a refused lane. The same check on front line 9, before the queue
+fills, failed at clock 914 with 3,652 lane clocks busy. Front line 3 of the
+densest scene, where power was taken before, reads in 4,090 of its 8,704
+lane clocks.
 
 Runs with an event (ahb, bist, core_reset, both_resets) carry a pair, a
 front-only and a rear-only object on line 0 and again on the resume line,
@@ -584,6 +601,33 @@ gives. After each cut the bench checks:
   line 0's objects are counted under the new set and its words follow;
 * both: registers as after power-up, settings words 0, no BIST.
 
+Two more transfers place the reset at points inside a clock, at the two
+crossings where a reset meets flops of the other domain:
+
+* clear, with hresetn alone. A SNAPSHOT with SNAPSHOT_CLEAR is written at
+  clock 1,000 of a line, and hresetn falls at ten points of each core clock
+  from the rise of snap_req on, around the core clock that takes the
+  snapshot. Every counter must then read either its count after a clear at
+  the write or its count without one, all of them the same one, and FAULT
+  must read 0 after the clear and 1 without it.
+* decision, with core_rst_n alone. core_rst_n falls at nine points of each
+  hclk cycle from the address phase of a CTRL write to the cycle after it,
+  so that it meets the edge that ends the wait state from either side, for
+  COMMIT in traffic, SNAPSHOT, BIST_START on a quiesced core and QUIESCE on
+  a running one. OKAY must come with the command taken (its busy flag or
+  QUIESCE set behind the write, then the commit landed, the snapshot
+  served with cleared counters, BIST_BUSY and BIST_DONE, or the core
+  quiesced after its initialization), and ERROR with none of these and
+  the copies and BIST_RESULT unchanged.
+
+Zero-delay simulation cannot show the uneven fall of a reset at the
+endpoints of a crossing, which is what these transfers guard against, so
+both pass also on the RTL before 2d46e03, which changed the slave. They
+check that the outcome at the ports is whole, and the crossing entries of
+the sign-off configuration give the reasons.
+``RESET_SWEEP_ARGS='+transfers=clear,decision +break=whole'`` expects both
+outcomes the wrong way round, and the sweep must then end in SWEEP FAIL.
+
 The start state is random: the simulator runs in its two-state mode with
 every register and SRAM word at a random value, seeded for each process
 (tools/reset_sweep.mk). It simulates this bench at 350 to 450 us of
@@ -891,7 +935,7 @@ Replayed and directed streams
   table. Release 2.0 loses 88 and 160 objects without a count; release 2.1
   passes both with at most 3 summaries held.
 * ``make check-run-queue`` plays the model's scenes run_queue and
-  run_queue_end and all seven committed cases with an RTL-only bind file
+  run_queue_end and all ten committed cases with an RTL-only bind file
   (tests/run_queue/run_queue_checks.sv) that fails the run at any run
   joined to a full run queue before the 256th run of its line and at any
   push into a full bypass buffer, printing the view or unit, the line and
@@ -934,13 +978,57 @@ Function kept
   always took the rear buffer first, or the front one, failed the scene
   (turn check, then a buffer overflow at 12 and 13 summaries); in a variant
   of the scene with lines of full length the turn check alone failed them.
-* tests/both_short: the both-views short line that the specification
-  leaves open (Rear queue full, design review R21-1). It loses 128 objects
-  of each view on release 2.1's RTL and is kept as a failing scene, played
-  by ``make check-known-misses`` and not by CI.
+* tests/both_short: a short line of 20 samples in both views at once while
+  the front table and the rear queue are full (design review R21-1), so
+  that 246 objects of each view close one a clock, two objects a clock,
+  which fusion takes on its two decision paths. On the RTL of
+  641173e 48 pushes met a full buffer in each view, and 128 objects of each
+  view were lost without a count (FRONT_ONLY 1,152 against 1,280,
+  REAR_ONLY 384 against 512, REJECTS 256 against 512). On the RTL of
+  2d46e03 it passes with at most 3 summaries in the front table's buffer
+  and 2 in the rear queue's, and fusion takes 246 summaries of each buffer
+  while both hold one.
+* tests/dense_bypass: both views in bypass with dense lines of one-sample
+  objects in every class, as a sorter's stream can bring them, with short
+  front lines 3, 7 and 11. The 160 blobs of front line 10 right of line
+  11's end close one a clock into the full table from the start of front
+  line 12, while the rear view bypasses one object every 16 clocks, about
+  1.07 bypassed objects a clock. The model expects FT_OVERRUN 244, RQ_FULL
+  643, WIN_OVERFLOW 256, FRONT_ONLY 2,003, REAR_ONLY 899, REJECTS 1,247
+  and no pair. On the RTL of 641173e the front table's buffer took a push
+  at 10 of 10 summaries 131 clocks after front line 12 started, and the
+  valve word of line 23 lacked valves 71 to 75. On the RTL of 2d46e03 it
+  passes with at most 3 summaries in the front table's buffer and 1 in
+  the rear queue's.
+* Both scenes are played by ``make check-run-queue``, and CI checks that
+  their files are what the model generates.
 
 Not done: no formal proof of either bound (the specification says why), and
 no gate-level run of the new cases.
+
+Front table ring at six lanes
+-----------------------------
+
+tests/table_ring fills the front table after the rear stream stops, so
+that FT_OVERRUN gives the ring's size. With the skews at 0, front lines 0 to
+13 hold unpaired objects and 392 that pair with rear objects of the same
+line, every entry of them retires, and the windows of lines 7 and 11 run
+across the end of a ring of 1,024 and of one of 1,536. The rear stream then
+stops after rear line 14, and front lines 14 to 24 bring 2,200 objects that
+cannot retire. The model expects FT_OVERRUN
+664 at six lanes and 1,176 at four, and PAIRS 392 at both.
+
+``make check-lanes`` generates the case with the model for six lanes and
+for four, compares it with the committed one, and plays it as the sparse run
+on an RTL build of as many lanes with the RTL checks. The testbench fails a
+run in which PARAMS gives another lane count than the build. CI runs it. On
+the RTL of 641173e six lanes failed with FT_OVERRUN 1,176 against 664,
+FRONT_ONLY 2,611 against 2,099 and REJECTS 963 against 825, and four lanes
+passed. On the RTL of 2d46e03 both pass. Two scratch copies of the RTL, not
+committed, failed at six lanes: the ring in the table with the correlator
+still counting positions modulo 1,024 (PAIRS 224 against 392, WIN_OVERFLOW
+112), and PARAMS giving four lanes on a build of six (at the first read of
+PARAMS).
 
 RQ_PEAK in the sparse run
 -------------------------

@@ -63,12 +63,12 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_ahb.u_core_ready_sync.stage_1", "u_ahb.u_core_ready_sync.stage_2", "u_core_reset.stage_1", "u_core_reset.stage_2"]
-reason = "the core reset asserts asynchronously into the core release synchronizer and clears the fabric's core-ready synchronizer at once"
+reason = "the core reset asserts asynchronously into the core release synchronizer and clears the fabric's core-ready synchronizer at once; the fabric reads that flag into one flop, error_first, at the end of a CTRL write's wait state, and both the response and the command follow from that flop"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.snap_clear"]
-reason = "the clear request is held with the snapshot request, and the core uses it only once its synchronized request is seen"
+reason = "the clear flag has no reset and is written only with a new snapshot request, which the fabric takes only after the core's acknowledge of the last one has fallen; the core uses it only with its synchronized request, so neither reset changes it while the core can read it"
 
 [[crossing]]
 scheme = "qualified"

@@ -171,6 +171,8 @@ make check-clocks       # clock tree targets on the final report
 make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
 make check-run-queue    # run queue scenes, the replayed comparison cases and the bypass scenes, RTL
+make check-lanes        # the front table's ring on RTL builds of six and four lanes
+make check-power-window # compare lanes busy in every clock of the workload's power window, RTL
 make run-queue-streams  # one labeler on the specification's directed run queue streams
 make run-queue-patterns # the replayed cases' patterns again from the comparison's run dump
 make check-reset-sweep  # both resets in every cycle of each crossing transfer, RTL
@@ -289,13 +291,12 @@ Open:
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
-- Both views in bypass at once with a short line in both (design review
-  R21-1) still loses 128 objects of each view without a count; scene
-  both_short fails (`make check-known-misses`, not in CI). Two designs that
-  hold it were measured at synthesis and not made (run record
-  `r21_both_views_bypass`: a second decision path with held wheel masks,
-  +36,794 um2; buffers of 124 entries, +705,491 um2). Fusion's turns are
-  reached by both_bypass, not by the twelve runs.
+- Both views in bypass at once (design review R21-1): the head's RTL
+  decides every bypassed object, with a second decision path in fusion and
+  two held wheel masks in u_valve (candidate A of run record
+  `r21_both_views_bypass`), and the scenes both_short and dense_bypass
+  pass in `make check-run-queue`. The change is not yet laid out or signed
+  off.
 - The run queue's and the bypass buffers' bounds rest on derivations and
   runs; no formal proof was made. The own bench's RQ_PEAK check in sparse
   depends on release timing that the specification does not bound.
