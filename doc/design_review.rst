@@ -454,31 +454,35 @@ r21_run_queue_bound).
        summaries (171 after a short line). The front table's buffer meets
        the same service (scene front_bypass: 160 objects lost).
      - Measured and left: a buffer of 104 entries (+19.6% cell area; it
-       still loses the short-line burst). Made (e871bc0): until a bypass
-       buffer meets a push at two summaries, where release 2.0 lost an
-       object, u_valve, fusion and both buffers are release 2.0's; then a
-       reject whose slot has a read in flight joins that read's write,
-       fusion takes the two buffers in turn, and each buffer holds 10
-       summaries (derived; at most 3 used in the scenes).
-     - +66,372 (10 entries and the join); +315,442 (104 entries)
+       still loses the short-line burst). Made: until a bypass buffer
+       meets a push at two summaries, where release 2.0 lost an object,
+       u_valve, fusion and both buffers are release 2.0's. In overload
+       fusion takes both buffers' heads in one clock (a second path for
+       the front one) and u_valve gathers every reject into one of two
+       held wheel masks (R21-1); each buffer holds 16 summaries (derived
+       16; at most 3 used in the scenes).
+     - +66,372 (10 entries and a join of rejects, e871bc0, since
+       replaced); +315,442 (104 entries)
      - Until overload every port is release 2.0's (comparison, five
-       seeds); rejects still land in their target line, and a join never
-       makes a decision later than release 2.0 did.
+       seeds); rejects still land in their target line.
    * - R21-1
      - Both views in bypass at once (a rear object waiting for front line
        r + SKEW_MAX holds the front table full while the rear queue is
        full), and a short line in both views at the same time: 246 closes
        a view one a clock, two objects a clock against fusion's one. With
        10 entries 128 objects of each view are lost without a count
-       (scene both_short, kept failing in ``make check-known-misses``).
-     - Measured, not made (run record r21_both_views_bypass): A, a second
-       decision path for the front buffer in overload and two held wheel
-       masks in u_valve, holds both_short; B, buffers of 124 entries, holds
-       it too.
-     - +36,794 (A, 74.44%); +705,491 (B, 88.15%)
-     - listed as a known weakness of release 2.1 (specification, Rear
-       queue full). A acts in overload only, but changes what the release
-       to wheel write bound measures there.
+       (scene both_short). A front burst after a short line while the
+       rear bypasses at all exceeds it too (scene dense_bypass).
+     - Measured (run record r21_both_views_bypass): A, a second decision
+       path for the front buffer in overload and two held wheel masks in
+       u_valve; B, buffers of 124 entries. Made: A (4ecc362), with buffers
+       of 16 entries from the count of u_valve's stalls. Both
+       scenes pass in ``make check-run-queue``.
+     - +36,794 (A, 74.44%); +705,491 (B, 88.15%); the buffers of 16 are
+       measured at the layout (README)
+     - A acts in overload only. There ``object_done`` marks a reject's
+       entry into its held mask, and a front object on the second path has
+       none (specification, Rear queue full).
 
 The outline's 53.0% and a function that holds every legal stream cannot
 both be met with the 13 macros at their sizes. Release 2.1 keeps the

@@ -59,7 +59,7 @@ module dvm_front_table #(
   localparam int LAST_ADDRESS = RING / LANES - 1;
   localparam int GROUPS = 16;                       // flag groups of 16 a bank
   localparam int RETIRE_DEPTH = 1;
-  localparam int BYPASS_DEPTH = 20;                 // as in the rear queue
+  localparam int BYPASS_DEPTH = 16;                 // as in the rear queue
 
   // RING POSITION
   typedef struct packed {

@@ -46,7 +46,7 @@ module dvm_rear_queue (
 );
 
   localparam logic [8:0] CAPACITY = 9'd256;
-  localparam int BYPASS_DEPTH = 20;                // 18 at most in overload, two in hand
+  localparam int BYPASS_DEPTH = 16;                // u_valve stalls at most 15 clocks in a burst
 
   logic        arrival_valid;
   logic        queue_full;
