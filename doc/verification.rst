@@ -971,13 +971,15 @@ Function kept
 
 * tests/both_bypass: the rear queue and the front table full together,
   and 256 bypassed rejects in each view from late line starts, two clocks
-  apart. Fusion takes the two buffers in turn (254 rear and 253 front takes
-  while both held a summary), and each buffer holds at most 7 summaries.
-  The run-queue bind file fails a run in which fusion passes over one
-  buffer at two takes in a row in overload. Scratch copies of fusion that
-  always took the rear buffer first, or the front one, failed the scene
-  (turn check, then a buffer overflow at 12 and 13 summaries); in a variant
-  of the scene with lines of full length the turn check alone failed them.
+  apart. On the RTL of 641173e, where fusion took the two buffers in turn,
+  it made 254 rear and 253 front takes while both held a summary, each
+  buffer held at most 7, and scratch copies of that fusion that always took
+  the rear buffer first, or the front one, failed the scene (turn check,
+  then a buffer overflow at 12 and 13 summaries). On the present RTL fusion
+  takes both heads in one clock in 11 clocks, and the buffers hold at most
+  3 and 1 summaries. The run-queue bind file still fails a run in which
+  fusion passes over one buffer at two takes in a row in overload, and
+  counts a take of both as a turn for each.
 * tests/both_short: a short line of 20 samples in both views at once while
   the front table and the rear queue are full (design review R21-1), so
   that 246 objects of each view close one a clock, two objects a clock,
@@ -1083,7 +1085,8 @@ that line 19 merged away are held through line 20 and the model then drops
 252 of them too.
 
 A bind module in a scratch folder, not committed, printed the overload
-flags on the RTL (two-state and four-state simulator, both runs pass):
+flags on the RTL of 0bef7c1, before the second path replaced the joins
+(two-state and four-state simulator, both runs pass):
 
 .. list-table::
    :header-rows: 1
@@ -1135,14 +1138,15 @@ without them, and the counts below are those.
      - merge, overflow
      - pass, not reached
 
-The turns of fusion are not reached by the twelve runs. They need both
+Fusion's second path is not reached by the twelve runs. It needs both
 bypass buffers to hold a summary at once, so the front table and the rear
 queue must be full together. While a rear head waits, only front entries
 from its window's first line on are held, and 1,024 of them with a burst
 after them need a skew spread of at least four lines. overflow holds the
 queue and the table full at different times, with a spread of one line.
-The scene both_bypass, with settings of its own, reaches them in ``make
-check-run-queue`` (above), which sign-off's mutant check does not run.
+The scenes both_bypass, both_short and dense_bypass, with settings of
+their own, reach it in ``make check-run-queue`` (above), which sign-off's
+mutant check does not run.
 
 Mutation survivors of release 2.1
 ---------------------------------
