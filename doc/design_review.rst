@@ -459,8 +459,9 @@ r21_run_queue_bound).
        u_valve, fusion and both buffers are release 2.0's. In overload
        fusion takes both buffers' heads in one clock (a second path for
        the front one) and u_valve gathers every reject into one of two
-       held wheel masks (R21-1); each buffer holds 16 summaries (derived
-       16; at most 3 used in the scenes).
+       held wheel masks (R21-1); each buffer holds 10 summaries (the count
+       gives 10, and up to 16 behind rejects for four other slots; at most
+       3 used in the scenes).
      - +66,372 (10 entries and a join of rejects, e871bc0, since
        replaced); +315,442 (104 entries)
      - Until overload every port is release 2.0's (comparison, five
@@ -475,11 +476,13 @@ r21_run_queue_bound).
        rear bypasses at all exceeds it too (scene dense_bypass).
      - Measured (run record r21_both_views_bypass): A, a second decision
        path for the front buffer in overload and two held wheel masks in
-       u_valve; B, buffers of 124 entries. Made: A (4ecc362), with buffers
-       of 16 entries from the count of u_valve's stalls. Both
-       scenes pass in ``make check-run-queue``.
-     - +36,794 (A, 74.44%); +705,491 (B, 88.15%); the buffers of 16 are
-       measured at the layout (README)
+       u_valve; B, buffers of 124 entries. Made: A (4ecc362). Both scenes
+       pass in ``make check-run-queue``. Open: buffers of 16, which the
+       count of u_valve's stalls asks for behind rejects for four other
+       slots (specification, Rear queue full), missed setup by 0.55 ns at
+       78.4% placement, so the buffers stay at 10.
+     - +36,794 (A, 74.44%); +705,491 (B, 88.15%); +37,596 (buffers of 16
+       against 10, outline report)
      - A acts in overload only. There ``object_done`` marks a reject's
        entry into its held mask, and a front object on the second path has
        none (specification, Rear queue full).

@@ -609,7 +609,7 @@ with the front table, the outcome is exact only when the queue cannot drain
 since it was last cleared.
 
 Such an object waits for fusion in a buffer of rear-only summaries inside
-u_rear_queue, 16 entries (two in release 2.0). Fusion takes the buffer's head
+u_rear_queue, 10 entries (two in release 2.0). Fusion takes the buffer's head
 before any other object, so the buffer drains as fast as u_valve finishes
 decisions, and it fills as fast as the rear labeler closes blobs.
 
@@ -669,7 +669,7 @@ write-back or at the readout of its slot, so it still lands in its target
 line. Its ``object_done`` marks the clock in which it enters the mask. A
 front object on the second path has none.
 
-Each buffer holds 16 summaries. A view closes at most one object a clock,
+Each buffer holds 10 summaries. A view closes at most one object a clock,
 and in overload fusion pops both buffers in every clock in which u_valve
 advances, so a buffer grows only in clocks in which u_valve stalls or in
 which fusion has not yet seen a push. We count the entries as such clocks,
@@ -684,30 +684,42 @@ bypasses:
      - Entries
    * - summary pushed in the clock before fusion sees it
      - 1
-   * - five new slots while both masks hold others: four rejects for other
-       slots ahead of the burst in fusion and u_valve, and the burst's own
-     - 8
+   * - the burst's own slot, while both masks hold others
+     - 2
    * - the other view's change of slot in the burst
      - 2
    * - front line start in the burst (the line-start clock and the four
        readout clocks, in which no write-back read starts)
      - 5
    * - total
-     - 16
+     - 10
+   * - up to four rejects for other slots ahead of the burst in fusion and
+       u_valve, each a new slot while both masks hold others
+     - 6 more
 
 A mask that no lane hits is written back at once: its read starts in the
 next clock that allows one, and the mask is free in the write clock, two
 clocks after the read. The two masks' write-backs overlap, except that no
-read starts in a write clock, so a run of new slots waits at most three
-clocks for every two, and a single new slot at most two. Accepted front
+read starts in a write clock, so a single new slot waits at most two
+clocks and a run of new slots at most three for every two. Accepted front
 line starts are at least 2,176 clocks apart and a scan closes at most 256
 blobs with one end line, so a burst sees at most one readout and one change
 of slot in the other view. Overload begins with three summaries in one
 buffer and both masks free, so the first burst loses no clock for its own
-slot or the other view's, and stays below the count. The RTL checks of the
-testbench assert on any push into a full buffer, and the bypass scenes
-(tests/rq_bypass, tests/front_bypass, tests/both_bypass, tests/both_short
-and tests/dense_bypass) hold at most 3 summaries in either buffer. The
+slot or the other view's.
+
+The 10 entries therefore hold every burst that does not start right behind
+rejects for other wheel slots. A burst that meets all of the causes at once,
+four rejects for four other slots in the pipeline at its first close, the
+other view's change of slot and a line start's readout, needs up to 16, and
+its last summaries beyond the tenth are lost without a count. No scene
+reaches that: the RTL checks of the testbench assert on any push into a
+full buffer, and the bypass scenes (tests/rq_bypass, tests/front_bypass,
+tests/both_bypass, tests/both_short and tests/dense_bypass) hold at most 3
+summaries in either buffer. Buffers of 16 entries hold the whole count,
+but the layout then placed 78.4% of the rows and missed setup by 0.55 ns
+(20 entries: 78.9% and 0.67 ns), in the labelers' run table enables, so the
+head keeps 10 and the rest is open (design review R21-1). The
 count is a derivation, not a proof, and no formal check covers it.
 
 At 10 entries the block synthesizes to 2,558,673 um2 at scan size against

@@ -59,7 +59,7 @@ module dvm_front_table #(
   localparam int LAST_ADDRESS = RING / LANES - 1;
   localparam int GROUPS = 16;                       // flag groups of 16 a bank
   localparam int RETIRE_DEPTH = 1;
-  localparam int BYPASS_DEPTH = 16;                 // as in the rear queue
+  localparam int BYPASS_DEPTH = 10;                 // as in the rear queue
 
   // RING POSITION
   typedef struct packed {
@@ -134,7 +134,7 @@ module dvm_front_table #(
   // BYPASS BUFFER
   logic                 bypass_out_valid;
   logic [41:0]          bypass_out_data;
-  logic [4:0]           bypass_count;
+  logic [$clog2(BYPASS_DEPTH+1)-1:0] bypass_count;
 
   // BANKS
   logic [63:0]          bank_dout [LANES];
@@ -343,7 +343,7 @@ module dvm_front_table #(
     .count     (bypass_count)
   );
 
-  assign bypass_spill = event_overrun && !single_ready && (bypass_count == 5'd2);
+  assign bypass_spill = event_overrun && !single_ready && (bypass_count == 2);
   assign single_valid = bypass_out_valid || retire_out_valid;
   assign single_bypass = bypass_out_valid;
   assign single_summary = bypass_out_valid ? bypass_out_data : retire_out_data;

@@ -46,7 +46,7 @@ module dvm_rear_queue (
 );
 
   localparam logic [8:0] CAPACITY = 9'd256;
-  localparam int BYPASS_DEPTH = 16;                // u_valve stalls at most 15 clocks in a burst
+  localparam int BYPASS_DEPTH = 10;                // the count in the specification, Rear queue full
 
   logic        arrival_valid;
   logic        queue_full;
@@ -67,7 +67,7 @@ module dvm_rear_queue (
   logic        head_clk;
   logic        eligible_q;
   logic [11:0] line_margin;
-  logic [4:0]  bypass_count;
+  logic [$clog2(BYPASS_DEPTH+1)-1:0] bypass_count;
 
   // ADMISSION
   // An object goes straight to the head register when nothing older is stored or on its way.
@@ -196,7 +196,7 @@ module dvm_rear_queue (
     .count     (bypass_count)
   );
 
-  assign bypass_spill = event_full && !single_ready && (bypass_count == 5'd2);
+  assign bypass_spill = event_full && !single_ready && (bypass_count == 2);
 
   // STATUS
   assign idle = (occupancy == '0) && !arrival_valid && (bypass_count == '0);
