@@ -15,8 +15,8 @@ FINAL_DEF := $(BUILD)/results/6_final.def
 FINAL_GDS := $(BUILD)/results/6_final.gds
 CTS_FILES := flow/clock_arrivals.tcl flow/tree_prepare.tcl flow/spares.tcl flow/check_spares.tcl flow/clock_tree.tcl tools/tools.mk
 ROUTE_FILES := flow/antennas.tcl flow/decap.tcl
-ECO_FILES := $(ECO_SCRIPT)
-FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json
+ECO_FILES := $(ECO_SCRIPT) flow/fill.json flow/fill_ring.tcl
+FINISH_FILES := flow/final.tcl flow/final_checks.tcl flow/fill.json flow/fill_ring.tcl
 # Scripts that read a layout but change none: the views, the checks and the pictures
 READ_ONLY_FILES := $(wildcard flow/views*.tcl) flow/check_floorplan.tcl flow/image.tcl flow/write_def.tcl
 FLOW_FILES := $(filter-out $(CTS_FILES) $(ROUTE_FILES) $(FINISH_FILES) $(READ_ONLY_FILES),$(wildcard flow/*.tcl)) flow/config.mk

@@ -77,7 +77,26 @@ while 1 {
   if {$core_mean - $fabric_mean >= $lead_target - 0.02 || $driver eq "NULL"} {
     break
   }
-  set parent [[[$driver getInst] findITerm A] getNet]
+  # An inverter turns the edge, so the tap climbs on until the net it reaches
+  # has the edge of the one it leaves, and stays where none is left.
+  set parent [$tap_input getNet]
+  set inverted 0
+  while 1 {
+    set up [$parent getFirstOutput]
+    if {$up eq "NULL"} {
+      break
+    }
+    if {[string match sg13g2_inv_* [[[$up getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set parent [[[$up getInst] findITerm A] getNet]
+    if {!$inverted} {
+      break
+    }
+  }
+  if {$inverted || $parent eq [$tap_input getNet]} {
+    break
+  }
   $tap_input disconnect
   $tap_input connect $parent
   incr raised

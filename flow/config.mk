@@ -100,9 +100,11 @@ export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # FINISH
 # The fill rules (fill.json, given on the flow's command line, since the
-# platform sets its own) reach the kit's 35% density on Metal2 to Metal5 with
-# squares of up to 5 um, and leave TopMetal2 to the chip.
+# platform sets its own) take rectangles of 14 sizes from 1 to 5 um, largest
+# first, on Metal2 to Metal4, and leave TopMetal2 to the chip. The ring
+# between core and die edge is filled first (fill_ring.tcl).
 export USE_FILL = 1
+export PRE_DENSITY_FILL_TCL = $(FLOW_CONFIG_DIR)/fill_ring.tcl
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
 export PRE_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final_checks.tcl
