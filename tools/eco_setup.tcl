@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # therefore times the design with that fill in place, and the fill comes out
 # again before the finish stage draws it anew.
 density_fill -rules $::env(FILL_CONFIG)
+source [file join [file dirname [info script]] .. flow fill_ring.tcl]
 
 set rcx_args [list -ext_model_file $::env(RCX_RULES) -lef_res]
 extract_parasitics -for_timing {*}$rcx_args
