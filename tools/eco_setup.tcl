@@ -25,9 +25,13 @@ remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_setup_drc.rpt -verbose 1]
 # The fill also loads the nets, and sign-off's slow corner takes 1.12 times
-# the extracted capacitance, so the limits keep 15% in hand.
+# the extracted capacitance: one buffer that the flow saw at 274 fF drove
+# 307 fF there against the cells' 300 fF. The repair mends design rules only
+# where a limit is broken, so for this stage the design's limit is 265 fF,
+# which sign-off sees as 297 fF. A limit of 260 fF less 15% asked for 531
+# repairs, and the repair undid its rounds.
+set_max_capacitance 0.265 [current_design]
 repair_routed_timing -setup_margin 0.25 -skip_hold \
-  -design_args {-cap_margin 15 -slew_margin 15} \
   -extract_args $rcx_args -route_args $route_args
 puts "ECO setup cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
