@@ -23,15 +23,9 @@ report_worst_slack -max -digits 3
 
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_setup_drc.rpt -verbose 1]
-# The fill also loads the nets, and sign-off's slow corner takes 1.12 times
-# the extracted capacitance: one buffer that the flow saw at 274 fF drove
-# 307 fF there against the cells' 300 fF. The repair mends design rules only
-# where a limit is broken, so for this stage the design's limit is 265 fF,
-# which sign-off sees as 297 fF. A limit of 260 fF less 15% asked for 531
-# repairs, and the repair undid its rounds.
-set_max_capacitance 0.265 [current_design]
-repair_routed_timing -setup_margin 0.25 -skip_hold \
+repair_routed_timing -setup_margin 0.25 -skip_hold -skip_design \
   -extract_args $rcx_args -route_args $route_args
 puts "ECO setup cells added: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"
 
@@ -51,5 +45,26 @@ set fills [[ord::get_db_block] getFills]
 puts "ECO setup: [llength $fills] fill shapes removed"
 foreach fill $fills {
   odb::dbFill_destroy $fill
+}
+
+# CAPACITANCE AGAINST SIGN-OFF'S VIEW
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, with the
+# fill in place: one buffer that the flow saw at 290 fF drove 307 fF there
+# against its 300 fF. The routed repair mends limits only where one is
+# broken, so they are repaired here with 12% in hand, on the parasitics
+# extracted with the fill, once the fill is out of the router's way. A
+# design-wide limit of 265 fF instead asked for over 300 repairs and put weak
+# buffers on a long BIST wire, which then missed setup by 0.196 ns.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin 12
+detailed_placement
+global_route -end_incremental
+filler_placement "$::env(DECAP_CELLS) sg13g2_fill_2 sg13g2_fill_1"
+global_connect
+check_placement -verbose
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_setup.odb
