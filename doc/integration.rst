@@ -76,11 +76,15 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
 
 * The taps are the feed points of the block's static IR analysis. The
   specification's limit is 2% at 1.25 times the densest scene's power, which
-  is 1.6% at that power, since static drop is linear in current. Sign-off
-  measured 0.303% (3.63 mV, VSS) on the worst rail at 42.41 mW, the power of
-  the workload's densest line (signoff_release_2_0; release 1.2 0.306% at
-  41.65 mW). The chip adds this drop to that of its own grid up to the
-  taps, and refreshes its power figures for the block.
+  is 1.6% at that power, since static drop is linear in current. The
+  densest scene is the workload's front line 12, where both views carry 256
+  runs and every compare lane is busy: the head's layout (commit 6b40ee9,
+  not a release) draws 79.23 mW there at the typical corner, with 0.505%
+  (6.06 mV, VSS) on the worst rail (signoff_function_faults). Release 2.0's
+  0.303% at 42.41 mW (signoff_release_2_0) was taken over front line 3,
+  where the lanes are busy in about half their clocks, and is not its
+  densest scene's figure. The chip adds this drop to that of its own grid
+  up to the taps, and refreshes its power figures for the block.
 * TopMetal2 is left free over the whole block for the chip's grid, and the
   abstract blocks every other layer. The kit's rule TM2.c asks for a global
   TopMetal2 density of at least 25%. The block alone fails it, the one rule

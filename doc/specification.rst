@@ -722,12 +722,10 @@ but the layout then placed 78.4% of the rows and missed setup by 0.55 ns
 head keeps 10 and the rest is open (design review R21-1). The
 count is a derivation, not a proof, and no formal check covers it.
 
-At 10 entries the block synthesizes to 2,558,673 um2 at scan size against
-2,492,301 before (+66,372 um2, +2.7%), 73.7% of the core against 72.3%, and
-the synthesis estimate of the layout still meets the 7.35 ns clock (by
-0.004 ns against 0.02 ns). Each buffer adds 22,092 um2 of flip-flops, and
-the logic around them, the join's mask decoders and the turns about
-22,200 um2.
+With buffers of 10, fusion's second path and u_valve's held masks the
+block is 2,593,444 um2 at scan size in the outline report, 74.39% of the
+core (run record layout_10), against 2,558,964 um2 with the join of
+e871bc0. Buffers of 16 add 37,596 um2.
 
 Line ring and window (DR-3, second review case 2)
 =================================================
@@ -1586,13 +1584,13 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
      - RTL freeze
      - Release 1.1 netlist
      - Release 2.0 netlist
-     - Release 2.1 netlist
+     - Head netlist
    * - Standard cells at scan size
      - 0.89 mm2 (about 30,000 cells)
      - 1.550 mm2
      - 1.635 mm2 (66,319 cells)
      - 1.545 mm2 (59,651 cells)
-     - 2.559 mm2 (93,784 cells)
+     - 2.593 mm2 (94,813 cells)
    * - Macros (nine 256x64, four 256x32)
      - 1.037 mm2
      - 1.037 mm2
@@ -1610,14 +1608,14 @@ synthesized netlist instead, and the outline was frozen at RTL freeze
      - 53.0%
      - 54.76%
      - 52.92%
-     - 73.69%
+     - 74.39%
 
 The RTL freeze column follows from the frozen core at 53%. The release
 columns are the floorplan script's outline report in the release sign-offs
-(run records signoff_release and signoff_release_2_0) and, for release
-2.1, the outline report of its first whole sign-off (signoff_2_1_first).
-Placement of those netlists reads 57.0%, 55.1% and 77.3% in ``make
-check-floorplan``. Release 2.1's run queues hold every legal stream, and no
+(run records signoff_release and signoff_release_2_0) and, for the head,
+the outline report of its whole sign-off (signoff_function_faults).
+Placement of those netlists reads 57.0%, 55.1% and 77.5% in ``make
+check-floorplan``. The head's run queues hold every legal stream, and no
 design that keeps the 13 macros at their sizes does so within 53% (Run
 queue). Release 1.2
 kept release 1.1's layout. Release 2.0 recovers the area that the run

@@ -1163,7 +1163,20 @@ all in two bench checks on a loaded machine, against 102 s with the previous
 cases, so the six lines of merge (about 2 s) are within the spread. The whole
 sign-off of 3296ea8 (run record signoff_2_1_first) drew the same: 26 of 30
 and 19 of 20 with these survivors, coverage 99.49% and 97.20%, bench 105 s.
-The survivors are listed below.
+
+On the head's RTL (fusion's second path, u_valve's held masks, the ring of
+256 x LANES, the AHB mends) with the workload's full-lane lines, sign-off's
+function checks (``--only lock,design,bench,coverage,mutants`` on the RTL
+of 6b40ee9) catch 26 of 30 in the main draw, with the same survivors 0, 1,
+8 and 24, and 18 of 20 in the control draw; coverage is 98.27% of lines
+(1,814 of 1,846) and 96.42% of branches (727 of 754), and the twelve runs
+took 90 s. The control draw's new survivor 106 ties u_valve's merge of a
+held mask at the readout of its slot to 0: no run of the bench reaches
+overload with a held mask whose slot is read out before it is written
+back. Whether the bypass scenes of ``make check-run-queue``, which
+sign-off's mutant check does not run, reach the merge was not measured, and
+no bench run was added for it; it stays a listed weakness. The control survivor called 107 above is
+now numbered 108. The survivors of the main draw are listed below.
 
 .. list-table::
    :header-rows: 1

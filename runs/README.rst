@@ -47,6 +47,9 @@ Run                      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)       Ove
 `run_queue_bound`_ 260   placement       n/a       n/a       n/a             n/a       n/a    3,012,046     83.0%
 `both_views_bypass`_ A   floorplan       n/a       n/a       n/a             n/a       n/a    2,595,759     74.4%
 `both_views_bypass`_ B   floorplan       n/a       n/a       n/a             n/a       n/a    3,264,456     88.2%
+`layout_10`_ n6          GDS             -0.55     -2.85     +0.07           640       0      3,148,278     75.2%
+`layout_10`_ a1          GDS             +0.04     0.00      +0.07 (+0.057)  222       0      3,094,858     74.4%
+`signoff_faults`_        sign-off        (+0.197)  0.00      (+0.057)        222       1      3,094,900     74.4%
 =======================  ==============  ========  ========  ==============  ========  =====  ============  =====
 
 Figures in brackets are sign-off's own, over all modes and corners. Sign-off
@@ -74,8 +77,15 @@ The rows of ``both_views_bypass`` are release 2.1's RTL with the two
 candidates for the both-views bypass loss, through the floorplan's outline
 report only, with the same figures.
 
+The rows of ``layout_10`` are the RTL of the function faults' mends, n6
+with bypass buffers of 16 and a1 with 10 (the head's layout); their area
+is the flow's final report's cell area and their utilization the outline
+report's at scan size, and a1's bracketed hold is sign-off's slack check
+(setup +0.197 ns there).
+
 Records of function runs without a layout: run_queue_cases (the replayed
-run queue cases on release 2.0's RTL) and rtl_check_reject.
+run queue cases on release 2.0's RTL), function_faults and
+rtl_check_reject.
 
 .. _tree_trials: tree_trials.rst
 .. _route_decap: route_decap.rst
@@ -104,3 +114,5 @@ run queue cases on release 2.0's RTL) and rtl_check_reject.
 .. _layout_9: layout_9.rst
 .. _both_views_bypass: r21_both_views_bypass.rst
 .. _signoff_2_1_first: signoff_2_1_first.rst
+.. _layout_10: layout_10.rst
+.. _signoff_faults: signoff_function_faults.rst

@@ -11,42 +11,35 @@ SRAMs and an AHB-Lite slave on a 50 MHz fabric clock.
 
 ![Routed layout of release 2.0](runs/elbaite_dvm_routed.png)
 
-Release 2.1's layout, in work: [runs/elbaite_dvm_routed_2_1.png](runs/elbaite_dvm_routed_2_1.png).
+The head's layout: [runs/elbaite_dvm_routed_head.png](runs/elbaite_dvm_routed_head.png).
 
-**Status: release 2.0 is the release of record, not signed off; release
-2.1 is in work.** Release 2.0 is a new layout of a smaller netlist with
-release 1.2's function, in release 1.2's die, core, pins and taps: 52.92%
-utilization at scan size against the outline's 53.0%, 55.1% at placement.
-Its whole sign-off (commit 6ed40c2, the layout of a9efffd) passed 28 checks
-and ended SIGNOFF OPEN: drc is open on the kit's global TopMetal2 density
-rule TM2.c alone, a `tool:` row in `signoff/pending`. The block draws no
-TopMetal2, which belongs to the chip, so TM2.c is met only when the chip
-fills TopMetal2 over the block.
+**Status: release 2.0 is the release of record, not signed off; the head
+is in work, and no release after 2.0 is declared.** Release 2.0 is a new
+layout of a smaller netlist with release 1.2's function, in release 1.2's
+die, core, pins and taps: 52.92% utilization at scan size against the
+outline's 53.0%, 55.1% at placement. Its whole sign-off (commit 6ed40c2,
+the layout of a9efffd) passed 28 checks and ended SIGNOFF OPEN: drc is open
+on the kit's global TopMetal2 density rule TM2.c alone, a `tool:` row in
+`signoff/pending`. The block draws no TopMetal2, which belongs to the chip,
+so TM2.c is met only when the chip fills TopMetal2 over the block.
 
-Release 2.1 removes two faults of the function that every release has
-carried: each labeler's run queue filled in legal streams and widened runs
-before the 256th of a line (design review R20-1), and a burst of bypassed
-objects overflowed the rear queue's and the front table's two-entry
-buffers and lost objects without a count (R20-2). The head holds its RTL
-(commits a388b1c and e871bc0): run queues of 150 entries and bypass
-buffers of 10, with a merge engine and a valve scheduler that are release
-2.0's until the point where release 2.0 failed, and faster from there on.
-The failing cases now pass, and the bounds are derived in the
-specification (Run queue, Rear queue full). The whole sign-off of the
-layout of commit 3296ea8 (run record `signoff_2_1_first`) passed 28
-checks, among them mutants (26 of 30 by the design's own bench), slack
-(setup +0.224 ns, hold +0.059 ns), LVS, IR drop and gate simulation, and
-every own check but utilization passed; it ended SIGNOFF FAIL on drc,
-because the global density of Metal2, Metal3 and Metal4 fell under the
-kit's 35% (31.7%, 32.2%, 34.0%) with one Metal4 window, beside TM2.c. At
-77% of the rows in cells the flow's fill found too few open areas.
-A fill in 14 sizes from 1 to 5 um brought the same layout to 35.26%,
-35.55% and 42.95%, but sign-off's slack check then failed a BIST path by
-0.193 ns, whose long wire the denser fill runs beside; the flow keeps the
-first fill until a setup repair sees the fill (run record `fill_density`). No design that keeps the 13 macros at their sizes
-fits the outline's 53.0% (specification, Run queue), and release 2.1 stands at
-73.69% at scan size, 77.3% at placement: utilization is open in
-`signoff/pending`. Release 2.1 is not declared.
+The head removes faults of the function that release 2.0 carries: each
+labeler's run queue filled in legal streams (design review R20-1), bursts
+of bypassed objects overflowed the bypass buffers (R20-2), both views in
+bypass at once lost objects (R21-1), the front ring held 1,024 entries at
+every lane count instead of 256 x LANES, and two reset crossings could be
+cut while the other domain used them. Each fault has a case that fails on
+the RTL before its mend and passes after (run records `run_queue_cases`
+and `function_faults`). The power of the IR check is now taken over a
+window in which both views carry 256 runs and every compare lane is busy.
+Its whole sign-off (commit 6b40ee9, run record
+`signoff_function_faults`) passed 28 checks and ended SIGNOFF OPEN on TM2.c
+alone, as release 2.0's: setup +0.197 ns, hold +0.057 ns, IR drop 0.505% at
+79.23 mW over the full-lane window, LVS clean, mutants 26 of 30 by the
+design's own bench. Two own targets are missed: utilization (74.39% at scan
+size against 53.0%, pending) and the clock tree's register skew (0.343 ns
+against 0.25 ns), and the bypass buffers hold every burst but one kind
+(below). No release is declared.
 
 ## Releases
 
@@ -91,29 +84,32 @@ settings reset to zero (ee5d59d), bounded array reads (70dd6be), the
 retirement limit held when its line ring slot was just overwritten
 (2caaf40), CTRL commands at the end of the write's data phase (1e83ba8),
 run queues of 20 entries (377ff69), release 1.2's commit through a quiesce
-(4a89e57), release 2.0's cd1a7d9, 12824d7, 266b8ae and f5db4ff, and release
-2.1's a388b1c, e871bc0 and 0bef7c1. The outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
+(4a89e57), release 2.0's cd1a7d9, 12824d7, 266b8ae and f5db4ff, and the
+head's a388b1c, e871bc0, 0bef7c1, 4ecc362, dc8ded4, 2d46e03 and 9d10488. The outline of freeze is kept: core 2,794.08 x 1,746.36 um, die 2,814.24 x
 1,769.04 um.
 
-## Release 2.1 in work
+## The head in work
 
 Figures of the head's RTL and of its layout, from the whole sign-off of
-3296ea8 (run record `signoff_2_1_first`, the layout of `layout_9`'s third
-run) unless a row names another run.
+commit 6b40ee9 (run record `signoff_function_faults`; its layout is that of
+run record `layout_10`, DEF de218376...) unless a row names another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL |
-| Bypass buffers | no object lost without a count | rq_bypass and front_bypass pass with at most 3 of 10 entries used, after losing 88 and 160 objects on release 2.0; both_bypass passes with fusion taking the two buffers in turn (at most 7 of 10); both_short, a short line in both views at once while the table and the queue are full, loses 128 objects of each view (design review R21-1, `make check-known-misses`) | met for one view, open for both views at once |
-| Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines: 1, 3 and 4 equal in every clock, 2 and 5 up to release 2.0's first widened run; the twelve runs pass | met |
-| Outline | 53.0% at scan size | 73.69% at scan size (outline report), 77.3% at placement, 82.9% after the tree, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
-| Setup and hold, every mode and corner | >= 0 | setup +0.224 ns (func, slow; release 2.0 +1.030 ns), hold +0.059 ns (every mode, fast; release 2.0 +0.089 ns) | met |
-| DRC on the final GDS with fill | clean, no waiver | Metal2, Metal3 and Metal4 global density 31.7%, 32.2%, 34.0% against 35%, one Metal4 800 um window under 25%, and TM2.c; every other rule passes. A fill in 14 sizes reached 35.26%, 35.55% and 42.95% in a trial but missed setup by 0.193 ns on one BIST path, and was withdrawn (run record `fill_density`) | not met |
-| LVS, antenna, IR drop | clean; IR <= 1.6% | LVS and antenna clean, the stricter antenna deck finds no marker, IR drop 0.383% (VSS) at 51.60 mW | met |
-| Clock tree, scan, BIST, row gaps | as release 2.0 | core_clk skew 0.224 ns, insertion 2.374 ns, macro advance 1.036 ns; eight chains of 3,756 and 3,757 flops shift on the routed netlist; BIST passes on the routed netlist; no row gap empty | met |
-| Views | abstract equal to release 2.0's | every view and check passes; 276 pins, 284 port rectangles, five taps a rail, the same size | met |
-| Mutants | 26 of 30 by the design's own bench, 14 of 20 in control | 26 of 30 and 19 of 20 by the twelve runs alone; coverage 99.49% lines, 97.20% branches | met |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF FAIL on drc (density), 28 checks passed, 114 minutes; own checks 12 passed, utilization open | not met |
+| Bypass buffers | no object lost without a count | rq_bypass, front_bypass, both_bypass, both_short and dense_bypass pass with at most 3 of 10 summaries held (`make check-run-queue`); both_short and dense_bypass lost 128 objects a view and overflowed the front buffer on 641173e. The specification's count gives 10 for a burst and up to 16 behind rejects for four other wheel slots, which buffers of 10 do not hold; buffers of 16 missed setup by 0.55 ns (run record `layout_10`) | open for that remainder |
+| Front ring | 256 x LANES entries at LANES 4 to 6 | tests/table_ring: FT_OVERRUN 664 at six lanes as the model gives, after 1,176 on 641173e; four lanes unchanged (`make check-lanes`) | met on the RTL |
+| Reset crossings | hresetn alone never disturbs a running core; an ERROR transfer has no effect | snap_clear kept through hresetn, one registered refusal for a CTRL write's response and command; the sweep's clear and decision transfers pass (zero-delay simulation cannot show the skew they guard) | met on the RTL |
+| Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines; the twelve runs pass | met |
+| Outline | 53.0% at scan size | 74.39% at scan size (outline report), 77.5% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
+| Setup and hold, every mode and corner | >= 0 | setup +0.197 ns (func, slow; release 2.0 +1.030 ns), hold +0.057 ns (every mode, fast; release 2.0 +0.089 ns) | met |
+| DRC on the final GDS with fill | clean, no waiver | every rule of the kit's decks passes, the global densities of Metal1 to TopMetal1 and every window among them, but TM2.c | open (TM2.c, tool row) |
+| LVS, antenna, IR drop | clean; IR <= 1.6% at the densest scene's power | LVS and antenna clean; IR drop 0.503% (VDD) and 0.505% (VSS) at 79.23 mW over the workload's front line 12, where both views carry 256 runs and every compare lane is busy | met |
+| Clock tree | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | core_clk skew 0.343 ns slow (0.153 ns fast), insertion 2.345 ns, macro advance 0.985 ns (`make check-clocks`); the latest registers are run queue slots spread behind one gate each (run record `layout_10`) | skew not met |
+| Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,808 and 3,809 flops; 524 spare groups, 2.17% of cell area, farthest cell 132.2 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
+| Views | abstract equal to release 2.0's | every view and check passes on the layout (`make views`): 274 ports, the abstract equal to release 2.0's | met |
+| Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.42% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run | met; survivor 106 listed |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 28 checks passed, 124 minutes; own checks: check-clocks fails on skew, utilization open | met for sign-off; two own targets missed |
 
 ## Targets and measured results of release 2.0
 
@@ -126,7 +122,7 @@ source. Its DEF is byte for byte that of a9efffd, the release's layout.
 |---|---|---|---|
 | Setup, 5% OCV, func, shift and capture, slow and fast | >= 0 | +1.030 ns (func, slow; release 1.2 +0.955 ns); shift and capture +14.901 ns (slow) | met |
 | Hold, every mode and corner | >= 0 | +0.089 ns (shift and capture, fast; release 1.2 +0.089 ns), +0.110 ns (func, fast) | met |
-| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.303% (3.63 mV, VSS) at 42.41 mW, the workload's densest line (release 1.2: 0.306% at 41.65 mW) | met |
+| Static IR drop per rail | <= 1.6% at the densest scene's power (2% at 1.25 times it) | 0.303% (3.63 mV, VSS) at 42.41 mW, taken over the workload's front line 3, where the compare lanes are busy in about half their clocks, so not at the densest scene's power (release 1.2: 0.306% at 41.65 mW) | met at a lighter scene than the requirement names |
 | Antenna and LVS | clean, no waiver | antenna clean; LVS clean (SRAMs as black boxes); the stricter copy of the kit's antenna deck finds no marker on the release GDS (run beside the release run, 49 minutes) | met |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's main and extra decks, the density rules included, but TM2.c | open (TM2.c, tool row) |
 | Routing | Metal1 to Metal5, nothing on TopMetal2 | router clean; `make check-topmetal2`: no TopMetal2 shape; global route 1 track over the derated capacity at its first pass and 1 gcell after its repairs (release 1.1: 18 and 1) | met |
@@ -223,53 +219,39 @@ simulation and equivalence tools and the steps each runs are listed in
 
 Closed:
 
-- Release 2.1's function (head): the five replayed run queue cases and the
-  bypass scenes rq_bypass and front_bypass fail on release 2.0's RTL and
-  pass on the head's; the five directed streams of the specification widen
-  nothing (peaks 21 to 142 of 150); the comparison with release 2.0's RTL
-  passes five seeds; the twelve runs, with both overloads now in merge and
-  overflow, pass; the design's own bench catches 26 of 30 and 19 of 20
-  mutants on the head's RTL (sign-off's function checks, with no extra
-  bench); check-no-x and the reset sweep pass unchanged (the sweep in
-  1,805 s). `make release-2.0` rebuilds release 2.0's DEF byte for byte.
-  The scene both_bypass reaches fusion's turns between the two bypass
-  buffers, and a check fails a run that passes over a buffer twice.
-  The whole sign-off of the layout of 3296ea8 passed every check but
-  drc, and every own check but utilization (run record
-  `signoff_2_1_first`).
-- Release 1.2's function merged into the tree (4a89e57): rtl/, tb/, model/
-  and tests/ equal the copy that `make eco-src` built at b5b1ea3, the cases
-  regenerate unchanged, and the tree matches the specification's lock.
-  `make release-1.1`, `make release-1.2` and `make release-2.0` rebuild the
+- The head's function (commits 4ecc362 to 9d10488): both views in bypass
+  at once are decided two objects a clock (fusion's second path, u_valve's
+  held masks), and both_short and dense_bypass pass after losing objects on
+  641173e; the front ring holds 256 x LANES entries, and table_ring passes
+  at six lanes after failing; snap_clear survives hresetn and a CTRL
+  write's response and command come from one registered refusal, with the
+  reset sweep's clear and decision transfers passing and `+break=whole`
+  failing as it must; the five replayed run queue cases and the bypass
+  scenes pass; the twelve runs pass; the comparison with release 2.0's RTL
+  passes five seeds. Run record `function_faults`.
+- The densest scene's power: the workload's power window is front line 12,
+  where both views carry 256 runs and every compare lane is busy in every
+  clock (8,704 of 8,704 lane clocks, `make check-power-window`), and the
+  sign-off configuration says so. Sign-off's power there is 79.23 mW and the IR drop 0.505%, within 1.6% (run record `signoff_function_faults`).
+- Density: the ring between core and die edge is filled and the core takes
+  fill in 14 sizes; Metal2 to Metal5 read 35.84%, 36.12%, 42.96% and
+  40.99% on the head's layout (a KLayout script on the GDS of `layout_10`
+  before its last ECO). The whole sign-off passes every density rule but TM2.c.
+- Layout of the head: release 2.0's die, core, pins, pin order and taps,
+  the floorplan, power grid and clock designs kept, no macro moved;
+  router and antenna clean; spares, decap, fill and eight chains; the
+  views equal release 2.0's abstract (run record `layout_10`).
+- Release 1.2's function merged into the tree (4a89e57); `make
+  release-1.1`, `make release-1.2` and `make release-2.0` rebuild the
   earlier releases from their commits, byte for byte in the DEF (run record
   `release_rebuilds`).
-- Area: release 2.0's netlist is 52.92% of the frozen core at scan size and
-  55.1% at placement, from 54.76% and 57.0%, with the diagnosis, the plan
-  and every step recorded (design review, Release 2.0; run record
-  `r02_area_recovery`).
-- Function: the locked bench, cases and reset sweep pass on release 2.0's
-  RTL; the lockstep comparison with release 1.2's RTL and the run queue's
-  proof pass; both run-queue scenes pass.
+- Release 2.0 (commit 6ed40c2): its whole sign-off ended SIGNOFF OPEN on
+  TM2.c alone, 28 checks passed, mutants 26 of 30 and 19 of 20, every own
+  check passed (run record `signoff_release_2_0`); hand-off views checked
+  against release 1.2's abstract.
 - Sign-off's rtl check proves every compare point, u_fusion.decision_reject
   included (run record `rtl_check_reject`).
-- Layout: the same die, core, pins, pin order and taps as release 1.2, the
-  floorplan, power grid and clock designs kept, both accumulators 35 um from
-  the core edge (run record `layout_8`), a clean detailed route, the hold
-  ECO on the LEF's resistance, decap in every row gap, 308 spare groups,
-  fill, and a GDS without TopMetal2.
-- The whole sign-off of release 2.0 (commit 6ed40c2) ended SIGNOFF OPEN:
-  28 checks passed, mutants 26 of 30 and 19 of 20, and drc open on TM2.c
-  alone. An earlier whole run of a9efffd, before the rq_peak extra bench,
-  ended SIGNOFF FAIL on mutants (25 of 30).
-- Own checks run by `make signoff` on release 2.0: floorplan and scan
-  targets, clock tree targets, row gaps, TopMetal2, unknown outputs after
-  reset, scan shift, BIST on the routed netlist, the run-queue scenes, the
-  reset sweep, the comparison with release 1.2, the run queue proof and the
-  views all pass (`13 passed, 0 failed`, 127 minutes with the sign-off).
-- Hand-off views of release 2.0, checked against release 1.2's abstract.
-- CI (`make ci`): green on a clean clone of 6ed40c2 with an empty HOME,
-  9 passed and 0 failed in 17 minutes, the run queue proof and the
-  comparison with release 1.2 among them.
+- CI (`make ci`): on a clean clone of eff0937 with an empty HOME, 15 passed, 1 open (utilization) and 1 failed, the equivalence step, whose list of x sites still counted 77 x bits against the head's 76; 38d9bc1's list fixes it, and `make equiv` then passed on that clone (placed netlist equivalent, the changed gate refuted). The CI of the landing commit is the stop's own run.
 
 Open:
 
@@ -278,42 +260,45 @@ Open:
   applies all of the kit's density rules or none. The row in
   `signoff/pending` starts with `tool:`, and `make check-topmetal2` stands
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
-- The block is therefore not signed off.
-- Release 2.1 (head) is not declared. Its whole sign-off of 3296ea8 failed
-  on drc: the global density of Metal2, Metal3 and Metal4 under 35% and a
-  Metal4 window under 25%, at 77% of the rows in cells (run record
-  `signoff_2_1_first`).
-  A fill in 14 sizes met the density in a trial (35.26%, 35.55%, 42.95%)
-  and missed setup by 0.193 ns on a long BIST wire beside it; the next
-  layout needs that fill with a setup repair after it (run record
-  `fill_density`).
-- Utilization: 73.69% at scan size and 77.3% at placement against the
+- The block is therefore not signed off, and no release after 2.0 is
+  declared.
+- Bypass buffers behind rejects for other slots: the specification's count
+  (Rear queue full) gives up to 16 summaries in a burst that starts right
+  behind rejects for four other wheel slots and meets a line start, against
+  10 entries, so such a burst can lose up to six objects without a count.
+  No scene reaches more than 3. Buffers of 16 hold it but missed setup by
+  0.55 ns at 78.4% placement (run record `layout_10`). Design review R21-1.
+- Clock tree skew: core_clk register skew 0.343 ns at the slow corner
+  against the specification's 0.25 ns (`make check-clocks` fails); the
+  routed branches of run queue slots, whose registers lie far apart behind
+  one gate, come latest. Gate copies, a tree without inverters and the
+  layout tool's routed tree repair each cost more than they gained (run
+  record `layout_10`).
+- Utilization: 74.39% at scan size and 77.5% at placement against the
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
-- Both views in bypass at once (design review R21-1): the head's RTL
-  decides every bypassed object, with a second decision path in fusion and
-  two held wheel masks in u_valve (candidate A of run record
-  `r21_both_views_bypass`), and the scenes both_short and dense_bypass
-  pass in `make check-run-queue`. The change is not yet laid out or signed
-  off.
 - The run queue's and the bypass buffers' bounds rest on derivations and
-  runs; no formal proof was made. The own bench's RQ_PEAK check in sparse
-  depends on release timing that the specification does not bound.
-- Release 2.0, the release of record, keeps the faults R20-1 and R20-2.
-- Other known weaknesses, each listed in the release note: the comparison
-  with release 1.2 is random simulation of five seeds; mutant 24 survives
-  and was set aside by sign-off in one function run only; mutant 0 is
-  caught by the comparison alone; the rq_peak scene checks one case;
-  the flow's own timing differs from sign-off's; the 36-clock bound is
-  asserted in RTL simulation only; gaps in valid are driven in few runs;
-  the power window is fixed to the workload's lines 3 and 4; the reset
-  sweep runs on the RTL only; the bench takes over sign-off's 40 s; no run
-  checks front-only retirement while the rear queue drains.
+  runs; no formal proof was made. dense_bypass has no early line start,
+  which the model and the bench cannot drive.
+- Release 2.0, the release of record, keeps the faults R20-1, R20-2,
+  R21-1, the 1,024-entry ring at five and six lanes and the two reset
+  crossings, and its IR figure was taken over a lighter scene than the
+  requirement names.
+- Other known weaknesses, those of release 2.0 listed in its release note: the comparison
+  with release 2.0 is random simulation of five seeds; mutant 0 is caught
+  by the comparison alone; the flow's own timing differs from sign-off's;
+  the 36-clock bound is asserted in RTL simulation only; gaps in valid are
+  driven in few runs; the reset sweep runs on the RTL only and cannot show
+  a skewed reset fall; the bench takes over sign-off's 40 s; no run checks
+  front-only retirement while the rear queue drains.
 
-The figures of release 2.1 in work are from the whole sign-off of commit
-3296ea8 (run record `signoff_2_1_first`) and the runs that its section
-names. The other figures above are from the whole sign-off of commit
-6ed40c2 (run record `signoff_release_2_0`); release
-1.2's are in run record `signoff_release_1_2` (commit 96b53d7) and
-release 1.1's in `signoff_release` (commit c6325a7).
+The head's figures are from the whole sign-off of commit 6b40ee9 (run
+record `signoff_function_faults`) and the runs that its section names.
+The figures of release 2.0 are from the whole sign-off of commit 6ed40c2
+(run record `signoff_release_2_0`); release 1.2's are in run record
+`signoff_release_1_2` (commit 96b53d7) and release 1.1's in
+`signoff_release` (commit c6325a7). Scripts and patches that the present
+layout no longer needs stay in the tree: the ECO stage (`eco/`) runs at
+b5b1ea3 for release 1.2, and the candidate patches of run record
+`r21_both_views_bypass` apply to c8b84e2.
