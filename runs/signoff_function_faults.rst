@@ -57,15 +57,14 @@ in 14 sizes. The figures against release 2.0's whole sign-off:
      - pass
      - pass (gatesim 24 of 24)
 
-Own checks of ``make signoff`` on the same build: check-floorplan,
-check-row-gaps, check-topmetal2, check-no-x, check-scan,
-check-bist-netlist, check-run-queue, check-lanes and check-power-window
-(lane_busy_clocks 8,704, lane_read_clocks 8,448) passed; utilization failed
-and is listed in signoff/pending; check-clocks failed on core_clk register
-skew (0.343 ns slow against 0.25 ns). The reset sweep, the comparison with
-release 2.0, the run queue proof and the views were still running when this
-record was written; ``make views`` passed on the same DEF in run record
-layout_10.
+Own checks of ``make signoff`` on the same build, 08:03 to 08:45: 14
+passed, 1 failed, 1 open. check-floorplan, check-row-gaps,
+check-topmetal2, check-no-x, check-scan, check-bist-netlist,
+check-run-queue, check-lanes, check-power-window (lane_busy_clocks 8,704,
+lane_read_clocks 8,448), check-reset-sweep (1,905 s), check-release-compare,
+check-run-fifo-tail and views passed; utilization failed and is listed in
+signoff/pending; check-clocks failed on core_clk register skew (0.343 ns
+slow against 0.25 ns), the one own check that fails.
 
 The run's figures went to runs/signoff.csv in the clone only; the tree
 keeps release 2.0's rows.

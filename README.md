@@ -109,7 +109,7 @@ run record `layout_10`, DEF de218376...) unless a row names another run.
 | Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,808 and 3,809 flops; 524 spare groups, 2.17% of cell area, farthest cell 132.2 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
 | Views | abstract equal to release 2.0's | every view and check passes on the layout (`make views`): 274 ports, the abstract equal to release 2.0's | met |
 | Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.42% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run | met; survivor 106 listed |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 28 checks passed, 124 minutes; own checks: check-clocks fails on skew, utilization open | met for sign-off; two own targets missed |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 28 checks passed, 124 minutes; own checks 14 passed, check-clocks failed (skew), utilization open (`make signoff`: `14 passed, 1 failed`) | met for sign-off; two own targets missed |
 
 ## Targets and measured results of release 2.0
 
