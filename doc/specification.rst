@@ -712,11 +712,18 @@ The 10 entries therefore hold every burst that does not start right behind
 rejects for other wheel slots. A burst that meets all of the causes at once,
 four rejects for four other slots in the pipeline at its first close, the
 other view's change of slot and a line start's readout, needs up to 16, and
-its last summaries beyond the tenth are lost without a count. No scene
-reaches that: the RTL checks of the testbench assert on any push into a
-full buffer, and the bypass scenes (tests/rq_bypass, tests/front_bypass,
+its last summaries beyond the tenth are lost without a count. No scene of
+the block's testbench reaches that: its RTL checks assert on any push into
+a full buffer, and the bypass scenes (tests/rq_bypass, tests/front_bypass,
 tests/both_bypass, tests/both_short and tests/dense_bypass) hold at most 3
-summaries in either buffer. Buffers of 16 entries hold the whole count,
+summaries in either buffer. The unit testbench of tests/valve_stalls drives
+u_valve alone with the bursts of the count and with seeded streams of the
+same kind, and counts each burst's stalled clocks. Its worst burst stalls 13
+clocks and needs 14 entries: both views closing one object a clock for 32
+clocks behind four rejects for four other slots in the two clocks before,
+the other view changing slot at its second object, and a line start one
+clock into the burst. ``make check-valve-stalls`` therefore fails on
+this RTL, a listed miss. Buffers of 16 entries hold the whole count,
 but the layout then placed 78.4% of the rows and missed setup by 0.55 ns
 (20 entries: 78.9% and 0.67 ns), in the labelers' run table enables, so the
 head keeps 10 and the rest is open (design review R21-1). The

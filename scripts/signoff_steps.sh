@@ -43,7 +43,7 @@ run signoff signoff run signoff/elbaite_dvm.toml -j "${SIGNOFF_CORES:-8}" ${SIGN
 run check-floorplan bash scripts/floorplan_check.sh floorplan
 run utilization bash scripts/floorplan_check.sh utilization
 for check in check-clocks check-row-gaps check-topmetal2 check-no-x \
-  check-scan check-bist-netlist check-run-queue check-lanes check-power-window check-reset-sweep \
+  check-scan check-bist-netlist check-run-queue check-valve-stalls check-lanes check-power-window check-reset-sweep \
   check-release-compare check-run-fifo-tail; do
   run "$check" make --no-print-directory "$check"
 done

@@ -97,7 +97,7 @@ run record `layout_10`, DEF de218376...) unless a row names another run.
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL |
-| Bypass buffers | no object lost without a count | rq_bypass, front_bypass, both_bypass, both_short and dense_bypass pass with at most 3 of 10 summaries held (`make check-run-queue`); both_short and dense_bypass lost 128 objects a view and overflowed the front buffer on 641173e. The specification's count gives 10 for a burst and up to 16 behind rejects for four other wheel slots, which buffers of 10 do not hold; buffers of 16 missed setup by 0.55 ns (run record `layout_10`) | open for that remainder |
+| Bypass buffers | no object lost without a count | rq_bypass, front_bypass, both_bypass, both_short and dense_bypass pass with at most 3 of 10 summaries held (`make check-run-queue`); both_short and dense_bypass lost 128 objects a view and overflowed the front buffer on 641173e. The specification's count gives 10 for a burst and up to 16 behind rejects for four other wheel slots, which buffers of 10 do not hold; buffers of 16 missed setup by 0.55 ns (run record `layout_10`). The unit testbench of tests/valve_stalls reaches bursts that need 14 entries (`make check-valve-stalls` fails, listed in signoff/pending); a mend of u_valve's write-back passes it with 5 but its layouts missed setup by 0.80 ns and more (run record `r27_valve_write_back`, with its patch) | open for that remainder |
 | Front ring | 256 x LANES entries at LANES 4 to 6 | tests/table_ring: FT_OVERRUN 664 at six lanes as the model gives, after 1,176 on 641173e; four lanes unchanged (`make check-lanes`) | met on the RTL |
 | Reset crossings | hresetn alone never disturbs a running core; an ERROR transfer has no effect | snap_clear kept through hresetn, one registered refusal for a CTRL write's response and command; the sweep's clear and decision transfers pass (zero-delay simulation cannot show the skew they guard) | met on the RTL |
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines; the twelve runs pass | met |
@@ -168,6 +168,7 @@ make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
 make check-run-queue    # run queue scenes, the replayed comparison cases and the bypass scenes, RTL
 make check-lanes        # the front table's ring on RTL builds of six and four lanes
+make check-valve-stalls # u_valve alone in overload, each burst's stalls against the bypass buffers (a listed miss)
 make check-power-window # compare lanes busy in every clock of the workload's power window, RTL
 make run-queue-streams  # one labeler on the specification's directed run queue streams
 make run-queue-patterns # the replayed cases' patterns again from the comparison's run dump
