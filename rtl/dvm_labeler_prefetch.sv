@@ -36,8 +36,6 @@ module dvm_labeler_prefetch (
   logic [255:0] labeled_rows_0;
   logic [255:0] labeled_rows_1;
   logic [255:0] read_rows;
-  logic [255:0] ahead;                     // labeled rows from index on
-  logic [8:0]   next_labeled;
   logic         flags_0_clk;
   logic         flags_1_clk;
 
@@ -83,21 +81,71 @@ module dvm_labeler_prefetch (
   logic       arrive;
   logic       index_clk;
 
-  assign ahead = index[8] ? '0 : (read_rows & ({256{1'b1}} << index[7:0]));
+  // NEXT LABELED ROW
+  // The first labeled row below total from index on, found in two levels of sixteen groups of
+  // sixteen rows. Everything but the choice by index is worked out from the flags and total alone,
+  // so that the run tables' enable and address paths, which bound the clock, decode index only once.
+  logic [255:0] valid_rows;                // labeled rows below total
+  logic [15:0]  group_any;
+  logic [3:0]   group_first [16];
+  logic [15:0]  in_group;                  // valid rows of index's group from index on
+  logic         in_group_hit;
+  logic [3:0]   in_group_position;
+  logic [15:0]  later_groups;              // groups after index's group with a valid row
+  logic         later_hit;
+  logic [3:0]   later_group;
+  logic         found;
+  logic [7:0]   next_labeled;
+  logic         past_rows;                 // total counts beyond the 256 rows, never stored
+  logic [8:0]   beyond;                    // row when no valid row remains
 
-  always_comb begin
-    next_labeled = 9'd256;
-    for (int position = 255; position >= 0; position--) begin
-      if (ahead[position]) begin
-        next_labeled = 9'(position);
+  for (genvar position = 0; position < 256; position++) begin : g_valid
+    assign valid_rows[position] = read_rows[position] && (9'(position) < total);
+  end
+
+  for (genvar group = 0; group < 16; group++) begin : g_group
+    assign group_any[group] = |valid_rows[16 * group +: 16];
+
+    always_comb begin
+      group_first[group] = 4'd0;
+      for (int position = 15; position >= 0; position--) begin
+        if (valid_rows[16 * group + position]) begin
+          group_first[group] = 4'(position);
+        end
       end
     end
   end
 
-  assign row = (overload && (next_labeled < total)) ? next_labeled : (overload ? total : index);
+  assign in_group = valid_rows[16 * index[7:4] +: 16] & ({16{1'b1}} << index[3:0]);
+  assign in_group_hit = |in_group;
+  assign later_groups = group_any & ({16{1'b1}} << index[7:4]) & ~(16'd1 << index[7:4]);
+  assign later_hit = |later_groups;
+
+  always_comb begin
+    in_group_position = 4'd0;
+    for (int position = 15; position >= 0; position--) begin
+      if (in_group[position]) begin
+        in_group_position = 4'(position);
+      end
+    end
+    later_group = 4'd0;
+    for (int group = 15; group >= 0; group--) begin
+      if (later_groups[group]) begin
+        later_group = 4'(group);
+      end
+    end
+  end
+
+  assign found = !index[8] && (in_group_hit || later_hit);
+  assign next_labeled = in_group_hit ? {index[7:4], in_group_position} :
+                                       {later_group, group_first[later_group]};
+
+  assign past_rows = total > 9'd256;
+  assign beyond = past_rows ? 9'd256 : total;
+  assign row = overload ? (found ? {1'b0, next_labeled} : beyond) : index;
   assign arrive = flight_2 && read_data[30];
   assign room = ({1'b0, occupancy} + 4'(flight_1) + 4'(flight_2)) < 4'(SLOTS);
-  assign read = accept && !start && (row != total) && room;
+  assign read = accept && !start && (overload ? (found || past_rows) : (index != total)) && room;
   assign read_address = row[7:0];
   assign done = (index == total) && !flight_1 && !flight_2;
 
