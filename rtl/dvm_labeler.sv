@@ -448,6 +448,7 @@ module dvm_labeler #(
     .ren              (acc_ren),
     .addr             (acc_addr),
     .din              (acc_din),
+    .bit_mask         ({64{1'b1}}),
     .dout_q           (acc_dout),
     .bist_en          (bist_en),
     .bist_men         (bist_men),

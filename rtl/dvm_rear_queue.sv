@@ -120,6 +120,7 @@ module dvm_rear_queue (
     .ren              (read_start),
     .addr             (write_sram ? write_pointer : read_pointer),
     .din              (obj_record),
+    .bit_mask         ({64{1'b1}}),
     .dout_q           (sram_dout),
     .bist_en          (bist_en),
     .bist_men         (bist_men),

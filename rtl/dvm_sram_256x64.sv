@@ -8,6 +8,7 @@ module dvm_sram_256x64 (
   input  logic        ren,
   input  logic [7:0]  addr,
   input  logic [63:0] din,
+  input  logic [63:0] bit_mask,                   // bits written, with wen
   output logic [63:0] dout_q,
   input  logic        bist_en,
   input  logic        bist_men,
@@ -27,7 +28,7 @@ module dvm_sram_256x64 (
   logic        dout_clk;
 
   // MACRO
-  // Whole-word writes only, so both bit masks are tied high; A_DLY is tied high as the datasheet asks.
+  // The BIST port writes whole words, so its bit mask is tied high; A_DLY is tied high as the datasheet asks.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (men),
@@ -37,7 +38,7 @@ module dvm_sram_256x64 (
     .A_DIN       (din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (bit_mask),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
     .A_BIST_MEN  (bist_men),

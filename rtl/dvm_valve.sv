@@ -421,9 +421,11 @@ module dvm_valve (
   // HELD MASKS
   // In overload every reject ORs its mask into one of two held masks, one a slot, so that
   // rejects for one slot cost no wheel access and both lanes pass one a clock. A held mask
-  // is written back by a read and a write two clocks later whenever no reject hits it, and
-  // ORed into the valve word if its slot is read out first. No write-back read starts in a
-  // readout, so that none can land between the readout read and its clear.
+  // that no reject hits in a clock is written back in that clock, by one write whose bit mask
+  // is the held mask, and is free for a new slot in the same clock. The wheel port takes one
+  // write-back a clock, except in the readout's read and clear, and a held mask for the slot
+  // being read out is not written back between the two: it is ORed into the valve word at the
+  // clear and freed.
   logic [1:0]         held_valid;
   logic [1:0][7:0]    held_slot;
   logic [1:0][127:0]  held_mask;
@@ -434,29 +436,28 @@ module dvm_valve (
   logic [1:0]         fill_second;
   logic [1:0]         merge;
   logic [1:0]         back_wanted;
+  logic [1:0]         back_now;
   logic               new_first;
   logic               new_second;
   logic               share;
   logic [1:0]         alloc_first;
   logic [1:0]         alloc_second;
-  logic               back_read;
-  logic               back_entry;
-  logic               back_1;
-  logic               back_entry_1;
   logic               back_write;
-  logic               back_entry_2;
-  logic               back_allowed;
+  logic               back_entry;
+  logic               back_port;
+  logic [127:0]       back_mask;
+  logic [7:0]         back_slot;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_hit
     assign hit_first[entry] = gather_first && held_valid[entry] && (held_slot[entry] == port_target[7:0]);
     assign hit_second[entry] = gather_second && held_valid[entry] && (held_slot[entry] == port_second_target[7:0]);
     assign merge[entry] = readout_clear && held_valid[entry] && (held_slot[entry] == sent_line[7:0]);
-    assign free[entry] = (!held_valid[entry] || merge[entry] || (back_write && back_entry_2 == entry))
+    assign free[entry] = (!held_valid[entry] || merge[entry] || back_now[entry])
                       && !hit_first[entry] && !hit_second[entry];
   end
 
   // A reject that hits no held mask takes a free one, and both lanes take the same one for
-  // one new slot. With none free the lanes stall until a write-back frees one.
+  // one new slot. With too few free the lanes stall.
   assign new_first = gather_first && (hit_first == '0);
   assign share = new_first && gather_second && (hit_second == '0) && (port_second_target[7:0] == port_target[7:0]);
   assign new_second = gather_second && (hit_second == '0) && !share;
@@ -467,37 +468,21 @@ module dvm_valve (
   assign fill_second = hit_second | (new_second ? alloc_second : 2'b00) | (share ? alloc_first : 2'b00);
 
   // WRITE-BACK
+  // The port is free of the clear after reset, the readout's read and clear, and a reject's
+  // write. A read-modify-write of a slot started before overload must not be overtaken by a
+  // write-back of that slot, which its whole-word write would undo.
   for (genvar entry = 0; entry < 2; entry++) begin : g_back
-    assign back_wanted[entry] = held_valid[entry] && !hit_first[entry] && !hit_second[entry]
-                             && !(back_1 && back_entry_1 == entry) && !(back_write && back_entry_2 == entry);
+    assign back_wanted[entry] = held_valid[entry] && !hit_first[entry] && !hit_second[entry] && !merge[entry]
+                             && !((readout_step[1] || readout_step[2]) && held_slot[entry] == sent_line[7:0])
+                             && !(read_1 && read_slot_1 == held_slot[entry]);
   end
 
+  assign back_port = ready && !readout_read && !readout_clear && !done_write && !read_now;
   assign back_entry = !back_wanted[0];
-  assign back_allowed = ready && !read_2 && !back_write && !line_start && (readout_step == '0)
-                     && !(read_1 && read_slot_1 == held_slot[back_entry]);
-  assign back_read = (back_wanted != '0) && back_allowed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      back_1 <= 1'b0;
-      back_write <= 1'b0;
-    end else if (quiesce) begin
-      back_1 <= 1'b0;
-      back_write <= 1'b0;
-    end else begin
-      back_1 <= back_read;
-      back_write <= back_1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (back_read) begin
-      back_entry_1 <= back_entry;
-    end
-    if (back_1) begin
-      back_entry_2 <= back_entry_1;
-    end
-  end
+  assign back_write = (back_wanted != '0) && back_port;
+  assign back_now = back_write ? (back_entry ? 2'b10 : 2'b01) : 2'b00;
+  assign back_mask = held_mask[back_entry];
+  assign back_slot = held_slot[back_entry];
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_held
     logic fill;
@@ -505,7 +490,7 @@ module dvm_valve (
     logic held_clk;
 
     assign fill = advance && (fill_first[entry] || fill_second[entry]);
-    assign empty = merge[entry] || (back_write && back_entry_2 == entry);
+    assign empty = merge[entry] || back_now[entry];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -540,12 +525,14 @@ module dvm_valve (
 
   // WHEEL PORT
   // One access a clock: the clear after reset, the readout read and clear, a reject's write,
-  // a reject's read.
+  // a write-back, a reject's read. Only a write-back writes part of a word.
   logic        wheel_enable;
   logic        wheel_write;
   logic [7:0]  wheel_address;
   logic [63:0] wheel_data_low;
   logic [63:0] wheel_data_high;
+  logic [63:0] wheel_mask_low;
+  logic [63:0] wheel_mask_high;
   logic [63:0] wheel_dout_low;
   logic [63:0] wheel_dout_high;
 
@@ -555,6 +542,8 @@ module dvm_valve (
     wheel_address = port_target[7:0];
     wheel_data_low = '0;
     wheel_data_high = '0;
+    wheel_mask_low = '1;
+    wheel_mask_high = '1;
     if (!ready) begin
       wheel_enable = 1'b1;
       wheel_write = 1'b1;
@@ -569,17 +558,16 @@ module dvm_valve (
       wheel_address = done_slot;
       wheel_data_low = wheel_dout_low | mask[63:0];
       wheel_data_high = wheel_dout_high | mask[127:64];
+    end else if (read_now) begin
+      wheel_enable = 1'b1;
     end else if (back_write) begin
       wheel_enable = 1'b1;
       wheel_write = 1'b1;
-      wheel_address = held_slot[back_entry_2];
-      wheel_data_low = wheel_dout_low | held_mask[back_entry_2][63:0];
-      wheel_data_high = wheel_dout_high | held_mask[back_entry_2][127:64];
-    end else if (read_now) begin
-      wheel_enable = 1'b1;
-    end else if (back_read) begin
-      wheel_enable = 1'b1;
-      wheel_address = held_slot[back_entry];
+      wheel_address = back_slot;
+      wheel_data_low = back_mask[63:0];
+      wheel_data_high = back_mask[127:64];
+      wheel_mask_low = back_mask[63:0];
+      wheel_mask_high = back_mask[127:64];
     end
   end
 
@@ -592,6 +580,7 @@ module dvm_valve (
     .ren              (!wheel_write),
     .addr             (wheel_address),
     .din              (wheel_data_low),
+    .bit_mask         (wheel_mask_low),
     .dout_q           (wheel_dout_low),
     .bist_en          (bist_en),
     .bist_men         (bist_men),
@@ -614,6 +603,7 @@ module dvm_valve (
     .ren              (!wheel_write),
     .addr             (wheel_address),
     .din              (wheel_data_high),
+    .bit_mask         (wheel_mask_high),
     .dout_q           (wheel_dout_high),
     .bist_en          (bist_en),
     .bist_men         (bist_men),
@@ -638,7 +628,8 @@ module dvm_valve (
   // CHECKS
   port_check: assert property (@(posedge clk) disable iff (!rst_n) !(done_write && (readout_read || readout_clear)));
   read_check: assert property (@(posedge clk) disable iff (!rst_n) !(read_now && done_write));
-  back_check: assert property (@(posedge clk) disable iff (!rst_n) !(back_write && (done_write || readout_read || readout_clear)));
+  back_check: assert property (@(posedge clk) disable iff (!rst_n) !(back_write && (done_write || read_now || readout_read || readout_clear || !ready)));
+  back_slot_check: assert property (@(posedge clk) disable iff (!rst_n) !(back_write && (readout_step[1] || readout_step[2]) && back_slot == sent_line[7:0]));
   lane_check: assert property (@(posedge clk) disable iff (!rst_n) !(port_second_valid && !port_valid));
 
 endmodule
