@@ -36,19 +36,38 @@ estimate_parasitics -placement
 # MACRO ADVANCE
 # Where the branch is not early enough, the register tree is pushed later by
 # buffers ahead of its root. The port budgets count from the registers' mean
-# arrival, so they move with it.
+# arrival, so they move with it. A buffer that would leave the advance
+# further from the target than it was is taken back: one buffer adds about
+# 0.16 ns, and routing adds another 0.05 to 0.1 ns to the advance, so an
+# overshoot ends above the window of check-clocks.
 set advance_target $::env(MACRO_CLOCK_ADVANCE)
 set pushed 0
-while 1 {
-  set advance [expr {[mean_clock_arrival core_clk slow] - [mean [macro_arrivals slow]]}]
-  if {$advance > $advance_target - 0.03 || $pushed >= 6} {
+set advance [expr {[mean_clock_arrival core_clk slow] - [mean [macro_arrivals slow]]}]
+while {$advance <= $advance_target - 0.03 && $pushed < 6} {
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_roots \
+    -buffer_name register_clock_delay -net_name register_clock_delay \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 10.0}]]]
+  estimate_parasitics -placement
+  set pushed_advance [expr {[mean_clock_arrival core_clk slow] - [mean [macro_arrivals slow]]}]
+  if {abs($pushed_advance - $advance_target) > abs($advance - $advance_target)} {
+    set inst [$block findInst [get_full_name $buffer]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach pin [$output_net getITerms] {
+      if {[$pin getInst] ne $inst} {
+        $pin disconnect
+        $pin connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    puts [format "macro advance: a buffer would give %.3f ns against %.3f ns without, target %.3f ns; taken back" \
+      $pushed_advance $advance $advance_target]
     break
   }
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $register_roots \
-    -buffer_name register_clock_delay -net_name register_clock_delay \
-    -location [list [expr {double($port_x) / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 10.0}]]
+  set advance $pushed_advance
   incr pushed
-  estimate_parasitics -placement
 }
 
 # FABRIC TEST BRANCH
