@@ -105,7 +105,8 @@ First review
      - SRAM input hold is 1.03 ns on A_DIN and 0.89 ns on A_ADDR at the slow
        corner, about -0.4 ns of slack on hundreds of pins a macro.
      - medium
-     - A_BM and A_BIST_BM tied high, macro clock branch about 0.9 ns early,
+     - A_BIST_BM tied high, A_BM tied high but on the two wheel macros
+       (held-mask write-back), macro clock branch about 0.9 ns early,
        remaining delay cells counted in the budget.
      - run record: hold at slow and fast after the clock tree, with hold cell
        count; SRAM branch 0.88 ns early at slow, 1,471 and 1,014 hold cells, hold met at fast (layout_3)
@@ -460,8 +461,8 @@ r21_run_queue_bound).
        fusion takes both buffers' heads in one clock (a second path for
        the front one) and u_valve gathers every reject into one of two
        held wheel masks (R21-1); each buffer holds 10 summaries (the count
-       gives 10, and up to 16 behind rejects for four other slots; at most
-       3 used in the scenes).
+       gives 6 with the bit-masked write-back of a held mask; at most 3
+       used in the scenes, at most 5 in the unit testbench of u_valve).
      - +66,372 (10 entries and a join of rejects, e871bc0, since
        replaced); +315,442 (104 entries)
      - Until overload every port is release 2.0's (comparison, five
@@ -477,10 +478,13 @@ r21_run_queue_bound).
      - Measured (run record r21_both_views_bypass): A, a second decision
        path for the front buffer in overload and two held wheel masks in
        u_valve; B, buffers of 124 entries. Made: A (4ecc362). Both scenes
-       pass in ``make check-run-queue``. Open: buffers of 16, which the
-       count of u_valve's stalls asks for behind rejects for four other
-       slots (specification, Rear queue full), missed setup by 0.55 ns at
-       78.4% placement, so the buffers stay at 10.
+       pass in ``make check-run-queue``. The held masks' write-back was a
+       read and a whole-word write, so a burst behind rejects for four
+       other slots needed up to 16 entries by the count (14 in the unit
+       testbench); it is now one bit-masked write in the clock no reject
+       hits a mask (ea96b24), which needs 6 by the count and 5 in the
+       unit testbench (``make check-valve-stalls``), so the buffers stay
+       at 10.
      - +36,794 (A, 74.44%); +705,491 (B, 88.15%); +37,596 (buffers of 16
        against 10, outline report)
      - A acts in overload only. There ``object_done`` marks a reject's

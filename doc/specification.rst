@@ -89,9 +89,11 @@ Units and memories
      - March C- controller and one collar per macro
 
 The 256x32 macro is RM_IHPSG13_1P_256x32_c2_bm_bist and the 256x64 macro is
-RM_IHPSG13_1P_256x64_c2_bm_bist. A_DLY is tied to 1. A_BM and A_BIST_BM are
-tied high, because every write is a whole word. Every macro data output feeds
-a flip-flop with no logic between.
+RM_IHPSG13_1P_256x64_c2_bm_bist. A_DLY is tied to 1. A_BIST_BM is tied high.
+A_BM is tied high on every macro but u_valve's two wheel macros, where the
+write-back of a held mask in overload writes only the mask's bits (Rear
+queue full); every other write is a whole word. Every macro data output
+feeds a flip-flop with no logic between.
 
 LANES is a parameter of 4, 5 or 6, set after trial synthesis (the value
 nearest 31,000 cells, and at least 5 if the densest-scene run overflows the
@@ -654,13 +656,16 @@ such a push every port is therefore release 2.0's. In overload:
 * u_valve passes the two decisions of a clock together, as two lanes that
   stall together. Every reject ORs its mask into one of two held masks,
   each for one wheel slot, and needs no wheel access of its own. A held
-  mask that no reject hits in a clock is written back, by a read and a
-  write two clocks later. No such read starts in a write clock, in a front
-  line start or in the four clocks of its readout, so that none lands
-  between the readout's read and its clear. A held mask whose slot is read
-  out first is ORed into ``vw_mask`` at the readout and freed. A reject for
-  a slot that neither mask holds takes a free mask. With none free, both
-  lanes stall until a write-back frees one.
+  mask that no reject hits in a clock is written back in that clock, by one
+  wheel write whose bit mask is the held mask (the SRAM's ``A_BM``), and is
+  free for a new slot in the same clock. The wheel takes one write-back a
+  clock, in every clock but the readout's read and clear and the write of a
+  read-modify-write started before overload. A held mask for the slot being
+  read out is not written back between its read and its clear: it is ORed
+  into ``vw_mask`` at the clear and freed. Nor is a held mask written back
+  in the clock after a read-modify-write of its slot has read, whose whole
+  word write would undo it. A reject for a slot that neither mask holds
+  takes a free one. With too few free, both lanes stall.
 * The late-reject rule is applied to both lanes at the port stage. REJECTS
   and LATE_REJECT can count two in one clock.
 
@@ -672,8 +677,12 @@ front object on the second path has none.
 Each buffer holds 10 summaries. A view closes at most one object a clock,
 and in overload fusion pops both buffers in every clock in which u_valve
 advances, so a buffer grows only in clocks in which u_valve stalls or in
-which fusion has not yet seen a push. We count the entries as such clocks,
-for a burst of closes one a clock in one view while the other view also
+which fusion has not yet seen a push. u_valve stalls only in a clock in
+which a lane brings a slot that neither held mask holds and too few masks
+are free. A lane that brings a new slot hits no mask, and the other lane
+hits at most one, so at least one mask is not hit and is written back in
+that clock whenever the port allows it. We count the stalled clocks of a
+burst of closes one a clock in one view while the other view also
 bypasses:
 
 .. list-table::
@@ -684,50 +693,33 @@ bypasses:
      - Entries
    * - summary pushed in the clock before fusion sees it
      - 1
-   * - the burst's own slot, while both masks hold others
+   * - a front line start in the burst: the readout's read and clear take
+       the port, and the mask of the slot read out stays between them
+     - 3
+   * - both lanes bring a new slot in one clock while both masks hold
+       others: the burst's first reject and the other view's one change of
+       slot, each at most once
      - 2
-   * - the other view's change of slot in the burst
-     - 2
-   * - front line start in the burst (the line-start clock and the four
-       readout clocks, in which no write-back read starts)
-     - 5
    * - total
-     - 10
-   * - up to four rejects for other slots ahead of the burst in fusion and
-       u_valve, each a new slot while both masks hold others
-     - 6 more
+     - 6
 
-A mask that no lane hits is written back at once: its read starts in the
-next clock that allows one, and the mask is free in the write clock, two
-clocks after the read. The two masks' write-backs overlap, except that no
-read starts in a write clock, so a single new slot waits at most two
-clocks and a run of new slots at most three for every two. Accepted front
-line starts are at least 2,176 clocks apart and a scan closes at most 256
-blobs with one end line, so a burst sees at most one readout and one change
-of slot in the other view. Overload begins with three summaries in one
-buffer and both masks free, so the first burst loses no clock for its own
-slot or the other view's.
+A new slot in one lane alone costs no clock outside a readout, however many
+follow one another, since the mask that the other lane does not hit is
+written back and taken in the same clock. Rejects for other wheel slots
+ahead of the burst in fusion and u_valve therefore add nothing. Accepted
+front line starts are at least 2,176 clocks apart and a scan closes at most
+256 blobs with one end line, so a burst sees at most one readout and one
+change of slot in the other view. Overload begins with three summaries in
+one buffer and both masks free.
 
-The 10 entries therefore hold every burst that does not start right behind
-rejects for other wheel slots. A burst that meets all of the causes at once,
-four rejects for four other slots in the pipeline at its first close, the
-other view's change of slot and a line start's readout, needs up to 16, and
-its last summaries beyond the tenth are lost without a count. No scene of
-the block's testbench reaches that: its RTL checks assert on any push into
+The 10 entries therefore hold every burst with 4 to spare. No scene of the
+block's testbench reaches the count: its RTL checks assert on any push into
 a full buffer, and the bypass scenes (tests/rq_bypass, tests/front_bypass,
 tests/both_bypass, tests/both_short and tests/dense_bypass) hold at most 3
-summaries in either buffer. The unit testbench of tests/valve_stalls drives
-u_valve alone with the bursts of the count and with seeded streams of the
-same kind, and counts each burst's stalled clocks. Its worst burst stalls 13
-clocks and needs 14 entries: both views closing one object a clock for 32
-clocks behind four rejects for four other slots in the two clocks before,
-the other view changing slot at its second object, and a line start one
-clock into the burst. ``make check-valve-stalls`` therefore fails on
-this RTL, a listed miss. Buffers of 16 entries hold the whole count,
-but the layout then placed 78.4% of the rows and missed setup by 0.55 ns
-(20 entries: 78.9% and 0.67 ns), in the labelers' run table enables, so the
-head keeps 10 and the rest is open (design review R21-1). The
-count is a derivation, not a proof, and no formal check covers it.
+summaries in either buffer. The count is a derivation, not a proof. The
+unit testbench of tests/valve_stalls drives u_valve alone with the bursts
+of the count and with seeded streams of the same kind, and checks that no
+burst needs more than the buffer's entries (``make check-valve-stalls``).
 
 With buffers of 10, fusion's second path and u_valve's held masks the
 block is 2,593,444 um2 at scan size in the outline report, 74.39% of the

@@ -51,7 +51,6 @@ run dense_bypass_current bash -c 'rm -rf build/ci/dense_bypass && python3 model/
 run lanes make --no-print-directory check-lanes LANES_BUILD=build/ci/lanes
 
 # THE VALVE SCHEDULER'S STALLS IN OVERLOAD
-# A listed miss on this RTL (signoff/pending)
 run check-valve-stalls make --no-print-directory check-valve-stalls VALVE_STALLS_BUILD=build/ci/valve_stalls
 
 # COMPARE LANES IN THE WORKLOAD'S POWER WINDOW
