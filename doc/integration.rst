@@ -78,9 +78,9 @@ VSS   292.08, 877.08, 1,417.08, 2,002.08, 2,542.08
   specification's limit is 2% at 1.25 times the densest scene's power, which
   is 1.6% at that power, since static drop is linear in current. The
   densest scene is the workload's front line 12, where both views carry 256
-  runs and every compare lane is busy: the head's layout (commit 6b40ee9,
-  not a release) draws 79.23 mW there at the typical corner, with 0.505%
-  (6.06 mV, VSS) on the worst rail (signoff_function_faults). Release 2.0's
+  runs and every compare lane is busy: the head's layout (commit 015b28e,
+  not a release) draws 77.41 mW there at the typical corner, with 0.476%
+  (5.71 mV, VSS) on the worst rail (signoff_write_back). Release 2.0's
   0.303% at 42.41 mW (signoff_release_2_0) was taken over front line 3,
   where the lanes are busy in about half their clocks, and is not its
   densest scene's figure. The chip adds this drop to that of its own grid

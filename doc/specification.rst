@@ -721,10 +721,10 @@ unit testbench of tests/valve_stalls drives u_valve alone with the bursts
 of the count and with seeded streams of the same kind, and checks that no
 burst needs more than the buffer's entries (``make check-valve-stalls``).
 
-With buffers of 10, fusion's second path and u_valve's held masks the
-block is 2,593,444 um2 at scan size in the outline report, 74.39% of the
-core (run record layout_10), against 2,558,964 um2 with the join of
-e871bc0. Buffers of 16 add 37,596 um2.
+With buffers of 10, fusion's second path and u_valve's held masks with
+their bit-masked write-back the block is 2,593,591 um2 at scan size in the
+outline report, 74.40% of the core (run record signoff_write_back),
+against 2,558,964 um2 with the join of e871bc0.
 
 Line ring and window (DR-3, second review case 2)
 =================================================

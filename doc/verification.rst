@@ -1164,19 +1164,22 @@ cases, so the six lines of merge (about 2 s) are within the spread. The whole
 sign-off of 3296ea8 (run record signoff_2_1_first) drew the same: 26 of 30
 and 19 of 20 with these survivors, coverage 99.49% and 97.20%, bench 105 s.
 
-On the head's RTL (fusion's second path, u_valve's held masks, the ring of
-256 x LANES, the AHB mends) with the workload's full-lane lines, sign-off's
-function checks (``--only lock,design,bench,coverage,mutants`` on the RTL
-of 6b40ee9) catch 26 of 30 in the main draw, with the same survivors 0, 1,
-8 and 24, and 18 of 20 in the control draw; coverage is 98.27% of lines
-(1,814 of 1,846) and 96.42% of branches (727 of 754), and the twelve runs
-took 90 s. The control draw's new survivor 106 ties u_valve's merge of a
-held mask at the readout of its slot to 0: no run of the bench reaches
-overload with a held mask whose slot is read out before it is written
-back. Whether the bypass scenes of ``make check-run-queue``, which
-sign-off's mutant check does not run, reach the merge was not measured, and
-no bench run was added for it; it stays a listed weakness. The control survivor called 107 above is
-now numbered 108. The survivors of the main draw are listed below.
+On the head's RTL (fusion's second path, u_valve's held masks with their
+bit-masked write-back, the ring of 256 x LANES, the AHB mends) with the
+workload's full-lane lines, the whole sign-off of 015b28e (run record
+signoff_write_back) catches 26 of 30 in the main draw, with survivors 0, 1,
+7 and 24, and 18 of 20 in the control draw, with survivors 106 and 108.
+Control survivor 106 ties u_valve's merge of a held mask at the readout of
+its slot to 0: no run of the design's bench reaches overload with a held
+mask whose slot is read out before it is written back. With the mutant
+made by hand in a scratch copy of the RTL, ``make check-valve-stalls``
+fails (scene directed_rear_edge, 3 scoreboard errors) and ``make
+check-run-queue`` passes, so the unit testbench of u_valve catches it and
+the bypass scenes do not; sign-off's mutant check runs the design's bench
+alone, so it stays a survivor there, a listed weakness. Control survivor
+108 ties the run queue's widening of its tail slot to 0, which needs a
+full queue, as mutant 0 below.
+The survivors of the main draw are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1205,7 +1208,7 @@ now numbered 108. The survivors of the main draw are listed below.
        inverted it passes through 4, 1, 6, 3, 0 and so on, every value from
        0 to 23 once, and reaches 23 after 24 clocks, so COMMIT_COPY keeps
        its length.
-   * - 8
+   * - 7
      - ``claim_valid_delayed`` never reset
      - No port effect, as mutant 7 of release 1.2. It loads
        ``claim_valid`` in every clock, which the reset holds low, so it is
@@ -1216,7 +1219,7 @@ now numbered 108. The survivors of the main draw are listed below.
      - No port effect, as in release 1.2. Every BIST clears the collars
        before its first compare, and BIST_RESULT takes the flags only when
        a BIST ends.
-   * - 107 (control)
+   * - 108 (control)
      - ``widen && !tail_closed`` stuck at 0 in the load of slot 104 of the
        front run queue
      - Not reachable, as mutant 0. ``widen`` is a store into a full queue.

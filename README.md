@@ -29,17 +29,19 @@ of bypassed objects overflowed the bypass buffers (R20-2), both views in
 bypass at once lost objects (R21-1), the front ring held 1,024 entries at
 every lane count instead of 256 x LANES, and two reset crossings could be
 cut while the other domain used them. Each fault has a case that fails on
-the RTL before its mend and passes after (run records `run_queue_cases`
-and `function_faults`). The power of the IR check is now taken over a
-window in which both views carry 256 runs and every compare lane is busy.
-Its whole sign-off (commit 6b40ee9, run record
-`signoff_function_faults`) passed 28 checks and ended SIGNOFF OPEN on TM2.c
-alone, as release 2.0's: setup +0.197 ns, hold +0.057 ns, IR drop 0.505% at
-79.23 mW over the full-lane window, LVS clean, mutants 26 of 30 by the
-design's own bench. Two own targets are missed: utilization (74.39% at scan
-size against 53.0%, pending) and the clock tree's register skew (0.343 ns
-against 0.25 ns), and the bypass buffers hold every burst but one kind
-(below). No release is declared.
+the RTL before its mend and passes after (run records `run_queue_cases`,
+`function_faults` and `r27_valve_write_back`). u_valve writes a held mask
+back by one bit-masked wheel write, so the bypass buffers of 10 hold every
+burst that the specification counts (6) and the unit testbench of u_valve
+drives (at most 5). The power of the IR check is taken over a window in
+which both views carry 256 runs and every compare lane is busy.
+Its whole sign-off (commit 015b28e, run record `signoff_write_back`)
+passed 27 checks and ended SIGNOFF OPEN on TM2.c alone, as release 2.0's:
+setup +0.003 ns, hold +0.051 ns, IR drop 0.476% at 77.41 mW over the
+full-lane window, LVS clean, mutants 26 of 30 by the design's own bench.
+Two own targets are missed: utilization (74.40% at scan size against
+53.0%, pending) and the clock tree's register skew (0.457 ns against
+0.25 ns). No release is declared.
 
 ## Releases
 
@@ -91,24 +93,25 @@ head's a388b1c, e871bc0, 0bef7c1, 4ecc362, dc8ded4, 2d46e03 and 9d10488. The out
 ## The head in work
 
 Figures of the head's RTL and of its layout, from the whole sign-off of
-commit 6b40ee9 (run record `signoff_function_faults`; its layout is that of
-run record `layout_10`, DEF de218376...) unless a row names another run.
+commit 015b28e (run record `signoff_write_back`; its layout is run c3 of
+run record `r27_valve_write_back`, DEF 6da5ea47...) unless a row names
+another run.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Run queue | no run widened before the 256th of a line in a legal stream | derived bound 144 entries besides the head against 150 (specification, Run queue); the five replayed comparison cases pass (`make check-run-queue`) after failing on release 2.0; the directed streams peak at 21, 137, 134, 78 and 142 and widen nothing (`make run-queue-streams`) | met on the RTL |
-| Bypass buffers | no object lost without a count | rq_bypass, front_bypass, both_bypass, both_short and dense_bypass pass with at most 3 of 10 summaries held (`make check-run-queue`); both_short and dense_bypass lost 128 objects a view and overflowed the front buffer on 641173e. The specification's count gives 10 for a burst and up to 16 behind rejects for four other wheel slots, which buffers of 10 do not hold; buffers of 16 missed setup by 0.55 ns (run record `layout_10`). The unit testbench of tests/valve_stalls reaches bursts that need 14 entries (`make check-valve-stalls` fails, listed in signoff/pending); a mend of u_valve's write-back passes it with 5 but its layouts missed setup by 0.80 ns and more (run record `r27_valve_write_back`, with its patch) | open for that remainder |
+| Bypass buffers | no object lost without a count | rq_bypass, front_bypass, both_bypass, both_short and dense_bypass pass with at most 3 of 10 summaries held (`make check-run-queue`); both_short and dense_bypass lost 128 objects a view and overflowed the front buffer on 641173e. With the bit-masked write-back of a held mask the specification's count gives 6 entries (Rear queue full), and the unit testbench of tests/valve_stalls passes with at most 5, after needing 14 on 9c72e00 (`make check-valve-stalls`, run record `r27_valve_write_back`); the count is a derivation, not a proof | met on the RTL |
 | Front ring | 256 x LANES entries at LANES 4 to 6 | tests/table_ring: FT_OVERRUN 664 at six lanes as the model gives, after 1,176 on 641173e; four lanes unchanged (`make check-lanes`) | met on the RTL |
 | Reset crossings | hresetn alone never disturbs a running core; an ERROR transfer has no effect | snap_clear kept through hresetn, one registered refusal for a CTRL write's response and command; the sweep's clear and decision transfers pass (zero-delay simulation cannot show the skew they guard) | met on the RTL |
 | Release 2.0's function | ports equal to release 2.0 wherever release 2.0 widens no run | `make check-release-compare` against 6ed40c2, five seeds of 1,000 lines; the twelve runs pass | met |
-| Outline | 53.0% at scan size | 74.39% at scan size (outline report), 77.5% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
-| Setup and hold, every mode and corner | >= 0 | setup +0.197 ns (func, slow; release 2.0 +1.030 ns), hold +0.057 ns (every mode, fast; release 2.0 +0.089 ns) | met |
+| Outline | 53.0% at scan size | 74.40% at scan size (outline report), 77.8% at placement, in the frozen die and core; no design with the 13 macros can meet 53.0% (at least 58.8%) | open (`signoff/pending`) |
+| Setup and hold, every mode and corner | >= 0 | setup +0.003 ns (func, slow: u_valve's upper wheel output register to its BIST collar's fail flag; the flow's own report +0.35 ns; release 2.0 +1.030 ns), hold +0.051 ns (every mode, fast; release 2.0 +0.089 ns) | met, with 3 ps in hand |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's decks passes, the global densities of Metal1 to TopMetal1 and every window among them, but TM2.c | open (TM2.c, tool row) |
-| LVS, antenna, IR drop | clean; IR <= 1.6% at the densest scene's power | LVS and antenna clean; IR drop 0.503% (VDD) and 0.505% (VSS) at 79.23 mW over the workload's front line 12, where both views carry 256 runs and every compare lane is busy | met |
-| Clock tree | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | core_clk skew 0.343 ns slow (0.153 ns fast), insertion 2.345 ns, macro advance 0.985 ns (`make check-clocks`); the latest registers are run queue slots spread behind one gate each (run record `layout_10`) | skew not met |
-| Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,808 and 3,809 flops; 524 spare groups, 2.17% of cell area, farthest cell 132.2 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
+| LVS, antenna, IR drop | clean; IR <= 1.6% at the densest scene's power | LVS and antenna clean; IR drop 0.466% (VDD) and 0.476% (VSS) at 77.41 mW over the workload's front line 12, where both views carry 256 runs and every compare lane is busy | met |
+| Clock tree | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | core_clk skew 0.457 ns slow (0.201 ns fast), insertion 2.355 ns, macro advance 0.897 ns (`make check-clocks`); the latest registers are run queue slots spread behind one gate each (run record `r27_valve_write_back`) | skew not met |
+| Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,807 and 3,808 flops; 500 spare groups, 2.06% of cell area at placement and 1.90% after the tree and repairs, farthest cell 124.4 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
 | Views | abstract equal to release 2.0's | every view and check passes on the layout (`make views`): 274 ports, the abstract equal to release 2.0's | met |
-| Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.42% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run | met; survivor 106 listed |
+| Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.16% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run, and `make check-valve-stalls` catches it when it is made by hand (doc/verification.rst, Mutation survivors of release 2.1) | met; survivor 106 listed |
 | Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 28 checks passed, 124 minutes; own checks 14 passed, check-clocks failed (skew), utilization open (`make signoff`: `14 passed, 1 failed`) | met for sign-off; two own targets missed |
 
 ## Targets and measured results of release 2.0
@@ -168,7 +171,7 @@ make check-scan         # shift through all eight chains of the routed netlist
 make check-bist-netlist # the bist run on the routed netlist from three register starts
 make check-run-queue    # run queue scenes, the replayed comparison cases and the bypass scenes, RTL
 make check-lanes        # the front table's ring on RTL builds of six and four lanes
-make check-valve-stalls # u_valve alone in overload, each burst's stalls against the bypass buffers (a listed miss)
+make check-valve-stalls # u_valve alone in overload, each burst's stalls against the bypass buffers
 make check-power-window # compare lanes busy in every clock of the workload's power window, RTL
 make run-queue-streams  # one labeler on the specification's directed run queue streams
 make run-queue-patterns # the replayed cases' patterns again from the comparison's run dump
@@ -230,18 +233,28 @@ Closed:
   failing as it must; the five replayed run queue cases and the bypass
   scenes pass; the twelve runs pass; the comparison with release 2.0's RTL
   passes five seeds. Run record `function_faults`.
+- The bypass buffers behind u_valve's write-back (commit ea96b24): a held
+  mask goes back to the wheel by one bit-masked write in the clock no
+  reject hits it, so a burst needs at most 6 entries of 10 by the
+  specification's count; the unit testbench of u_valve passes with at most
+  5 after needing 14 on 9c72e00. The labeler prefetch's next labeled row is
+  found in two levels of sixteen (69f40fe, proved equivalent to the old
+  form), which let that layout meet setup. Run record
+  `r27_valve_write_back`.
 - The densest scene's power: the workload's power window is front line 12,
   where both views carry 256 runs and every compare lane is busy in every
   clock (8,704 of 8,704 lane clocks, `make check-power-window`), and the
   sign-off configuration says so. Sign-off's power there is 79.23 mW and the IR drop 0.505%, within 1.6% (run record `signoff_function_faults`).
 - Density: the ring between core and die edge is filled and the core takes
   fill in 14 sizes; Metal2 to Metal5 read 35.84%, 36.12%, 42.96% and
-  40.99% on the head's layout (a KLayout script on the GDS of `layout_10`
-  before its last ECO). The whole sign-off passes every density rule but TM2.c.
+  40.99% on the previous head's layout (a KLayout script on the GDS of
+  `layout_10` before its last ECO; not measured again on the head's). The
+  head's whole sign-off passes every density rule but TM2.c.
 - Layout of the head: release 2.0's die, core, pins, pin order and taps,
   the floorplan, power grid and clock designs kept, no macro moved;
   router and antenna clean; spares, decap, fill and eight chains; the
-  views equal release 2.0's abstract (run record `layout_10`).
+  views equal release 2.0's abstract (run records `layout_10` and
+  `r27_valve_write_back`, run c3).
 - Release 1.2's function merged into the tree (4a89e57); `make
   release-1.1`, `make release-1.2` and `make release-2.0` rebuild the
   earlier releases from their commits, byte for byte in the DEF (run record
@@ -263,19 +276,17 @@ Open:
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off, and no release after 2.0 is
   declared.
-- Bypass buffers behind rejects for other slots: the specification's count
-  (Rear queue full) gives up to 16 summaries in a burst that starts right
-  behind rejects for four other wheel slots and meets a line start, against
-  10 entries, so such a burst can lose up to six objects without a count.
-  No scene reaches more than 3. Buffers of 16 hold it but missed setup by
-  0.55 ns at 78.4% placement (run record `layout_10`). Design review R21-1.
-- Clock tree skew: core_clk register skew 0.343 ns at the slow corner
+- Clock tree skew: core_clk register skew 0.457 ns at the slow corner
   against the specification's 0.25 ns (`make check-clocks` fails); the
   routed branches of run queue slots, whose registers lie far apart behind
-  one gate, come latest. Gate copies, a tree without inverters and the
-  layout tool's routed tree repair each cost more than they gained (run
-  record `layout_10`).
-- Utilization: 74.39% at scan size and 77.5% at placement against the
+  one gate, come latest. Gate copies, a tree without inverters, the
+  layout tool's routed tree repair and three gates a run queue slot each
+  cost more than they gained (run records `layout_10` and
+  `r27_valve_write_back`).
+- Setup is met at sign-off with 3 ps in hand, on a path from u_valve's
+  upper wheel output register to its BIST collar through a small buffer
+  that drives 242 fF; the flow's own extraction gives +0.35 ns there.
+- Utilization: 74.40% at scan size and 77.8% at placement against the
   outline's 53.0%, listed in `signoff/pending` (key `utilization`). No
   design that keeps the 13 macros at their sizes can hold every legal
   stream within 53.0% (specification, Run queue: at least 58.8%).
@@ -286,6 +297,10 @@ Open:
   R21-1, the 1,024-entry ring at five and six lanes and the two reset
   crossings, and its IR figure was taken over a lighter scene than the
   requirement names.
+- Control mutant 106 (u_valve's merge of a held mask at its slot's
+  readout) survives sign-off's mutant check, which runs the design's bench
+  alone; `make check-valve-stalls` catches it, `make check-run-queue` does
+  not (doc/verification.rst).
 - Other known weaknesses, those of release 2.0 listed in its release note: the comparison
   with release 2.0 is random simulation of five seeds; mutant 0 is caught
   by the comparison alone; the flow's own timing differs from sign-off's;
@@ -294,8 +309,8 @@ Open:
   a skewed reset fall; the bench takes over sign-off's 40 s; no run checks
   front-only retirement while the rear queue drains.
 
-The head's figures are from the whole sign-off of commit 6b40ee9 (run
-record `signoff_function_faults`) and the runs that its section names.
+The head's figures are from the whole sign-off of commit 015b28e (run
+record `signoff_write_back`) and the runs that its section names.
 The figures of release 2.0 are from the whole sign-off of commit 6ed40c2
 (run record `signoff_release_2_0`); release 1.2's are in run record
 `signoff_release_1_2` (commit 96b53d7) and release 1.1's in
