@@ -112,7 +112,7 @@ another run.
 | Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,807 and 3,808 flops; 500 spare groups, 2.06% of cell area at placement and 1.90% after the tree and repairs, farthest cell 124.4 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
 | Views | abstract equal to release 2.0's | every view and check passes on the layout (`make views`): 274 ports, the abstract equal to release 2.0's | met |
 | Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.16% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run, and `make check-valve-stalls` catches it when it is made by hand (doc/verification.rst, Mutation survivors of release 2.1) | met; survivor 106 listed |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 28 checks passed, 124 minutes; own checks 14 passed, check-clocks failed (skew), utilization open (`make signoff`: `14 passed, 1 failed`) | met for sign-off; two own targets missed |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 27 checks passed (lock not compared in the clone; it passes beside the lock), 96 minutes; own checks 15 passed, check-clocks failed (skew), utilization open (`make signoff`: `15 passed, 1 failed`) | met for sign-off; two own targets missed |
 
 ## Targets and measured results of release 2.0
 
