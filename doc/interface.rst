@@ -642,9 +642,7 @@ buffers. In release 2.0 a burst of objects that found the front table or
 the rear queue full could lose objects after FT_OVERRUN or RQ_FULL had
 counted them, so FRONT_ONLY, REAR_ONLY, REJECTS and the valve words missed
 them. Release 2.1 decides every such object once, also while both views
-bypass at once, except in a burst that starts right behind rejects for
-other wheel slots and also meets a line start, which can lose up to six
-objects without a count (specification, Rear queue full). Rejects still
+bypass at once (specification, Rear queue full). Rejects still
 land in their target line, and ``vw_mask``
 and ``vw_valid`` keep their timing. In such a stream REJECTS and
 LATE_REJECT can count two in one clock.
