@@ -1032,6 +1032,21 @@ still counting positions modulo 1,024 (PAIRS 224 against 392, WIN_OVERFLOW
 112), and PARAMS giving four lanes on a build of six (at the first read of
 PARAMS).
 
+Valve scheduler stalls
+----------------------
+
+``make check-valve-stalls`` (tests/valve_stalls, in CI and in the own
+checks of ``make signoff``) drives u_valve alone in overload from fusion's
+side of both lanes, with the bursts of the specification's count (Rear
+queue full) swept over the line start's offset and the other view's change
+of slot, and eight seeds of random bursts. It fails a run in which a burst
+needs more entries than the bypass buffers' 10, or in which a valve word or
+REJECTS and LATE_REJECT differ from its scoreboard. On the RTL of 9c72e00,
+whose write-back was a read and a whole-word write, it failed 7 of 12 runs
+with bursts of 14 entries; on ea96b24 every run passes with at most 5
+(run record r27_valve_write_back). With control mutant 106 made by hand it
+fails on the scoreboard (Mutation survivors of release 2.1).
+
 RQ_PEAK in the sparse run
 -------------------------
 
