@@ -265,7 +265,7 @@ Closed:
   against release 1.2's abstract.
 - Sign-off's rtl check proves every compare point, u_fusion.decision_reject
   included (run record `rtl_check_reject`).
-- CI (`make ci`): on a clean clone of eff0937 with an empty HOME, 15 passed, 1 open (utilization) and 1 failed, the equivalence step, whose list of x sites still counted 77 x bits against the head's 76; 38d9bc1's list fixes it, and `make equiv` then passed on that clone (placed netlist equivalent, the changed gate refuted). The CI of the landing commit is the stop's own run.
+- CI (`.ci/run`, which calls `make ci`): on a clean clone of dfd6b5e with an empty HOME, 17 passed, 1 open (utilization, listed in `signoff/pending`), 0 failed, in 28 minutes; the later commits change documents only. The CI of the landing commit is the stop's own run.
 
 Open:
 
