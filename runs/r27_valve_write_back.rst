@@ -85,6 +85,12 @@ final report and ``make check-clocks`` on it.
      - c3 with three clock gates a run queue slot, one a field
      - skew 0.313 ns, insertion 2.640 ns, macro advance 1.208 ns, setup
        +0.28 ns, 26,264 um2 more cell area at synthesis; not used
+   * - x2
+     - c3 with two clock gates a run queue slot, {start, end} and the
+       rest
+     - skew 0.391 ns slow and 0.277 ns fast, insertion 2.437 ns, macro
+       advance 1.091 ns (one buffer ahead of the register tree kept),
+       setup +0.30 ns, 13,529 um2 more cell area at synthesis; not used
 
 The prefetch change is equivalent to the old RTL: the equivalence checker
 proved the module synthesized from the new RTL equal to the old RTL, and
@@ -106,7 +112,8 @@ up to 1,000 um apart behind one clock gate, with an sg13g2_inv_1 at the
 root of the gated branch. The tree builder reports 221.5 ps of skew before
 routing on c1 to c5. Three gates a slot (x1) took the skew to 0.313 ns but
 made the tree 0.28 ns later, so the insertion delay and macro advance
-failed. Earlier trials (run record layout_10, a scratch ECO on 6b40ee9)
+failed; two gates a slot (x2) gave 0.391 ns and failed the fast corner's
+skew and the advance. Earlier trials (run record layout_10, a scratch ECO on 6b40ee9)
 sized tree cells by arrival (0.402 ns after routing) or moved late gates
 one buffer up (0.873 ns).
 
