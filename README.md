@@ -280,7 +280,7 @@ Open:
   against the specification's 0.25 ns (`make check-clocks` fails); the
   routed branches of run queue slots, whose registers lie far apart behind
   one gate, come latest. Gate copies, a tree without inverters, the
-  layout tool's routed tree repair and three gates a run queue slot each
+  layout tool's routed tree repair and two or three gates a run queue slot each
   cost more than they gained (run records `layout_10` and
   `r27_valve_write_back`).
 - Setup is met at sign-off with 3 ps in hand, on a path from u_valve's
