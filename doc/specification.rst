@@ -1502,12 +1502,14 @@ bank, with their test enable from scan_en. The SRAM clock pins sit on an
 early branch of the core_clk tree, about 0.9 ns ahead of the mean flip-flop
 arrival at the slow corner, for the macros' input hold (DR-9).
 
-The clock trees are held to the targets below on the final layout. Arrivals
-are taken midway between early and late, with the final report's parasitics.
-The register tree is built with a skew bound of 0.2 ns, and the limit leaves
-room for the repair that follows it. The insertion delay is kept within a
-third of the period, so that the chip's tree can balance the block against
-its neighbours.
+The clock trees are held to the targets below on the final layout, save one:
+the head's layout misses the register skew target of core_clk at the slow
+corner, an open item whose figure and cause stand in the project overview
+(Elbaite-DVM, The head in work). Arrivals are taken midway between early and
+late, with the final report's parasitics. The register tree is built with a
+skew bound of 0.2 ns, and the limit leaves room for the repair that follows
+it. The insertion delay is kept within a third of the period, so that the
+chip's tree can balance the block against its neighbours.
 
 .. list-table::
    :header-rows: 1
