@@ -39,9 +39,9 @@ Its whole sign-off (commit 015b28e, run record `signoff_write_back`)
 passed 27 checks and ended SIGNOFF OPEN on TM2.c alone, as release 2.0's:
 setup +0.003 ns, hold +0.051 ns, IR drop 0.476% at 77.41 mW over the
 full-lane window, LVS clean, mutants 26 of 30 by the design's own bench.
-Two own targets are missed: utilization (74.40% at scan size against
-53.0%, pending) and the clock tree's register skew (0.457 ns against
-0.25 ns). No release is declared.
+Two own targets are missed, utilization and the clock tree's register
+skew; both stand in `signoff/pending`, with their figures in the table
+below. No release is declared.
 
 ## Releases
 
@@ -108,11 +108,11 @@ another run.
 | Setup and hold, every mode and corner | >= 0 | setup +0.003 ns (func, slow: u_valve's upper wheel output register to its BIST collar's fail flag; the flow's own report +0.35 ns; release 2.0 +1.030 ns), hold +0.051 ns (every mode, fast; release 2.0 +0.089 ns) | met, with 3 ps in hand |
 | DRC on the final GDS with fill | clean, no waiver | every rule of the kit's decks passes, the global densities of Metal1 to TopMetal1 and every window among them, but TM2.c | open (TM2.c, tool row) |
 | LVS, antenna, IR drop | clean; IR <= 1.6% at the densest scene's power | LVS and antenna clean; IR drop 0.466% (VDD) and 0.476% (VSS) at 77.41 mW over the workload's front line 12, where both views carry 256 runs and every compare lane is busy | met |
-| Clock tree | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | core_clk skew 0.457 ns slow (0.201 ns fast), insertion 2.355 ns, macro advance 0.897 ns (`make check-clocks`); the latest registers are run queue slots spread behind one gate each (run record `r27_valve_write_back`) | skew not met |
+| Clock tree | skew <= 0.25 ns, insertion <= 2.45 ns, macro advance 0.75 to 1.05 ns | core_clk skew 0.457 ns slow (0.201 ns fast), insertion 2.355 ns, macro advance 0.897 ns (`make check-clocks`); the latest register clock pins are labeler run queue slots whose registers lie far apart behind one clock gate each | skew missed: open (`signoff/pending`, key `check-clocks`) |
 | Scan, BIST, row gaps, spares | eight chains within one flop, about 2% spares within 150 um | eight chains of 3,807 and 3,808 flops; 500 spare groups, 2.06% of cell area at placement and 1.90% after the tree and repairs, farthest cell 124.4 um; check-scan, check-bist-netlist and check-row-gaps pass in `make signoff` | met |
 | Views | abstract equal to release 2.0's | every view and check passes on the layout (`make views`): 274 ports, the abstract equal to release 2.0's | met |
 | Mutants | 26 of 30 by the design's own bench | 26 of 30 and 18 of 20 by the twelve runs alone; coverage 98.27% lines, 96.16% branches; control survivor 106 (u_valve's merge of a held mask) is reached by no bench run, and `make check-valve-stalls` catches it when it is made by hand (doc/verification.rst, Mutation survivors of release 2.1) | met; survivor 106 listed |
-| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 27 checks passed (lock not compared in the clone; it passes beside the lock), 96 minutes; own checks 15 passed, check-clocks failed (skew), utilization open (`make signoff`: `15 passed, 1 failed`) | met for sign-off; two own targets missed |
+| Whole sign-off | SIGNOFF PASS or OPEN on TM2.c alone | SIGNOFF OPEN on TM2.c alone, 27 checks passed (lock not compared in the clone; it passes beside the lock), 96 minutes; own checks 15 passed, check-clocks failed (skew), utilization open (`make signoff`: `15 passed, 1 failed`); check-clocks was listed in `signoff/pending` after that run, so `make signoff` reports it open | met for sign-off; two own targets open |
 
 ## Targets and measured results of release 2.0
 
@@ -276,13 +276,11 @@ Open:
   in. TM2.c is met only when the chip fills TopMetal2 over the block.
 - The block is therefore not signed off, and no release after 2.0 is
   declared.
-- Clock tree skew: core_clk register skew 0.457 ns at the slow corner
-  against the specification's 0.25 ns (`make check-clocks` fails); the
-  routed branches of run queue slots, whose registers lie far apart behind
-  one gate, come latest. Gate copies, a tree without inverters, the
-  layout tool's routed tree repair and two or three gates a run queue slot each
-  cost more than they gained (run records `layout_10` and
-  `r27_valve_write_back`).
+- Clock tree register skew: core_clk misses the specification's 0.25 ns
+  at the slow corner on the head's layout (figure and cause in The head
+  in work), listed in `signoff/pending` (key `check-clocks`); the other
+  clock tree targets are met. The attempts that missed it are in run
+  records `layout_10` and `r27_valve_write_back`.
 - Setup is met at sign-off with 3 ps in hand, on a path from u_valve's
   upper wheel output register to its BIST collar through a small buffer
   that drives 242 fF; the flow's own extraction gives +0.35 ns there.
