@@ -265,7 +265,7 @@ Closed:
   against release 1.2's abstract.
 - Sign-off's rtl check proves every compare point, u_fusion.decision_reject
   included (run record `rtl_check_reject`).
-- CI (`.ci/run`, which calls `make ci`): on a clean clone of dfd6b5e with an empty HOME, 17 passed, 1 open (utilization, listed in `signoff/pending`), 0 failed, in 28 minutes; the later commits change documents and the open list in `signoff/pending` only. The CI of the landing commit is the stop's own run.
+- CI (`.ci/run`, which calls `make ci`): on a clean clone of 8d3cc8a with an empty HOME, 17 passed, 1 open (utilization, listed in `signoff/pending`), 0 failed, in 24 minutes; the later commits change documents only. The CI of the landing commit is the stop's own run.
 
 Open:
 
